@@ -1,0 +1,149 @@
+Malvern-DVC design review
+=========================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: normal operation, limits and mode changes,
+and budgets. Findings R1 to R14 come from that review and were fixed in the
+plan. R15 and R16 were found while the specification was written. Each row
+names the failing case, its severity, the fix and the test or run that covers
+it. Bench runs are named by their plusargs (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Channel start had no seed path. The first update rewrote the NCO words
+       from never-written context, so the channel could not lock.
+     - serious
+     - Seed registers and a start command. The channel loads its NCOs at
+       ``START_COUNT`` and the next slot writes the initial contexts. A sweep
+       clears every context after the core reset.
+     - ``test=start``: a channel started mid-traffic with Doppler and a code
+       offset while another dumps in the same round, compared with the model.
+   * - R2
+     - Two 18-bit SNR quotients on a 1-bit-per-cycle divider took about 36
+       cycles, so the weight write-back collided with the next channel's
+       context reads.
+     - serious
+     - Two radix-4 dividers with a fixed write-back cycle; the slot table shows
+       every multiplier, divider and context-port cycle.
+     - ``test=adjacent``: neighbouring channels dump in one round; the
+       assertions in ``dvc_loop`` on the resource schedule; weights compared
+       with the model in every record.
+   * - R3
+     - A change of *D* turns the re-timed path's carrier phase by ΔD times the
+       phase step, so the combined prompt could cancel until the differential
+       loop settled.
+     - serious
+     - The carrier NCO phase of that path is stepped by -ΔD · *F* in the cycle
+       the first re-timed sample reaches the mixer.
+     - ``test=dstep``: *D* stepped by 1, 2 and 10 samples mid-track, records
+       compared with the model.
+   * - R4
+     - A strobe one round after the previous one reloaded a snapshot before the
+       writer had read it, giving a record that mixed two epochs.
+     - serious
+     - Snapshots stay frozen until every channel has been read; an earlier
+       strobe is ignored and counted.
+     - ``test=strobes``: strobe pairs one round apart at every slot phase,
+       every record and ``STROBE_COUNT`` compared with the model. Only the
+       built channel count (8) is simulated, since the bench may not override
+       parameters.
+   * - R5
+     - A toggle hand-over of the banks broke on a reset of one domain, and
+       nothing stopped a read of a bank that the core was writing.
+     - serious
+     - Per-bank levels with a four-phase hand-over. Either reset returns both
+       banks to the core and clears ``irq``. A read of an unowned bank ends
+       with ``apb_pslverr``.
+     - ``test=resets``: core reset and then APB reset while software holds a
+       bank; an assertion in ``dvc_measure`` that the core never writes a bank
+       that software owns.
+   * - R6
+     - The bridge hung after a core reset shorter than an ``apb_clk`` period,
+       and an APB reset during a write could clear the address being captured.
+     - serious
+     - A core-in-reset flag, set asynchronously, ends every access with
+       ``apb_pslverr``. The bridge's address, data, direction and read-data
+       registers are not reset.
+     - ``test=bridge``: a 3 ns ``core_rst_n`` pulse and an ``apb_rst_n``
+       assertion swept over 20 phases of ``apb_clk`` during reads and writes.
+   * - R7
+     - Lockup latches between clock trees broke the rule that latches occur
+       only inside clock gates.
+     - serious
+     - No lockup latches. The chain with the ``apb_clk`` registers passes from
+       the core tree into the ``apb_clk`` tree.
+     - Scan stitching and the scan shift simulation, with the full flow.
+   * - R8
+     - SRAM input hold (about 0.9 ns slow, 0.4 ns fast) needed about 295 delay
+       cells, which the kit update bans and the ECO could not replace.
+     - serious
+     - SRAMs clocked about 0.7 ns ahead of their registers; delay cells and the
+       largest buffer and inverter are on the don't-use list from the first
+       synthesis.
+     - Banned-cell count and hold-buffer area in every run record; hold at the
+       SRAM pins at both corners after the clock tree.
+   * - R9
+     - A far context macro put up to 1.6 mm of wire in the same cycle as a
+       7.3 ns multiply.
+     - serious
+     - A second register at the loop processor; context macros beside it in the
+       middle of the strip.
+     - Worst paths from the context read registers into the multipliers at
+       placement, in the run records.
+   * - R10
+     - The loop latencies could not be measured at the ports.
+     - minor
+     - Time tags in each record, predicted by the model.
+     - ``test=workload`` prints the three figures; a lengthened combining
+       pipeline fails the record comparison.
+   * - R11
+     - The measurement buffer could not be both under the hub and under a
+       shorter macro with a 500 um band above it.
+     - minor
+     - Buffer on the south edge at the middle, band 551 um deep, APB window
+       beside it.
+     - The floorplan check in CI prints the band depth and pin window.
+   * - R12
+     - Starting utilization measured on the placed design counted scan flops
+       and buffers.
+     - minor
+     - Measured on the floorplan database before scan replacement; growth is
+       printed separately.
+     - The floorplan check in CI prints both figures.
+   * - R13
+     - Zero forcing after every change of *D* blanked a full buffer for up to
+       8,197 cycles.
+     - minor
+     - Zero forcing only while the output sample precedes the core reset.
+     - ``test=deskew``: *D* = 0 and 8184 right after the reset.
+   * - R14
+     - A dump overrun flag could never be set, since a round is shorter than
+       the shortest code epoch.
+     - minor
+     - No overrun logic; the bound is stated in the specification.
+     - None beyond the slot assertions.
+   * - R15
+     - After a change of *D*, reading the word of the next needed lane at once
+       reads a word up to 7 cycles late; for *D* of 8182 to 8184 that read
+       falls on or after the overwrite of the same address.
+     - serious
+     - The switch waits for the first cycle at which the new stream starts a
+       word, so every read stays a lane-0 read and the address proof holds.
+     - ``test=deskew`` and ``test=dstep`` with *D* near 8184; the assertion in
+       ``dvc_deskew`` that no read meets a write of its address.
+   * - R16
+     - A bridge write lands in the core at a cycle that depends on the phase
+       of the two clocks, so a stop or a change of *D* taken at once would give
+       records that no model can predict.
+     - minor
+     - *D* is taken at the next strobe and a stop at the next dump, so the
+       outcome depends only on the write arriving before those points.
+     - Every bench run compares records with the model after such writes.

@@ -1,0 +1,565 @@
+Malvern-DVC specification
+=========================
+
+Malvern-DVC is the two-path diversity combiner and correlator of a range
+ground-station receiver that tracks a launch vehicle through GNSS translators on
+its fore and aft antennas. It takes two real 4-bit IF sample streams at
+102.3 MS/s, path A from the fore antenna and path B from the aft antenna,
+removes their delay difference in two deskew buffers, correlates both paths
+against the same C/A code in every channel, and combines them coherently in one
+shared loop processor that also closes each channel's carrier and code loops.
+Software sees the block through APB: configuration and status registers, and a
+measurement buffer that is filled at every epoch strobe.
+
+The block is one level, ``malvern_dvc``, on IHP SG13G2. It is implemented flat,
+so flat timing across a hierarchy does not arise. The ports, the register map
+and the measurement record are given in the interface specification; this
+document describes the design behind them. The plan review's findings and their
+tests are kept in the design review table.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Instances
+     - Contents
+   * - ``dvc_hub``
+     - ``u_hub``
+     - input registers at the north pins, sample counter, sample and epoch
+       broadcast registers
+   * - ``dvc_deskew``
+     - ``u_deskew_a``, ``u_deskew_b``
+     - packer, RM_IHPSG13_2P_1024x32_c2_bm_bist (write port A, read port B, both
+       on ``core_clk``), read register, unpacker, deskew change logic
+   * - ``dvc_channel``
+     - ``u_ch_0`` to ``u_ch_7``
+     - seed and control registers, two carrier NCOs, code NCO, C/A generator,
+       12 accumulators of 24 bits, dump, snapshot and status registers, phase
+       step multiplier, clock gate
+   * - ``dvc_loop``
+     - ``u_loop``
+     - slot sequencer, two 18x18 multipliers, two radix-4 dividers, loop
+       filters, phasor table, three context SRAMs RM_IHPSG13_1P_256x32_c2_bm_bist
+       (``u_ctx_carrier``, ``u_ctx_code``, ``u_ctx_power``)
+   * - ``dvc_measure``
+     - ``u_measure``
+     - record writer, bank ownership, RM_IHPSG13_2P_512x32_c2_bm_bist (write port
+       A on ``core_clk``, read port B on ``apb_clk``)
+   * - ``dvc_apb``
+     - ``u_apb``
+     - APB3 slave, four-phase bridge to the core registers, interrupt
+   * - wrappers
+     -
+     - ``dvc_sram_2p_1024x32``, ``dvc_sram_1p_256x32``, ``dvc_sram_2p_512x32``,
+       ``dvc_clock_gate`` (sg13g2_slgcp_1), ``dvc_sync``, ``dvc_reset_sync``
+
+``NUM_CHANNELS`` is the top-level parameter. It was set to 8 at the first
+synthesis; the size section gives the measured figures.
+
+Time and numbering
+------------------
+
+All core timing is counted in ``core_clk`` cycles. The sample counter *S* in
+``dvc_hub`` is 0 in the first cycle after the core reset ends and increments by
+one every cycle (32 bits, wrapping). "Cycle *t*" is the cycle in which *S* = *t*.
+A register "loaded in cycle *t*" takes its new value at the rising edge that
+ends cycle *t* and holds it from cycle *t* + 1.
+
+The sample present at ``smp_a`` or ``smp_b`` during cycle *t* is pin sample
+*t* of that path. The epoch strobe present at ``epoch_strobe`` in cycle *s* is
+the strobe of cycle *s*.
+
+Sample path
+-----------
+
+Each path passes the same 20 registers, so both paths have the same latency
+beyond their deskew *D*. The stage number is the cycle, counted from the pin
+cycle, in which the register holds the sample (plus *D* after the deskew read).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Place
+   * - 1
+     - input register
+     - ``dvc_hub``, next to the north pins
+   * - 2
+     - packer register
+     - ``dvc_deskew``, about 1 mm away
+   * - 3 to 13
+     - packing, SRAM write, SRAM read
+     - ``dvc_deskew``
+   * - 14
+     - read register at the macro
+     - ``dvc_deskew``
+   * - 15
+     - unpacker output register
+     - ``dvc_deskew``
+   * - 16
+     - broadcast register
+     - ``dvc_hub``
+   * - 17
+     - channel input register
+     - ``dvc_channel``
+   * - 18
+     - carrier mix register (I and Q of both paths, code taps)
+     - ``dvc_channel``
+   * - 19
+     - code mix register (12 products)
+     - ``dvc_channel``
+   * - 20
+     - accumulators
+     - ``dvc_channel``
+
+Pin sample *t* of a path with deskew *D* is therefore in the channel input
+register in cycle *t* + *D* + 17 and first counted in the accumulator value of
+cycle *t* + *D* + 20. The sample latency is 20 cycles beyond *D* (the limit is
+24). The 4 spare cycles are kept for a mid-span register on the sample bus.
+
+We call *u* - 17 the stream time of the sample in the channel input register in
+cycle *u*. Both paths share it, which is the point of the deskew.
+
+Deskew buffer
+-------------
+
+Packing and write
+~~~~~~~~~~~~~~~~~
+
+Each deskew buffer packs eight samples into a 32-bit word, lane *j* (sample
+index mod 8) in bits ``4j+3:4j``. Word *k* holds pin samples 8\ *k* to
+8\ *k* + 7 and is written at address *k* mod 1024 in cycle 8\ *k* + 9, when
+sample 8\ *k* + 7 is in the packer register. Address, data and write enable come
+straight from registers.
+
+Read and unpacking
+~~~~~~~~~~~~~~~~~~
+
+The unpacker output register holds pin sample *m* = *c* - 15 - *D* in cycle *c*.
+The reader fetches each word once: word *k* is addressed in cycle
+8\ *k* + *D* + 12, loaded into the read register in cycle 8\ *k* + *D* + 13,
+and its lanes leave the unpacker over the next eight cycles. While *m* < 0 the
+unpacker output is forced to zero, so unwritten SRAM content never reaches an
+accumulator. This happens only after the core reset (the buffer then holds
+fewer than *D* + 13 samples), or when a large *D* is set soon after it.
+
+Address proof
+~~~~~~~~~~~~~
+
+Word *k* is written in cycle 8\ *k* + 9 and read in cycle 8\ *k* + *D* + 12.
+For *D* ≥ 0 the read comes at least 3 cycles after the write. The same address
+is written again, with word *k* + 1024, in cycle 8\ *k* + 8201, so the read is
+still of word *k* while *D* + 12 < 8201, that is for *D* ≤ 8188. A write and a
+read of one address fall in one cycle only when
+8(*k* + 1024\ *q*) + 9 = 8\ *k* + *D* + 12, that is *D* = 8192\ *q* - 3, which
+is -3 or 8189 and more, outside the range 0 to 8,184. A change of *D* keeps
+every read a lane-0 read of the new *D* (below), so the proof holds across
+changes too. Writes of *D* above 8184 are stored as 8184.
+
+Changing D
+~~~~~~~~~~
+
+A new *D* (register ``DESKEW``) is taken at every epoch strobe. For the strobe
+of cycle *s*, the deskew reads the register in cycle *s* + 2. If the value
+differs from the *D* in use, the unpacker switches at the first cycle *c* ≥
+*s* + 40 with (*c* - 15 - *D*\ :sub:`new`) mod 8 = 0. From cycle *c* on it
+outputs pin sample *c* - 15 - *D*\ :sub:`new`, and the word for that sample is
+read in cycle *c* - 3 in place of any read for the old *D*. The sample of
+cycle *c* carries a retime flag to the channels.
+
+Delaying a real IF stream by ΔD = *D*\ :sub:`new` - *D*\ :sub:`old` samples turns
+its carrier phase back by ΔD times the carrier phase step. Every running channel
+therefore steps that path's carrier NCO phase by -ΔD · *F* (mod 2\ :sup:`32`),
+where *F* is the path's carrier frequency word in effect in cycle *s* + 8. The
+step is added in the cycle the retimed sample is in the channel input register
+(cycle *c* + 2), so the phase used for that sample already includes it. The
+product is formed by a serial multiplier in each channel between cycle *s* + 8
+and the step. The next dump of every channel carries the retime flag.
+
+Channel
+-------
+
+Carrier NCOs and mixing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each path has a 32-bit phase *P* and frequency word *F*. With *u* the cycle in
+which the channel input register holds sample *x* (4-bit two's complement),
+*P*\ (*u* + 1) = *P*\ (*u*) + *F*\ (*u*) mod 2\ :sup:`32`, plus the deskew step
+when it applies. The mixer uses *p* = *P*\ (*u*)[31:29]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - *p*
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - cos
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+     - 1
+     - 2
+   * - sin
+     - 1
+     - 2
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+
+I = *x* · cos(*p*) and Q = -*x* · sin(*p*), each 6-bit signed, loaded into the
+carrier mix register in cycle *u*.
+
+Code NCO and C/A generator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The code NCO has a 32-bit phase *C* and rate word *G* (chips per cycle times
+2\ :sup:`32`): *C*\ (*u* + 1) = *C*\ (*u*) + *G*\ (*u*) mod 2\ :sup:`32`. A carry
+out of that sum is a chip boundary. *G* = 0x4000_0000 gives a code epoch of
+4,092 cycles; the largest word gives 1,023 cycles.
+
+The generator is the GPS C/A generator of the selected PRN: G1 = 1 + x\ :sup:`3`
++ x\ :sup:`10`, G2 = 1 + x\ :sup:`2` + x\ :sup:`3` + x\ :sup:`6` + x\ :sup:`8` +
+x\ :sup:`9` + x\ :sup:`10`, both starting at all ones, chip = G1\ :sub:`10` xor
+G2\ :sub:`a` xor G2\ :sub:`b` with the usual phase-selector taps (PRN 1: 2,6;
+2: 3,7; 3: 4,8; 4: 5,9; 5: 1,9; 6: 2,10; 7: 1,8; 8: 2,9; 9: 3,10; 10: 2,3;
+11: 3,4; 12: 5,6; 13: 6,7; 14: 7,8; 15: 8,9; 16: 9,10; 17: 1,4; 18: 2,5;
+19: 3,6; 20: 4,7; 21: 5,8; 22: 6,9; 23: 1,3; 24: 4,6; 25: 5,7; 26: 6,8;
+27: 7,9; 28: 8,10; 29: 1,6; 30: 2,7; 31: 3,8; 32: 4,9). The register field
+``PRN`` holds the PRN minus one. Chip value 0 counts as +1 and 1 as -1.
+
+The channel keeps three chips: previous, current and next (chips *k* - 1, *k*
+and *k* + 1). At a chip boundary they shift by one and the generator supplies
+the new next chip. The taps in cycle *u* are
+
+* prompt: current,
+* early: next if *C*\ (*u*)[31] = 1, else current,
+* late: current if *C*\ (*u*)[31] = 1, else previous,
+
+so early and late sit half a chip either side of prompt. The chip counter
+(0 to 1022) counts the current chip, and the epoch counter (16 bits) counts code
+epochs since the start.
+
+Accumulate and dump
+~~~~~~~~~~~~~~~~~~~
+
+The code mix register holds the 12 products of I and Q of each path with the
+early, prompt and late taps of the same sample. The 24-bit accumulators add them
+and wrap. An epoch ends when the current chip wraps from 1022 to 0. If *u*\ :sub:`0`
+is the first cycle whose prompt tap is chip 0 of the new epoch, the dump
+registers are loaded in cycle *u*\ :sub:`0` + 2 with the sums over every sample
+whose prompt chip belonged to the closed epoch, the accumulators restart with
+the sample of cycle *u*\ :sub:`0`, and the dump-pending flag is set. The dump
+carries the retime flag if a retimed sample was counted in it.
+
+Because the shortest epoch (1,023 cycles) is longer than a full round of slots
+(at most 9 x 32 = 288 cycles), a dump is always read before the next one, and
+there is no overrun logic.
+
+Start and stop
+~~~~~~~~~~~~~~
+
+Software writes the seed registers (``PRN``, ``CARRIER_SEED``, ``CODE_RATE_SEED``,
+``CODE_PHASE_SEED``, ``START_COUNT``) and then ``CTRL.start``. The channel opens
+its clock gate, clears its status registers and is armed. When the stream time
+of its input register equals ``START_COUNT`` (cycle *u* = ``START_COUNT`` + 17)
+it starts: *P*\ :sub:`A` = *P*\ :sub:`B` = 0, *F*\ :sub:`A` = *F*\ :sub:`B` =
+``CARRIER_SEED``, *C* = ``CODE_PHASE_SEED``, *G* = ``CODE_RATE_SEED``, the
+generator at chip 0 with the previous chip 0, chip and epoch counters at 0, and
+the accumulators count from the sample of that cycle. The start command also
+sets the init-pending flag, so that the loop processor writes the channel's
+initial contexts in its next slot. ``START_COUNT`` must lie at least 64 cycles
+ahead of the command; a count already passed is reached only after *S* wraps.
+
+``CTRL.stop`` lets the channel finish its code epoch. It closes the clock gate
+in the cycle after that epoch's dump, and the dump is left unprocessed. A
+stopped channel keeps its registers; its record shows it inactive.
+
+Loop processor
+--------------
+
+Slots
+~~~~~
+
+After the core reset the loop processor clears all three context SRAMs (256
+cycles) and then runs a fixed round robin. Slot *n* starts in cycle
+*Q* = 256 + 32\ *n* and belongs to channel *n* mod ``NUM_CHANNELS``. We call the
+cycles of a slot *j* = 0 to 31. In cycle *j* = 0 the sequencer samples the
+channel's flags and decides:
+
+* init pending: write the initial contexts from the seeds, clear the flag, no
+  NCO write;
+* otherwise, running with a dump pending: update the channel;
+* in both cases, and when neither applies, write the channel's measurement
+  record if one is due.
+
+Observable cycles of a slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - *j*
+     - Event
+   * - 0
+     - flags sampled
+   * - 1, 2, 3
+     - dump read of prompt, early, late (I and Q of both paths); the
+       dump-pending flag is cleared in cycle 1. ``tag_dump`` = *S* of cycle 1
+   * - 7
+     - first cycle in which the combined prompt register holds the new value;
+       ``tag_prompt`` = *S* of cycle 7
+   * - 8 to 23
+     - record word *w* read from the channel in cycle 8 + *w*
+   * - 20 to 28
+     - NCO bus writes of the new words and status
+   * - 29
+     - first cycle in which the NCOs use the new words; ``tag_nco`` = *S* of
+       cycle 29
+
+The update interval, ``tag_dump`` of one channel's update minus that of the
+update in the slot before, is 32 cycles. The combining latency,
+``tag_prompt`` - ``tag_dump``, is 6 cycles (the limit is 7): bus capture at the
+hub (1), rotation of path B (2), weighting (2) and sum (1).
+
+Update arithmetic
+~~~~~~~~~~~~~~~~~
+
+All values are two's complement unless marked unsigned. ``sat18`` saturates to
+18 bits, ``>>>`` shifts arithmetically (toward minus infinity), and 32-bit
+results wrap.
+
+1. Scale every dump value: *v* = sat18(dump >>> ``DUMP_SHIFT``).
+2. Rotate path B by the stored phasor (*rc*, *rs*), Q15: for each tap,
+   I\ :sub:`B'` = sat18((I\ :sub:`B` · *rc* + Q\ :sub:`B` · *rs*) >>> 15),
+   Q\ :sub:`B'` = sat18((Q\ :sub:`B` · *rc* - I\ :sub:`B` · *rs*) >>> 15).
+3. Weight and sum with the stored unsigned weights *w*\ :sub:`A`, *w*\ :sub:`B`:
+   I\ :sub:`C` = sat18((*w*\ :sub:`A` · I\ :sub:`A` + *w*\ :sub:`B` · I\ :sub:`B'`) >>> 16),
+   and Q\ :sub:`C` alike, for E, P and L.
+4. Discriminators (full width, no rounding):
+
+   * differential phase *e*\ :sub:`d` = I\ :sub:`AP` · Q\ :sub:`B'P` - Q\ :sub:`AP` · I\ :sub:`B'P`,
+   * Costas *e*\ :sub:`c` = Q\ :sub:`CP` if I\ :sub:`CP` ≥ 0, else -Q\ :sub:`CP`,
+   * DLL *e*\ :sub:`k` = ((I\ :sub:`CE` - I\ :sub:`CL`) >>> 1) · I\ :sub:`CP` +
+     ((Q\ :sub:`CE` - Q\ :sub:`CL`) >>> 1) · Q\ :sub:`CP`.
+
+5. Loop filters, with term(*e*, *k*) = the low 32 bits of (*e* · 2\ :sup:`16`) >>> *k*
+   computed at 56 bits, and the shifts of ``LOOP_GAIN``:
+
+   * carrier integrator *F*\ :sub:`c`' = *F*\ :sub:`c` + term(*e*\ :sub:`c`, ``kc2``),
+   * path A word *F*\ :sub:`A` = *F*\ :sub:`c`' + term(*e*\ :sub:`c`, ``kc1``),
+   * differential frequency *f*\ :sub:`d`' = *f*\ :sub:`d` + term(*e*\ :sub:`d`, ``kd2``),
+   * path B word *F*\ :sub:`B` = *F*\ :sub:`A` + *f*\ :sub:`d`',
+   * differential phase *φ*' = *φ* + term(*e*\ :sub:`d`, ``kd1``),
+   * code word *G*' = *G* + term(*e*\ :sub:`k`, ``kk``).
+
+   A shift of 31 opens that path of the loop: its term is 0.
+
+6. Next phasor: *rc*' = round(32767 · cos(2π(*i* + 0.5)/256)) and
+   *rs*' = round(32767 · sin(2π(*i* + 0.5)/256)) with *i* = *φ*'[31:24]. No entry
+   is a tie.
+7. Powers, unsigned, with squares of the scaled 18-bit values:
+   *p*\ :sub:`X` = (I\ :sub:`PX`\ :sup:`2` + Q\ :sub:`PX`\ :sup:`2`) >> 16 and
+   *n*\ :sub:`X` = (d\ :sub:`I`\ :sup:`2` + d\ :sub:`Q`\ :sup:`2`) >> 16 with
+   d\ :sub:`I` = (I\ :sub:`EX` - I\ :sub:`LX`) >>> 1, d\ :sub:`Q` alike, for path X
+   unrotated. Averages *S*\ :sub:`X`' = *S*\ :sub:`X` - (*S*\ :sub:`X` >> 4) + *p*\ :sub:`X`,
+   *N*\ :sub:`X`' = *N*\ :sub:`X` - (*N*\ :sub:`X` >> 4) + *n*\ :sub:`X`.
+8. Weights for the next update: *w*\ :sub:`X`' = min(65535,
+   floor(*S*\ :sub:`X`' · 256 / max(*N*\ :sub:`X`', 1))), from two radix-4
+   dividers.
+
+The NCO bus then writes *F*\ :sub:`A`, *F*\ :sub:`B`, *G*' and the status words
+(interface specification, channel status) to the channel. The three NCO words
+take effect together in cycle *j* = 29.
+
+Initial contexts
+~~~~~~~~~~~~~~~~
+
+In an init slot the contexts become *F*\ :sub:`c` = ``CARRIER_SEED``, *φ* = 0,
+*f*\ :sub:`d` = 0, (*rc*, *rs*) = the table entry for *i* = 0, *G* =
+``CODE_RATE_SEED``, *S* = *N* = 0 for both paths and *w*\ :sub:`A` =
+*w*\ :sub:`B` = 256. The channel already runs on its seeds, so no NCO word is
+written.
+
+Context layout
+~~~~~~~~~~~~~~
+
+Channel *c* uses words 16\ *c* to 16\ *c* + 15 of each context SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Word
+     - Content
+   * - ``u_ctx_carrier``
+     - 0, 1, 2, 3
+     - *F*\ :sub:`c`, *φ*, *f*\ :sub:`d`, {*rc*, *rs*}
+   * - ``u_ctx_code``
+     - 0
+     - *G*
+   * - ``u_ctx_power``
+     - 0, 1, 2, 3, 4
+     - *S*\ :sub:`A`, *N*\ :sub:`A`, *S*\ :sub:`B`, *N*\ :sub:`B`,
+       {*w*\ :sub:`A`, *w*\ :sub:`B`}
+
+Slot table
+~~~~~~~~~~
+
+The loop processor's own schedule (every use of the dump bus, the NCO bus, both
+multipliers, both dividers and each context port) is given in the document
+"Malvern-DVC loop processor slot table". Assertions in ``dvc_loop`` check that
+no resource is used twice in one cycle.
+
+Measurement
+-----------
+
+Snapshot and records
+~~~~~~~~~~~~~~~~~~~~
+
+The strobe of cycle *s* reaches the measurement writer in cycle *s* + 2. If the
+writer is busy with the previous epoch, the strobe is ignored and counted. If no
+bank is free, the epoch is dropped and counted. Otherwise every channel loads its
+snapshot registers in cycle *s* + 3 with the code phase *C*, chip and epoch
+counters and both carrier phases of that cycle, which belong to the sample in
+its input register, and the writer claims the lower-numbered free bank.
+
+The snapshots stay frozen until the writer has read every channel. Each channel's
+record is read in the channel's first slot that starts in cycle *s* + 4 or
+later, one word per cycle (slot cycles 8 to 23), and written to the bank. The
+header is written with the first record. After the last record the bank is
+handed to software and ``irq`` rises if it is enabled. The bank holds the
+records as the interface specification lays them out.
+
+Because the snapshot holds the code state of the sample in the input register
+three cycles before it reaches the accumulator, the bench finds the sample
+latency as *s* + 6 - *t* - *D*, where *t* is the pin sample whose generator code
+state equals the snapshot.
+
+Bank hand-over
+~~~~~~~~~~~~~~
+
+Each bank's ownership is a level on each side with a four-phase hand-over: the
+core raises ``ready`` when a bank is full, the APB side takes ownership and
+raises the interrupt, software writes ``BANK_RELEASE``, the APB side raises
+``ack``, the core drops ``ready``, the APB side drops ``ack``, and the bank is
+free again when the core sees ``ack`` low. A read of a bank that software does
+not own ends with ``apb_pslverr``, so the core never writes a word that software
+reads. A release takes effect in the core within 8 core cycles of the APB
+write's completion.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` each reset their own domain. Each is asserted
+asynchronously and released through ``dvc_reset_sync`` (two stages) on its own
+clock. In ``test_mode`` the synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - Core reset alone
+     - APB reset alone
+   * - core registers, channels, contexts
+     - reset; contexts cleared by the sweep, first slot in cycle 256
+     - run on
+   * - ``DESKEW``, ``DSP_CONFIG``, ``LOOP_GAIN``, seeds
+     - reset to 0
+     - kept
+   * - APB-side registers (``IRQ_ENABLE``)
+     - kept
+     - reset
+   * - banks
+     - both returned to the core, records lost
+     - both returned to the core
+   * - ``irq``
+     - cleared
+     - cleared
+   * - bridge transfer in flight
+     - ended with ``apb_pslverr``, no effect
+     - completed or not started in the core, never changed into another
+       access; address, data and direction registers are not reset
+   * - core-in-reset flag
+     - set asynchronously, released two ``apb_clk`` edges after the core's
+       own reset ends
+     - reset to set, then follows the core
+
+While the core-in-reset flag is set, every pending or new APB access except
+``ID`` and ``GSTATUS`` ends with ``apb_pslverr`` and has no effect, so even a
+core reset shorter than an ``apb_clk`` period is seen. An access in the first
+``apb_clk`` cycle after ``core_rst_n`` rises therefore ends with
+``apb_pslverr``. During the APB side's own reset ``apb_pready`` is low, so an
+access that starts in the first cycle after ``apb_rst_n`` rises waits until
+the APB logic leaves reset and then completes normally.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - 9.775 ns
+     - 40 ns
+     - 0.3 / 0.05 ns
+   * - ``apb_clk``
+     - 20 ns, asynchronous
+     - 40 ns, in phase with ``core_clk``
+     - 0.6 / 0.05 ns
+
+In ``func`` (``scan_en`` = 0, ``test_mode`` = 0) the clocks are asynchronous,
+and every crossing is a synchronizer or held data qualified by one. The SDC
+bounds each crossing by one core period. Timing is signed off at the slow
+corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner.
+
+Each channel has one clock gate (sg13g2_slgcp_1) whose enable is the channel's
+run state and whose test enable is ``scan_en``. Full scan uses 8 chains; the
+design has no latch outside the clock gates.
+
+Signal generator of the testbench
+---------------------------------
+
+The testbench drives both paths from one deterministic generator. For path X,
+pin sample *t* is
+
+  *x*\ :sub:`X`\ (*t*) = clamp\ :sub:`-8..7`\ (round(*a*\ :sub:`X` · *c*\ (*t* - δ\ :sub:`X`) ·
+  cos(2π θ\ :sub:`X`\ (*t*) / 2\ :sup:`32`) + *n*\ :sub:`X`\ (*t*)))
+
+where *c* is the C/A code (±1) of the satellite's PRN timed by a code NCO of the
+same arithmetic as the channel's, δ\ :sub:`X` the path delay in samples,
+θ\ :sub:`X` a 32-bit carrier phase that advances by the path's frequency word
+(IF plus Doppler) and starts at the path's phase offset, and *n* noise from a
+32-bit LFSR (x\ :sup:`32` + x\ :sup:`22` + x\ :sup:`2` + x + 1) mapped to a
+triangular distribution of the chosen amplitude. Several satellites add.
+
+Size
+----
+
+The estimates of the plan were 3,000 cells a channel, 5,500 for the loop
+processor and 2,500 for the rest. The measured figures of the first synthesis
+are given in the run records.
