@@ -215,7 +215,8 @@ Header:
    * - 2
      - ``STROBE_COUNT`` at the strobe (before this one is counted)
    * - 3
-     - *D* of path A [12:0] and of path B [28:16] in use at the strobe
+     - ``DESKEW`` as this strobe takes it: *D* of path A [12:0] and of path B
+       [28:16]
    * - 4
      - [3:0] ``NUM_CHANNELS``, [24:16] running channels at the strobe
    * - 5 to 15
@@ -319,6 +320,8 @@ Where requests meet
      - dropped and counted; no snapshot
    * - APB read of an unowned bank
      - ``apb_pslverr``, data 0
+   * - APB write to a bank window
+     - ignored while software owns the bank, ``apb_pslverr`` otherwise
    * - any access while the core-in-reset flag is set (``ID`` and ``GSTATUS``
        aside)
      - ``apb_pslverr``, no effect

@@ -40,7 +40,7 @@ Units
      - packer, RM_IHPSG13_2P_1024x32_c2_bm_bist (write port A, read port B, both
        on ``core_clk``), read register, unpacker, deskew change logic
    * - ``dvc_channel``
-     - ``u_ch_0`` to ``u_ch_7``
+     - ``g_ch[0].u_ch`` to ``g_ch[5].u_ch``
      - seed and control registers, two carrier NCOs, code NCO, C/A generator,
        12 accumulators of 24 bits, dump, snapshot and status registers, phase
        step multiplier, clock gate
@@ -61,8 +61,9 @@ Units
      - ``dvc_sram_2p_1024x32``, ``dvc_sram_1p_256x32``, ``dvc_sram_2p_512x32``,
        ``dvc_clock_gate`` (sg13g2_slgcp_1), ``dvc_sync``, ``dvc_reset_sync``
 
-``NUM_CHANNELS`` is the top-level parameter. It was set to 8 at the first
-synthesis; the size section gives the measured figures.
+``NUM_CHANNELS`` is the top-level parameter. It is 6, the value in the
+accepted range of 6 to 9 that comes nearest the planned 32,000 cells; the size
+section gives the measured figures.
 
 Time and numbering
 ------------------
@@ -168,7 +169,10 @@ changes too. Writes of *D* above 8184 are stored as 8184.
 Changing D
 ~~~~~~~~~~
 
-A new *D* (register ``DESKEW``) is taken at every epoch strobe. For the strobe
+A new *D* (register ``DESKEW``) is taken at every epoch strobe, whether the
+strobe is accepted, ignored or dropped. Software changes ``DESKEW`` again only
+after the switch of the previous change, that is 48 cycles or more after its
+strobe; the outcome of an earlier second change is not specified. For the strobe
 of cycle *s*, the deskew reads the register in cycle *s* + 2. If the value
 differs from the *D* in use, the unpacker switches at the first cycle *c* ≥
 *s* + 40 with (*c* - 15 - *D*\ :sub:`new`) mod 8 = 0. From cycle *c* on it
@@ -285,15 +289,19 @@ its clock gate, clears its status registers and is armed. When the stream time
 of its input register equals ``START_COUNT`` (cycle *u* = ``START_COUNT`` + 17)
 it starts: *P*\ :sub:`A` = *P*\ :sub:`B` = 0, *F*\ :sub:`A` = *F*\ :sub:`B` =
 ``CARRIER_SEED``, *C* = ``CODE_PHASE_SEED``, *G* = ``CODE_RATE_SEED``, the
-generator at chip 0 with the previous chip 0, chip and epoch counters at 0, and
-the accumulators count from the sample of that cycle. The start command also
-sets the init-pending flag, so that the loop processor writes the channel's
-initial contexts in its next slot. ``START_COUNT`` must lie at least 64 cycles
+generator at chip 0 with the previous chip taken as value 0 (+1), chip and
+epoch counters at 0, and the accumulators count from the sample of that cycle.
+The start command also sets the init-pending flag, so that the loop processor
+writes the channel's initial contexts in its next slot, and clears the
+dump-pending flag and the status words. A start on a running channel re-arms
+it. ``START_COUNT`` must lie at least 64 cycles
 ahead of the command; a count already passed is reached only after *S* wraps.
 
 ``CTRL.stop`` lets the channel finish its code epoch. It closes the clock gate
 in the cycle after that epoch's dump, and the dump is left unprocessed. A
-stopped channel keeps its registers; its record shows it inactive.
+stopped channel keeps its registers; its record shows it inactive. A stop on
+an armed channel that has not started yet disarms it at once, and a stop on an
+idle channel is ignored.
 
 Loop processor
 --------------
@@ -330,11 +338,15 @@ Observable cycles of a slot:
        ``tag_prompt`` = *S* of cycle 7
    * - 8 to 23
      - record word *w* read from the channel in cycle 8 + *w*
-   * - 20 to 28
-     - NCO bus writes of the new words and status
+   * - 19 to 28
+     - NCO bus writes of the new words and status; commit in cycle 27
    * - 29
      - first cycle in which the NCOs use the new words; ``tag_nco`` = *S* of
        cycle 29
+
+Every status word of an updated channel changes after slot cycle 23, so a
+record read in the slot that also updates the channel shows the channel before
+that update.
 
 The update interval, ``tag_dump`` of one channel's update minus that of the
 update in the slot before, is 32 cycles. The combining latency,
@@ -348,7 +360,11 @@ All values are two's complement unless marked unsigned. ``sat18`` saturates to
 18 bits, ``>>>`` shifts arithmetically (toward minus infinity), and 32-bit
 results wrap.
 
-1. Scale every dump value: *v* = sat18(dump >>> ``DUMP_SHIFT``).
+1. Scale every dump value: *v* = sat18(dump >>> ``DUMP_SHIFT``). The shift and
+   saturation sit between the dump bus and its capture register. The plan
+   asked for only an AND-OR select on the bus, but with two multipliers the
+   eight prompt products fit slot cycles 2 to 5 only if the capture register
+   already holds scaled values.
 2. Rotate path B by the stored phasor (*rc*, *rs*), Q15: for each tap,
    I\ :sub:`B'` = sat18((I\ :sub:`B` · *rc* + Q\ :sub:`B` · *rs*) >>> 15),
    Q\ :sub:`B'` = sat18((Q\ :sub:`B` · *rc* - I\ :sub:`B` · *rs*) >>> 15).
@@ -438,8 +454,8 @@ Snapshot and records
 
 The strobe of cycle *s* reaches the measurement writer in cycle *s* + 2. If the
 writer is busy with the previous epoch, the strobe is ignored and counted. If no
-bank is free, the epoch is dropped and counted. Otherwise every channel loads its
-snapshot registers in cycle *s* + 3 with the code phase *C*, chip and epoch
+bank is free, the epoch is dropped and counted. Otherwise every running channel
+loads its snapshot registers in cycle *s* + 3 with the code phase *C*, chip and epoch
 counters and both carrier phases of that cycle, which belong to the sample in
 its input register, and the writer claims the lower-numbered free bank.
 
@@ -503,7 +519,7 @@ clock. In ``test_mode`` the synchronizers are bypassed.
    * - core-in-reset flag
      - set asynchronously, released two ``apb_clk`` edges after the core's
        own reset ends
-     - reset to set, then follows the core
+     - kept; it follows the core alone
 
 While the core-in-reset flag is set, every pending or new APB access except
 ``ID`` and ``GSTATUS`` ends with ``apb_pslverr`` and has no effect, so even a
@@ -541,6 +557,20 @@ Each channel has one clock gate (sg13g2_slgcp_1) whose enable is the channel's
 run state and whose test enable is ``scan_en``. Full scan uses 8 chains; the
 design has no latch outside the clock gates.
 
+SRAM clocks
+~~~~~~~~~~~
+
+Every SRAM input comes from a register and every read port feeds a register at
+the macro. The macros' input hold at the slow corner (1.08 ns on address and
+data) is larger than a register's clock-to-output, so each ``core_clk`` macro is
+clocked from an earlier point of the tree. The document "Malvern-DVC SRAM
+timing" derives the lead from the kit's Liberty: 1.00 to 1.30 ns at the slow
+corner, more than the plan's 0.7 ns. The measurement buffer's read port is
+clocked on the falling edge of ``apb_clk`` by an inverter in its wrapper: the
+address registered at the end of the setup phase is read half a cycle later,
+and ``apb_prdata`` loads at the next rising edge, which keeps one wait state
+and meets hold without a lead.
+
 Signal generator of the testbench
 ---------------------------------
 
@@ -560,6 +590,12 @@ triangular distribution of the chosen amplitude. Several satellites add.
 Size
 ----
 
-The estimates of the plan were 3,000 cells a channel, 5,500 for the loop
-processor and 2,500 for the rest. The measured figures of the first synthesis
-are given in the run records.
+The plan estimated 3,000 cells a channel, 5,500 for the loop processor and
+2,500 for the rest. The first synthesis of the full RTL (8 channels, the delay
+script of the flow's synthesis) gave about 8,500 cells a channel, 12,600 for
+the loop processor and 3,500 for the rest. A channel holds about 1,690 flops
+(accumulators and dump registers 576, snapshot 122, status words and NCO shadows
+288, seeds 133, phase step multipliers 132), and the kit has no enable flop or
+full adder cell, so each loaded register costs a multiplexer. With 6 channels
+the block comes nearest the planned 32,000 cells, at about 67,000 cells
+before buffering; the run records give the exact figures of each run.

@@ -1,0 +1,498 @@
+Malvern-DVC loop processor slot table
+=====================================
+
+The loop processor ``dvc_loop`` works through a fixed 32-cycle slot per
+channel. Every use of a shared resource (dump bus, NCO bus, the two
+multipliers, the two dividers, the three context ports and the loop filter
+adder) sits at a fixed slot cycle *j*, whatever the channel and whatever the
+data. The slot kinds, the observable cycles and the update arithmetic are those
+of the Malvern-DVC specification, section "Loop processor". This document gives
+the internal schedule and shows that it fits.
+
+Conventions
+-----------
+
+A bus or port use "in cycle *j*" means that the loop processor's registers
+drive it during cycle *j*. The dump bus is captured at the end of that cycle.
+A context read in cycle *j* is at the macro register in cycle *j* + 2, which is
+where the loop filter and the averages take it. The phasor and the weights, which
+feed the multipliers, pass a second register and are in it from cycle *j* + 3.
+A multiplier pair loads its operand registers at the end of cycle *m* - 1,
+multiplies in cycle *m* and registers both products at the end of it. The
+single product adder sums the pair in cycle *m* + 1.
+
+Update slot
+-----------
+
+The flags are sampled in cycle 0. The table lists what each resource does in
+an update slot. Cycles that are not listed are idle for every resource. Reads
+marked "next" fetch words of the channel of the following slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 18 16 16 13 8 13 10 10
+
+   * - *j*
+     - Dump bus
+     - Multipliers
+     - Product sum
+     - Filter adder
+     - Carrier port
+     - Code port
+     - Power port
+     - Dividers
+     - NCO bus
+   * - 0
+     -
+     -
+     -
+     -
+     -
+     -
+     - R *w*\ :sub:`A`, *w*\ :sub:`B`
+     -
+     -
+   * - 1
+     - prompt, ``dump_ack``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 2
+     - early
+     - P rotate I
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 3
+     - late
+     - P rotate Q
+     - I\ :sub:`B'P`
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 4
+     -
+     - P weight I
+     - Q\ :sub:`B'P`
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 5
+     -
+     - P weight Q
+     - I\ :sub:`CP`
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 6
+     -
+     - signal A
+     - Q\ :sub:`CP`
+     -
+     - R *F*\ :sub:`c`
+     -
+     - R *S*\ :sub:`A`
+     -
+     -
+   * - 7
+     -
+     - signal B
+     - *p*\ :sub:`A`
+     - *e*\ :sub:`c` to error register
+     -
+     -
+     - R *S*\ :sub:`B`
+     -
+     -
+   * - 8
+     - record 0
+     - phase error
+     - *p*\ :sub:`B`
+     - *F*\ :sub:`c`'
+     - R *φ*
+     -
+     -
+     - A dividend
+     -
+   * - 9
+     - record 1
+     - E rotate I
+     - *e*\ :sub:`d`
+     - *F*\ :sub:`A`
+     - R *f*\ :sub:`d`
+     -
+     - W *S*\ :sub:`A`'
+     - B dividend
+     -
+   * - 10
+     - record 2
+     - E rotate Q
+     - I\ :sub:`B'E`
+     - *φ*'
+     - W *F*\ :sub:`c`'
+     -
+     - W *S*\ :sub:`B`'
+     -
+     -
+   * - 11
+     - record 3
+     - E weight I
+     - Q\ :sub:`B'E`
+     - *f*\ :sub:`d`', table *rc*'
+     - W *φ*'
+     -
+     -
+     -
+     -
+   * - 12
+     - record 4
+     - E weight Q
+     - I\ :sub:`CE`
+     - table *rs*'
+     - W *f*\ :sub:`d`'
+     -
+     -
+     -
+     -
+   * - 13
+     - record 5
+     - noise A
+     - Q\ :sub:`CE`
+     -
+     - W {*rc*', *rs*'}
+     -
+     - R *N*\ :sub:`A`
+     -
+     -
+   * - 14
+     - record 6
+     - noise B
+     - *n*\ :sub:`A`
+     -
+     -
+     -
+     - R *N*\ :sub:`B`
+     -
+     -
+   * - 15
+     - record 7
+     - L rotate I
+     - *n*\ :sub:`B`
+     -
+     -
+     -
+     -
+     - A divisor
+     -
+   * - 16
+     - record 8
+     - L rotate Q
+     - I\ :sub:`B'L`
+     -
+     -
+     -
+     - W *N*\ :sub:`A`'
+     - A 3Y, B divisor
+     -
+   * - 17
+     - record 9
+     - L weight I
+     - Q\ :sub:`B'L`
+     -
+     -
+     -
+     - W *N*\ :sub:`B`'
+     - B 3Y
+     -
+   * - 18
+     - record 10
+     - L weight Q
+     - I\ :sub:`CL`
+     - *F*\ :sub:`A` out
+     -
+     -
+     -
+     - step 1
+     -
+   * - 19
+     - record 11
+     -
+     - Q\ :sub:`CL`, then (I\ :sub:`CE` - I\ :sub:`CL`) >>> 1
+     - *F*\ :sub:`B`
+     -
+     -
+     -
+     - step 2
+     - *F*\ :sub:`A`
+   * - 20
+     - record 12
+     -
+     -
+     - prompt out
+     -
+     -
+     -
+     - step 3
+     - *F*\ :sub:`B`
+   * - 21
+     - record 13
+     - code error
+     -
+     - tags out
+     -
+     - R *G*
+     -
+     - step 4
+     - status 8
+   * - 22
+     - record 14
+     -
+     - *e*\ :sub:`k`
+     - weights out
+     -
+     -
+     -
+     - step 5
+     - status 9
+   * - 23
+     - record 15
+     -
+     -
+     - *G*'
+     -
+     -
+     -
+     - step 6
+     - status 11
+   * - 24
+     -
+     -
+     -
+     - *φ*' out
+     -
+     - W *G*'
+     -
+     - step 7
+     - *G*
+   * - 25
+     -
+     -
+     -
+     - *f*\ :sub:`d`' out
+     -
+     -
+     -
+     - step 8
+     - status 14
+   * - 26
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - quotients
+     - status 15
+   * - 27
+     -
+     -
+     -
+     - *S* + 2 out
+     -
+     -
+     - W *w*\ :sub:`A`', *w*\ :sub:`B`'
+     -
+     - commit
+   * - 28
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``tag_nco``
+   * - 30
+     -
+     -
+     -
+     -
+     - R *rc*, *rs* (next)
+     -
+     -
+     -
+     -
+
+The record reads of cycles 8 to 23 take place in any slot whose channel has a
+record due, whether it updates, initializes or does neither. The NCO bus goes
+only to the slot's own channel, and only in an update slot.
+
+The multiplier pairs are these (P, E and L are the prompt, early and late taps,
+all values scaled to 18 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Multiplier 0
+     - Multiplier 1
+     - Product sum
+   * - rotate I
+     - I\ :sub:`B` · *rc*
+     - Q\ :sub:`B` · *rs*
+     - sat18((*p*\ :sub:`0` + *p*\ :sub:`1`) >>> 15)
+   * - rotate Q
+     - I\ :sub:`B` · *rs*
+     - Q\ :sub:`B` · *rc*
+     - sat18((*p*\ :sub:`1` - *p*\ :sub:`0`) >>> 15)
+   * - weight I
+     - I\ :sub:`B'` · *w*\ :sub:`B`
+     - I\ :sub:`A` · *w*\ :sub:`A`
+     - sat18((*p*\ :sub:`0` + *p*\ :sub:`1`) >>> 16)
+   * - weight Q
+     - Q\ :sub:`B'` · *w*\ :sub:`B`
+     - Q\ :sub:`A` · *w*\ :sub:`A`
+     - sat18((*p*\ :sub:`0` + *p*\ :sub:`1`) >>> 16)
+   * - signal A, B
+     - I\ :sub:`PX` · I\ :sub:`PX`
+     - Q\ :sub:`PX` · Q\ :sub:`PX`
+     - (*p*\ :sub:`0` + *p*\ :sub:`1`) >> 16
+   * - phase error
+     - I\ :sub:`AP` · Q\ :sub:`B'P`
+     - Q\ :sub:`AP` · I\ :sub:`B'P`
+     - *p*\ :sub:`0` - *p*\ :sub:`1`
+   * - noise A, B
+     - d\ :sub:`I` · d\ :sub:`I`
+     - d\ :sub:`Q` · d\ :sub:`Q`
+     - (*p*\ :sub:`0` + *p*\ :sub:`1`) >> 16
+   * - code error
+     - ((I\ :sub:`CE` - I\ :sub:`CL`) >>> 1) · I\ :sub:`CP`
+     - ((Q\ :sub:`CE` - Q\ :sub:`CL`) >>> 1) · Q\ :sub:`CP`
+     - *p*\ :sub:`0` + *p*\ :sub:`1`
+
+The loop filter adder computes *F*\ :sub:`c`', *F*\ :sub:`A`, *φ*',
+*f*\ :sub:`d`', *F*\ :sub:`B` and *G*' in the cycles shown, each with one term
+from the shifter in front of it. Entries marked "out" pass a word to the NCO
+bus register with a zero term, in the cycle before that word is on the bus.
+The averages *S*' and *N*' are formed from the macro register and the power sum
+in cycles 8, 9, 15 and 16, and go to the power port and to the dividers at once.
+
+Init slot
+---------
+
+An init slot reads the seeds over the dump bus in cycle 1, with ``init_ack``,
+and writes the initial contexts. The phasor table supplies the entry for
+*i* = 0 in cycles 3 and 4. Nothing else is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - *j*
+     - Dump bus
+     - Carrier port
+     - Code port
+     - Power port
+   * - 1
+     - seeds, ``init_ack``
+     -
+     -
+     -
+   * - 2
+     -
+     - W *F*\ :sub:`c` = ``CARRIER_SEED``
+     - W *G* = ``CODE_RATE_SEED``
+     - W *S*\ :sub:`A` = 0
+   * - 3
+     -
+     - W *φ* = 0
+     -
+     - W *N*\ :sub:`A` = 0
+   * - 4
+     -
+     - W *f*\ :sub:`d` = 0
+     -
+     - W *S*\ :sub:`B` = 0
+   * - 5
+     -
+     - W {*rc*, *rs*} for *i* = 0
+     -
+     - W *N*\ :sub:`B` = 0
+   * - 6
+     -
+     -
+     -
+     - W {256, 256}
+
+The weight read in cycle 0 and the phasor read in cycle 30 take place in every
+slot, because they come before the flags are known.
+
+Context sweep
+-------------
+
+After the core reset all three ports write 0 to word *t* in cycle *t*, for
+*t* = 0 to 255, and the first slot starts in cycle 256 with channel 0. The
+phasor read for the first slot would fall in cycle 254 and is left out. This
+is safe because the first slot never updates. A channel starts at least 64
+cycles after its start command and dumps at least 1,023 cycles after that.
+
+Why it fits
+-----------
+
+The combined prompt sets the pace. The bus capture register holds the scaled
+prompt at the end of cycle 1, so the scaling by ``DUMP_SHIFT`` and the
+saturation to 18 bits sit between the dump bus and the capture register, and
+the first rotation pair takes its operands straight from there. Rotation and
+weighting of the prompt need eight products, and the two multipliers give
+exactly eight in cycles 2 to 5. Each pair is summed in the cycle after it, so
+I\ :sub:`B'P` reaches the weighting in cycle 4 and Q\ :sub:`B'P` in cycle 5,
+and the combined prompt register is loaded at the end of cycle 6. This gives
+the specified stages: capture (1), rotation (2), weighting (2) and sum (1).
+
+The rest follows from a few rules.
+
+* The multipliers take one pair per cycle and the product adder sums one pair
+  per cycle, so neither is ever asked for twice. The 18 pairs of an update fill
+  cycles 2 to 18 and 21.
+* The phasor is read in cycle 30 of the slot before and the weights in cycle 0,
+  so both are in their second register before the first pair that needs them
+  (cycles 1 and 3) and no SRAM output reaches a multiplier in the cycle it is
+  read.
+* Each context word is read two cycles before the cycle that uses it and written
+  one cycle after it is formed. The table shows that no port is used twice in a
+  cycle. A word of the slot's channel is always read before it is written, and
+  the reads for the next slot (cycles 30 and 0) address another channel.
+* A divider needs 8 radix-4 steps for a 16-bit quotient. The steps run in
+  cycles 18 to 25, and the weights are written back at the fixed cycle 27.
+  They are next read in cycle 0 of the channel's next slot, at least six
+  slots later.
+* Nothing of a slot runs past cycle 28 except the read for the next slot in
+  cycle 30, so updates of adjacent channels in one round never meet.
+* The NCO bus carries ten transfers in cycles 19 to 28: the three words, six
+  status words and the commit. The commit in cycle 27 puts the new words in use
+  from cycle 29. The channel writes a status word two cycles after its bus
+  cycle, so every status word changes after the record reads of the same slot
+  (cycles 8 to 23). A record read in an update slot therefore shows the channel
+  as it was before that update.
+
+Assertions in ``dvc_loop`` check in simulation that no multiplier pair,
+divider, context port, dump bus or NCO bus cycle is requested twice.

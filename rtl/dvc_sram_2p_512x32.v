@@ -1,0 +1,55 @@
+// Measurement buffer macro: port A writes on core_clk, port B reads on apb_clk
+module dvc_sram_2p_512x32 (
+    input  wire        write_clk,
+    input  wire        write_en,
+    input  wire [8:0]  write_addr,
+    input  wire [31:0] write_data,
+    input  wire        read_clk,
+    input  wire        read_en,
+    input  wire [8:0]  read_addr,
+    output wire [31:0] read_data
+);
+
+    // Port B samples on the falling edge of apb_clk. A read addressed at the end of
+    // the APB setup phase then reaches the prdata register at the next rising edge,
+    // which gives the single wait state, and the macro inputs get half a period of hold.
+    wire read_clk_n = ~read_clk;
+
+    RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+        .A_CLK(write_clk),
+        .A_MEN(write_en),
+        .A_WEN(write_en),
+        .A_REN(1'b0),
+        .A_ADDR(write_addr),
+        .A_DIN(write_data),
+        .A_DLY(1'b1),
+        .A_DOUT(),
+        .A_BM({32{1'b1}}),
+        .A_BIST_CLK(1'b0),
+        .A_BIST_EN(1'b0),
+        .A_BIST_MEN(1'b0),
+        .A_BIST_WEN(1'b0),
+        .A_BIST_REN(1'b0),
+        .A_BIST_ADDR(9'd0),
+        .A_BIST_DIN(32'd0),
+        .A_BIST_BM(32'd0),
+        .B_CLK(read_clk_n),
+        .B_MEN(read_en),
+        .B_WEN(1'b0),
+        .B_REN(read_en),
+        .B_ADDR(read_addr),
+        .B_DIN(32'd0),
+        .B_DLY(1'b1),
+        .B_DOUT(read_data),
+        .B_BM({32{1'b1}}),
+        .B_BIST_CLK(1'b0),
+        .B_BIST_EN(1'b0),
+        .B_BIST_MEN(1'b0),
+        .B_BIST_WEN(1'b0),
+        .B_BIST_REN(1'b0),
+        .B_BIST_ADDR(9'd0),
+        .B_BIST_DIN(32'd0),
+        .B_BIST_BM(32'd0)
+    );
+
+endmodule

@@ -1,0 +1,1142 @@
+// Test sequences and their steps, one sequence per +test name
+
+localparam int PATTERN_REGISTERS = 8;
+
+logic [11:0] pattern_address [PATTERN_REGISTERS];
+logic [31:0] pattern_mask [PATTERN_REGISTERS];
+logic [31:0] pattern_value [PATTERN_REGISTERS];
+
+// Static methods are compiled once each, where Verilator would copy a module task into every caller
+class bench_tests;
+
+  // Write windows
+
+  // DESKEW is read in cycle s + 2 and must land 16 cycles away from it
+  static task write_deskew(int deskew_a, int deskew_b);
+    wait_until_clear(20, BRIDGE_CYCLES + 20);
+    reg_write(ADDR_DESKEW, {3'b000, 13'(deskew_b), 3'b000, 13'(deskew_a)});
+  endtask
+
+  // channel commands and seeds stay clear of snapshots and record reads
+  static task write_channel(int channel, logic [11:0] register, logic [31:0] data);
+    wait_until_clear(WRITER_BUSY, BRIDGE_CYCLES + 20);
+    reg_write(channel_address(channel, register), data);
+  endtask
+
+  static task read_channel_status(int channel, output logic [3:0] status);
+    logic [31:0] data;
+
+    reg_read(channel_address(channel, REG_CTRL), data);
+    status = data[3:0];
+  endtask
+
+  static task expect_channel_status(int channel, logic [3:0] expected, string when);
+    logic [3:0] status;
+
+    read_channel_status(channel, status);
+    if (status !== expected)
+      bench_fail($sformatf("channel %0d CTRL status 0x%0h %s, expected 0x%0h", channel, status, when,
+                           expected));
+  endtask
+
+  static task run_until(longint target);
+    while (!s_valid || s_now() < target) begin
+      if (failed)
+        return;
+      if (s_valid && auto_service && banks_waiting())
+        service_banks();
+      else
+        @(negedge core_clk);
+    end
+  endtask
+
+  // Channel set-up
+
+  // start on a code epoch boundary of satellite i as seen on path A
+  static task align_channel(int i, longint earliest, output longint start_count,
+                            output longint phase_seed, output longint epoch_base);
+    longint k;
+    longint chips;
+    longint m;
+    longint k_m;
+
+    k = earliest - deskew_in_use[0] + tick_zero - path_delay[0] - sat_start[i];
+    chips = code_state(i, k) >>> 32;
+    m = ceil_div(chips, 1023);
+    k_m = ceil_div(m * 1023 * TWO_32 - sat_code_phase[i], sat_code_rate[i]);
+    if (k_m < k) begin
+      m = m + 1;
+      k_m = ceil_div(m * 1023 * TWO_32 - sat_code_phase[i], sat_code_rate[i]);
+    end
+    start_count = k_m + sat_start[i] + path_delay[0] - tick_zero + deskew_in_use[0];
+    phase_seed = code_state(i, k_m) - m * 1023 * TWO_32;
+    epoch_base = m;
+  endtask
+
+  static task write_seeds(int channel, int i, longint earliest, longint code_offset, int sample_offset,
+                          real carrier_offset_hz);
+    longint start_count;
+    longint phase_seed;
+    longint epoch_base;
+    bit [31:0] carrier;
+
+    align_channel(i, earliest, start_count, phase_seed, epoch_base);
+    carrier = sat_carrier[i][0] + carrier_word(carrier_offset_hz) - IF_WORD;
+    write_channel(channel, REG_PRN, 32'(sat_prn[i] - 1));
+    write_channel(channel, REG_CARRIER_SEED, carrier);
+    write_channel(channel, REG_CODE_RATE_SEED, 32'(sat_code_rate[i]));
+    write_channel(channel, REG_CODE_PHASE_SEED, 32'(phase_seed + code_offset));
+    write_channel(channel, REG_START_COUNT, 32'(start_count + sample_offset));
+    aligned[channel] = 1'b0;
+    aligned_satellite[channel] = i;
+    aligned_epoch_base[channel] = epoch_base;
+    aligned_start[channel] = start_count + sample_offset + 17;
+  endtask
+
+  static task start_channel(int channel, int i, longint code_offset, int sample_offset,
+                            real carrier_offset_hz);
+    longint now;
+
+    wait_until_clear(WRITER_BUSY, 8 * BRIDGE_CYCLES + 20);
+    now = s_now();
+    write_seeds(channel, i, now + 8 * BRIDGE_CYCLES + 100, code_offset, sample_offset, carrier_offset_hz);
+    write_channel(channel, REG_CTRL, 32'h1);
+    aligned[channel] = code_loop_open && code_offset == 0 && sample_offset == 0;
+    $display("channel %0d start command done in cycle %0d, first sample in cycle %0d", channel, s_now(),
+             aligned_start[channel]);
+  endtask
+
+  // next dump of a channel from its last record, assuming a steady code rate
+  static function longint predict_dump(int channel, longint after);
+    longint snapshot;
+    longint chip;
+    longint phase;
+    longint rate;
+    longint dump;
+    longint period;
+
+    snapshot = record_strobe[channel] + 3;
+    chip = longint'(record_word[channel][2][9:0]);
+    phase = longint'(record_word[channel][1]);
+    rate = longint'(record_word[channel][7]);
+    dump = snapshot + ceil_div((1023 - chip) * TWO_32 - phase, rate) + 2;
+    period = (1023 * TWO_32) / rate;
+    while (dump < after)
+      dump = dump + period;
+    return dump;
+  endfunction
+
+  // a stop arriving in the dump's cycle waits for the next dump, so keep it well away
+  static task stop_channel(int channel);
+    longint now;
+
+    if (!record_seen[channel])
+      bench_fail($sformatf("bench stops channel %0d before reading one of its records", channel));
+    forever begin
+      wait_until_clear(WRITER_BUSY, BRIDGE_CYCLES + 20);
+      now = s_now();
+      if (predict_dump(channel, now - 80) > now + BRIDGE_CYCLES + 80)
+        break;
+      @(negedge core_clk);
+    end
+    reg_write(channel_address(channel, REG_CTRL), 32'h2);
+  endtask
+
+  static function logic [31:0] loop_gain(int kc1, int kc2, int kd1, int kd2, int kk);
+    return {7'h0, 5'(kk), 5'(kd2), 5'(kd1), 5'(kc2), 5'(kc1)};
+  endfunction
+
+  // Resets
+
+  // keep reset edges off the core_clk edges, where the order against the clock is undefined
+  static task away_from_core_edge();
+    while ($realtime - last_core_edge < 0.4 || last_core_edge + core_half_ns - $realtime < 0.4)
+      #0.5;
+  endtask
+
+  static task release_resets();
+    #(37.0 + real'(seed % 11));
+    away_from_core_edge();
+    core_rst_n = 1'b1;
+    #(13.0 + real'(seed % 7));
+    apb_rst_n = 1'b1;
+    wait (s_valid);
+    wait_cycles(4);
+  endtask
+
+  static task forget_core_state();
+    clear_strobe_schedule();
+    next_epoch = 0;
+    epochs_checked = 0;
+    sw_owned[0] = 1'b0;
+    sw_owned[1] = 1'b0;
+    bank_checked[0] = 1'b0;
+    bank_checked[1] = 1'b0;
+    deskew_in_use[0] = 0;
+    deskew_in_use[1] = 0;
+    forget_records();
+  endtask
+
+  static task pulse_core_reset(real width_ns);
+    forget_core_state();
+    away_from_core_edge();
+    core_rst_n = 1'b0;
+    #(width_ns);
+    away_from_core_edge();
+    core_rst_n = 1'b1;
+  endtask
+
+  // the APB reset hands both banks back to the core
+  static task assert_apb_reset();
+    for (int b = 0; b < 2; b++) begin
+      if (sw_owned[b])
+        model_release_bank(b);
+      sw_owned[b] = 1'b0;
+      bank_checked[b] = 1'b0;
+    end
+    irq_enable_shadow = 1'b0;
+    irq_enable_changed = $realtime;
+    apb_rst_n = 1'b0;
+  endtask
+
+  // Common steps
+
+  static task wait_core_out_of_reset();
+    logic [31:0] status;
+
+    for (int i = 0; i < 20; i++) begin
+      read_gstatus(status);
+      if (!status[0])
+        return;
+    end
+    bench_fail("core-in-reset flag in GSTATUS stays set");
+  endtask
+
+  // core registers, then a first strobe that takes D
+  static task common_setup(int dump_shift, logic [31:0] gains, int deskew_a, int deskew_b, bit irq_on);
+    logic [31:0] data;
+    longint      s;
+
+    wait_core_out_of_reset();
+    reg_read(ADDR_ID, data);
+    if (data !== ID_VALUE)
+      bench_fail($sformatf("ID reads 0x%08h", data));
+    reg_write(ADDR_IRQ_ENABLE, {31'h0, irq_on});
+    poll_gstatus = !irq_on;
+    reg_write(ADDR_DSP_CONFIG, 32'(dump_shift));
+    reg_write(ADDR_LOOP_GAIN, gains);
+    code_loop_open = gains[24:20] == 5'd31;
+    write_deskew(deskew_a, deskew_b);
+
+    s = s_now() + 40;
+    plan_strobe(s);
+    run_until(s + 64);
+    deskew_in_use[0] = deskew_a > 8184 ? 8184 : deskew_a;
+    deskew_in_use[1] = deskew_b > 8184 ? 8184 : deskew_b;
+  endtask
+
+  static task finish_test();
+    bit [1:0] owned;
+
+    run_until(last_strobe() + WRITER_BUSY + 60);
+    for (int i = 0; i < 30 && next_epoch < model_epochs_done(); i++) begin
+      service_banks();
+      wait_cycles(100);
+    end
+    if (next_epoch != model_epochs_done())
+      bench_fail($sformatf("the model completed %0d epochs, software was handed %0d",
+                           model_epochs_done(), next_epoch));
+    owned = {sw_owned[1], sw_owned[0]};
+    if (owned != 2'b00)
+      release_banks(owned);
+    check_strobe_count();
+    if (epochs_checked == 0)
+      bench_fail("no epoch was checked");
+  endtask
+
+  static task plan_strobes(longint first, int count, int gap_low, int gap_high, ref longint times [$]);
+    longint s;
+
+    s = first;
+    for (int k = 0; k < count; k++) begin
+      plan_strobe(s);
+      times.push_back(s);
+      s = s + longint'(random_range(gap_low, gap_high));
+    end
+  endtask
+
+  static task wait_s(longint s);
+    while (!s_valid || s_now() < s)
+      @(negedge core_clk);
+  endtask
+
+  // the generator's path delay changes from pin sample p on
+  static task schedule_delay(int path, longint pin_sample, longint delay);
+    fork
+      begin
+        automatic int     fork_path = path;
+        automatic longint fork_sample = pin_sample;
+        automatic longint fork_delay = delay;
+        wait_s(fork_sample - 1);
+        path_delay[fork_path] = fork_delay;
+      end
+    join_none
+  endtask
+
+  static function longint deskew_switch_cycle(longint s, longint new_deskew);
+    longint c;
+
+    c = s + 40;
+    while ((c - 15 - new_deskew) % 8 != 0)
+      c++;
+    return c;
+  endfunction
+
+  // new D at strobe s, with the generator delay moved so that the stream stays continuous
+  static task step_deskew(longint s, int new_a, int new_b);
+    longint pin_sample;
+
+    write_deskew(new_a, new_b);
+    if (new_a != deskew_in_use[0]) begin
+      pin_sample = deskew_switch_cycle(s, new_a) - 15 - new_a;
+      schedule_delay(0, pin_sample, path_delay[0] - (new_a - deskew_in_use[0]));
+    end
+    if (new_b != deskew_in_use[1]) begin
+      pin_sample = deskew_switch_cycle(s, new_b) - 15 - new_b;
+      schedule_delay(1, pin_sample, path_delay[1] - (new_b - deskew_in_use[1]));
+    end
+    deskew_in_use[0] = new_a;
+    deskew_in_use[1] = new_b;
+  endtask
+
+  static task print_figures();
+    int sample_latency;
+
+    if (update_interval_count == 0)
+      bench_fail("no pair of channels was updated in consecutive slots");
+    if (combine_latency_count == 0)
+      bench_fail("no update reached a record");
+    if (sample_latency_count[0] == 0 || sample_latency_count[1] == 0)
+      bench_fail("no aligned snapshot for the sample latency");
+    sample_latency = sample_latency_max[0] > sample_latency_max[1] ? sample_latency_max[0]
+                                                                   : sample_latency_max[1];
+    $display("update interval %0d to %0d cycles over %0d pairs", update_interval_min, update_interval_max,
+             update_interval_count);
+    $display("combining latency %0d to %0d cycles over %0d updates", combine_latency_min,
+             combine_latency_max, combine_latency_count);
+    $display("sample latency path A %0d to %0d, path B %0d to %0d cycles over %0d snapshots",
+             sample_latency_min[0], sample_latency_max[0], sample_latency_min[1], sample_latency_max[1],
+             sample_latency_count[0]);
+    $display("FIGURE update_interval_cycles %0d", update_interval_max);
+    $display("FIGURE sample_latency_cycles %0d", sample_latency);
+    $display("FIGURE combine_latency_cycles %0d", combine_latency_max);
+  endtask
+
+  static function int satellite_prn(int i);
+    return 1 + (seed * 11 + i * 5) % 32;
+  endfunction
+
+  // four satellites with fast codes, as the workload uses them
+  static task four_satellites(real amplitude_a, real amplitude_b);
+    longint rates [4] = '{64'hC000_0000, 64'hD555_5555, 64'hE38E_38E4, 64'hF800_0000};
+    real    doppler [4] = '{1800.0, -2600.0, 3400.0, -900.0};
+
+    for (int i = 0; i < 4; i++)
+      add_satellite(i, satellite_prn(i), amplitude_a, amplitude_b, -longint'(random_range(0, 200000)),
+                    longint'(random_word()), rates[i], doppler[i], 15.0, random_word(), random_word());
+  endtask
+
+  // Workload: every channel tracking, one stopped and started again
+
+  static task test_workload();
+    longint strobes [$];
+    longint dump;
+    logic [31:0] start_count;
+
+    watchdog_us = 700.0;
+    noise_amplitude = 1.5;
+    path_delay[0] = 0;
+    path_delay[1] = 23 + seed % 17;
+    four_satellites(2.0, 1.7);
+    release_resets();
+    common_setup(0, loop_gain(12, 16, 11, 23, 31), int'(path_delay[1]), 0, 1'b1);
+
+    for (int c = 0; c < channels; c++)
+      start_channel(c, (c / 2) % 4, 0, 0, 0.0);
+    plan_strobes(s_now() + 600, 16, 1400, 2200, strobes);
+
+    run_until(strobes[4] + WRITER_BUSY);
+    stop_channel(5);
+    dump = predict_dump(5, s_now());
+    expect_channel_status(5, 4'b1101, "after the stop command");
+    run_until(dump + 60);
+    expect_channel_status(5, 4'b0000, "after its last dump");
+
+    run_until(strobes[7] + WRITER_BUSY);
+    start_channel(5, 2, 0, 0, 40.0);
+    expect_channel_status(5, 4'b0011, "after the start command");
+    reg_read(channel_address(5, REG_START_COUNT), start_count);
+    run_until(longint'(start_count) + 17 + 40);
+    expect_channel_status(5, 4'b0101, "after its start count");
+
+    finish_test();
+    print_figures();
+  endtask
+
+  // Deskew at both ends of its range, on either path
+
+  static task deskew_ends_phase(int deskew_a, int deskew_b, bit swap_later);
+    longint strobes [$];
+    logic [31:0] data;
+    longint s;
+
+    path_delay[0] = 8184 - longint'(deskew_a);
+    path_delay[1] = 8184 - longint'(deskew_b);
+    common_setup(0, loop_gain(12, 16, 11, 23, 31), deskew_a == 8184 ? 8191 : deskew_a,
+                 deskew_b == 8184 ? 8191 : deskew_b, 1'b1);
+    reg_read(ADDR_DESKEW, data);
+    if (data[12:0] != 13'(deskew_a) || data[28:16] != 13'(deskew_b))
+      bench_fail($sformatf("DESKEW reads 0x%08h after a write above 8184", data));
+
+    // a strobe while the long path still reads zeros
+    s = s_now() + 3000;
+    plan_strobe(s);
+    run_until(7400);
+    for (int c = 0; c < 4; c++)
+      start_channel(c, c / 2, 0, 0, 0.0);
+    plan_strobes(s_now() + 1800, 4, 1300, 1700, strobes);
+
+    if (swap_later) begin
+      // the largest step of D in both directions
+      run_until(strobes[3] + WRITER_BUSY);
+      write_deskew(deskew_b, deskew_a);
+      s = s_now() + 300;
+      plan_strobe(s);
+      schedule_delay(0, s, path_delay[1]);
+      schedule_delay(1, s, path_delay[0]);
+      for (int c = 0; c < 4; c++)
+        aligned[c] = 1'b0;
+      plan_strobes(s + 1400, 2, 1300, 1500, strobes);
+    end
+    finish_test();
+  endtask
+
+  static task test_deskew_ends();
+    logic [31:0] data;
+
+    watchdog_us = 700.0;
+    noise_amplitude = 1.0;
+    add_satellite(0, satellite_prn(0), 2.2, 2.0, -5000, longint'(random_word()), 64'hF000_0000, 1200.0,
+                  -20.0, random_word(), random_word());
+    add_satellite(1, satellite_prn(1), 2.0, 2.2, -9000, longint'(random_word()), 64'hC800_0000, -3100.0,
+                  10.0, random_word(), random_word());
+    release_resets();
+    deskew_ends_phase(0, 8184, 1'b1);
+
+    pulse_core_reset(40.0);
+    wait (s_valid);
+    wait_core_out_of_reset();
+    reg_read(ADDR_IRQ_ENABLE, data);
+    if (data[0] !== 1'b1)
+      bench_fail("IRQ_ENABLE lost in a core reset");
+    reg_read(ADDR_DESKEW, data);
+    if (data !== 32'h0)
+      bench_fail($sformatf("DESKEW reads 0x%08h after a core reset", data));
+    deskew_ends_phase(8184, 0, 1'b0);
+
+    if (sample_latency_count[0] == 0 || sample_latency_count[1] == 0)
+      bench_fail("no aligned snapshot for the sample latency");
+    $display("sample latency %0d cycles on both paths over %0d snapshots", sample_latency_max[0],
+             sample_latency_count[0]);
+  endtask
+
+  // Steps of D by 1, 2 and 10 samples while the loops track
+
+  static task test_deskew_step();
+    longint strobes [$];
+    int     steps_a [5] = '{101, 101, 111, 110, 110};
+    int     steps_b [5] = '{0, 2, 2, 12, 2};
+    int     magnitude_before [5];
+    int     magnitude_after [5];
+
+    watchdog_us = 700.0;
+    noise_amplitude = 1.2;
+    path_delay[0] = 0;
+    path_delay[1] = 100;
+    for (int i = 0; i < 3; i++)
+      add_satellite(i, satellite_prn(i), 2.4, 2.0, -longint'(random_range(0, 50000)),
+                    longint'(random_word()), 64'hE000_0000 + 64'h0200_0000 * i, 900.0 * (i - 1), 8.0,
+                    random_word(), random_word());
+    release_resets();
+    common_setup(0, loop_gain(12, 16, 11, 23, 23), 100, 0, 1'b1);
+    for (int c = 0; c < 6; c++)
+      start_channel(c, c / 2, 0, 0, 0.0);
+    plan_strobes(s_now() + 600, 15, 1300, 1600, strobes);
+
+    for (int k = 0; k < 5; k++) begin
+      run_until(strobes[2 + 2 * k] + 60);
+      magnitude_before[k] = prompt_magnitude_last[0] + prompt_magnitude_last[2] + prompt_magnitude_last[4];
+      step_deskew(strobes[3 + 2 * k], steps_a[k], steps_b[k]);
+      run_until(strobes[4 + 2 * k] + WRITER_BUSY + 900);
+      magnitude_after[k] = prompt_magnitude_last[0] + prompt_magnitude_last[2] + prompt_magnitude_last[4];
+      $display("D step to A %0d, B %0d: combined prompt |I| %0d before, %0d after", steps_a[k], steps_b[k],
+               magnitude_before[k], magnitude_after[k]);
+      if (magnitude_after[k] < magnitude_before[k] / 4)
+        bench_fail($sformatf("combined prompt drops from %0d to %0d after a step of D", magnitude_before[k],
+                             magnitude_after[k]));
+    end
+    finish_test();
+  endtask
+
+  // Channel starts with Doppler and a code offset while other channels dump
+
+  static task test_channel_start();
+    longint strobes [$];
+    int     target [4] = '{1, 2, 3, 1};
+    longint offset [4] = '{64'h4000_0000, -64'h3000_0000, 64'h2000_0000, 64'h6000_0000};
+    int     sample_offset [4] = '{0, 1, -1, 2};
+    longint dump;
+    longint slot;
+    longint n;
+    int     channel;
+
+    watchdog_us = 700.0;
+    noise_amplitude = 1.2;
+    path_delay[0] = 0;
+    path_delay[1] = 61;
+    add_satellite(0, satellite_prn(0), 2.2, 1.8, -1000, longint'(random_word()), 64'hD000_0000, 500.0, 5.0,
+                  random_word(), random_word());
+    add_satellite(1, satellite_prn(1), 1.8, 1.8, -7000, longint'(random_word()), 64'hE000_0000, 2000.0,
+                  -7.0, random_word(), random_word());
+    add_satellite(2, satellite_prn(2), 1.8, 1.6, -3000, longint'(random_word()), 64'hE800_0000, 3500.0,
+                  3.0, random_word(), random_word());
+    add_satellite(3, satellite_prn(3), 1.6, 1.8, -2000, longint'(random_word()), 64'hF400_0000, -5000.0,
+                  0.0, random_word(), random_word());
+    release_resets();
+    common_setup(1, loop_gain(12, 16, 11, 23, 22), 61, 0, 1'b1);
+    // the last four channels start while the others track one satellite
+    for (int c = 0; c < channels - 4; c++)
+      start_channel(c, 0, 0, 0, 0.0);
+    plan_strobes(s_now() + 500, 3, 1500, 1700, strobes);
+    run_until(strobes[2] + WRITER_BUSY + 900);
+
+    for (int j = 0; j < 4; j++) begin
+      // the started channel's init slot comes in the round that updates the tracking channels
+      channel = channels - 4 + j;
+      dump = predict_dump(0, s_now() + 700);
+      n = ceil_div(dump + 1 - 256, 32);
+      while (n % channels != channel)
+        n++;
+      slot = 256 + 32 * n;
+      write_seeds(channel, target[j], slot + 200, offset[j], sample_offset[j], 60.0);
+      wait_s(slot - 150);
+      reg_write(channel_address(channel, REG_CTRL), 32'h1);
+      if (s_now() > slot - 40)
+        bench_fail("bench was late for the timed start");
+      $display("channel %0d started for the init slot at %0d, channel 0 dumps at %0d", channel, slot, dump);
+      plan_strobes(dump + 700, 1, 0, 0, strobes);
+      run_until(dump + 700 + WRITER_BUSY + 900);
+    end
+    plan_strobes(s_now() + 200, 6, 1300, 1700, strobes);
+    finish_test();
+  endtask
+
+  // Adjacent channels dumping in one round, at drifting offsets
+
+  static task test_adjacent();
+    longint strobes [$];
+    int     offsets [4] = '{0, 1, 13, 33};
+    int     map [8] = '{0, 0, 1, 2, 3, 3, 2, 1};
+    longint phase;
+
+    watchdog_us = 700.0;
+    noise_amplitude = 1.2;
+    path_delay[0] = 0;
+    path_delay[1] = 7;
+    phase = longint'(random_word());
+    for (int i = 0; i < 4; i++)
+      add_satellite(i, satellite_prn(i), 1.6, 1.5, -20000 + offsets[i], phase,
+                    64'hE000_0000 + 64'h0040_0000 * i, 700.0 * i - 1000.0, -4.0, random_word(), random_word());
+    release_resets();
+    common_setup(1, loop_gain(12, 16, 11, 23, 23), 7, 0, 1'b1);
+    for (int c = 0; c < channels; c++)
+      start_channel(c, map[c % 8], 0, 0, 0.0);
+    plan_strobes(s_now() + 400, 14, 1200, 1500, strobes);
+    finish_test();
+    if (update_interval_count < 8)
+      bench_fail($sformatf("only %0d adjacent updates in one round", update_interval_count));
+    $display("%0d adjacent channel pairs updated in consecutive slots", update_interval_count);
+  endtask
+
+  // Strobe pairs one round apart, the first at every slot phase
+
+  static task test_strobe_pairs();
+    longint strobes [$];
+    longint first;
+    longint s;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+
+    watchdog_us = 900.0;
+    noise_amplitude = 1.5;
+    path_delay[0] = 0;
+    path_delay[1] = 3;
+    four_satellites(2.0, 1.7);
+    release_resets();
+    common_setup(0, loop_gain(12, 16, 11, 23, 24), 3, 0, 1'b1);
+    for (int c = 0; c < channels; c++)
+      start_channel(c, (c / 2) % 4, 0, 0, 0.0);
+    run_until(s_now() + 1500);
+
+    count_before = model_strobe_count();
+    for (int phase = 0; phase < 32; phase++) begin
+      // both banks free, so that only the writer decides about the second strobe
+      while (!failed && (model_epochs_done() != next_epoch || sw_owned[0] || sw_owned[1]))
+        run_until(s_now() + 16);
+      first = s_now() + 60;
+      if (first < last_strobe() + WRITER_BUSY + 40)
+        first = last_strobe() + WRITER_BUSY + 40;
+      s = first;
+      while ((s - 256) % (32 * channels) != 32 * (phase % channels) + phase)
+        s++;
+      plan_strobe(s);
+      plan_strobe(s + 32 * channels);
+      run_until(s + 32 * channels + WRITER_BUSY);
+    end
+    finish_test();
+    count_after = model_strobe_count();
+    $display("strobe pairs: %0d second strobes ignored, %0d dropped", count_after[15:0] - count_before[15:0],
+             count_after[31:16] - count_before[31:16]);
+    if (count_after[15:0] == count_before[15:0])
+      bench_fail("no strobe of a pair was ignored");
+  endtask
+
+  // Core reset while software holds a bank, then the APB reset
+
+  static task test_reset_banks();
+    longint strobes [$];
+    logic [31:0] data;
+    logic [31:0] status;
+    bit          slverr;
+    bit          aborted;
+    int          held;
+
+    watchdog_us = 700.0;
+    noise_amplitude = 1.5;
+    path_delay[0] = 0;
+    path_delay[1] = 12;
+    four_satellites(2.0, 1.7);
+    release_resets();
+    common_setup(0, loop_gain(12, 16, 11, 23, 24), 12, 0, 1'b1);
+    for (int c = 0; c < 4; c++)
+      start_channel(c, c, 0, 0, 0.0);
+    plan_strobes(s_now() + 400, 3, 1300, 1500, strobes);
+    run_until(strobes[1] + WRITER_BUSY + 900);
+
+    // hold the bank of the last epoch, then reset the core while the writer fills the other one
+    hold_banks = 1'b1;
+    run_until(strobes[2] + WRITER_BUSY + 100);
+    while (!failed && !(sw_owned[0] || sw_owned[1]))
+      run_until(s_now() + 50);
+    strobes.delete();
+    plan_strobes(s_now() + 100, 1, 0, 0, strobes);
+    wait_s(strobes[0] + 150);
+    if (irq !== 1'b1)
+      bench_fail("irq low while software holds a bank");
+    pulse_core_reset(47.0);
+
+    // an access in the first apb_clk cycle after the core reset ends
+    @(posedge apb_clk);
+    apb_done_time = $realtime;
+    apb_transfer(1'b0, ADDR_LOOP_GAIN, '0, data, slverr, aborted);
+    if (!slverr)
+      bench_fail("access in the first apb_clk cycle after the core reset ends without apb_pslverr");
+    reg_read(ADDR_GSTATUS, status);
+    if (status[9:8] != 2'b00)
+      bench_fail($sformatf("banks 0b%02b still owned by software after the core reset", status[9:8]));
+    if (irq !== 1'b0)
+      bench_fail("irq high after the core reset");
+    wait (s_valid);
+    wait_core_out_of_reset();
+    reg_read_error(12'h800, 1'b1);
+    reg_read_error(12'hC00, 1'b1);
+    reg_read(ADDR_IRQ_ENABLE, data);
+    if (data[0] !== 1'b1)
+      bench_fail("IRQ_ENABLE lost in a core reset");
+    reg_read(ADDR_LOOP_GAIN, data);
+    if (data !== 32'h0)
+      bench_fail($sformatf("LOOP_GAIN reads 0x%08h after the core reset", data));
+    reg_read(channel_address(1, REG_CARRIER_SEED), data);
+    if (data !== 32'h0)
+      bench_fail($sformatf("CARRIER_SEED reads 0x%08h after the core reset", data));
+    reg_read(channel_address(1, REG_CTRL), data);
+    if (data[3:0] !== 4'h0)
+      bench_fail($sformatf("channel 1 CTRL status 0x%0h after the core reset", data[3:0]));
+    check_strobe_count();
+
+    // traffic again, then the APB reset while a bank is held
+    hold_banks = 1'b0;
+    common_setup(0, loop_gain(12, 16, 11, 23, 24), 12, 0, 1'b1);
+    for (int c = 0; c < 4; c++)
+      start_channel(c, c, 0, 0, 0.0);
+    strobes.delete();
+    plan_strobes(s_now() + 400, 3, 1300, 1500, strobes);
+    run_until(strobes[1] + WRITER_BUSY + 900);
+    hold_banks = 1'b1;
+    run_until(strobes[2] + WRITER_BUSY + 100);
+    while (!failed && !(sw_owned[0] || sw_owned[1]))
+      run_until(s_now() + 50);
+    held = int'(sw_owned[0]) + int'(sw_owned[1]);
+
+    @(posedge apb_clk);
+    #3.0;
+    assert_apb_reset();
+    #50.0;
+    apb_rst_n = 1'b1;
+    // an access in the first apb_clk cycle after the APB reset ends
+    @(posedge apb_clk);
+    apb_done_time = $realtime;
+    apb_transfer(1'b0, ADDR_LOOP_GAIN, '0, data, slverr, aborted);
+    if (slverr || aborted || data !== loop_gain(12, 16, 11, 23, 24))
+      bench_fail($sformatf("access after the APB reset: apb_pslverr %0d, data 0x%08h", slverr, data));
+    if (apb_last_waits > BRIDGE_WAIT_MAX + 3)
+      bench_fail($sformatf("access after the APB reset waits %0d cycles", apb_last_waits));
+    reg_read(ADDR_GSTATUS, status);
+    if (status[9:8] != 2'b00)
+      bench_fail($sformatf("banks 0b%02b still owned by software after the APB reset", status[9:8]));
+    reg_read(ADDR_IRQ_ENABLE, data);
+    if (data[0] !== 1'b0)
+      bench_fail("IRQ_ENABLE kept through the APB reset");
+    if (irq !== 1'b0)
+      bench_fail("irq high after the APB reset");
+    reg_read(ADDR_DESKEW, data);
+    if (data !== 32'h0000_000C)
+      bench_fail($sformatf("DESKEW reads 0x%08h after the APB reset", data));
+    $display("APB reset returned %0d held banks", held);
+
+    // epochs go on from where they were
+    hold_banks = 1'b0;
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    strobes.delete();
+    plan_strobes(s_now() + 300, 4, 1300, 1500, strobes);
+    finish_test();
+  endtask
+
+  // Short core reset pulses and APB resets across the phases of apb_clk
+
+  static task set_pattern_addresses();
+    // element by element: Verilator 5.046 drops function results inside an array pattern
+    pattern_address[0] = ADDR_DESKEW;
+    pattern_address[1] = ADDR_DSP_CONFIG;
+    pattern_address[2] = ADDR_LOOP_GAIN;
+    pattern_address[3] = channel_address(0, REG_PRN);
+    pattern_address[4] = channel_address(1, REG_CARRIER_SEED);
+    pattern_address[5] = channel_address(3, REG_CODE_RATE_SEED);
+    pattern_address[6] = channel_address(5, REG_CODE_PHASE_SEED);
+    pattern_address[7] = channel_address(channels - 1, REG_START_COUNT);
+    pattern_mask[0] = 32'h1FFF_1FFF;
+    pattern_mask[1] = 32'h0000_0007;
+    pattern_mask[2] = 32'h01FF_FFFF;
+    pattern_mask[3] = 32'h0000_001F;
+    for (int r = 4; r < PATTERN_REGISTERS; r++)
+      pattern_mask[r] = 32'hFFFF_FFFF;
+  endtask
+
+  static function logic [31:0] pattern_for(int r, int k);
+    logic [31:0] value;
+
+    value = (32'h1357_9BDF * 32'(k + 3) + 32'h0F0F_0F0F * 32'(r)) & pattern_mask[r];
+    if (r == 0)
+      value = value & 32'h0FFF_0FFF;
+    return value;
+  endfunction
+
+  static task write_pattern(int k);
+    for (int r = 0; r < PATTERN_REGISTERS; r++) begin
+      pattern_value[r] = pattern_for(r, k);
+      reg_write(pattern_address[r], pattern_value[r]);
+    end
+  endtask
+
+  static task check_pattern(int changed, logic [31:0] new_value, string when);
+    logic [31:0] data;
+
+    for (int r = 0; r < PATTERN_REGISTERS; r++) begin
+      reg_read(pattern_address[r], data);
+      data = data & pattern_mask[r];
+      if (r == changed && data === new_value)
+        pattern_value[r] = new_value;
+      else if (data !== pattern_value[r])
+        bench_fail($sformatf("register 0x%03h reads 0x%08h %s, expected 0x%08h", pattern_address[r], data,
+                             when, pattern_value[r]));
+    end
+  endtask
+
+  static task sweep_core_pulse(int point, bit write);
+    int          r;
+    logic [31:0] data;
+    logic [31:0] value;
+    bit          slverr;
+    bit          aborted;
+    realtime     start;
+    realtime     pulse;
+    realtime     offset;
+
+    r = point % PATTERN_REGISTERS;
+    value = pattern_for(r, point + 40);
+    offset = 21.0 * point + 0.5;
+    @(posedge apb_clk);
+    start = $realtime;
+    apb_done_time = start;
+    fork
+      apb_transfer(write, pattern_address[r], value, data, slverr, aborted);
+      begin
+        #(offset);
+        forget_core_state();
+        away_from_core_edge();
+        pulse = $realtime;
+        core_rst_n = 1'b0;
+        #3.0;
+        core_rst_n = 1'b1;
+      end
+    join
+    if (apb_last_waits > BRIDGE_WAIT_MAX + 2)
+      bench_fail($sformatf("bridge access waits %0d cycles with a core reset %0.1f ns into it",
+                           apb_last_waits, offset));
+    if (pulse < apb_done_time - 20.0 && !slverr)
+      bench_fail($sformatf("bridge %s completes without apb_pslverr after a core reset %0.1f ns into it",
+                           write ? "write" : "read", offset));
+
+    // the pulse came after the access: access in the first apb_clk cycle after it
+    if (pulse > apb_done_time) begin
+      @(posedge apb_clk);
+      apb_done_time = $realtime;
+      apb_transfer(1'b0, pattern_address[(r + 1) % PATTERN_REGISTERS], '0, data, slverr, aborted);
+      if (!slverr)
+        bench_fail("access in the first apb_clk cycle after a 3 ns core reset ends without apb_pslverr");
+    end
+
+    wait_core_out_of_reset();
+    for (int i = 0; i < PATTERN_REGISTERS; i++)
+      pattern_value[i] = 32'h0;
+    check_pattern(-1, '0, $sformatf("after a core reset %0.1f ns into a bridge %s", offset,
+                                     write ? "write" : "read"));
+  endtask
+
+  static task sweep_apb_reset(int point, bit write);
+    int          r;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    bit          slverr;
+    bit          aborted;
+    realtime     offset;
+
+    r = (point + 3) % PATTERN_REGISTERS;
+    value = pattern_for(r, point + 90);
+    old_value = pattern_value[r];
+    offset = 21.0 * point + 0.5;
+    @(posedge apb_clk);
+    apb_done_time = $realtime;
+    fork
+      apb_transfer(write, pattern_address[r], value, data, slverr, aborted);
+      begin
+        #(offset);
+        assert_apb_reset();
+        #25.0;
+        apb_rst_n = 1'b1;
+      end
+    join
+    if (!aborted && slverr)
+      bench_fail($sformatf("bridge %s ends with apb_pslverr, APB reset %0.1f ns into it",
+                           write ? "write" : "read", offset));
+    if (!aborted && !write && (data & pattern_mask[r]) !== old_value)
+      bench_fail($sformatf("bridge read returns 0x%08h, APB reset %0.1f ns into it", data, offset));
+    if (!aborted && write) begin
+      pattern_value[r] = value;
+      old_value = value;
+    end
+
+    // an access in the first apb_clk cycle after the APB reset ends
+    @(posedge apb_clk);
+    apb_done_time = $realtime;
+    apb_transfer(1'b0, pattern_address[(r + 1) % PATTERN_REGISTERS], '0, data, slverr, aborted);
+    if (slverr || aborted)
+      bench_fail("access in the first apb_clk cycle after the APB reset does not complete");
+    if ((data & pattern_mask[(r + 1) % PATTERN_REGISTERS]) !== pattern_value[(r + 1) % PATTERN_REGISTERS])
+      bench_fail($sformatf("access after the APB reset reads 0x%08h", data));
+    if (apb_last_waits > BRIDGE_WAIT_MAX + 3)
+      bench_fail($sformatf("access after the APB reset waits %0d cycles", apb_last_waits));
+
+    check_pattern(write ? r : -1, value, $sformatf("after an APB reset %0.1f ns into a bridge %s", offset,
+                                                    write ? "write" : "read"));
+    reg_read(ADDR_IRQ_ENABLE, data);
+    if (data !== 32'h0)
+      bench_fail("IRQ_ENABLE kept through the APB reset");
+  endtask
+
+  static task test_reset_sweep();
+    watchdog_us = 700.0;
+    noise_amplitude = 2.0;
+    release_resets();
+    wait_core_out_of_reset();
+    set_pattern_addresses();
+
+    for (int point = 0; point < 20; point++) begin
+      sweep_core_pulse(point, 1'b1);
+      sweep_core_pulse(point, 1'b0);
+    end
+
+    write_pattern(1);
+    for (int point = 0; point < 20; point++) begin
+      sweep_apb_reset(point, 1'b1);
+      sweep_apb_reset(point, 1'b0);
+    end
+    epochs_checked = 0;
+  endtask
+
+  // Bank hand-over, drops, ignored strobes and strobe spacing
+
+  static task test_banks();
+    longint strobes [$];
+    logic [31:0] status;
+    logic [31:0] data;
+    int          spacing [10] = '{1, 2, 100, 250, 270, 280, 286, 292, 300, 330};
+
+    watchdog_us = 900.0;
+    noise_amplitude = 1.5;
+    path_delay[0] = 5;
+    path_delay[1] = 0;
+    four_satellites(2.0, 1.8);
+    release_resets();
+    common_setup(2, loop_gain(12, 16, 11, 23, 24), 0, 5, 1'b0);
+    for (int c = 0; c < 4; c++)
+      start_channel(c, c, 0, 0, 0.0);
+    run_until(s_now() + 800);
+
+    // both banks held, then two dropped epochs
+    hold_banks = 1'b1;
+    plan_strobes(s_now() + 100, 4, 700, 900, strobes);
+    run_until(last_strobe() + WRITER_BUSY + 1500);
+    service_banks();
+    read_gstatus(status);
+    if (status[9:8] != 2'b11)
+      bench_fail($sformatf("GSTATUS banks 0b%02b with both epochs held", status[9:8]));
+    if (irq !== 1'b0)
+      bench_fail("irq high with IRQ_ENABLE clear");
+    check_strobe_count();
+
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    repeat (3) @(posedge apb_clk);
+    if (irq !== 1'b1)
+      bench_fail("irq low with both banks owned and IRQ_ENABLE set");
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+
+    // release bank 1 alone: the next epoch must go there
+    release_banks(2'b10);
+    reg_write(ADDR_BANK_RELEASE, 32'h2);
+    read_gstatus(status);
+    if (status[9:8] != 2'b01)
+      bench_fail($sformatf("GSTATUS banks 0b%02b after releasing bank 1", status[9:8]));
+    plan_strobes(s_now() + 200, 1, 0, 0, strobes);
+    run_until(last_strobe() + WRITER_BUSY + 1500);
+    service_banks();
+    read_gstatus(status);
+    if (status[9:8] != 2'b11)
+      bench_fail($sformatf("GSTATUS banks 0b%02b after a strobe into bank 1", status[9:8]));
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    hold_banks = 1'b0;
+    service_banks();
+    repeat (4) @(posedge apb_clk);
+    read_gstatus(status);
+    if (status[9:8] == 2'b00 && irq !== 1'b0)
+      bench_fail("irq high after every bank was released");
+    reg_read_error(12'h800, 1'b1);
+    reg_read(ADDR_BANK_RELEASE, data);
+    if (data !== 32'h0)
+      bench_fail($sformatf("BANK_RELEASE reads 0x%08h", data));
+
+    // second strobe at growing distance from the first
+    for (int k = 0; k < 10; k++) begin
+      run_until(s_now() + 200);
+      while (!failed && (sw_owned[0] || sw_owned[1] || model_epochs_done() != next_epoch))
+        run_until(s_now() + 16);
+      plan_strobes(s_now() + 100, 2, spacing[k], spacing[k], strobes);
+      run_until(last_strobe() + WRITER_BUSY);
+    end
+
+    // three strobes in consecutive cycles
+    plan_strobes(s_now() + 100, 3, 1, 1, strobes);
+    finish_test();
+  endtask
+
+  // Register map, error responses and the start command
+
+  static task test_registers();
+    longint strobes [$];
+    logic [31:0] data;
+    logic [31:0] sample_before;
+    logic [11:0] unmapped [10] = '{12'h010, 12'h03C, 12'h054, 12'h0FC, 12'h118, 12'h13C, 12'h1FC,
+                                   12'h240, 12'h2E0, 12'h7FC};
+    logic [31:0] start_count;
+
+    watchdog_us = 500.0;
+    noise_amplitude = 1.0;
+    path_delay[0] = 0;
+    path_delay[1] = 9;
+    four_satellites(2.4, 2.0);
+    release_resets();
+    wait_core_out_of_reset();
+
+    // while the core is in reset only ID and GSTATUS answer
+    away_from_core_edge();
+    core_rst_n = 1'b0;
+    forget_core_state();
+    reg_read(ADDR_ID, data);
+    if (data !== ID_VALUE)
+      bench_fail($sformatf("ID reads 0x%08h during the core reset", data));
+    read_gstatus(data);
+    if (!data[0])
+      bench_fail("core-in-reset flag clear during the core reset");
+    reg_read_error(ADDR_DESKEW, 1'b0);
+    reg_write_raw(ADDR_DSP_CONFIG, 32'h7, 1'b1);
+    reg_write_raw(channel_address(4, REG_CTRL), 32'h1, 1'b1);
+    reg_read_error(channel_address(4, REG_CTRL), 1'b0);
+    away_from_core_edge();
+    core_rst_n = 1'b1;
+    wait (s_valid);
+    wait_core_out_of_reset();
+    reg_read(ADDR_DSP_CONFIG, data);
+    if (data !== 32'h0)
+      bench_fail($sformatf("DSP_CONFIG reads 0x%08h after a write during the core reset", data));
+    expect_channel_status(4, 4'b0000, "after a start written during the core reset");
+
+    reg_read(ADDR_ID, data);
+    if (data !== ID_VALUE)
+      bench_fail($sformatf("ID reads 0x%08h", data));
+    reg_write(ADDR_ID, 32'h0);
+    reg_read(ADDR_ID, data);
+    if (data !== ID_VALUE)
+      bench_fail("a write changes ID");
+    reg_write(ADDR_GSTATUS, 32'hFFFF_FFFF);
+    read_gstatus(data);
+    if (data[9:8] != 2'b00 || data[0])
+      bench_fail($sformatf("GSTATUS reads 0x%08h after a write", data));
+
+    foreach (unmapped[i]) begin
+      reg_read_error(unmapped[i], 1'b1);
+      reg_write_raw(unmapped[i], 32'hFFFF_FFFF, 1'b1);
+    end
+    // the first missing channel
+    reg_read_error(channel_address(channels, REG_CTRL), 1'b1);
+    reg_write_raw(channel_address(channels, REG_CTRL), 32'h1, 1'b1);
+    reg_read_error(channel_address(channels, REG_START_COUNT), 1'b1);
+    reg_read_error(12'h800, 1'b1);
+    reg_read_error(12'hFFC, 1'b1);
+    reg_write(ADDR_BANK_RELEASE, 32'h3);
+    reg_read(ADDR_BANK_RELEASE, data);
+    if (data !== 32'h0)
+      bench_fail($sformatf("BANK_RELEASE reads 0x%08h", data));
+
+    reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_read(ADDR_IRQ_ENABLE, data);
+    if (data[0] !== 1'b1)
+      bench_fail("IRQ_ENABLE does not keep a one");
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+    reg_read(ADDR_IRQ_ENABLE, data);
+    if (data[0] !== 1'b0)
+      bench_fail("IRQ_ENABLE does not keep a zero");
+
+    // values above 8184 are stored as 8184
+    reg_write(ADDR_DESKEW, 32'hFFFF_FFFF);
+    reg_read(ADDR_DESKEW, data);
+    if (data[12:0] != 13'd8184 || data[28:16] != 13'd8184)
+      bench_fail($sformatf("DESKEW reads 0x%08h after writing all ones", data));
+    reg_write(ADDR_DESKEW, 32'h1FF8_1FF7);
+    reg_read(ADDR_DESKEW, data);
+    if (data[12:0] != 13'd8183 || data[28:16] != 13'd8184)
+      bench_fail($sformatf("DESKEW reads 0x%08h after writing 0x1FF81FF7", data));
+    reg_write(ADDR_DESKEW, 32'h0009_0000);
+
+    // byte offsets inside a word are ignored
+    reg_write(ADDR_DSP_CONFIG + 12'h3, 32'h5);
+    reg_read(ADDR_DSP_CONFIG + 12'h1, data);
+    if (data[2:0] != 3'h5)
+      bench_fail($sformatf("DSP_CONFIG reads 0x%08h", data));
+    reg_write(ADDR_LOOP_GAIN, 32'hFFFF_FFFF);
+    reg_read(ADDR_LOOP_GAIN, data);
+    if (data[24:0] != 25'h1FF_FFFF)
+      bench_fail($sformatf("LOOP_GAIN reads 0x%08h", data));
+
+    for (int c = 0; c < channels; c++) begin
+      reg_write(channel_address(c, REG_PRN), 32'hFFFF_FFE0 | 32'(c * 3));
+      reg_write(channel_address(c, REG_CARRIER_SEED), 32'h1111_1111 * 32'(c + 1));
+      reg_write(channel_address(c, REG_CODE_RATE_SEED), ~(32'h0101_0101 * 32'(c + 1)));
+      reg_write(channel_address(c, REG_CODE_PHASE_SEED), 32'h8000_0001 + 32'(c << 20));
+      reg_write(channel_address(c, REG_START_COUNT), 32'hFFFF_0000 + 32'(c));
+    end
+    for (int c = 0; c < channels; c++) begin
+      reg_read(channel_address(c, REG_PRN), data);
+      if (data[4:0] != 5'(c * 3))
+        bench_fail($sformatf("channel %0d PRN reads 0x%08h", c, data));
+      reg_read(channel_address(c, REG_CARRIER_SEED), data);
+      if (data !== 32'h1111_1111 * 32'(c + 1))
+        bench_fail($sformatf("channel %0d CARRIER_SEED reads 0x%08h", c, data));
+      reg_read(channel_address(c, REG_CODE_RATE_SEED), data);
+      if (data !== ~(32'h0101_0101 * 32'(c + 1)))
+        bench_fail($sformatf("channel %0d CODE_RATE_SEED reads 0x%08h", c, data));
+      reg_read(channel_address(c, REG_CODE_PHASE_SEED), data);
+      if (data !== 32'h8000_0001 + 32'(c << 20))
+        bench_fail($sformatf("channel %0d CODE_PHASE_SEED reads 0x%08h", c, data));
+      reg_read(channel_address(c, REG_START_COUNT), data);
+      if (data !== 32'hFFFF_0000 + 32'(c))
+        bench_fail($sformatf("channel %0d START_COUNT reads 0x%08h", c, data));
+      reg_read(channel_address(c, REG_CTRL), data);
+      if (data[3:0] !== 4'h0)
+        bench_fail($sformatf("channel %0d CTRL status 0x%0h before a start", c, data[3:0]));
+    end
+
+    // every PRN code
+    for (int prn = 0; prn < 32; prn++) begin
+      reg_write(channel_address(prn % channels, REG_PRN), 32'(prn));
+      reg_read(channel_address(prn % channels, REG_PRN), data);
+      if (data[4:0] != 5'(prn))
+        bench_fail($sformatf("PRN reads 0x%08h after writing %0d", data, prn));
+    end
+
+    // read-only core registers
+    reg_read(ADDR_STROBE_COUNT, sample_before);
+    reg_write(ADDR_STROBE_COUNT, 32'hFFFF_FFFF);
+    reg_read(ADDR_STROBE_COUNT, data);
+    if (data !== 32'h0 || sample_before !== 32'h0)
+      bench_fail($sformatf("STROBE_COUNT reads 0x%08h", data));
+    sample_before = 32'(s_now());
+    reg_write(ADDR_SAMPLE_COUNT, 32'h0);
+    reg_read(ADDR_SAMPLE_COUNT, data);
+    if (data < sample_before || data > 32'(s_now()))
+      bench_fail($sformatf("SAMPLE_COUNT reads %0d between cycles %0d and %0d", data, sample_before, s_now()));
+
+    // a stopped channel with a start count already passed stays armed
+    common_setup(0, loop_gain(12, 16, 11, 23, 31), 9, 0, 1'b1);
+    write_channel(3, REG_START_COUNT, 32'(s_now() - 100));
+    write_channel(3, REG_CTRL, 32'h1);
+    expect_channel_status(3, 4'b0011, "with a start count already passed");
+
+    // start and stop in one write: start wins
+    write_seeds(2, 1, s_now() + 600, 0, 0, 0.0);
+    write_channel(2, REG_CTRL, 32'h3);
+    aligned[2] = 1'b1;
+    expect_channel_status(2, 4'b0011, "after start and stop in one write");
+    reg_read(channel_address(2, REG_START_COUNT), start_count);
+    run_until(longint'(start_count) + 17 + 30);
+    expect_channel_status(2, 4'b0101, "after its start count");
+    start_channel(0, 0, 0, 0, 0.0);
+    plan_strobes(s_now() + 500, 5, 1300, 1500, strobes);
+    run_until(strobes[2] + WRITER_BUSY);
+    stop_channel(0);
+    finish_test();
+    expect_channel_status(3, 4'b0011, "at the end");
+    expect_channel_status(0, 4'b0000, "after a stop");
+  endtask
+
+endclass
