@@ -222,8 +222,8 @@ Header:
    * - 5 to 15
      - 0
 
-Channel record; word *w* is read in slot cycle 8 + *w*, so "live" words have
-the value of that cycle:
+Channel record. Word *w* is taken from the channel in slot cycle 7 + *w*, so
+"live" words have the value of that cycle:
 
 .. list-table::
    :header-rows: 1

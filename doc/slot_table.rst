@@ -12,8 +12,13 @@ the internal schedule and shows that it fits.
 Conventions
 -----------
 
-A bus or port use "in cycle *j*" means that the loop processor's registers
-drive it during cycle *j*. The dump bus is captured at the end of that cycle.
+A port or NCO bus use "in cycle *j*" means that the loop processor's registers
+drive it during cycle *j*. The dump bus is registered at both ends: the loop
+processor drives the select in cycle *j* - 1, the channel's bus register holds
+the word in cycle *j*, and the capture register takes it at the end of cycle
+*j*. The dump bus column gives that cycle *j*. The prompt of the next slot's
+channel is selected in cycle 0 before its flags are known, and a channel with
+an init pending answers that select with its seeds.
 A context read in cycle *j* is at the macro register in cycle *j* + 2, which is
 where the loop filter and the averages take it. The phasor and the weights, which
 feed the multipliers, pass a second register and are in it from cycle *j* + 3.
@@ -400,7 +405,7 @@ in cycles 8, 9, 15 and 16, and go to the power port and to the dividers at once.
 Init slot
 ---------
 
-An init slot reads the seeds over the dump bus in cycle 1, with ``init_ack``,
+An init slot has the seeds on the dump bus in cycle 1, with ``init_ack``,
 and writes the initial contexts. The phasor table supplies the entry for
 *i* = 0 in cycles 3 and 4. Nothing else is used.
 

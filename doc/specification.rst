@@ -331,13 +331,16 @@ Observable cycles of a slot:
    * - 0
      - flags sampled
    * - 1, 2, 3
-     - dump read of prompt, early, late (I and Q of both paths); the
-       dump-pending flag is cleared in cycle 1. ``tag_dump`` = *S* of cycle 1
+     - dump read of prompt, early, late (I and Q of both paths): the word is on
+       the dump bus in that cycle, taken into the channel's bus register in
+       the cycle before; the dump-pending flag is cleared in cycle 1.
+       ``tag_dump`` = *S* of cycle 1
    * - 7
      - first cycle in which the combined prompt register holds the new value;
        ``tag_prompt`` = *S* of cycle 7
    * - 8 to 23
-     - record word *w* read from the channel in cycle 8 + *w*
+     - record word *w* on the dump bus in cycle 8 + *w*, with the value it had
+       in cycle 7 + *w*
    * - 19 to 28
      - NCO bus writes of the new words and status; commit in cycle 27
    * - 29
@@ -461,7 +464,8 @@ its input register, and the writer claims the lower-numbered free bank.
 
 The snapshots stay frozen until the writer has read every channel. Each channel's
 record is read in the channel's first slot that starts in cycle *s* + 4 or
-later, one word per cycle (slot cycles 8 to 23), and written to the bank. The
+later, one word per cycle (on the bus in slot cycles 8 to 23), and written
+to the bank. The
 header is written with the first record. After the last record the bank is
 handed to software and ``irq`` rises if it is enabled. The bank holds the
 records as the interface specification lays them out.

@@ -390,7 +390,7 @@ module dvc_model #(parameter int NUM_CHANNELS = 8) (
     last_record_slot = first_slot + channels - 1;
   endtask
 
-  // Record word reads in slot cycles 8 to 23
+  // Record word w is on the bus in slot cycle 8 + w with its value of cycle 7 + w
   task automatic read_records(input longint now);
     longint slot;
     int position, ch, base;
@@ -398,10 +398,11 @@ module dvc_model #(parameter int NUM_CHANNELS = 8) (
     slot = (now - 256) / 32;
     position = int'((now - 256) % 32);
     ch = int'(slot % longint'(NUM_CHANNELS));
-    if (record_slot[ch] != slot || position < 8 || position > 23) return;
+    if (record_slot[ch] != slot || position < 7 || position > 23) return;
 
     base = (writer_epoch % EPOCH_SLOTS) * RECORD_WORDS;
-    epoch_words[base + 16 * (ch + 1) + position - 8] = record_word(ch, position - 8);
+    if (position < 23)
+      epoch_words[base + 16 * (ch + 1) + position - 7] = record_word(ch, position - 7);
 
     if (position == 23 && slot == last_record_slot) begin
       writer_busy = 0;

@@ -276,13 +276,13 @@ module dvc_channel #(
                 dump_pending <= 1'b0;
             end else if (dump_event) begin
                 dump_pending <= 1'b1;
-            end else if (dump_ack & bus_sel) begin
+            end else if (dump_ack) begin
                 dump_pending <= 1'b0;
             end
 
             if (start_command) begin
                 init_pending <= 1'b1;
-            end else if (init_ack & bus_sel) begin
+            end else if (init_ack) begin
                 init_pending <= 1'b0;
             end
         end
@@ -533,32 +533,35 @@ module dvc_channel #(
         end
     end
 
-    // Dump bus
-    always @(*) begin
-        bus_data = 96'd0;
-        if (bus_sel) begin
+    // Dump bus, registered here and again at the loop processor. The prompt word
+    // carries the seeds instead while an init is pending.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bus_data <= 96'd0;
+        end else if (!bus_sel) begin
+            bus_data <= 96'd0;
+        end else begin
             case (bus_word)
-                5'd0: bus_data = dump_prompt;
-                5'd1: bus_data = dump_early;
-                5'd2: bus_data = dump_late;
-                5'd3: bus_data = {32'd0, carrier_seed, code_rate_seed};
-                5'd16: bus_data = {64'd0, record_control};
-                5'd17: bus_data = {64'd0, snap_code_phase};
-                5'd18: bus_data = {64'd0, record_counters};
-                5'd19: bus_data = {64'd0, snap_phase_a};
-                5'd20: bus_data = {64'd0, snap_phase_b};
-                5'd21: bus_data = {64'd0, freq_a};
-                5'd22: bus_data = {64'd0, freq_b};
-                5'd23: bus_data = {64'd0, code_rate};
-                5'd24: bus_data = {64'd0, status_prompt};
-                5'd25: bus_data = {64'd0, status_tags};
-                5'd26: bus_data = {64'd0, record_nco_tag};
-                5'd27: bus_data = {64'd0, status_weights};
-                5'd28: bus_data = {64'd0, record_prompt_a};
-                5'd29: bus_data = {64'd0, record_prompt_b};
-                5'd30: bus_data = {64'd0, status_phase};
-                5'd31: bus_data = {64'd0, status_frequency};
-                default: bus_data = 96'd0;
+                5'd0: bus_data <= init_pending ? {32'd0, carrier_seed, code_rate_seed} : dump_prompt;
+                5'd1: bus_data <= dump_early;
+                5'd2: bus_data <= dump_late;
+                5'd16: bus_data <= {64'd0, record_control};
+                5'd17: bus_data <= {64'd0, snap_code_phase};
+                5'd18: bus_data <= {64'd0, record_counters};
+                5'd19: bus_data <= {64'd0, snap_phase_a};
+                5'd20: bus_data <= {64'd0, snap_phase_b};
+                5'd21: bus_data <= {64'd0, freq_a};
+                5'd22: bus_data <= {64'd0, freq_b};
+                5'd23: bus_data <= {64'd0, code_rate};
+                5'd24: bus_data <= {64'd0, status_prompt};
+                5'd25: bus_data <= {64'd0, status_tags};
+                5'd26: bus_data <= {64'd0, record_nco_tag};
+                5'd27: bus_data <= {64'd0, status_weights};
+                5'd28: bus_data <= {64'd0, record_prompt_a};
+                5'd29: bus_data <= {64'd0, record_prompt_b};
+                5'd30: bus_data <= {64'd0, status_phase};
+                5'd31: bus_data <= {64'd0, status_frequency};
+                default: bus_data <= 96'd0;
             endcase
         end
     end

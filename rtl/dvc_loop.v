@@ -20,8 +20,8 @@ module dvc_loop #(
 
     output reg  [NUM_CHANNELS-1:0] bus_sel,
     output reg  [4:0]              bus_word,
-    output reg                     dump_ack,
-    output reg                     init_ack,
+    output reg  [NUM_CHANNELS-1:0] dump_ack,
+    output reg  [NUM_CHANNELS-1:0] init_ack,
     input  wire [95:0]             bus_data,
 
     output reg  [NUM_CHANNELS-1:0] nco_sel,
@@ -38,10 +38,8 @@ module dvc_loop #(
 localparam [3:0] LAST_CHANNEL = 4'(NUM_CHANNELS - 1);
 
 // Dump bus words
-localparam [4:0] WORD_PROMPT = 5'd0;
 localparam [4:0] WORD_EARLY = 5'd1;
 localparam [4:0] WORD_LATE = 5'd2;
-localparam [4:0] WORD_SEEDS = 5'd3;
 
 // NCO bus addresses
 localparam [3:0] NCO_FREQUENCY_A = 4'd0;
@@ -273,30 +271,37 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-// Dump bus requests for the next cycle
-wire read_prompt = slot_start & flag_update;
-wire read_seeds = slot_start & flag_init;
-wire read_early = update_slot & cycle_next[DUMP_EARLY];
-wire read_late = update_slot & cycle_next[DUMP_LATE];
-wire read_record = record_slot & (|cycle_next[RECORD_LAST:RECORD_FIRST]);
-// Record word w is on the bus in cycle 8 + w
-wire [4:0] record_word = {1'b1, slot_cycle[3:0] + 4'd9};
+// Dump bus requests. A request is registered here, the channel registers the
+// selected word a cycle later, and the word reaches the capture registers in
+// the cycle after that. The prompt of the next slot's channel is asked for
+// before its flags are known; while an init is pending the channel answers
+// with its seeds instead.
+wire [NUM_CHANNELS-1:0] next_select = {channel_select[NUM_CHANNELS-2:0], channel_select[NUM_CHANNELS-1]};
+wire read_prompt = cycle_next[0];
+wire read_early = slot_start & flag_update;
+wire read_late = update_slot & cycle_now[DUMP_LATE - 2];
+wire read_record = record_slot & (|cycle_next[RECORD_LAST - 1:RECORD_FIRST - 1]);
+// Record word w is on the bus in cycle 8 + w, so it is asked for in cycle 6 + w
+wire [4:0] record_word = {1'b1, slot_cycle[3:0] + 4'd10};
+
+reg [4:0] bus_word_late;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         bus_sel <= {NUM_CHANNELS{1'b0}};
         bus_word <= 5'd0;
-        dump_ack <= 1'b0;
-        init_ack <= 1'b0;
+        bus_word_late <= 5'd0;
+        dump_ack <= {NUM_CHANNELS{1'b0}};
+        init_ack <= {NUM_CHANNELS{1'b0}};
     end else begin
-        bus_sel <= channel_select & {NUM_CHANNELS{read_prompt | read_seeds | read_early | read_late | read_record}};
-        bus_word <= ({5{read_prompt}} & WORD_PROMPT)
-                  | ({5{read_early}} & WORD_EARLY)
+        bus_sel <= ({NUM_CHANNELS{read_prompt}} & next_select)
+                 | ({NUM_CHANNELS{read_early | read_late | read_record}} & channel_select);
+        bus_word <= ({5{read_early}} & WORD_EARLY)
                   | ({5{read_late}} & WORD_LATE)
-                  | ({5{read_seeds}} & WORD_SEEDS)
                   | ({5{read_record}} & record_word);
-        dump_ack <= read_prompt;
-        init_ack <= read_seeds;
+        bus_word_late <= bus_word;
+        dump_ack <= {NUM_CHANNELS{slot_start & flag_update}} & channel_select;
+        init_ack <= {NUM_CHANNELS{slot_start & flag_init}} & channel_select;
     end
 end
 
@@ -351,7 +356,7 @@ wire [17:0] next_q_a = next_tap[53:36];
 wire [17:0] next_i_b = next_tap[35:18];
 wire [17:0] next_q_b = next_tap[17:0];
 
-// Records pass straight on, with the word number taken from bus_word
+// Records pass straight on, with the word number of the request
 assign rec_channel = channel;
 
 always @(posedge clk or negedge rst_n) begin
@@ -360,8 +365,8 @@ always @(posedge clk or negedge rst_n) begin
         rec_word <= 4'd0;
         rec_data <= 32'd0;
     end else begin
-        rec_valid <= bus_word[4];
-        rec_word <= bus_word[3:0];
+        rec_valid <= bus_word_late[4];
+        rec_word <= bus_word_late[3:0];
         rec_data <= bus_data[31:0];
     end
 end
@@ -1069,7 +1074,7 @@ wire [3:0] divider_b_uses = {
     update_slot & (slot_cycle == PREPARE_DIVISOR_B),
     divide_step
 };
-wire [4:0] dump_bus_uses = {read_prompt, read_seeds, read_early, read_late, read_record};
+wire [3:0] dump_bus_uses = {read_prompt, read_early, read_late, read_record};
 
 // The checks start with the first clock edge after reset, so that a four-state
 // simulation does not test the registers before they are reset
@@ -1091,7 +1096,7 @@ always @(posedge clk) begin
         assert ((carrier_uses & (carrier_uses - 13'd1)) == 13'd0);
         assert ((code_uses & (code_uses - 4'd1)) == 4'd0);
         assert ((power_uses & (power_uses - 16'd1)) == 16'd0);
-        assert ((dump_bus_uses & (dump_bus_uses - 5'd1)) == 5'd0);
+        assert ((dump_bus_uses & (dump_bus_uses - 4'd1)) == 4'd0);
         assert ((nco_uses & (nco_uses - 10'd1)) == 10'd0);
     end
 end

@@ -86,8 +86,8 @@ module malvern_dvc #(
     // Dump, NCO and record buses
     wire [NUM_CHANNELS-1:0] bus_sel;
     wire [4:0]              bus_word;
-    wire                    dump_ack;
-    wire                    init_ack;
+    wire [NUM_CHANNELS-1:0] dump_ack;
+    wire [NUM_CHANNELS-1:0] init_ack;
     reg  [95:0]             bus_data;
     wire [NUM_CHANNELS-1:0] nco_sel;
     wire                    nco_we;
@@ -200,8 +200,8 @@ module malvern_dvc #(
                 .snapshot(snapshot),
                 .bus_sel(bus_sel[channel]),
                 .bus_word(bus_word),
-                .dump_ack(dump_ack),
-                .init_ack(init_ack),
+                .dump_ack(dump_ack[channel]),
+                .init_ack(init_ack[channel]),
                 .bus_data(channel_bus_data[96*channel +: 96]),
                 .nco_sel(nco_sel[channel]),
                 .nco_we(nco_we),
