@@ -541,7 +541,58 @@ class bench_tests;
     finish_test();
   endtask
 
-  // Adjacent channels dumping in one round, at drifting offsets
+  // Restart after counted epochs
+
+  static task restart_channels();
+    logic [3:0] status;
+    bit         stopped;
+    longint     s;
+
+    for (int c = 0; c < channels; c++) begin
+      if (!record_seen[c] || record_word[c][2][31:16] == 16'h0)
+        bench_fail($sformatf("channel %0d has counted no code epoch before its restart", c));
+      stop_channel(c);
+    end
+
+    stopped = 1'b0;
+    for (int k = 0; k < 30 && !stopped && !failed; k++) begin
+      run_until(s_now() + 100);
+      stopped = 1'b1;
+      for (int c = 0; c < channels; c++) begin
+        read_channel_status(c, status);
+        if (status != 4'b0000)
+          stopped = 1'b0;
+      end
+    end
+    if (!stopped)
+      bench_fail("a channel still runs long after its stop command");
+
+    // a record with every channel stopped
+    s = s_now() + 100;
+    plan_strobe(s);
+    run_until(s + WRITER_BUSY + 60);
+  endtask
+
+  // snapshot epoch counters count from the new start
+  static task check_restarted_records();
+    longint strobes [$];
+    longint epochs;
+
+    plan_strobes(s_now() + 300, 3, 1200, 1500, strobes);
+    run_until(last_strobe() + WRITER_BUSY + 60);
+    for (int c = 0; c < channels; c++) begin
+      if (!record_seen[c] || record_strobe[c] + 3 < aligned_start[c]) begin
+        bench_fail($sformatf("no record of channel %0d after its restart", c));
+        continue;
+      end
+      epochs = (record_strobe[c] + 3 - aligned_start[c]) / 1023 + 1;
+      if (longint'(record_word[c][2][31:16]) > epochs)
+        bench_fail($sformatf("channel %0d counts %0d code epochs %0d cycles after its restart", c,
+                             record_word[c][2][31:16], record_strobe[c] + 3 - aligned_start[c]));
+    end
+  endtask
+
+  // Adjacent channels dumping in one round, at drifting offsets, then every channel restarted
 
   static task test_adjacent();
     longint strobes [$];
@@ -562,6 +613,13 @@ class bench_tests;
     for (int c = 0; c < channels; c++)
       start_channel(c, map[c % 8], 0, 0, 0.0);
     plan_strobes(s_now() + 400, 14, 1200, 1500, strobes);
+    run_until(last_strobe() + WRITER_BUSY + 60);
+
+    // every channel again on another satellite
+    restart_channels();
+    for (int c = 0; c < channels; c++)
+      start_channel(c, map[(c + 3) % 8], 0, 0, 30.0);
+    check_restarted_records();
     finish_test();
     if (update_interval_count < 8)
       bench_fail($sformatf("only %0d adjacent updates in one round", update_interval_count));
