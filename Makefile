@@ -1,0 +1,122 @@
+# Malvern-DVC build
+
+DESIGN_JSON ?= design.json
+BUILD_DIR ?= build/flow
+THREADS ?= 8
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+export TMPDIR := /tmp
+
+include flow/settings.mk
+
+export DESIGN_JSON BUILD_DIR THREADS PLATFORM_DIR SRAM_DIR SRAM_MACROS STDCELL_LIB_SLOW SRAM_LIBS_SLOW
+export BANNED_CELLS DONT_USE_CELLS NUM_CHANNELS ABC_SCRIPT ABC_PERIOD_PS ADDER_MAP
+export CORE_UTILIZATION CORE_ASPECT MACRO_HALO MACRO_SPACING NORTH_PIN_GAP PIN_SPACING_TRACKS
+export PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET PDN_SRAM_WIDTH PDN_SRAM_PITCH PDN_SRAM_OFFSET
+export SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_GUIDE_PENALTY
+export PLACE_TIMING_DRIVEN PLACE_ROUTABILITY_DRIVEN
+export FLOW_DIR := $(CURDIR)/flow
+
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+OPENROAD := openroad -no_init -exit
+LOGS := $(BUILD_DIR)/logs
+
+.PHONY: synth floorplan scan pdn place ci ci-flow signoff-function signoff-early check-sdc check-floorplan test-check-floorplan clean-flow FORCE
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+scan: $(BUILD_DIR)/scan.odb
+pdn: $(BUILD_DIR)/pdn.odb
+place: $(BUILD_DIR)/placed.odb $(BUILD_DIR)/metrics.json
+
+# A stage reruns only when the content of its inputs or settings changes. Each stage's .inputs file
+# holds their hashes and values and is rewritten only when those differ.
+define record_inputs
+	@mkdir -p $(@D) $(LOGS)
+	@{ sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD_DIR)/synth.inputs: FORCE
+	$(call record_inputs,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc_delay.script flow/metrics.tcl \
+		$(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW),NUM_CHANNELS ABC_SCRIPT ABC_PERIOD_PS ADDER_MAP DONT_USE_CELLS)
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
+	yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
+
+$(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/synth.v FORCE
+	$(call record_inputs,$< flow/floorplan.tcl flow/kit.tcl flow/units.tcl flow/metrics.tcl $(KIT_VIEWS), \
+		CORE_UTILIZATION CORE_ASPECT MACRO_HALO MACRO_SPACING NORTH_PIN_GAP PIN_SPACING_TRACKS DONT_USE_CELLS)
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.inputs
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+
+$(BUILD_DIR)/scan.inputs: $(BUILD_DIR)/floorplan.odb FORCE
+	$(call record_inputs,$< flow/scan.tcl flow/kit.tcl flow/metrics.tcl $(KIT_VIEWS),)
+
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/scan.inputs
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/scan.log
+
+$(BUILD_DIR)/pdn.inputs: $(BUILD_DIR)/scan.odb FORCE
+	$(call record_inputs,$< flow/pdn.tcl flow/kit.tcl flow/metrics.tcl $(KIT_VIEWS), \
+		PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET PDN_SRAM_WIDTH PDN_SRAM_PITCH PDN_SRAM_OFFSET)
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.inputs
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log
+
+$(BUILD_DIR)/place.inputs: $(BUILD_DIR)/pdn.odb FORCE
+	$(call record_inputs,$< flow/place.tcl flow/kit.tcl flow/units.tcl flow/metrics.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(KIT_VIEWS), \
+		MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_GUIDE_PENALTY PLACE_TIMING_DRIVEN \
+		PLACE_ROUTABILITY_DRIVEN BANNED_CELLS DONT_USE_CELLS)
+
+$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.inputs
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+
+STAGES := synth floorplan scan pdn place
+$(BUILD_DIR)/metrics.json: $(foreach stage,$(STAGES),$(BUILD_DIR)/metrics/$(stage).json)
+	echo 'source flow/metrics.tcl; merge_metrics {$(STAGES)}' | tclsh
+
+# Both modes' constraints on the placed design: no unmatched name, no unconstrained endpoint
+check-sdc: $(BUILD_DIR)/placed.odb
+	for mode in func shift; do \
+		CHECK_PLACED=$(BUILD_DIR)/placed.odb CHECK_SDC=constraints/$$mode.sdc \
+			$(OPENROAD) flow/check_sdc.tcl 2>&1 | tee $(LOGS)/check_sdc_$$mode.log || exit 1; \
+	done
+
+# Floorplan targets, held on the floorplan and the placed design
+check-floorplan: $(BUILD_DIR)/placed.odb
+	CHECK_FLOORPLAN=$(BUILD_DIR)/floorplan.odb CHECK_PLACED=$(BUILD_DIR)/placed.odb \
+		$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# The same check must fail on a floorplan that breaks its targets
+test-check-floorplan:
+	@mkdir -p $(LOGS)
+	@if CHECK_FLOORPLAN=tests/cases/floorplan_bad.def CHECK_PLACED=tests/cases/floorplan_bad.def \
+		$(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+		echo "check_floorplan passed a floorplan that breaks its targets"; exit 1; \
+	else \
+		grep '^FAIL' $(LOGS)/check_floorplan_bad.log && echo "check_floorplan rejected the bad floorplan, as expected"; \
+	fi
+
+ci-flow: check-sdc check-floorplan test-check-floorplan
+
+# Sign-off checks that CI runs: the bench, coverage and mutants on the RTL, and the constraints and
+# taps on the placed design. Each run has its own folder, since a run empties it.
+SIGNOFF_CONFIG := signoff/malvern_dvc.toml
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+
+signoff-early: $(BUILD_DIR)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.odb --out build/signoff/early -j $(THREADS)
+
+ci: signoff-function ci-flow signoff-early
+	@echo "3 passed, 0 failed"
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
+
+.DELETE_ON_ERROR:

@@ -1,0 +1,55 @@
+# Flow settings for malvern_dvc, by stage
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+STDCELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS_SLOW := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+KIT_VIEWS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(STDCELL_LIB_SLOW) $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/setRC.tcl \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib \
+	$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# Banned by the kit update from the first synthesis on, then the platform's own don't-use cells
+BANNED_CELLS := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_16 sg13g2_inv_16
+DONT_USE_CELLS := $(BANNED_CELLS) sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# Synthesis
+# ABC's delay script left +0.82 ns on core_clk in the mapped netlist, where Yosys's default script left
+# -1.34 ns for 12% fewer cells, so the delay script is used.
+NUM_CHANNELS :=
+ABC_SCRIPT := delay
+ABC_PERIOD_PS := 9775
+
+# Parallel-prefix adders from Yosys's own maps. Without one, a ripple carry in the loop processor missed
+# core_clk by 2.1 ns after placement. Han-Carlson costs 3% more cells and Kogge-Stone 10%, for the same
+# netlist slack. Yosys warns of latches on the map's loop index, and none is built.
+ADDER_MAP := han-carlson
+
+# Floorplan
+CORE_UTILIZATION := 0.52
+CORE_ASPECT := 4
+MACRO_HALO := 20
+MACRO_SPACING := 20
+NORTH_PIN_GAP := 60
+PIN_SPACING_TRACKS := 4
+
+# Power grid
+PDN_STRAP_WIDTH := 3.0
+PDN_STRAP_PITCH := 100
+PDN_STRAP_OFFSET := 20
+PDN_SRAM_WIDTH := 2.0
+PDN_SRAM_PITCH := 20
+PDN_SRAM_OFFSET := 5
+
+# Placement
+SDC_FILE := constraints/func.sdc
+MIN_ROUTING_LAYER := Metal2
+MAX_ROUTING_LAYER := Metal5
+PLACE_DENSITY := 0.6
+# Initial density penalty of the guided placement. Much lower lets the outer channels drift toward
+# the hub, much higher costs wirelength.
+PLACE_GUIDE_PENALTY := 0.5
+PLACE_TIMING_DRIVEN := 1
+PLACE_ROUTABILITY_DRIVEN := 1
