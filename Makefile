@@ -22,7 +22,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 OPENROAD := openroad -no_init -exit
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: synth floorplan scan pdn place ci ci-flow signoff-function signoff-early check-sdc check-floorplan test-check-floorplan clean-flow FORCE
+.PHONY: synth floorplan scan pdn place picture ci ci-flow signoff-function signoff-early check-sdc check-floorplan test-check-floorplan clean-flow FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -98,6 +98,12 @@ test-check-floorplan:
 	else \
 		grep '^FAIL' $(LOGS)/check_floorplan_bad.log && echo "check_floorplan rejected the bad floorplan, as expected"; \
 	fi
+
+# Layout picture of the placed design, cells coloured by unit
+picture: $(BUILD_DIR)/placed.png
+
+$(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb flow/picture.py
+	PICTURE_DB=$< PICTURE_PNG=$@ openroad -python -no_init flow/picture.py
 
 ci-flow: check-sdc check-floorplan test-check-floorplan
 

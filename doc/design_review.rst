@@ -24,8 +24,9 @@ it. Bench runs are named by their plusargs (``+test=NAME``).
      - Seed registers and a start command. The channel loads its NCOs at
        ``START_COUNT`` and the next slot writes the initial contexts. A sweep
        clears every context after the core reset.
-     - ``test=start``: a channel started mid-traffic with Doppler and a code
+     - ``test=channel_start``: a channel started mid-traffic with Doppler and a code
        offset while another dumps in the same round, compared with the model.
+       ``test=adjacent`` restarts every channel after it has run.
    * - R2
      - Two 18-bit SNR quotients on a 1-bit-per-cycle divider took about 36
        cycles, so the weight write-back collided with the next channel's
@@ -43,7 +44,7 @@ it. Bench runs are named by their plusargs (``+test=NAME``).
      - serious
      - The carrier NCO phase of that path is stepped by -ΔD · *F* in the cycle
        the first re-timed sample reaches the mixer.
-     - ``test=dstep``: *D* stepped by 1, 2 and 10 samples mid-track, records
+     - ``test=deskew_step``: *D* stepped by 1, 2 and 10 samples mid-track, records
        compared with the model.
    * - R4
      - A strobe one round after the previous one reloaded a snapshot before the
@@ -51,10 +52,10 @@ it. Bench runs are named by their plusargs (``+test=NAME``).
      - serious
      - Snapshots stay frozen until every channel has been read; an earlier
        strobe is ignored and counted.
-     - ``test=strobes``: strobe pairs one round apart at every slot phase,
+     - ``test=strobe_pairs``: strobe pairs one round apart at every slot phase,
        every record and ``STROBE_COUNT`` compared with the model. Only the
-       built channel count (8) is simulated, since the bench may not override
-       parameters.
+       built channel count (6) is simulated, since the bench may not override
+       parameters; 8 and 9 channels are not run.
    * - R5
      - A toggle hand-over of the banks broke on a reset of one domain, and
        nothing stopped a read of a bank that the core was writing.
@@ -62,7 +63,7 @@ it. Bench runs are named by their plusargs (``+test=NAME``).
      - Per-bank levels with a four-phase hand-over. Either reset returns both
        banks to the core and clears ``irq``. A read of an unowned bank ends
        with ``apb_pslverr``.
-     - ``test=resets``: core reset and then APB reset while software holds a
+     - ``test=reset_banks``: core reset and then APB reset while software holds a
        bank; an assertion in ``dvc_measure`` that the core never writes a bank
        that software owns.
    * - R6
@@ -72,7 +73,7 @@ it. Bench runs are named by their plusargs (``+test=NAME``).
      - A core-in-reset flag, set asynchronously, ends every access with
        ``apb_pslverr``. The bridge's address, data, direction and read-data
        registers are not reset.
-     - ``test=bridge``: a 3 ns ``core_rst_n`` pulse and an ``apb_rst_n``
+     - ``test=reset_sweep``: a 3 ns ``core_rst_n`` pulse and an ``apb_rst_n``
        assertion swept over 20 phases of ``apb_clk`` during reads and writes.
    * - R7
      - Lockup latches between clock trees broke the rule that latches occur
@@ -80,7 +81,8 @@ it. Bench runs are named by their plusargs (``+test=NAME``).
      - serious
      - No lockup latches. The chain with the ``apb_clk`` registers passes from
        the core tree into the ``apb_clk`` tree.
-     - Scan stitching and the scan shift simulation, with the full flow.
+     - Scan stitching and the scan shift simulation come with the full flow
+       and have not been run yet.
    * - R8
      - SRAM input hold (about 0.9 ns slow, 0.4 ns fast) needed about 295 delay
        cells, which the kit update bans and the ECO could not replace.
@@ -88,29 +90,33 @@ it. Bench runs are named by their plusargs (``+test=NAME``).
      - SRAMs clocked about 0.7 ns ahead of their registers; delay cells and the
        largest buffer and inverter are on the don't-use list from the first
        synthesis.
-     - Banned-cell count and hold-buffer area in every run record; hold at the
-       SRAM pins at both corners after the clock tree.
+     - Banned-cell count in every run record (0 so far); hold-buffer area and
+       hold at the SRAM pins at both corners after the clock tree, not run yet.
+       The lead needed was derived again from the Liberty tables: 1.00 to
+       1.30 ns at the slow corner.
    * - R9
      - A far context macro put up to 1.6 mm of wire in the same cycle as a
        7.3 ns multiply.
      - serious
      - A second register at the loop processor; context macros beside it in the
        middle of the strip.
-     - Worst paths from the context read registers into the multipliers at
-       placement, in the run records.
+     - Worst paths of each class at placement in the run records; the check
+       with 10% more wire capacitance has not been run yet.
    * - R10
      - The loop latencies could not be measured at the ports.
      - minor
      - Time tags in each record, predicted by the model.
-     - ``test=workload`` prints the three figures; a lengthened combining
-       pipeline fails the record comparison.
+     - ``test=workload`` prints the three figures, and every record's tags
+       are compared with the model's. A lengthened combining pipeline has not
+       been planted as a fault yet.
    * - R11
      - The measurement buffer could not be both under the hub and under a
        shorter macro with a 500 um band above it.
      - minor
      - Buffer on the south edge at the middle, band 551 um deep, APB window
        beside it.
-     - The floorplan check in CI prints the band depth and pin window.
+     - The floorplan check in CI prints the band depth (645.8 um in run r02)
+       and the pin window.
    * - R12
      - Starting utilization measured on the placed design counted scan flops
        and buffers.
@@ -123,7 +129,7 @@ it. Bench runs are named by their plusargs (``+test=NAME``).
        8,197 cycles.
      - minor
      - Zero forcing only while the output sample precedes the core reset.
-     - ``test=deskew``: *D* = 0 and 8184 right after the reset.
+     - ``test=deskew_ends``: *D* = 0 and 8184 right after the reset.
    * - R14
      - A dump overrun flag could never be set, since a round is shorter than
        the shortest code epoch.
@@ -137,7 +143,7 @@ it. Bench runs are named by their plusargs (``+test=NAME``).
      - serious
      - The switch waits for the first cycle at which the new stream starts a
        word, so every read stays a lane-0 read and the address proof holds.
-     - ``test=deskew`` and ``test=dstep`` with *D* near 8184; the assertion in
+     - ``test=deskew_ends`` and ``test=deskew_step`` with *D* near 8184; the assertion in
        ``dvc_deskew`` that no read meets a write of its address.
    * - R16
      - A bridge write lands in the core at a cycle that depends on the phase

@@ -575,6 +575,99 @@ address registered at the end of the setup phase is read half a cycle later,
 and ``apb_prdata`` loads at the next rising edge, which keeps one wait state
 and meets hold without a lead.
 
+Floorplan
+---------
+
+The block is a strip between the front end to the north and the navigation
+processor to the south. The core is a 4:1 rectangle sized for 52% starting
+utilization, and the floorplan script computes every position below from the
+outline and the macros' sizes, finding the macros and units by query. The
+figures are those of run r02 (die 3965.3 x 994.1 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - x (um)
+     - y (um)
+   * - ``u_deskew_a``
+     - R0
+     - 393.6 to 1079.1
+     - 604.8 to 990.2
+   * - ``u_ctx_code``
+     - R0
+     - 1099.2 to 1515.8
+     - 869.4 to 988.2
+   * - ``u_ctx_carrier``
+     - R0
+     - 1536.0 to 1952.6
+     - 869.4 to 988.2
+   * - ``u_ctx_power``
+     - R0
+     - 2012.6 to 2429.3
+     - 869.4 to 988.2
+   * - ``u_deskew_b``
+     - R0
+     - 2449.0 to 3134.5
+     - 604.8 to 990.2
+   * - ``u_measure``
+     - MX
+     - 1639.7 to 2325.2
+     - 3.8 to 223.6
+
+The north macros face south into the logic band, and the measurement buffer
+faces north. Every macro has a 20 um halo. The north pins (``core_clk``,
+samples and strobe) sit in the 60 um gap between ``u_ctx_carrier`` and
+``u_ctx_power``, right above the hub, and the south pins in one window of
+198 um east of the measurement buffer. The short edges carry no signal pin.
+The band above the measurement buffer is 645.8 um deep.
+
+The hub (``u_hub``, ``u_loop``, ``u_measure``, ``u_apb``) takes the middle
+column, from x = 1601.8 to 2441.8 um, next to the context macros, so the widest
+interface (about 220 signals between the contexts and the loop processor) is
+the shortest. The channels take columns of equal free area outward from it:
+``g_ch[0]`` to ``g_ch[2]`` to the west and ``g_ch[3]`` to ``g_ch[5]`` to the
+east. The deskew logic lies under its macro. OpenROAD's placer treats a
+grouped region as a hard fence, and with the macros and halos the fences made
+it diverge, so the columns are kept as guide regions without groups: each unit
+starts spread over its column and the placement runs with an initial density
+penalty of 0.5, which kept every channel in its column in run r02.
+
+Timing budget
+-------------
+
+At the slow corner a register-to-register path has 9.775 ns less 0.3 ns of
+uncertainty and about 0.33 ns of setup, with 5% on every cell and wire delay,
+so about 8.7 ns of logic and wire. The budgets below are the plan's; the
+margins are run r02's placement with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Rule
+     - Slack at placement (ns)
+   * - register to register (multipliers, adders, band buses)
+     - one multiply or one wide add a stage; band buses registered at both
+       ends
+     - -0.148
+   * - SRAM read into its register
+     - register at the macro pins, no logic
+     - +0.603 (no clock lead yet)
+   * - SRAM inputs
+     - from registers
+     - +8.127
+   * - samples (3.9 ns) and strobe (5.4 ns) in
+     - input register next to the pins
+     - +3.594
+   * - APB outputs (9 ns)
+     - from flops
+     - +9.803
+   * - crossings (one core period)
+     - synchronizers and held data
+     - +7.333 core to APB, +8.580 APB to core
+
 Signal generator of the testbench
 ---------------------------------
 
@@ -595,11 +688,17 @@ Size
 ----
 
 The plan estimated 3,000 cells a channel, 5,500 for the loop processor and
-2,500 for the rest. The first synthesis of the full RTL (8 channels, the delay
-script of the flow's synthesis) gave about 8,500 cells a channel, 12,600 for
-the loop processor and 3,500 for the rest. A channel holds about 1,690 flops
-(accumulators and dump registers 576, snapshot 122, status words and NCO shadows
-288, seeds 133, phase step multipliers 132), and the kit has no enable flop or
-full adder cell, so each loaded register costs a multiplexer. With 6 channels
-the block comes nearest the planned 32,000 cells, at about 67,000 cells
-before buffering; the run records give the exact figures of each run.
+2,500 for the rest. The first synthesis with 8 channels (run r01) gave 93,604
+cells. With 6 channels (run r02) a channel takes about 10,000 cells with its
+C/A generator and phase step multipliers, the loop processor about 12,600 and
+the rest about 4,800: 80,493 cells in all, 72,746 without the buffers of the
+logic mapper, and 1.19 mm2 of cell area. A channel holds about 1,690 flops
+(accumulators and dump registers 576, snapshot 122, status words and NCO
+shadows 288, seeds 133, phase step multipliers 132), and the kit has no enable
+flop or full adder cell, so each loaded register costs a multiplexer. Six is
+the channel count in the accepted range of 6 to 9 that comes nearest the
+planned 32,000 cells.
+
+The outline follows from 52% starting utilization of the cells (before scan
+replacement) and the six macros (0.83 mm2) in a 4:1 core: 3955.7 x 986.6 um
+in run r02, against the plan's 3,560 x 890 um.

@@ -1,0 +1,84 @@
+# Layout picture of a placed database: cells coloured by unit, macros grey, pins in black
+import os
+import re
+import struct
+import zlib
+
+import odb
+
+database_path = os.environ["PICTURE_DB"]
+picture_path = os.environ["PICTURE_PNG"]
+width = int(os.environ.get("PICTURE_WIDTH", "1600"))
+
+database = odb.dbDatabase.create()
+odb.read_db(database, database_path)
+block = database.getChip().getBlock()
+die = block.getDieArea()
+scale = width / (die.xMax() - die.xMin())
+height = int((die.yMax() - die.yMin()) * scale) + 1
+
+unit_colours = {
+    "u_hub": (230, 160, 40),
+    "u_deskew_a": (120, 180, 60),
+    "u_deskew_b": (120, 180, 60),
+    "u_loop": (200, 60, 60),
+    "u_measure": (150, 90, 200),
+    "u_apb": (60, 60, 60),
+}
+channel_colours = [(70, 130, 200), (90, 190, 200), (60, 90, 170), (110, 160, 230), (40, 150, 150),
+                   (80, 110, 210), (50, 120, 180), (100, 200, 220), (70, 70, 190)]
+other_colour = (170, 170, 170)
+macro_colour = (110, 110, 110)
+
+pixels = bytearray([255] * (width * height * 3))
+
+
+def fill(box, colour):
+    x0 = int((box.xMin() - die.xMin()) * scale)
+    x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
+    y0 = int((die.yMax() - box.yMax()) * scale)
+    y1 = max(y0 + 1, int((die.yMax() - box.yMin()) * scale))
+    row = bytes(colour) * (min(x1, width) - x0)
+    for y in range(max(y0, 0), min(y1, height)):
+        start = (y * width + x0) * 3
+        pixels[start:start + len(row)] = row
+
+
+def colour_of(name):
+    top = name.split("/")[0]
+    match = re.match(r"g_ch\\?\[(\d+)\\?\]\.u_ch", top) or re.match(r"u_ch_(\d+)", top)
+    if match:
+        return channel_colours[int(match.group(1)) % len(channel_colours)]
+    return unit_colours.get(top, other_colour)
+
+
+for instance in block.getInsts():
+    master = instance.getMaster()
+    if master.isFiller() or not instance.isPlaced():
+        continue
+    if master.isBlock():
+        fill(instance.getBBox(), macro_colour)
+    else:
+        fill(instance.getBBox(), colour_of(instance.getName()))
+
+for terminal in block.getBTerms():
+    if terminal.getSigType() in ("POWER", "GROUND"):
+        continue
+    for pin in terminal.getBPins():
+        box = pin.getBBox()
+        grown = odb.Rect(box.xMin() - 4000, box.yMin() - 4000, box.xMax() + 4000, box.yMax() + 4000)
+        fill(grown, (0, 0, 0))
+
+raw = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
+
+
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+
+
+with open(picture_path, "wb") as picture:
+    picture.write(b"\x89PNG\r\n\x1a\n")
+    picture.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+    picture.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+    picture.write(chunk(b"IEND", b""))
+print(f"picture {picture_path}: {width} x {height}")

@@ -1,0 +1,45 @@
+Malvern-DVC runs
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Cells
+     - Banned cells
+     - Hold-buffer area
+   * - r01
+     - before 83a47b0 (8 channels)
+     - placement
+     - -1.545
+     - -192.4
+     - -0.270
+     - not routed
+     - not routed
+     - 1.783
+     - 99,417
+     - 0
+     - no hold repair yet
+   * - r02
+     - ff62fe7
+     - placement
+     - -0.148
+     - -0.376
+     - -0.276
+     - not routed
+     - not routed
+     - 1.454
+     - 82,264
+     - 0
+     - no hold repair yet
+
+Timing is at the slow corner with 5% OCV and ideal clocks, hold at the fast
+corner. The records r01 and r02 give the causes and the fixes.
