@@ -56,9 +56,13 @@ Worst setup slack of each class at placement (ns): core register to register
 core to APB +7.333, APB to core +8.580, APB registers +16.121, reset releases
 +9.483. The worst path, from ``u_loop/_12866_`` to ``u_loop/_12610_``, is a
 carry chain inside the loop processor: 36 sg13g2_nand2_2 stages from about
-4.8 ns to 8.2 ns, arriving at 9.294 ns against 9.145 ns required. Which adder
-of the loop filter it belongs to was not traced. It is within the 5% bar
-(-0.49 ns) for this stage. The hold
+4.8 ns to 8.2 ns, arriving at 9.294 ns against 9.145 ns required. It starts
+at ``cycle_count[3]``, the slot-cycle counter whose decode selects the operands
+of the shared loop filter adder, and ends at ``code_write_data[28]``, the code
+context's write data (*G*'). The chain looks like a ripple carry that the
+parallel-prefix map did not reach; this was not traced further. It is within
+the 5% bar (-0.49 ns) for this stage. A registered one-hot slot cycle and a
+check of how that adder is mapped are the next RTL step. The hold
 misses are all at the ``A_DIN`` pins of the deskew SRAMs, which the SRAM clock
 lead is to cover once the clock tree is built.
 
