@@ -715,7 +715,9 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-// Loop filter term: low 32 bits of (error * 2^16) >>> k, zero for k = 31
+// Loop filter term: low 32 bits of (error * 2^16) >>> k, zero for k = 31.
+// The shift is chosen a cycle ahead, so that no slot-cycle decode sits in front
+// of the shifter and the adder.
 reg [4:0]  gain_shift;
 reg [31:0] filter_a;
 reg [31:0] filter_b;
@@ -723,28 +725,34 @@ reg [31:0] carrier_result;
 reg [31:0] frequency_a;
 reg [31:0] difference_frequency;
 
-always @* begin
-    gain_shift = 5'd31;
-    if (update_slot) begin
-        case (slot_cycle)
-            FILTER_CARRIER: begin
-                gain_shift = loop_gain[9:5];
-            end
-            FILTER_FREQUENCY_A: begin
-                gain_shift = loop_gain[4:0];
-            end
-            FILTER_PHASE: begin
-                gain_shift = loop_gain[14:10];
-            end
-            FILTER_DIFFERENCE: begin
-                gain_shift = loop_gain[19:15];
-            end
-            FILTER_CODE: begin
-                gain_shift = loop_gain[24:20];
-            end
-            default: begin
-            end
-        endcase
+wire [4:0] next_slot_cycle = slot_cycle + 5'd1;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        gain_shift <= 5'd31;
+    end else begin
+        gain_shift <= 5'd31;
+        if (update_slot) begin
+            case (next_slot_cycle)
+                FILTER_CARRIER: begin
+                    gain_shift <= loop_gain[9:5];
+                end
+                FILTER_FREQUENCY_A: begin
+                    gain_shift <= loop_gain[4:0];
+                end
+                FILTER_PHASE: begin
+                    gain_shift <= loop_gain[14:10];
+                end
+                FILTER_DIFFERENCE: begin
+                    gain_shift <= loop_gain[19:15];
+                end
+                FILTER_CODE: begin
+                    gain_shift <= loop_gain[24:20];
+                end
+                default: begin
+                end
+            endcase
+        end
     end
 end
 
