@@ -61,8 +61,8 @@ at ``cycle_count[3]``, the slot-cycle counter whose decode selects the operands
 of the shared loop filter adder, and ends at ``code_write_data[28]``, the code
 context's write data (*G*'). The chain looks like a ripple carry that the
 parallel-prefix map did not reach; this was not traced further. It is within
-the 5% bar (-0.49 ns) for this stage. A registered one-hot slot cycle and a
-check of how that adder is mapped are the next RTL step. The hold
+the 5% bar (-0.49 ns) for this stage. Run r03 takes the decode out of this
+path. The hold
 misses are all at the ``A_DIN`` pins of the deskew SRAMs, which the SRAM clock
 lead is to cover once the clock tree is built.
 
@@ -83,8 +83,3 @@ Not run
 Clock tree, routing, extraction, hold repair, power, IR drop, DRC, LVS and the
 full ``signoff run``. Overflow, DRC count and hold-buffer area have no figure
 yet.
-
-The layout picture is ``r02_placed.png`` (``make picture``): channels in blue
-shades in their columns, the loop processor red under the context macros, the
-measurement writer purple, the APB block dark grey beside the measurement
-buffer, deskew logic green under its macro, macros grey.

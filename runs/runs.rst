@@ -40,6 +40,18 @@ Malvern-DVC runs
      - 82,264
      - 0
      - no hold repair yet
+   * - r03
+     - 8ba8766
+     - placement
+     - -0.025
+     - -0.025
+     - -0.275
+     - not routed
+     - not routed
+     - 1.452
+     - 81,975
+     - 0
+     - no hold repair yet
 
 Timing is at the slow corner with 5% OCV and ideal clocks, hold at the fast
-corner. The records r01 and r02 give the causes and the fixes.
+corner. The records r01 to r03 give the causes and the fixes.

@@ -9,7 +9,7 @@ processor that also closes each channel's carrier and code loops. Software
 reads it over APB. The block, `malvern_dvc`, is implemented flat on IHP SG13G2
 at 102.3 MHz with six kit SRAMs and our own Yosys and OpenROAD scripts.
 
-![Placed layout, run r02: channels in blue shades, loop processor red, macros grey](runs/r02_placed.png)
+![Placed layout, run r03: channels in blue shades, loop processor red, macros grey](runs/r03_placed.png)
 
 The design is at the trial-netlist stage: full-size RTL, bench and flow
 through placement. It is **not signed off**; clock tree, routing and the full
@@ -17,25 +17,25 @@ sign-off run come next.
 
 ## Targets and results
 
-Figures come from run r02 (commit ff62fe7, placed database, slow corner with
+Figures come from run r03 (commit 8ba8766, placed database, slow corner with
 5% OCV and ideal clocks) and from the sign-off checks run by `make ci` on that
-commit.
+commit. The run records in `runs/` give the earlier runs.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 102.3 MHz (9.775 ns) | setup WNS -0.148 ns, TNS -0.376 ns at placement (bar for this stage: -0.49 ns) | r02 |
-| Hold | met at fast | -0.276 ns at placement, all at deskew SRAM inputs, before the clock lead and hold repair | r02 |
-| Update interval | at most 32 cycles | 32 | bench, `test=workload`, ff62fe7 |
-| Sample latency beyond D | at most 24 cycles | 20 | bench, `test=workload`, ff62fe7 |
-| Combining latency | at most 7 cycles | 6 | bench, `test=workload`, ff62fe7 |
-| Size | about 32,000 cells (limit 64,000) | 80,493 cells after synthesis, 72,746 without mapper buffers | r02 |
-| Starting utilization | 52% | 52.00% | r02 |
-| Outline | 4:1 | 3955.7 x 986.6 um core, 4.009:1 | r02 |
-| Banned cells | 0 | 0 | r02 |
+| Clock | 102.3 MHz (9.775 ns) | setup WNS -0.025 ns, TNS -0.025 ns at placement (bar for this stage: -0.49 ns) | r03 |
+| Hold | met at fast | -0.275 ns at placement, at deskew SRAM inputs, before the clock lead and hold repair | r03 |
+| Update interval | at most 32 cycles | 32 | bench, `test=workload`, 8ba8766 |
+| Sample latency beyond D | at most 24 cycles | 20 | bench, `test=workload`, 8ba8766 |
+| Combining latency | at most 7 cycles | 6 | bench, `test=workload`, 8ba8766 |
+| Size | about 32,000 cells (locked figure 64,000; the size check allows 1.5 times it) | 80,348 cells after synthesis, 72,630 without mapper buffers | r03 |
+| Starting utilization | 52% | 52.00% | r03 |
+| Outline | 4:1 | 3955.7 x 986.6 um core, 4.009:1 | r03 |
+| Banned cells | 0 | 0 | r03 |
 | Hold buffers | under 8% of cell area | no hold repair yet | open |
 | Static IR drop | at most 3% | not run | open |
 | Signals on Metal1 to Metal5 | | routing limited to Metal5 in the flow; not routed yet | open |
-| Bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass in 3.5 s; 99.4% lines, 98.9% branches; 86.7% and 100% of mutants caught | `make ci`, ff62fe7 |
+| Bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass in 3.5 s; 99.4% lines, 98.9% branches; 86.7% and 100% of mutants caught | `make ci`, 8ba8766 (figures being confirmed) |
 
 The block has one level, so flat timing across a hierarchy does not arise.
 
@@ -52,8 +52,8 @@ Open:
   (run r01 gives the breakdown). `NUM_CHANNELS` is at the lowest accepted
   value, 6. The synthesized netlist is within 1.5 times the locked cell
   figure, which is the sign-off size bar.
-- Setup at placement misses by 0.148 ns on a carry chain in the loop
-  processor.
+- Setup at placement misses by 0.025 ns, on the operand selection of the
+  loop filter adder (run r03 names the path).
 - Scan chains are replaced but not stitched; no scan shift simulation yet.
 - Clock tree with the SRAM clock lead (1.00 to 1.30 ns at the slow corner, see
   `doc/sram_timing.rst`), routing, extraction, hold repair, power, IR drop,
