@@ -10,8 +10,9 @@ register loaded with the field of the next slot cycle (commit 8ba8766,
 update arithmetic and its cycles are unchanged, and the 12 bench runs pass.
 
 The run used ``BUILD_DIR=build/flow-r03 THREADS=8 make place`` in the working
-tree with that RTL, while another 8-thread job shared the machine; the CI check
-of the commit repeats it.
+tree with that RTL, while another 8-thread job shared the machine. ``bash
+.ci/run`` in a clean clone of 18f55c3 (the record's commit, same RTL and flow)
+gave the same figures and passed.
 
 .. list-table::
    :header-rows: 1

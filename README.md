@@ -35,7 +35,7 @@ commit. The run records in `runs/` give the earlier runs.
 | Hold buffers | under 8% of cell area | no hold repair yet | open |
 | Static IR drop | at most 3% | not run | open |
 | Signals on Metal1 to Metal5 | | routing limited to Metal5 in the flow; not routed yet | open |
-| Bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass in 3.5 s; 99.4% lines, 98.9% branches; 86.7% and 100% of mutants caught | `make ci`, 8ba8766 (figures being confirmed) |
+| Bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass in 4.2 s; 99.4% lines, 98.9% branches; 86.7% and 100% of mutants caught | `make ci` in a clean clone of 18f55c3 |
 
 The block has one level, so flat timing across a hierarchy does not arise.
 
