@@ -126,3 +126,28 @@ clean-flow:
 FORCE:
 
 .DELETE_ON_ERROR:
+
+# Clock tree and global routing
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS CTS_ROOT_BUFFER CTS_TRUNK_NDR
+export SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT GRT_LAYER_ADJUSTMENTS
+
+.PHONY: cts grt
+cts: $(BUILD_DIR)/cts.odb
+grt: $(BUILD_DIR)/grt.odb
+
+$(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/placed.odb FORCE
+	$(call record_inputs,$< flow/cts.tcl flow/kit.tcl flow/metrics.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(KIT_VIEWS), \
+		CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS CTS_ROOT_BUFFER CTS_TRUNK_NDR \
+		SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT MACRO_HALO \
+		MIN_ROUTING_LAYER MAX_ROUTING_LAYER BANNED_CELLS DONT_USE_CELLS)
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs
+	CTS_STEP=tree $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+	CTS_STEP=repair $(OPENROAD) flow/cts.tcl 2>&1 | tee -a $(LOGS)/cts.log
+
+$(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/cts.odb FORCE
+	$(call record_inputs,$< flow/grt.tcl flow/kit.tcl flow/metrics.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(KIT_VIEWS), \
+		GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+
+$(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.inputs
+	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(LOGS)/grt.log

@@ -53,3 +53,20 @@ PLACE_DENSITY := 0.6
 PLACE_GUIDE_PENALTY := 0.5
 PLACE_TIMING_DRIVEN := 1
 PLACE_ROUTABILITY_DRIVEN := 1
+
+# Clock tree and timing repair
+CTS_CLUSTER_SIZE := 8
+CTS_CLUSTER_DIAMETER := 50
+CTS_BUF_DISTANCE := 100
+CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CTS_ROOT_BUFFER := sg13g2_buf_8
+CTS_TRUNK_NDR := 1
+# Lead of the core_clk SRAM clock pins over their registers at the slow corner (ns, least and most)
+SRAM_CLOCK_LEAD := 1.00 1.30
+SRAM_CLOCK_BUFFER := sg13g2_buf_4
+SETUP_MARGIN := 0.0
+HOLD_MARGIN := 0.05
+HOLD_BUFFER_PERCENT := 10
+
+# Global routing
+GRT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

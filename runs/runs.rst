@@ -53,5 +53,18 @@ Malvern-DVC runs
      - 0
      - no hold repair yet
 
-Timing is at the slow corner with 5% OCV and ideal clocks, hold at the fast
-corner. The records r01 to r03 give the causes and the fixes.
+   * - r04
+     - 79c247b RTL, ff62fe7 flow, r02 placement
+     - global route
+     - -0.976
+     - -78.2
+     - +0.035
+     - 0
+     - not routed
+     - 1.538
+     - 86,471
+     - 0
+     - 1,502 um2 (0.10%)
+
+Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
+hold at the fast corner. The records r01 to r04 give the causes and the fixes.

@@ -55,8 +55,11 @@ Open:
 - Setup at placement misses by 0.025 ns, on the operand selection of the
   loop filter adder (run r03 names the path).
 - Scan chains are replaced but not stitched; no scan shift simulation yet.
-- Clock tree with the SRAM clock lead (1.00 to 1.30 ns at the slow corner, see
-  `doc/sram_timing.rst`), routing, extraction, hold repair, power, IR drop,
+- A first clock tree and global route (run r04, on run r02's placement) met
+  the SRAM clock lead of 1.00 to 1.30 ns and hold with 0.10% of hold buffers,
+  but core_clk insertion (2.9 ns) and spread (0.53 ns) miss the plan's
+  targets, and setup at global route is -0.976 ns.
+- Detailed routing, extraction, power, IR drop,
   DRC, LVS, the full `signoff run`, the own post-layout scripts, the kit
   update ECO and the hand-off views.
 - Four mutants survive that no port can see in a zero-delay simulation
