@@ -64,6 +64,13 @@ modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
+# Scan data is idle in func; its pins keep 40% of the core period at each end (func.sdc)
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
 # Clock-domain crossings in func
 [[crossing]]
 scheme = "synchroniser"
