@@ -27,6 +27,13 @@ ABC_PERIOD_PS := 9775
 # netlist slack. Yosys warns of latches on the map's loop index, and none is built.
 ADDER_MAP := han-carlson
 
+# No generic ABC pass inside Yosys's synth before the Liberty mapping. That pass maps for area and
+# turned the parallel-prefix adders back into ripple carries: a 36-bit adder went from 15 gate levels
+# to 41, the loop multiplier from 38 to 68. Run r05 then missed setup by 0.70 ns on the multipliers'
+# final adders (a chain of about 45 sg13g2_nand2 stages). Without the pass, 89,702 cells were
+# synthesized in place of 82,665 (area +4.4%).
+SYNTH_GENERIC_ABC := 0
+
 # Floorplan
 CORE_UTILIZATION := 0.52
 CORE_ASPECT := 4

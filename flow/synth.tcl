@@ -34,7 +34,9 @@ synth -top $top -run :fine
 chformal -remove
 set adder_args {}
 if {$::env(ADDER_MAP) ne ""} { set adder_args [list -extra-map +/choices/$::env(ADDER_MAP).v] }
-synth -top $top -run fine:check {*}$adder_args
+set generic_abc_args {}
+if {!$::env(SYNTH_GENERIC_ABC)} { set generic_abc_args -noabc }
+synth -top $top -run fine:check {*}$adder_args {*}$generic_abc_args
 opt -purge
 
 set dont_use {}
