@@ -27,7 +27,8 @@ set sdc_warnings [regexp -all -line {^\[WARNING STA-\d+\]} $sdc_log]
 if {$sdc_warnings} {
     error "$sdc_warnings warnings while reading $::env(SDC_FILE)"
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
+read_corner_rc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -264,6 +265,68 @@ proc hang_sram_clocks {margin} {
     }
     return $changed
 }
+
+# Tree nets over the fanout limit
+# The builder can leave a net above the leaves with more sinks than Liberty's limit of 8 (the apb_clk
+# root drove 16 in run r05). Its sinks are split by position into groups of the limit at most, each
+# behind a new buffer at the group's centre, so every sink of that net gains the same one stage.
+proc split_clock_fanout {max} {
+    global block
+    set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] || ([$iterm getIoType] eq "INPUT")} {
+                if {[[[$iterm getInst] getMaster] isBlock]} continue
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        set count [llength $sinks]
+        if {$count <= $max} continue
+        set groups [expr {($count + $max - 1) / $max}]
+        if {$groups > $max} {
+            puts "WARNING: clock net [$net getName] has $count sinks, too many to split once; left as it is"
+            continue
+        }
+        set sinks [lsort -real -index 1 $sinks]
+        set size [expr {($count + $groups - 1) / $groups}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            if {![llength $members]} continue
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                incr sum_x [lindex $member 1]
+                incr sum_y [lindex $member 2]
+            }
+            set name "clksplit_${group}_[string map {/ _ [ _ ] _} [$net getName]]"
+            set buffer [odb::dbInst_create $block $master $name]
+            $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $buffer setPlacementStatus PLACED
+            set buffer_net [odb::dbNet_create $block ${name}_net]
+            $buffer_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $buffer_net
+            foreach member $members {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $buffer_net
+            }
+        }
+        puts "clock net [$net getName]: $count sinks split behind $groups buffers"
+        incr split
+    }
+    return $split
+}
+set clock_nets_split [split_clock_fanout $::env(CTS_MAX_FANOUT)]
+if {$clock_nets_split} {
+    detailed_placement
+    check_placement
+}
+
 hang_sram_clocks 0.08
 
 # Double width and spacing on the trunk
@@ -302,6 +365,7 @@ set figures {}
 dict set figures cts_tree_s $tree_seconds
 dict set figures cts_tree_buffers $tree_buffers
 dict set figures cts_trunk_nets [llength $trunk_nets]
+dict set figures cts_clock_nets_split $clock_nets_split
 dict set figures cts_setup_wns_before_repair_ns [worst_slack_of slow max]
 dict set figures cts_hold_wns_fast_before_repair_ns [worst_slack_of fast min]
 dict set figures cts_hold_wns_slow_before_repair_ns [worst_slack_of slow min]

@@ -18,7 +18,8 @@ set sdc_warnings [regexp -all -line {^\[WARNING STA-\d+\]} $sdc_log]
 if {$sdc_warnings} {
     error "$sdc_warnings warnings while reading $::env(SDC_FILE)"
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
+read_corner_rc
 
 # Routing layers and their adjustments
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -82,6 +83,17 @@ report_checks -path_delay max -scenes slow -group_path_count 3 -format full_cloc
 # on a multiplier path, which legalisation and rerouting then left at -0.98 ns.
 set cells_before [llength [$block getInsts]]
 set repair_start [clock seconds]
+
+# Electrical limits on global-route parasitics, scaled by corner. Run r05 left 69 pins over their
+# capacitance limit and 10 scan_en buffer inputs over their slew limit at sign-off, after repair on
+# placement estimates only. The case analysis on scan_en is taken off for this repair, as in the
+# stitching, so that its buffer tree is repaired too, and put back for timing.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+dict set figures grt_repair_design_cells [expr {[llength [$block getInsts]] - $cells_before}]
+
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering
 set before_hold {}
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }

@@ -73,12 +73,17 @@ CTS_BUF_DISTANCE := 200
 CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 CTS_ROOT_BUFFER := sg13g2_buf_8
 CTS_TRUNK_NDR := 1
+# Liberty's fanout limit, held on every tree net after the builder: in run r05 the apb_clk root drove 16
+CTS_MAX_FANOUT := 8
 # Lead of the core_clk SRAM clock pins over their registers at the slow corner (ns, least and most)
 SRAM_CLOCK_LEAD := 1.00 1.30
 SRAM_CLOCK_BUFFER := sg13g2_buf_4
 SRAM_READ_CLOCK_INVERTER := sg13g2_inv_4
-SETUP_MARGIN := 0.0
-HOLD_MARGIN := 0.05
+# Margins for the tree's and global route's repairs. Run r05 closed hold at +0.03 ns on the flow's
+# parasitics and missed it by 0.15 ns at sign-off; setup lost 0.1 to 0.3 ns from global route to
+# sign-off. The estimates now carry sign-off's corner scaling of capacitance (flow/rc.tcl) as well.
+SETUP_MARGIN := 0.1
+HOLD_MARGIN := 0.1
 HOLD_BUFFER_PERCENT := 10
 
 # Global routing
