@@ -18,15 +18,23 @@ set sdc_warnings [regexp -all -line {^\[WARNING STA-\d+\]} $sdc_log]
 if {$sdc_warnings} {
     error "$sdc_warnings warnings while reading $::env(SDC_FILE)"
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
+read_corner_rc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Parasitics: sign-off's SPEF when given, else the one written after detailed routing
-set spef_slow [expr {$::env(ECO_SPEF_SLOW) ne "" ? $::env(ECO_SPEF_SLOW) : "$out/drt.spef"}]
-set spef_fast [expr {$::env(ECO_SPEF_FAST) ne "" ? $::env(ECO_SPEF_FAST) : "$out/drt.spef"}]
-read_spef -corner slow $spef_slow
-read_spef -corner fast $spef_fast
+# Parasitics by corner: sign-off's SPEF of the routed database when given (its extraction, with the
+# capacitance scaled by corner), else the flow's own one for every corner
+set corner_spef_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+foreach corner $corners {
+    if {$::env(ECO_SPEF_DIR) ne ""} {
+        set spef $::env(ECO_SPEF_DIR)/[dict get $corner_spef_names $corner].spef
+    } else {
+        set spef $out/drt.spef
+    }
+    puts "corner $corner: $spef"
+    read_spef -corner $corner $spef
+}
 
 proc worst_slack_of {scene delay} {
     set worst ""
@@ -37,9 +45,15 @@ proc worst_slack_of {scene delay} {
     if {$worst eq ""} { return 1e9 }
     return [format %.3f $worst]
 }
+proc worst_hold {} {
+    global corners
+    set worst 1e9
+    foreach corner $corners { set worst [expr {min($worst, [worst_slack_of $corner min])}] }
+    return $worst
+}
 set setup_before [worst_slack_of slow max]
-set hold_before [expr {min([worst_slack_of fast min], [worst_slack_of slow min])}]
-puts "before the ECO: setup $setup_before ns, hold $hold_before ns"
+set hold_before [worst_hold]
+puts "before the ECO: setup $setup_before ns, hold $hold_before ns (worst of $corners)"
 
 set figures {}
 dict set figures eco_setup_before_ns $setup_before
@@ -56,8 +70,11 @@ if {$needs_setup || $needs_hold} {
 
     # Repair with buffers
     # Pin swaps, cloning, buffer removal and Vt swaps are left out, so that the only edits are new
-    # buffers and larger sizes.
+    # buffers and larger sizes. The electrical repair also covers the scan_en tree, with its case
+    # analysis taken off as in the stitching.
+    unset_case_analysis [get_ports scan_en]
     repair_design
+    set_case_analysis 0 [get_ports scan_en]
     set repair_args [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap \
         -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)]
     if {$needs_setup} {
@@ -97,6 +114,20 @@ if {$needs_setup || $needs_hold} {
             if {$net ne "NULL" && ![$net isSpecial]} { dict set touched_nets [$net getName] $net }
         }
     }
+    # The trunk nets are routed again too, from their stored guides and with their rule. In run r05
+    # the ECO's detailed route on the loaded database left 10 trunk nets open at sign-off (minimum-area
+    # markers on their double-width wires), and with the rule taken off for the ECO route still 3,
+    # while the same database before the ECO passed the routing check. Routed afresh in one session,
+    # as in the detailed-route stage, they were clean.
+    set trunk_nets 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched_nets [$net getName]]} {
+            dict set touched_nets [$net getName] $net
+            incr trunk_nets
+        }
+    }
+    puts "$trunk_nets trunk nets with the double-width rule to be routed again"
+    dict set figures eco_trunk_nets_rerouted $trunk_nets
     foreach net [dict values $touched_nets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -105,11 +136,15 @@ if {$needs_setup || $needs_hold} {
 
     set drt_args [list -droute_end_iter $::env(DRT_END_ITER) -verbose 1]
     detailed_route -output_drc $reports/eco_violations.rpt {*}$drt_args
-    if {[check_antennas -report_file $reports/antenna_eco.rpt] > 0} {
+    # Antenna rounds until clean: run r05's single round left two nets over the ratio
+    set antenna_rounds 0
+    while {[check_antennas -report_file $reports/antenna_eco.rpt] > 0 && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+        incr antenna_rounds
         repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
         check_placement
         detailed_route -output_drc $reports/eco_violations.rpt {*}$drt_args
     }
+    dict set figures eco_antenna_rounds $antenna_rounds
     dict set figures eco_touched_cells [llength $touched]
     dict set figures eco_touched_nets [dict size $touched_nets]
     dict set figures eco_violations [detailed_route_num_drvs]
@@ -120,7 +155,7 @@ if {$needs_setup || $needs_hold} {
     # Timing on the new wires, after the database is written, since extraction drops the router's patches
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
     dict set figures eco_setup_after_ns [worst_slack_of slow max]
-    dict set figures eco_hold_after_ns [expr {min([worst_slack_of fast min], [worst_slack_of slow min])}]
+    dict set figures eco_hold_after_ns [worst_hold]
 } else {
     file copy -force $out/drt.odb $out/eco.odb
     dict set figures eco_touched_cells 0

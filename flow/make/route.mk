@@ -10,19 +10,23 @@ DRT_END_ITER := 64
 DRT_ANTENNA_ROUNDS := 2
 
 # ECO on the routed database
-ECO_SETUP_MARGIN := 0.0
-ECO_HOLD_MARGIN := 0.03
+ECO_SETUP_MARGIN := 0.03
+ECO_HOLD_MARGIN := 0.05
 ECO_MAX_BUFFER_PERCENT := 2
-# sign-off's parasitics by corner; empty: the SPEF written after detailed routing
-ECO_SPEF_SLOW :=
-ECO_SPEF_FAST :=
+ECO_ANTENNA_ROUNDS := 3
+# The ECO times the routed database at all three corners on sign-off's own extraction of it, by
+# corner, made by 'signoff run --only parasitics' on drt.odb. Empty: the flow's SPEF for every corner.
+ECO_SPEF_DIR := $(BUILD_DIR)/eco_signoff/parasitics
+ECO_CORNERS := slow typ fast
+TYP_VIEWS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # Filler cells and metal fill
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 METAL_FILL_RULES := $(PLATFORM_DIR)/fill.json
 
 export ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN DRT_END_ITER DRT_ANTENNA_ROUNDS
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MAX_BUFFER_PERCENT ECO_SPEF_SLOW ECO_SPEF_FAST FILL_CELLS METAL_FILL_RULES
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MAX_BUFFER_PERCENT ECO_ANTENNA_ROUNDS ECO_SPEF_DIR FILL_CELLS METAL_FILL_RULES
 
 .PHONY: antenna drt eco finish gds
 antenna: $(BUILD_DIR)/antenna.odb
@@ -46,14 +50,28 @@ $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/antenna.odb FORCE
 $(BUILD_DIR)/drt.odb: $(BUILD_DIR)/drt.inputs
 	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(LOGS)/drt.log
 
-$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/drt.odb FORCE
-	$(call record_inputs,$< flow/eco.tcl flow/kit.tcl flow/metrics.tcl $(SDC_FILE) /opt/signoff/sdc.tcl \
-		$(KIT_VIEWS) $(BUILD_DIR)/drt.spef $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST), \
-		ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MAX_BUFFER_PERCENT ECO_SPEF_SLOW ECO_SPEF_FAST DRT_END_ITER \
+# Sign-off's extraction of the routed database, for the ECO: the project's configuration with the
+# routed database in place of the final one, and the parasitics check alone. Its verdict is not
+# used here (the full run judges the final database); its SPEF files must exist.
+ECO_SPEF_FILES := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(BUILD_DIR)/eco_signoff/parasitics/$(corner).spef)
+
+$(BUILD_DIR)/eco_signoff.toml: $(SIGNOFF_CONFIG) $(BUILD_DIR)/drt.odb
+	sed -e 's|^odb = .*|odb = "$(BUILD_DIR)/drt.odb"|' $< > $@
+	grep -q '^odb = "$(BUILD_DIR)/drt.odb"' $@
+
+$(ECO_SPEF_FILES) &: $(BUILD_DIR)/eco_signoff.toml
+	signoff run $< --only parasitics --out $(BUILD_DIR)/eco_signoff -j $(THREADS) > $(LOGS)/eco_signoff.log 2>&1 || \
+		grep -E '^(PASS|FAIL)' $(LOGS)/eco_signoff.log
+	for spef in $(ECO_SPEF_FILES); do test -s $$spef || { echo "no sign-off SPEF $$spef"; exit 1; }; done
+
+$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/drt.odb $(if $(ECO_SPEF_DIR),$(ECO_SPEF_FILES)) FORCE
+	$(call record_inputs,$< flow/eco.tcl flow/kit.tcl flow/rc.tcl flow/metrics.tcl $(SDC_FILE) /opt/signoff/sdc.tcl \
+		$(KIT_VIEWS) $(TYP_VIEWS) $(BUILD_DIR)/drt.spef $(if $(ECO_SPEF_DIR),$(ECO_SPEF_FILES)), \
+		ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MAX_BUFFER_PERCENT ECO_ANTENNA_ROUNDS ECO_SPEF_DIR ECO_CORNERS DRT_END_ITER \
 		ANTENNA_DIODE ANTENNA_MARGIN BANNED_CELLS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER THREADS)
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+	KIT_CORNERS="$(ECO_CORNERS)" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
 $(BUILD_DIR)/finish.inputs: $(BUILD_DIR)/eco.odb FORCE
 	$(call record_inputs,$< flow/finish.tcl flow/kit.tcl flow/metrics.tcl $(KIT_VIEWS) $(METAL_FILL_RULES), \
