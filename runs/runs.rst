@@ -77,8 +77,20 @@ Malvern-DVC runs
      - 238,805 with 144,387 fillers
      - 0
      - 11,257 um2 (0.70%)
+   * - r06
+     - 8046650 RTL, 39f176d, 3e0b171 and dc798b1 flow
+     - GDS and full sign-off
+     - +0.147 (sign-off, func, slow)
+     - 0
+     - +0.066 (sign-off, func, fast)
+     - 0
+     - router 0; kit decks in the record
+     - 1.696 at global route
+     - 260,961 with 154,543 fillers
+     - 0
+     - 43,611 um2 (2.56%)
 
 Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
-hold at the fast corner; r05's figures are the sign-off command's, on
-extracted parasitics at every corner. The records r01 to r05 give the causes
-and the fixes.
+hold at the fast corner; r05's and r06's figures are the sign-off command's,
+on extracted parasitics at every corner. The records r01 to r06 give the
+causes and the fixes.
