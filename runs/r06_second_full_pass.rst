@@ -175,3 +175,92 @@ The flow's extraction after the ECO is the kit's OpenRCX rules without
 sign-off's scaling by corner, so the figures after it are not sign-off's.
 Filler cells (154,543, no decap) and 243,010 metal fill shapes complete
 ``final.odb`` (260,961 instances); the GDS has 429 cells.
+
+Sign-off
+--------
+
+``signoff run signoff/malvern_dvc.toml --record`` on ``final.odb`` and
+``final.gds``, both modes, the three corners, 14 jobs, started at 05:35 UTC
+(log ``build/scratch/full6.log``). The run still carried run r05's pending
+rows; a row under which nothing fails any more counts as a failure of its
+check ("nothing fails under the pending row ...: remove the row"), so
+antenna, parasitics, slack, clocks, sdc, routing and lvs fail on that item
+alone. Those rows are removed from ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - pass
+     - lock, design, size, bench, placement, structure, grid, coverage,
+       macros, crossings, equiv, mutants, corners, gatesim (24 of 24),
+       exceptions, constrained, power, ir, rtl
+   * - pass but for a stale pending row
+     - antenna (1 of 2), parasitics (3 of 4), slack (39 of 43), clocks
+       (16 of 17), sdc (21 of 22), routing (6 of 7), lvs (12 of 13)
+   * - fail
+     - electrical
+   * - DRC and after
+     - drc: the main deck's front-end, back-end and well rule sets and five
+       of the six extra rule sets finished with 0 markers (the extra sets in 15 to 65
+       minutes each, the main deck in about 25); the sixth had run for over 90 minutes when the state
+       was submitted. goals, record, levels and faults follow it and had not
+       run.
+
+Worst slacks from the run's timing reports (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, check
+     - slow
+     - typical
+     - fast
+   * - func, setup
+     - +0.147
+     - +2.720
+     - +3.190
+   * - func, hold
+     - +0.232
+     - +0.139
+     - +0.066
+   * - shift, setup
+     - +10.705
+     - +14.218
+     - +16.202
+   * - shift, hold
+     - +0.232
+     - +0.139
+     - +0.066
+
+From the report::
+
+    fail slew/func/slow_1p08V_125C: 10 pins over; worst u_loop/u_ctx_carrier/u_macro/A_ADDR[0]
+        0.6691 ns (at most 0.5952), g_ch[2].u_ch/u_phase_step/place27048/A 2.557 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 24 pins over; worst fanout36035/X 410.3 fF (at most 300),
+        g_ch[2].u_ch/_17766_/Q 373.9 fF (at most 300)
+    fail port_buffers: 63 ports meet logic with no buffer or pad between: apb_paddr[10],
+        apb_paddr[11], apb_paddr[2], apb_paddr[3], apb_paddr[4] and 58 more
+    note: static, with ideal supplies: VSS over its 41 pin shapes on TopMetal1; VDD over its 41
+        pin shapes on TopMetal1
+
+The electrical misses remain because the repairs at global route and in the
+ECO judge the nets they edit on estimates (the ECO's resizer warns EST-0027),
+and because the flow buffers no port. The fix is ``buffer_ports`` after
+placement and a second ECO round of ``repair_design`` on sign-off's SPEF with
+margins; it needs another pass from placement. The IR check took its supplies
+as ideal at every TopMetal1 pin shape of the grid, since the configuration
+names no bump or pad positions.
+
+The project's own checks on ``final.odb`` (``make check-targets``,
+``build/scratch/targets6.log``): starting utilization 52.00%, outline
+4.010:1, 0 banned cells, 6,009 hold buffers (43,611 um2, 2.56% of cell
+area) and the pin edges pass; ``core_clk`` insertion 2.953 ns and spread
+0.299 ns miss the plan's 2 ns and 200 ps (the channels' own spreads are 0.156
+to 0.226 ns), and three SRAM clock leads lie outside 1.00 to 1.30 ns
+(``u_deskew_b`` 0.941, ``u_ctx_code`` 1.303, ``u_ctx_carrier`` 1.383).
+``make test-check-targets`` rejects every planted fault. The shift
+simulation on the netlist of ``final.odb`` (``scripts/scan_sim/netlist.tcl``
+and ``simulate.sh``, ``build/scratch/scanfinal6``) shifts all 8 chains with
+``apb_clk`` 0, 6 and 15 ns late.
