@@ -185,7 +185,8 @@ Sign-off
 rows; a row under which nothing fails any more counts as a failure of its
 check ("nothing fails under the pending row ...: remove the row"), so
 antenna, parasitics, slack, clocks, sdc, routing and lvs fail on that item
-alone. Those rows are removed from ``signoff/pending``.
+alone. Those rows are removed from ``signoff/pending``, which leaves
+electrical as the one open check.
 
 .. list-table::
    :header-rows: 1
@@ -199,14 +200,17 @@ alone. Those rows are removed from ``signoff/pending``.
    * - pass but for a stale pending row
      - antenna (1 of 2), parasitics (3 of 4), slack (39 of 43), clocks
        (16 of 17), sdc (21 of 22), routing (6 of 7), lvs (12 of 13)
-   * - fail
+   * - open (failed, and under its pending row)
      - electrical
-   * - DRC and after
-     - drc: the main deck's front-end, back-end and well rule sets and five
-       of the six extra rule sets finished with 0 markers (the extra sets in 15 to 65
-       minutes each, the main deck in about 25); the sixth had run for over 90 minutes when the state
-       was submitted. goals, record, levels and faults follow it and had not
-       run.
+   * - also pass
+     - drc (3 of 3: the main deck and the six extra rule sets, 0 markers,
+       8,312 s; density not checked), goals (3 of 3)
+   * - nothing to judge
+     - levels, faults, record (17 figures written to ``runs/signoff.csv``)
+
+The verdict line: ``SIGNOFF FAIL malvern_dvc (not signed off): 21 passed;
+failed: routing, antenna, lvs, parasitics, slack, clocks, sdc; open:
+electrical``. The seven failed checks are the stale rows above.
 
 Worst slacks from the run's timing reports (ns):
 

@@ -63,7 +63,7 @@ database, on its own extraction, at the slow, typical and fast corners.
 | Signals on Metal1 to Metal5 | no signal above Metal5 | passes | sign-off `routing`, r06 |
 | Routing | no open, short or rule marker | passes (7 of 7 items once the stale pending row is set aside) | sign-off `routing`, r06 |
 | LVS | layout equals the netlist | passes (SRAMs as the kit's black boxes) | sign-off `lvs`, r06 |
-| DRC | the kit's decks | 0 markers in the main deck (front-end, back-end and well rule sets) and in five of the six extra rule sets; the sixth had not finished at submission | sign-off `drc`, r06 (not finished) |
+| DRC | the kit's decks | passes, 0 markers in the main deck and the six extra rule sets (density not checked by the command) | sign-off `drc`, r06 |
 | Bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; 99.4% lines, 99.0% branches; 90.0% and 100% of mutants caught | sign-off, r06 |
 | Gate-level simulation | every run on both netlists, four starts | 24 of 24 | sign-off, r06 |
 | Scan | 8 equal chains, no lockup latch | 8 chains of 1,653; all shift on the routed netlist with apb_clk 0, 6 and 15 ns late | `make scan-sim`, and the same simulation on `final.odb`, r06 |
@@ -91,13 +91,16 @@ Closed:
   budgets pass at sign-off.
 - The flow runs from a clean checkout to GDS (`make gds`), and the own checks
   run on the finished database; each fails on a bad input.
-- In the full sign-off run of r06, every check that finished passes but
-  electrical: lock, design, size, bench, coverage, mutants, gatesim, rtl,
+- In the full sign-off run of r06, every check passes but electrical
+  (drc, goals too; levels, faults and record had nothing to judge): lock, design, size, bench, coverage, mutants, gatesim, rtl,
   equiv, structure, crossings, placement, macros, grid, power, ir, antenna,
   routing, lvs, parasitics, corners, slack, clocks, sdc, constrained and
   exceptions. That run still carried the pending rows of r05 for the checks
   that r06 fixed, and each such row counts as a failure ("nothing fails
-  under the pending row: remove the row"); the rows are removed.
+  under the pending row: remove the row"), so its verdict was SIGNOFF FAIL;
+  the rows are removed, which leaves electrical as the one open check. The
+  run wrote its figures to `runs/signoff.csv` (`--record`; the command
+  generates that file).
 
 Open (each sign-off miss has a row in `signoff/pending` with its cause):
 
@@ -105,12 +108,6 @@ Open (each sign-off miss has a row in `signoff/pending` with its cause):
   against 0.595) and 24 over capacitance at slow, and 63 ports that reach
   logic with no buffer between. The flow buffers no port, and its repairs
   judge the nets they edit on estimates.
-- DRC had not finished at submission: the main deck's front-end, back-end
-  and well rule sets and five of the six extra rule sets finished with 0
-  markers; the sixth (the first started, running for over 90 minutes) was
-  still running, and the checks after it in the run (goals, record, levels,
-  faults) and the `--record` figures in `runs/signoff.csv` are missing for
-  that reason.
 - The IR check took the supplies as ideal at every TopMetal1 pin shape of the
   grid, since no bump or pad positions are given to it.
 - Clock insertion (2.95 ns) and spread (0.30 ns) miss the plan's 2 ns and
