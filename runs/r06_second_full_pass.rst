@@ -42,6 +42,12 @@ What changed since r05, and why
        configuration
      - shift hold -1.32 ns, output hold -1.07 ns, the sdc check
 
+Before the synthesis change, a lower delay target for the Liberty mapping was
+tried (``ABC_PERIOD_PS`` 7000 and 6000 in ``build/abc7000`` and
+``build/abc6000``, stopped after synthesis): at 7000 the netlist had the same
+82,665 cells as r05, since ABC's own estimate of the multiplier (13.5 ns with
+wire-load models) exceeds any target, so the target does not bind.
+
 The trunk change was tried first on r05's routed database
 (``build/ecotest`` and ``build/ecotest2``, 5 threads). With the rule taken
 off the trunk nets for the ECO's route, 3 of them were still open in
