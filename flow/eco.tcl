@@ -105,7 +105,67 @@ proc electrical_nets {margin_pct} {
 }
 set repair_nets [electrical_nets $::env(ECO_ELECTRICAL_MARGIN)]
 puts "[dict size $repair_nets] nets within $::env(ECO_ELECTRICAL_MARGIN)% of a slew or capacitance limit"
-set needs_electrical [expr {[dict size $repair_nets] > 0}]
+
+# Weak drivers on sign-off's parasitics
+# A driver whose load reaches (100 - ECO_DRIVER_MARGIN)% of its own capacitance limit, on a net that
+# is not buffered above, is sized up within its family, which at least doubles that limit. In runs r08
+# and r09 the net of an sg13g2_buf_1 sat under the buffer margin before the last round and rose 4.8%
+# over its limit in that round's route, so a near limit alone is not enough headroom for the nets that
+# a round's route disturbs. Returns the driving instances' names with their pins.
+proc weak_drivers {margin_pct skip_nets} {
+    utl::redirectStringBegin
+    report_check_types -max_capacitance -max_count $::env(ECO_ELECTRICAL_PINS) -digits 4
+    set report [utl::redirectStringEnd]
+    set drivers {}
+    set listed 0
+    set near 0
+    foreach line [split $report \n] {
+        if {![regexp {^\s*(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)} $line -> name limit value slack]} continue
+        incr listed
+        if {$value < $limit * (1.0 - $margin_pct / 100.0)} continue
+        incr near
+        if {[catch {sta::find_pin $name} pin] || $pin eq "NULL" || $pin eq ""} {
+            error "report_check_types pin $name is not found"
+        }
+        if {[$pin is_top_level_port] || [sta::is_clock_src $pin] || [sta::is_clock $pin]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set db_net [$iterm getNet]
+        if {$db_net eq "NULL"} { error "report_check_types pin $name is on no net" }
+        if {[llength [$db_net getBTerms]] || [$db_net getSigType] eq "CLOCK"} continue
+        if {[dict exists $skip_nets [$db_net getName]]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        dict set drivers [$inst getName] $name
+    }
+    if {$listed == 0} { error "report_check_types listed no capacitance pins" }
+    if {$listed == $::env(ECO_ELECTRICAL_PINS) && $near == $listed} {
+        error "all $listed capacitance pins listed lie within the driver margin: raise ECO_ELECTRICAL_PINS"
+    }
+    return $drivers
+}
+# The larger sizes of each cell family (name_N) that the flow may use, smallest first
+set dont_use_names {}
+foreach lib_cell [get_lib_cells $::env(DONT_USE_CELLS)] { lappend dont_use_names [get_name $lib_cell] }
+set family_sizes {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set master_name [$master getName]
+        if {[$master getType] ne "CORE" || $master_name in $dont_use_names} continue
+        if {![regexp {^(.*)_(\d+)$} $master_name -> family size]} continue
+        dict lappend family_sizes $family $size
+    }
+}
+proc larger_master {master_name} {
+    if {![regexp {^(.*)_(\d+)$} $master_name -> family size]} { return "" }
+    if {![dict exists $::family_sizes $family]} { return "" }
+    foreach candidate [lsort -integer [dict get $::family_sizes $family]] {
+        if {$candidate > $size} { return ${family}_$candidate }
+    }
+    return ""
+}
+set weak [weak_drivers $::env(ECO_DRIVER_MARGIN) $repair_nets]
+puts "[dict size $weak] drivers within $::env(ECO_DRIVER_MARGIN)% of their capacitance limit"
+set needs_electrical [expr {[dict size $repair_nets] > 0 || [dict size $weak] > 0}]
 
 if {$needs_setup || $needs_hold || $needs_electrical} {
     set masters {}
@@ -121,9 +181,10 @@ if {$needs_setup || $needs_hold || $needs_electrical} {
     # over nets inside the hierarchy.
     set buffer_master [[ord::get_db] findMaster $::env(ECO_ELECTRICAL_BUFFER)]
     set electrical_buffers 0
-    dict for {name db_net} $repair_nets {
+    proc buffer_net {db_net} {
+        global block buffer_master stage electrical_buffers
         set driver [$db_net getFirstOutput]
-        if {$driver eq "NULL"} continue
+        if {$driver eq "NULL"} return
         lassign [$driver getAvgXY] found x y
         set buffer [odb::dbInst_create $block $buffer_master ${stage}_electrical_$electrical_buffers]
         set output [odb::dbNet_create $block ${stage}_electrical_net_$electrical_buffers]
@@ -138,7 +199,32 @@ if {$needs_setup || $needs_hold || $needs_electrical} {
         $buffer setPlacementStatus PLACED
         incr electrical_buffers
     }
+    dict for {name db_net} $repair_nets { buffer_net $db_net }
+
+    # Weak drivers sized up, once more where the first size up still leaves the load within the
+    # margin; a driver with no larger size in its family gets the buffer instead
+    set resized_drivers 0
+    for {set pass 0} {$pass < 3 && [dict size $weak] > 0} {incr pass} {
+        dict for {inst_name pin_name} $weak {
+            set inst [$block findInst $inst_name]
+            set master_name [[$inst getMaster] getName]
+            set larger [larger_master $master_name]
+            if {$larger eq ""} {
+                set db_net [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getNet]
+                puts "no larger size of $master_name for $inst_name: a buffer on [$db_net getName]"
+                buffer_net $db_net
+                dict set repair_nets [$db_net getName] $db_net
+                continue
+            }
+            puts "sized up: $inst_name $master_name -> $larger"
+            replace_cell [[sta::find_pin $pin_name] instance] [sta::find_liberty_cell $larger]
+            incr resized_drivers
+        }
+        set weak [weak_drivers $::env(ECO_DRIVER_MARGIN) $repair_nets]
+    }
+    if {[dict size $weak] > 0} { error "[dict size $weak] drivers still within the driver margin after three passes" }
     dict set figures ${stage}_electrical_buffers $electrical_buffers
+    dict set figures ${stage}_resized_drivers $resized_drivers
 
     # Repair with buffers
     # Pin swaps, cloning, buffer removal and Vt swaps are left out, so that the only edits are new
@@ -191,8 +277,8 @@ if {$needs_setup || $needs_hold || $needs_electrical} {
     # markers on their double-width wires), and with the rule taken off for the ECO route still 3,
     # while the same database before the ECO passed the routing check. Routed afresh in one session,
     # as in the detailed-route stage, they were clean.
-    # Later rounds leave the trunk alone: its new route in the first round pushed neighbouring bus
-    # nets of run r07 to up to 1.9 times their capacitance.
+    # Each round routes the trunk again (ECO_REROUTE_TRUNKS): left alone in run r08, the second
+    # round's route opened a trunk net.
     set trunk_nets 0
     foreach net [$block getNets] {
         if {!$::env(ECO_REROUTE_TRUNKS)} break

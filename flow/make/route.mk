@@ -25,6 +25,9 @@ ECO_ANTENNA_ROUNDS := 3
 # slew comes within the margin (percent of the pin's limit) at any corner, among the pins that
 # report_check_types lists nearest their limits
 ECO_ELECTRICAL_MARGIN := 10
+# A driver whose load comes within this margin (percent of its capacitance limit) on sign-off's SPEF is
+# sized up in its family, for headroom against the rise that a round's own route brings to nearby nets
+ECO_DRIVER_MARGIN := 50
 ECO_ELECTRICAL_PINS := 2000
 ECO_ELECTRICAL_BUFFER := sg13g2_buf_8
 # The ECO times the routed database at all three corners on sign-off's own extraction of it, by
@@ -43,7 +46,7 @@ FILL_LAYERS_LEFT := TopMetal2
 
 export ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN DRT_END_ITER DRT_ANTENNA_ROUNDS DECAP_CELLS DECAP_FF DECAP_KEEP_EVERY
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MAX_BUFFER_PERCENT ECO_ANTENNA_ROUNDS ECO_SPEF_DIR FILL_CELLS METAL_FILL_RULES
-export ECO_ELECTRICAL_MARGIN ECO_ELECTRICAL_PINS ECO_ELECTRICAL_BUFFER ECO_LAST
+export ECO_ELECTRICAL_MARGIN ECO_DRIVER_MARGIN ECO_ELECTRICAL_PINS ECO_ELECTRICAL_BUFFER ECO_LAST
 
 # Detailed routing's result depends on its thread count, so the stages that route run on a fixed one
 ROUTE_THREADS := 12
@@ -101,7 +104,7 @@ $(BUILD_DIR)/$(1).inputs: $(BUILD_DIR)/$(2).odb $$(if $$(ECO_SPEF_DIR),$$($(1)_S
 	$$(call record_inputs,$$< flow/eco.tcl flow/kit.tcl flow/rc.tcl flow/metrics.tcl $$(SDC_FILE) /opt/signoff/sdc.tcl \
 		$$(KIT_VIEWS) $$(TYP_VIEWS) $(BUILD_DIR)/drt.spef $$(if $$(ECO_SPEF_DIR),$$($(1)_SPEF_FILES)), \
 		ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MAX_BUFFER_PERCENT ECO_ANTENNA_ROUNDS ECO_SPEF_DIR ECO_CORNERS DRT_END_ITER \
-		ECO_ELECTRICAL_MARGIN ECO_ELECTRICAL_PINS ECO_ELECTRICAL_BUFFER SLEW_MARGIN CAP_MARGIN \
+		ECO_ELECTRICAL_MARGIN ECO_DRIVER_MARGIN ECO_ELECTRICAL_PINS ECO_ELECTRICAL_BUFFER SLEW_MARGIN CAP_MARGIN \
 		ANTENNA_DIODE ANTENNA_MARGIN BANNED_CELLS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER THREADS $(1)_ROUND)
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).inputs
