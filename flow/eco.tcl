@@ -209,9 +209,17 @@ if {$needs_setup || $needs_hold || $needs_electrical} {
             set inst [$block findInst $inst_name]
             set master_name [[$inst getMaster] getName]
             set larger [larger_master $master_name]
-            if {$larger eq ""} {
+            # Registers take the buffer too: in the first try of run r10, 19 sg13g2_sdfrbpq_2 found no
+            # legal site among the locked cells (DPL-0036), while buffers of every size did
+            set clocked 0
+            set pins [[[sta::find_pin $pin_name] instance] pin_iterator]
+            while {[$pins has_next]} {
+                if {[sta::is_clock [$pins next]]} { set clocked 1 }
+            }
+            $pins finish
+            if {$larger eq "" || $clocked} {
                 set db_net [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getNet]
-                puts "no larger size of $master_name for $inst_name: a buffer on [$db_net getName]"
+                puts "no larger size of $master_name for $inst_name, or a register: a buffer on [$db_net getName]"
                 buffer_net $db_net
                 dict set repair_nets [$db_net getName] $db_net
                 continue
