@@ -12,7 +12,7 @@ check-targets: $(TARGETS_DB) $(BUILD_DIR)/floorplan.odb
 		$(OPENROAD) flow/check_targets.tcl 2>&1 | tee $(LOGS)/check_targets.log
 
 # The same check must fail every target that a copy with planted faults breaks
-PLANTED_TARGETS := starting_utilization outline banned_cells hold_buffers pin_edges 'sram_clock_lead u_ctx_code'
+PLANTED_TARGETS := starting_utilization outline banned_cells hold_buffers pin_edges 'sram_clock_lead u_ctx_code' 'clock_insertion core_clk' 'clock_skew core_clk'
 
 test-check-targets: $(TARGETS_DB) $(BUILD_DIR)/floorplan.odb
 	@mkdir -p $(LOGS) $(TARGETS_TESTS)

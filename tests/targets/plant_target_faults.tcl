@@ -67,5 +67,58 @@ if {$sram_buffer eq "NULL"} { error "no SRAM clock buffer for u_ctx_code" }
 [$sram_buffer findITerm A] disconnect
 [$sram_buffer findITerm A] connect [$block findNet core_clk]
 
+# Sixteen weak buffers ahead of one leaf of the free core_clk registers
+# The leaf is the first tree net below the port that clocks registers only. The search passes
+# buffers and inverters but never a clock gate, so the leaf stays on the core_clk branch. The chain
+# adds about 1.3 ns at slow, well past the insertion and skew figures of that branch.
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc register_leaf {net} {
+    set registers 0
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+            set registers_only 0
+            set below [output_net $inst]
+            if {$below eq "NULL"} continue
+            set leaf [register_leaf $below]
+            if {$leaf ne ""} { return $leaf }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock] && ![string match *lgcp_* $master]} {
+            incr registers
+        } else {
+            set registers_only 0
+        }
+    }
+    if {$registers && $registers_only && [$net getFirstOutput] ne "NULL"} { return $net }
+    return ""
+}
+
+set leaf [register_leaf [$block findNet core_clk]]
+if {$leaf eq ""} { error "no core_clk tree net that clocks registers only" }
+set leaf_buffer [[$leaf getFirstOutput] getInst]
+set leaf_input [$leaf_buffer findITerm A]
+set feed [$leaf_input getNet]
+$leaf_input disconnect
+lassign [$leaf_buffer getLocation] x y
+set weak [[ord::get_db] findMaster sg13g2_buf_1]
+for {set index 0} {$index < 16} {incr index} {
+    set stage [odb::dbInst_create $block $weak clock_chain_$index]
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    [$stage findITerm A] connect $feed
+    set feed [odb::dbNet_create $block clock_chain_net_$index]
+    $feed setSigType CLOCK
+    [$stage findITerm X] connect $feed
+}
+$leaf_input connect $feed
+
 write_db $out/targets_bad.odb
-puts "planted: core 10% shorter, $swapped as sg13g2_dlygate4sd3_1, 6000 hold buffers, epoch_strobe east, irq north, u_ctx_code on the port"
+puts "planted: core 10% shorter, $swapped as sg13g2_dlygate4sd3_1, 6000 hold buffers, epoch_strobe east, irq north, u_ctx_code on the port, 16 buffers ahead of [$leaf getName]"
