@@ -103,6 +103,8 @@ proc electrical_nets {margin_pct} {
     }
     return $nets
 }
+# The selections see the scan_en tree too, with its case analysis taken off as in the stitching
+unset_case_analysis [get_ports scan_en]
 set repair_nets [electrical_nets $::env(ECO_ELECTRICAL_MARGIN)]
 puts "[dict size $repair_nets] nets within $::env(ECO_ELECTRICAL_MARGIN)% of a slew or capacitance limit"
 
@@ -164,6 +166,7 @@ proc larger_master {master_name} {
     return ""
 }
 set weak [weak_drivers $::env(ECO_DRIVER_MARGIN) $repair_nets]
+set_case_analysis 0 [get_ports scan_en]
 puts "[dict size $weak] drivers within $::env(ECO_DRIVER_MARGIN)% of their capacitance limit"
 set needs_electrical [expr {[dict size $repair_nets] > 0 || [dict size $weak] > 0}]
 
@@ -228,19 +231,20 @@ if {$needs_setup || $needs_hold || $needs_electrical} {
             replace_cell [[sta::find_pin $pin_name] instance] [sta::find_liberty_cell $larger]
             incr resized_drivers
         }
+        unset_case_analysis [get_ports scan_en]
         set weak [weak_drivers $::env(ECO_DRIVER_MARGIN) $repair_nets]
+        set_case_analysis 0 [get_ports scan_en]
     }
     if {[dict size $weak] > 0} { error "[dict size $weak] drivers still within the driver margin after three passes" }
     dict set figures ${stage}_electrical_buffers $electrical_buffers
     dict set figures ${stage}_resized_drivers $resized_drivers
 
-    # Repair with buffers
+    # Timing repair with buffers
     # Pin swaps, cloning, buffer removal and Vt swaps are left out, so that the only edits are new
-    # buffers and larger sizes. The electrical repair also covers the scan_en tree, with its case
-    # analysis taken off as in the stitching.
-    unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-    set_case_analysis 0 [get_ports scan_en]
+    # buffers and larger sizes. repair_design is left out as well. It counts antenna diodes as fanout,
+    # which sign-off does not, and buffered those nets again in every round on wire-load estimates
+    # (EST-0027): in runs r09 and r10 the second round's fanout buffers (sg13g2_buf_1 on nets up to
+    # 2 mm long) were the pins over their capacitance and slew limits at sign-off.
     set repair_args [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap \
         -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)]
     if {$needs_setup} {
