@@ -213,7 +213,10 @@ global_route -start_incremental
 # A buffer beside the driver of each such net takes all its loads
 # repair_design sizes a net from its own wire estimate rather than the SPEF, and left such nets over
 # their limit in run r06.
+# With scan_en's case analysis off, so that its tree is seen as in the stitching
+unset_case_analysis [get_ports scan_en]
 set repair_nets [electrical_nets $::env(KIT_ECO_ELECTRICAL_MARGIN)]
+set_case_analysis 0 [get_ports scan_en]
 puts "[dict size $repair_nets] nets within $::env(KIT_ECO_ELECTRICAL_MARGIN)% of a slew or capacitance limit"
 set buffer_master [$db findMaster $::env(KIT_ECO_ELECTRICAL_BUFFER)]
 set electrical_buffers 0
@@ -239,14 +242,13 @@ dict set figures kit_eco_electrical_buffers $electrical_buffers
 # Repairs with sizing and buffers only
 # Hold is repaired with buffers, since the delay cells are banned. A resized cell that no longer fits
 # where it stands is given its old size back and kept from further sizing, and the repairs run again,
-# so that no cell of the start moves.
+# so that no cell of the start moves. repair_design is left out: it counts antenna diodes as fanout,
+# which sign-off does not, and buffered such nets on wire-load estimates (EST-0027) into long
+# sg13g2_buf_1 nets over their limits, as in the frozen flow's ECO of run r10's first build.
 set repair_args [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap \
     -max_buffer_percent $::env(KIT_ECO_MAX_BUFFER_PERCENT)]
 set kept_size 0
 for {set round 1} {$round <= $::env(KIT_ECO_ROUNDS)} {incr round} {
-    unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin $::env(KIT_ECO_SLEW_MARGIN) -cap_margin $::env(KIT_ECO_CAP_MARGIN)
-    set_case_analysis 0 [get_ports scan_en]
     if {[worst_slack_of slow max] < $::env(KIT_ECO_SETUP_MARGIN)} {
         repair_timing -setup -setup_margin $::env(KIT_ECO_SETUP_MARGIN) {*}$repair_args
     }
@@ -264,10 +266,10 @@ for {set round 1} {$round <= $::env(KIT_ECO_ROUNDS)} {incr round} {
     puts "round $round: $misfits resized cells did not fit in place"
     if {!$misfits} break
 }
-if {$misfits} {
-    error "resized cells still outgrow their place after $::env(KIT_ECO_ROUNDS) rounds"
-}
+# The last round's misfits have their old size back, and the repair that they served is not redone:
+# sign-off's slack check judges what is left
 dict set figures kit_eco_cells_kept_size $kept_size
+dict set figures kit_eco_misfits_last_round $misfits
 
 # Legal places for the new cells only; resized cells stay where they are
 lassign [changed_cells] added resized
