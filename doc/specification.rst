@@ -835,7 +835,49 @@ capacitance rose by 9% and 10%; a path behind a net already over its
 capacitance limit lost 0.54 ns. The flow therefore repairs setup to 0.2 ns at
 the clock tree and global route and to 0.15 ns in the ECO on sign-off's own
 parasitics, and slew and capacitance to 15% below each pin's limit, and in
-the ECO buffers every net that comes within 10% of a limit.
+the ECO buffers every net that comes within 10% of a limit. The ECO also
+sizes up every driver whose load reaches half of its capacitance limit, since
+each round's own route raises the load of nets nearby. In runs r08 and r09 an
+``sg13g2_buf_1`` sat below the 10% margin before the last round and ended at
+314 fF against its 300 fF.
+
+Kit update ECO
+--------------
+
+The kit's late update is taken by a scripted ECO on the frozen routed
+database, in a build folder of its own, so that the frozen RTL and flow still
+rebuild that database. The ECO times the block on sign-off's extraction with
+the updated rules at the slow, typical and fast corners and repairs setup,
+hold, slew and capacitance with new buffers and larger sizes only. It never
+uses a banned cell, so hold is mended with buffers. Only new and resized cells
+are placed, and only the nets that they touch are routed again. Macros, pins,
+the power grid and the outline stay where they are.
+
+The changed-instance share measures how much of the frozen design the ECO
+touched. Its base is the frozen database's instances less the filler and
+decap cells (the kit's spacer cells) and the metal fill, which carry no logic
+and which new cells may displace. Antenna diodes, tie cells and the macros
+count. An instance of either database is counted once, as the first of these
+that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Instance
+   * - added
+     - in the ECO database only
+   * - removed
+     - in the frozen database only
+   * - resized
+     - in both under one name, with another master
+   * - moved
+     - in both under one name and master, at another location or orientation
+
+The share is the sum of the four counts over the base, and it must stay at or
+below 5%. Sign-off's goal divides by the base as a number written into the ECO's
+configuration, and the project's ECO check fails when that number differs from
+the frozen database's count.
 
 Signal generator of the testbench
 ---------------------------------

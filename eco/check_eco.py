@@ -1,6 +1,7 @@
 # Own checks of the kit update ECO: banned cells, changed-instance share, power grid wires
 import collections
 import os
+import re
 import sys
 
 import odb
@@ -10,6 +11,7 @@ eco_path = os.environ["CHECK_ECO"]
 banned_path = os.environ["CHECK_BANNED"]
 max_share = float(os.environ["CHECK_MAX_SHARE"])
 grid_nets = os.environ.get("CHECK_GRID_NETS", "VDD VSS").split()
+config_path = os.environ["CHECK_CONFIG"]
 
 failures = 0
 
@@ -105,6 +107,17 @@ for kind, names in (("added", added), ("removed", removed), ("resized", resized)
     print(f"  {kind:<8} {len(names):>6}  {' '.join(names[:3])}")
 verdict("changed_share", share <= max_share, f"{100 * share:.2f}% ({changed} of {len(start_instances)})",
         f"at most {100 * max_share:g}%")
+
+# The sign-off goal divides by the start's instance count, written into the configuration by hand,
+# so it must equal the count of the database that the ECO started from
+with open(config_path) as handle:
+    goal = re.search(r'^figure = "changed_instance_share"\n^value = "[^"]*/ *([0-9.]+)"', handle.read(), re.M)
+if goal is None:
+    verdict("share_divisor", False, f"no changed_instance_share goal with a divisor in {config_path}", "")
+else:
+    divisor = float(goal.group(1))
+    verdict("share_divisor", divisor == len(start_instances), f"{divisor:g} in {config_path}",
+            f"{len(start_instances)}, the start's instances")
 
 # Power grid wires of each supply net, shape for shape
 for name in grid_nets:

@@ -33,10 +33,10 @@ rcx = "build/kit_update/IHP_rcx_patterns.rules"
 start = "build/flow/final.odb"
 keep = ["logic", "placement", "pins", "pin_order", "outline"]
 
-# At most 5% of the 101,889 instances of the start (fillers and decap aside) added, removed, resized or moved
+# At most 5% of the 102080 instances of the start (fillers and decap aside) added, removed, resized or moved
 [[goal]]
 figure = "changed_instance_share"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) / 101889.0"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / 102080.0"
 max = 0.05
 
 [[macro]]
