@@ -836,10 +836,14 @@ capacitance limit lost 0.54 ns. The flow therefore repairs setup to 0.2 ns at
 the clock tree and global route and to 0.15 ns in the ECO on sign-off's own
 parasitics, and slew and capacitance to 15% below each pin's limit, and in
 the ECO buffers every net that comes within 10% of a limit. The ECO also
-sizes up every driver whose load reaches half of its capacitance limit, since
-each round's own route raises the load of nets nearby. In runs r08 and r09 an
-``sg13g2_buf_1`` sat below the 10% margin before the last round and ended at
-314 fF against its 300 fF.
+sizes up every driver whose load reaches half of its capacitance limit, for
+headroom against the load that a round's own route adds to nets nearby.
+Registers get the buffer instead, since a larger register seldom finds room
+among the locked cells. Both selections are made on sign-off's extraction.
+The ECO does not run ``repair_design``, because it counts antenna diodes as
+fanout, which sign-off does not, and it builds the buffer trees for them on
+wire-load estimates. In runs r09 and r10 such trees (an ``sg13g2_buf_1`` on a
+net 2 mm long) were the pins over their limits at sign-off.
 
 Kit update ECO
 --------------
