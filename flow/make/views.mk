@@ -4,9 +4,13 @@
 VIEWS_SETS := frozen eco
 VIEWS_RUN_frozen := build/flow
 VIEWS_RUN_eco := build/eco
+# Each set's SPEF comes from its own sign-off configuration: the ECO's names the updated rules
+VIEWS_CONFIG_frozen := $(SIGNOFF_CONFIG)
+VIEWS_CONFIG_eco := signoff/malvern_dvc_eco.toml
 
 # The set that views-set and the checks work on
 VIEWS_RUN ?= $(VIEWS_RUN_frozen)
+VIEWS_CONFIG ?= $(VIEWS_CONFIG_frozen)
 VIEWS_DIR ?= build/views/frozen
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_DB = $(VIEWS_RUN)/final.odb
@@ -35,14 +39,15 @@ VIEWS_SIGNOFF_SPEF = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/signoff/par
 views: $(addprefix views-,$(VIEWS_SETS))
 
 $(addprefix views-,$(VIEWS_SETS)): views-%:
-	$(MAKE) views-set VIEWS_RUN=$(VIEWS_RUN_$*) VIEWS_DIR=build/views/$*
+	$(MAKE) views-set VIEWS_RUN=$(VIEWS_RUN_$*) VIEWS_CONFIG=$(VIEWS_CONFIG_$*) VIEWS_DIR=build/views/$*
 
 views-set: $(VIEWS_DIR)/malvern_dvc.gds $(VIEWS_NETLISTS) $(VIEWS_LEF) $(VIEWS_SDC) $(VIEWS_SPEF) $(VIEWS_LIBS)
 
 check-views: $(addprefix check-views-,$(VIEWS_SETS))
 
 $(addprefix check-views-,$(VIEWS_SETS)): check-views-%:
-	$(MAKE) -k check-views-liberty check-views-lef VIEWS_RUN=$(VIEWS_RUN_$*) VIEWS_DIR=build/views/$*
+	$(MAKE) -k check-views-liberty check-views-lef VIEWS_RUN=$(VIEWS_RUN_$*) VIEWS_CONFIG=$(VIEWS_CONFIG_$*) \
+		VIEWS_DIR=build/views/$*
 
 test-check-views: test-check-views-liberty test-check-views-lef
 
@@ -65,7 +70,7 @@ $(VIEWS_DIR)/malvern_dvc_%.sdc $(VIEWS_WORK)/%_no_driver.sdc: constraints/%.sdc 
 
 # Sign-off's extraction of the database: the project's configuration naming this run's files, and the
 # parasitics check alone. Its verdict is printed, and its SPEF files must exist.
-$(VIEWS_WORK)/views_signoff.toml: $(SIGNOFF_CONFIG) $(VIEWS_DB)
+$(VIEWS_WORK)/views_signoff.toml: $(VIEWS_CONFIG) $(VIEWS_DB)
 	@mkdir -p $(@D)
 	sed -e 's|^odb = .*|odb = "$(VIEWS_DB)"|' -e 's|^gds = .*|gds = "$(VIEWS_RUN)/final.gds"|' $< > $@
 	test $$(grep -c '^\(odb\|gds\) = "$(VIEWS_RUN)/final\.' $@) = 2
