@@ -125,8 +125,33 @@ Malvern-DVC runs
      - 329,953 with 228,064 fillers and decaps
      - 0
      - 10,052 um2 (0.60%)
+   * - r10
+     - 8046650 RTL, ab9faa2 flow, from an empty build folder
+     - GDS, sign-off record and release
+     - +0.643 (sign-off, func, slow)
+     - 0
+     - +0.052 (sign-off, func, fast)
+     - 0
+     - router 0; main deck passes (release)
+     - 1.677
+     - 102,080 with fillers and decaps aside
+     - 0
+     - 10,023 um2 (0.60%)
+   * - r11
+     - kit update ECO (3f0bab3) on r10
+     - GDS, sign-off record and release, updated rules
+     - +0.091 (sign-off, func, slow)
+     - 0
+     - +0.046 (sign-off, func, fast)
+     - 0
+     - router 0
+     - as r10
+     - 102,082 with fillers and decaps aside
+     - 0
+     - as r10, 2 buffers added
 
 Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
 hold at the fast corner; from r05 on the figures are the sign-off command's,
-on extracted parasitics at every corner. The records r01 to r09 give the
-causes and the fixes.
+on extracted parasitics at every corner. The records r01 to r11 give the
+causes and the fixes. Runs r10 and r11 are timed on
+their own extraction rules: r11 on the kit update's.
