@@ -7,15 +7,25 @@ It takes ``core_clk`` (102.3 MHz) and the samples on its north edge, and
 ``apb_clk`` (50 MHz), APB, the resets and scan on its south edge. It routes
 its signals on Metal1 to Metal5 and carries its supplies as TopMetal1 straps,
 so the chip reaches it from TopMetal2. This note gives the chip integrator
-what is needed to place, feed, clock and test it. Unless a figure names
-another source, it comes from run r09, whose routed database is
-``build/flow/final.odb`` (RTL of 8046650), and from the full sign-off run of
-that database.
+what is needed to place, feed, clock and test it.
+
+Unless a figure names another source, it comes from run r10, whose routed
+database is ``build/flow/final.odb``. Run r10 built the frozen RTL (8046650)
+from an empty build folder, and its database is that of its second build,
+with the flow of ab9faa2. Against run r09 only the ECO rounds changed: they
+size up every driver loaded to half its capacitance limit (a register gets a
+buffer beside it instead), and they no longer run ``repair_design``.
+Sign-off figures of run r10 come from the release run of ``signoff run`` on
+that database, which gives SIGNOFF PASS, and agree with its record run. Run r11
+is the kit update ECO on run r10's database, into ``build/eco/final.odb``,
+signed off with its own configuration (``signoff/malvern_dvc_eco.toml``).
+That configuration holds the ECO to run r10's logic, placement, pins and
+outline, and lets it add buffers and change sizes only.
 
 Outline and pins
 ----------------
 
-The outline has been frozen since RTL freeze, and runs r06 to r09 share the
+The outline has been frozen since RTL freeze, and runs r06 to r10 share the
 floorplan. The core sits 4.80 um inside the die on the short edges and
 3.78 um (one row) on the long ones. Every signal pin is a Metal2 shape on a
 long edge, at least four Metal2 tracks (1.92 um) from its neighbour. The
@@ -35,16 +45,17 @@ Routing over the block
 Signals and clocks use Metal1 to Metal5. The router works on Metal2 to
 Metal5, and Metal1 carries the cells' pins and the row rails. The sign-off
 limits name Metal5 as the top signal layer and TopMetal1 as the top supply
-layer, and the sign-off routing check of run r09 passes (6 of 6 items, no
-signal above Metal5, no open, short or rule marker). The macros' own
+layer, and the sign-off routing check of run r10 passes (6 of 6 items: no
+net above Metal5 or TopMetal1, no open, short or rule marker). The macros' own
 obstructions reach Metal4, and Metal5 stripes 2 um wide every 20 um run over
 every macro to join its supply to the straps.
 
 TopMetal1 belongs to the block. It carries the supply straps, one every
 50 um, and metal fill between them, so the chip must not route on TopMetal1
-over the block. TopMetal2 carries no wire and no fill of the block and is left to the
-chip's supply straps, long signals and fill. Run r07 still filled TopMetal2;
-from run r08 on, the finishing stage leaves it out of the kit's fill rules.
+over the block. TopMetal2 carries no wire and no fill of the block (see the
+table of supply wires and fill above) and is left to the chip's supply
+straps, long signals and fill. Run r07 still filled TopMetal2; from run r08
+on, the finishing stage leaves it out of the kit's fill rules.
 
 Supply
 ------
@@ -66,11 +77,11 @@ given yet, so the block was analysed with one strap a rail every 100 um:
 end up elsewhere or wider apart, the sign-off IR check must be run again with
 the real crossings.
 
-The sign-off ``ir`` check of run r09 passes with these feed points. It
-takes the power of the functional workload at the typical corner, 106 mW
-for the whole block.
+The sign-off ``ir`` check of run r10 passes with these feed points. It
+takes the power of the functional workload at the typical corner, 106.4 mW
+for the whole block (sign-off ``power``, run r10).
 
-.. list-table:: Static IR drop, run r09 sign-off
+.. list-table:: Static IR drop, run r10 sign-off
    :header-rows: 1
 
    * - Rail
@@ -84,7 +95,7 @@ for the whole block.
      - 0.31
      - 3%
    * - ``VSS``
-     - 2.73
+     - 2.72
      - 0.23
      - 0.30
      - 3%
@@ -92,7 +103,7 @@ for the whole block.
 The block draws most of its charge within a nanosecond of each ``core_clk``
 edge, faster than the chip's grid and package respond, so it carries its own
 decoupling. Before detailed routing the flow places ``sg13g2_decap_8`` cells
-in every second free gap. The routed database of run r09 holds 46,888 of
+in every second free gap. The routed database of run r10 holds 46,888 of
 them, 1.665 nF at the typical corner (35.5 fF each, from the kit's transistor
 models), about twice the 0.73 nF that the block switches in a cycle at run
 r06's 107 mW.
@@ -125,7 +136,7 @@ sources. In ``shift`` the tester drives both pins from one 25 MHz source.
 Each clock pin drives the inputs of two ``sg13g2_buf_8`` at the roots of the
 block's own tree and nothing else.
 
-.. list-table:: Load on the clock pins, run r09 (fF)
+.. list-table:: Load on the clock pins, run r10 (fF)
    :header-rows: 1
 
    * - Pin
@@ -133,24 +144,25 @@ block's own tree and nothing else.
      - Typical
      - Fast
    * - ``core_clk``
-     - 112.1 (wire 95.7)
-     - 102.9 (wire 85.5)
-     - 94.0 (wire 75.2)
+     - 112.0 (wire 95.6)
+     - 102.8 (wire 85.4)
+     - 93.9 (wire 75.1)
    * - ``apb_clk``
-     - 61.5 (wire 45.1)
-     - 57.7 (wire 40.3)
-     - 54.3 (wire 35.5)
+     - 61.7 (wire 45.3)
+     - 57.8 (wire 40.4)
+     - 54.4 (wire 35.6)
 
 The block's trees are balanced from its pins, and the chip's tree should take
 each clock pin as a sink whose insertion delay is the mean arrival at the
 block's registers. The port budgets below count from that mean arrival too.
-The arrivals below were measured by ``make integration-clocks``
-(``scripts/integration/clock_insertion.tcl``) on run r09's routed database
-with sign-off's extraction of each corner, one corner per OpenROAD session.
+The loads above and the arrivals below were measured by
+``make integration-clocks`` (``scripts/integration/clock_insertion.tcl``) on
+run r10's routed database with sign-off's extraction of each corner
+(``make integration-parasitics``), one corner per OpenROAD session.
 They are nominal: the 5% OCV derate of the constraints is taken off, and the
 chip applies its own.
 
-.. list-table:: Clock arrival at the block's registers, run r09 (ns)
+.. list-table:: Clock arrival at the block's registers, run r10 (ns)
    :header-rows: 1
 
    * - Clock, corner
@@ -160,37 +172,37 @@ chip applies its own.
      - Latest
    * - ``core_clk``, slow
      - 13,116
-     - 1.713
-     - 2.057
-     - 2.371
+     - 1.720
+     - 2.062
+     - 2.353
    * - ``core_clk``, typical
      - 13,116
-     - 1.077
-     - 1.277
-     - 1.464
+     - 1.082
+     - 1.281
+     - 1.453
    * - ``core_clk``, fast
      - 13,116
-     - 0.705
-     - 0.832
-     - 0.948
+     - 0.708
+     - 0.834
+     - 0.941
    * - ``apb_clk``, slow
      - 108
-     - 0.696
-     - 0.705
-     - 0.715
+     - 0.697
+     - 0.702
+     - 0.710
    * - ``apb_clk``, typical
      - 108
-     - 0.433
-     - 0.440
-     - 0.447
+     - 0.434
+     - 0.438
+     - 0.444
    * - ``apb_clk``, fast
      - 108
-     - 0.281
+     - 0.282
      - 0.286
-     - 0.292
+     - 0.290
 
 The one falling-edge register, the scan retiming flop, sees the falling edge
-of ``core_clk`` 2.197, 1.364 and 0.896 ns late at slow, typical and fast.
+of ``core_clk`` 2.207, 1.369 and 0.899 ns late at slow, typical and fast.
 
 The ``core_clk`` SRAM clock pins are tapped earlier from the tree, because
 the macros' input hold is longer than a register's clock-to-output, and the
@@ -198,7 +210,7 @@ measurement buffer's read port is clocked on the falling edge of ``apb_clk``
 through an inverter. None of this is visible at the pins. The BIST clock
 pins of the macros are tied off and see no clock.
 
-.. list-table:: Clock arrival at the SRAM clock pins, run r09 (ns)
+.. list-table:: Clock arrival at the SRAM clock pins, run r10 (ns)
    :header-rows: 1
 
    * - Macro, pins
@@ -208,39 +220,39 @@ pins of the macros are tied off and see no clock.
      - Fast
    * - ``u_deskew_a``, A_CLK and B_CLK
      - ``core_clk`` rising
-     - 1.037 to 1.038
-     - 0.681
-     - 0.470
+     - 1.038 to 1.039
+     - 0.681 to 0.682
+     - 0.470 to 0.471
    * - ``u_deskew_b``, A_CLK and B_CLK
      - ``core_clk`` rising
-     - 1.058
-     - 0.662
-     - 0.437
+     - 1.065
+     - 0.666
+     - 0.440
    * - ``u_loop/u_ctx_carrier``, A_CLK
      - ``core_clk`` rising
-     - 1.003
-     - 0.624
-     - 0.407
+     - 1.009
+     - 0.628
+     - 0.410
    * - ``u_loop/u_ctx_code``, A_CLK
      - ``core_clk`` rising
-     - 0.977
+     - 0.978
      - 0.610
      - 0.399
    * - ``u_loop/u_ctx_power``, A_CLK
      - ``core_clk`` rising
-     - 0.983
-     - 0.611
-     - 0.398
+     - 0.984
+     - 0.612
+     - 0.399
    * - ``u_measure``, A_CLK
      - ``core_clk`` rising
-     - 1.082
-     - 0.662
-     - 0.426
+     - 1.086
+     - 0.665
+     - 0.427
    * - ``u_measure``, B_CLK
      - ``apb_clk`` falling
-     - 0.640
-     - 0.402
-     - 0.265
+     - 0.630
+     - 0.395
+     - 0.261
 
 Port timing
 -----------
@@ -251,8 +263,10 @@ the mean register arrival above. The constraints assume an ``sg13g2_buf_4``
 driving every input and 20 fF on every port. Every port but the two clocks
 has a buffer beside its pin. The samples and the strobe go straight to input
 registers next to the north pins, and every APB output and ``irq`` comes
-from a flop. The sign-off slack check of run r09 passes in both modes at all
-three corners, port paths included.
+from a flop. The sign-off slack check of run r10 passes in both modes at all
+three corners (39 of 39 items), port paths included. Its tightest output
+paths are ``scan_out[0]`` for setup (3.419 ns of slack in ``func`` at slow)
+and ``irq`` for hold (0.184 ns at fast).
 
 .. list-table:: Port budgets from the constraints (ns)
    :header-rows: 1
@@ -305,6 +319,35 @@ inside the block, from pin to every reset synchronizer, and have no hold
 check. ``scan_en`` and ``test_mode`` are static in both modes and carry no
 budget.
 
+The budgets count from the mean arrival, so they hold only while the port
+registers see their clock near that mean. The sign-off ``clocks`` check
+measures how far each port register lies from it, and in run r10 every one
+is inside the limit at every corner. The ``core_clk`` register furthest from
+the mean is the first flop of chain 7 (behind ``scan_in[7]``), which sees
+the clock 0.257 ns early at slow.
+
+.. list-table:: Port registers' distance from the mean clock arrival, run r10 sign-off (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Slow
+     - Typical
+     - Fast
+     - Limit, ``func`` / ``shift``
+   * - ``core_clk``
+     - 24
+     - 0.257
+     - 0.147
+     - 0.087
+     - 0.5 / 1.2
+   * - ``apb_clk``
+     - 97
+     - 0.008
+     - 0.006
+     - 0.005
+     - 0.6 / 1.2
+
 Resets
 ------
 
@@ -332,7 +375,7 @@ Scan
 
 The flow replaces every flop with a scan flop and stitches them into 8 chains
 of equal length, without lockup latches. The SRAMs are not on the chains. In
-run r09 every chain holds 1,653 flops. Chains 0 to 3 and 5 to 7 hold
+run r10 every chain holds 1,653 flops. Chains 0 to 3 and 5 to 7 hold
 ``core_clk`` registers only. Chain 4 holds 1,545 ``core_clk`` registers
 followed by the 108 ``apb_clk`` registers, so ``scan_out[4]`` is launched by
 ``apb_clk``.
@@ -365,11 +408,12 @@ retiming flop (``scan_retime``) clocked on the falling edge of ``core_clk``.
 It holds the bit from half a period after launch to the next falling edge, so
 ``apb_clk`` may arrive up to about half a shift period (20 ns) late, less a
 clock-to-output and a setup time, without adding a shift cycle. The chain
-therefore still takes 1,653 shift cycles. In run r09 the retiming flop sits
+therefore still takes 1,653 shift cycles. In run r10 the retiming flop sits
 between ``u_deskew_b/_1125_`` and ``u_apb/_881_``, 631 um apart. The shift
-simulation of run r09 (``make scan-sim``, on the stitched netlist) shifted
-every chain with ``apb_clk`` 0, 6 and 15 ns late, and so did run r06's
-routed netlist. The shift budgets of 16 ns at each end are 40% of the shift
+simulation (``scripts/scan_sim``, as ``make scan-sim-routed`` runs it) on the
+netlist of run r10's routed database, with its clock trees, hold buffers and
+ECO cells, shifted every chain with ``apb_clk`` 0, 6 and 15 ns late, and so
+did the netlist of run r11. The shift budgets of 16 ns at each end are 40% of the shift
 period, for the tester channel and the chip's pad path.
 
 SRAM pins tied off
@@ -403,16 +447,36 @@ reachable from the chip.
 
 The single-port context macros have only the A pins.
 
+Kit update ECO database
+-----------------------
+
+Run r11 took the kit's late update on run r10's database. On the updated
+extraction rules run r10 already met setup (+0.091 ns at slow) and hold
+(+0.046 ns at fast) and had no slew or capacitance miss, so the ECO added
+two ``sg13g2_buf_8`` beside drivers near a limit, resized nothing, and routed
+13 nets again, 9 of them on the clock trunk. It took out 10 filler and decap
+cells for the new buffers, which leaves 46,885 ``sg13g2_decap_8``
+(``build/eco/kit_eco.log``). The pin table generated from
+``build/eco/final.odb`` equals the one above in every pin, outline box and
+supply shape, and differs only in the fill counts. The shift simulation of
+its netlist is given under Scan. Its release run of
+``signoff/malvern_dvc_eco.toml`` gives SIGNOFF PASS on the updated rules,
+with setup +0.091 ns at slow, hold +0.046 ns at fast, the IR drop at 0.175%
+on ``VDD`` and 0.232% on ``VSS``, and 107.4 mW. The ECO left the clock tree's
+cells in place, so the clock arrivals above are given for run r10 only.
+
 Views
 -----
 
 The hand-off views of a routed database are built by ``make views``, each
-database into a folder of its own. The views of run r09 were built from its
-``final.odb`` and ``final.gds`` into ``build/views/frozen``. Their own checks
-(the Liberty models against flat timing, the LEF pins against the database)
-are given by ``make check-views``. The views of the kit update ECO database
-go to ``build/views/eco`` and had not been built when these notes were
-written.
+database into a folder of its own. The views in ``build/views/frozen`` were
+built from run r10's ``final.odb`` and ``final.gds``, and their own checks
+(``make check-views``) pass: every Liberty figure lies within 0.8 ps of flat
+timing at slow, typical and fast (limit 10 ps), and the LEF's 115 pins equal
+the database's. The views in ``build/views/eco`` were built from run
+r11's database, whose SPEF comes from the ECO's sign-off configuration with
+the updated rules, and pass the same checks: within 0.9 ps at every corner,
+and 115 LEF pins equal.
 
 .. list-table::
    :header-rows: 1
@@ -420,31 +484,24 @@ written.
    * - View
      - File
      - Made by
-     - Run
    * - GDS
      - ``malvern_dvc.gds``
      - the flow's stream-out, copied
-     - r09
    * - Verilog netlist, without and with supply pins
      - ``malvern_dvc.v``, ``malvern_dvc_pg.v``
      - ``write_verilog``, ``write_verilog -include_pwr_gnd``
-     - r09
    * - LEF abstract with pins, obstructions and the TopMetal1 supply pins
      - ``malvern_dvc.lef``
      - ``write_abstract_lef``
-     - r09
    * - Liberty timing models at slow, typical and fast
      - ``malvern_dvc_<corner>.lib``
      - ``write_timing_model``, one corner and its SPEF per session
-     - r09
    * - SPEF at slow, typical and fast
      - ``malvern_dvc_<corner>.spef``
      - sign-off's own extraction
-     - r09
    * - SDC for the chip, standing alone, per mode
      - ``malvern_dvc_func.sdc``, ``malvern_dvc_shift.sdc``
      - ``write_sdc`` from the block's constraints
-     - r09
 
 The SDC files give the clocks and port budgets as numbers and source no file
 of the sign-off installation.
@@ -455,16 +512,14 @@ Open items
 * The chip's TopMetal2 strap positions are assumed. The IR figures hold only
   for straps at the assumed pitch and offsets, and the check must be run
   again with the real crossings.
-* The ``core_clk`` registers' arrivals spread over 0.659 ns at slow across
-  all branches, and the latest lies at 2.371 ns, against the plan's 200 ps
-  and 2 ns. The specification now sets 2.3 ns and a spread of 0.40 ns within
-  a branch, on the flow's own extraction.
-* One buffer output (``fanout31536/X``) is over its capacitance limit at slow
-  (314.4 fF against 300) in the sign-off electrical check of run r09, so the
-  block is not signed off.
+* The ``core_clk`` registers' arrivals spread over 0.633 ns at slow across
+  all branches on sign-off's extraction, and the latest lies at 2.353 ns,
+  against the plan's 200 ps and 2 ns. The specification now sets 2.3 ns and
+  a spread of 0.40 ns within a branch, on the flow's own extraction, where
+  run r10 gives 2.246 ns and 0.381 ns (``make check-targets``).
 * Capture (``scan_en`` 0 with ``test_mode`` 1) has no timing mode of its own.
   The functional mode times the same paths with the reset synchronizers in
   place.
-* Run r09's routed netlist has not been simulated in shift. Its stitched
-  netlist has.
-* The kit update ECO and the views of its database.
+* The kit's extra DRC rule sets have not been run on runs r10 and r11,
+  since a release of this size runs only the main deck. They passed on run
+  r09.

@@ -105,6 +105,23 @@ of every check but DRC (``--record --only``, 1,169 s, 7 jobs), and the full
 The one failure is the pending row itself, which was then removed. Every
 slew, capacitance and fanout item passes at every corner in both modes.
 
+The full ``signoff run --release`` (1,602 s, 7 jobs) then passed every
+check::
+
+    PASS  electrical   19 of 19 items passed, 331 s
+    PASS  slack        39 of 39 items passed, 335 s
+    PASS  ir           2 of 2 items passed, 1157 s
+    PASS  lvs          12 of 12 items passed, 1185 s
+    PASS  drc          3 of 3 items passed, 1299 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS malvern_dvc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release runs the kit's main deck only. The kit's extra rule sets, which
+passed on r09, are run by the plain full run. That run was started after the
+release and had not finished when this record was written.
+
 .. list-table::
    :header-rows: 1
 
@@ -147,6 +164,7 @@ test-check-targets`` failed all eight planted items, now including
 ``clock_insertion core_clk`` (3.554 ns) and ``clock_skew core_clk``
 (1.688 ns) from 16 weak buffers ahead of one register leaf. ``make
 scan-sim-routed`` shifted all 8 chains of 1,653 flops through the routed
-netlist with ``apb_clk`` 0, 6 and 15 ns late. The frozen views passed both
+netlist of the second build (its first run here had kept the first build's
+netlist, and was run again) with ``apb_clk`` 0, 6 and 15 ns late. The frozen views passed both
 checks: every Liberty figure within 0.8 ps of flat timing at each corner, and
 115 LEF pins equal to the database's.

@@ -1,6 +1,6 @@
 # Integration notes: pin table and clock arrival of the routed database
 
-INTEGRATION_RUN ?= r09
+INTEGRATION_RUN ?= r10
 INTEGRATION_DB ?= $(BUILD_DIR)/final.odb
 INTEGRATION_DIR := build/integration
 # Sign-off's SPEF of the database, one file a corner. integration-parasitics extracts it again into

@@ -9,19 +9,49 @@ processor that also closes each channel's carrier and code loops. Software
 reads it over APB. The block, `malvern_dvc`, is implemented flat on IHP SG13G2
 at 102.3 MHz with six kit SRAMs and our own Yosys and OpenROAD scripts.
 
-![Finished layout, run r09: channels in blue shades, loop processor red, hub orange, measurement violet, APB black, macros grey](runs/r09_final.png)
+![Finished layout, run r10: channels in blue shades, loop processor red, hub orange, measurement violet, APB black, macros grey](runs/r10_final.png)
 
-The design has been taken through the whole flow to GDS and a full `signoff
-run` in both modes four times (runs r05, r06, r07 and r09). Run r09's gives
-SIGNOFF OPEN: every check passes but electrical, where one buffer output is
-314.4 fF against its 300 fF limit at the slow corner. It is therefore **not
-signed off**; the miss stands in `signoff/pending` and below. Figures are
-those of commit a604abc's flow unless a row says otherwise.
-The RTL is frozen (next section).
+| Target | Specification | Frozen database, r10 | Kit update ECO, r11 | Source |
+|---|---|---|---|---|
+| Clock | 102.3 MHz (9.775 ns), slow corner, 5% OCV | setup +0.643 ns worst (func, slow); all 39 slack items pass in func and shift at three corners | setup +0.091 ns on the updated rules; all 39 slack items pass | sign-off `slack` |
+| Hold | met at every corner | +0.129, +0.086, +0.052 ns (slow, typ, fast) | +0.107, +0.071, +0.046 ns | sign-off `slack` |
+| Update interval | at most 32 cycles | 32 | 32 | sign-off `goals` (bench `test=workload`) |
+| Sample latency beyond D | at most 24 cycles | 20 | 20 | sign-off `goals` |
+| Combining latency | at most 7 cycles | 6 | 6 | sign-off `goals` |
+| Size | about 32,000 cells (locked figure 64,000; the size check allows 1.5 times it) | 82,412 cells, buffers and ties aside | same netlist | sign-off `size` |
+| Outline | die_area_um2 4,124,000 to 4,125,500 (frozen at RTL freeze) | 4,124,710 | 4,124,710, outline and pins kept | sign-off `goals`, `frozen` |
+| Electrical limits | Liberty's slew, capacitance and fanout limits; ports buffered | every item passes at every corner; worst slew 0.531 ns against 0.595 (an SRAM data pin), worst capacitance an SRAM output at 56.5 fF against 64 | every item passes on the updated rules | sign-off `electrical` |
+| Static IR drop | at most 3%, fed at the assumed TopMetal2 crossings | VDD 0.173% (2.08 mV), VSS 0.227% (2.72 mV) | VDD 0.175% (2.10 mV), VSS 0.232% (2.78 mV) | sign-off `ir` |
+| Power | workload at typical | 106.4 mW | 107.4 mW | sign-off `power` |
+| Routing, LVS | no open, short or rule marker; layout equals the netlist | pass (0 opens in 99,271 nets; SRAMs as the kit's black boxes) | pass (0 opens in 99,273 nets) | sign-off `routing`, `lvs` |
+| DRC | the kit's decks | the kit's main deck finds nothing (release run); the extra rule sets, which a release leaves out, are in the open list | the kit's main deck finds nothing (release run); extra rule sets not run | sign-off `drc` |
+| Banned cells | 0 | 0 | 0 against the update's list | `make check-targets`; `make check-kit-eco` |
+| Changed instances | at most 5% (specification, kit update ECO section) | not applicable | 2 of 102,080 (0.002%), both buffers | `make check-kit-eco`; sign-off `goals` |
+| Power grid | unchanged by the ECO | not applicable | 0 of 28,012 VDD and 28,893 VSS shapes changed | `make check-kit-eco` |
+| Starting utilization, aspect | 52%, 4:1 | 52.00%, core 4046.9 x 1009.3 um (4.010:1) | same outline | `make check-targets` |
+| Hold buffers | under 8% of cell area | 1,381 buffers, 0.60% | 2 cells added | `make check-targets` |
+| Clock insertion and spread | `core_clk` at most 2.3 ns, 0.40 ns (free registers) and 0.25 ns (a channel); `apb_clk` 2.0 and 0.20 ns | `core_clk` 2.246 ns, 0.381 ns, channels 0.166 to 0.215 ns; `apb_clk` 0.691 and 0.012 ns | tree untouched | `make check-targets` |
+| SRAM clock lead | 1.00 to 1.30 ns at slow | 1.078 to 1.191 ns, all six macros | tree untouched | `make check-targets` |
+| Pin edges | north: clock, samples, strobe; south: the rest | 10 north, 103 south | pins kept | `make check-targets` |
+| Scan | 8 equal chains, shift at 25 MHz | 8 chains of 1,653; the routed netlist shifts with `apb_clk` 0, 6 and 15 ns late | all 8 chains shift at the same offsets | `make scan-sim-routed`, `make scan-sim-eco` |
+| Hand-off views | Liberty within 10 ps of flat timing; LEF pins equal the database's | within 0.8 ps at every corner; 115 pins equal | within 0.9 ps at every corner; 115 pins equal | `make check-views` |
+| Bench, coverage, mutants | 90% lines and branches; mutants per the limits | 16 runs pass; 99.4% lines, 99.0% branches; 27 of 30 and 20 of 20 mutants caught | same | sign-off |
+| Gate-level simulation | every run on both netlists, four starts | 24 of 24 | 24 of 24 | sign-off `gatesim` |
+
+Run r10 is the frozen database, built from an empty folder with the flow of
+commit ab9faa2 (RTL of 8046650), and run r11 is the kit update ECO on it
+(`eco/` of 3f0bab3, configuration of 41a6e55). Sign-off figures come from
+each database's `signoff run --record` of every check but DRC, and from the
+full `signoff run --release` that followed it (`runs/r10_rebuild.rst`,
+`runs/r11_kit_update_eco.rst`). Both release runs give SIGNOFF PASS, so the
+frozen database is signed off on the original kit and the ECO database on the
+updated kit, and the views of both are built and pass their checks. Release 1.0 is tagged `v1.0`; the figures above come from
+the databases that the commits named here built, and the release commit adds
+only records and documents to them.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8046650, the RTL that runs r05 to r09
+The RTL is frozen at commit 8046650, the RTL that runs r05 to r11
 implemented. Later RTL changes need a reason from a report, a review or a
 failing test, and are recorded with it. Run r06 changed synthesis (Yosys's
 generic ABC pass is left out, for the reason in `runs/r06_second_full_pass.rst`),
@@ -35,108 +65,46 @@ macros), 52% starting utilization in a 4:1 core gives:
 | die (width x height) | 4056.48 x 1016.82 um |
 | die_area_um2 | 4,124,710 |
 
-Run r05's synthesis gave a core of 3977.76 x 997.92 um and a die of
-3987.36 x 1005.48 um (4,009,211 um2).
-
-## Targets and results
-
-Figures come from run r09 (RTL of 8046650, flow of a604abc, in `build/flow`)
-unless the source says otherwise; `runs/r09_closure.rst` gives the run, and
-`runs/r07_closure_pass.rst` and `runs/r08_second_eco_round.rst` the two runs
-before it from the same routed database. Sign-off figures are from the full
-`signoff run --record` of that database, on its own extraction, at the slow,
-typical and fast corners. The kit update's ECO database has no figures yet
-(below).
-
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Clock | 102.3 MHz (9.775 ns), slow corner, 5% OCV | setup +0.286 ns worst (func, slow); all 39 setup, hold, recovery, removal, port and pulse-width items pass in func and shift at three corners | sign-off `slack`, r09 |
-| Hold | met at every corner | +0.115, +0.083, +0.051 ns (slow, typ, fast), in func and shift | sign-off `slack`, r09 |
-| Update interval | at most 32 cycles | 32 | sign-off `goals` (bench `test=workload`), r09 |
-| Sample latency beyond D | at most 24 cycles | 20 | sign-off `goals`, r09 |
-| Combining latency | at most 7 cycles | 6 | sign-off `goals`, r09 |
-| Size | about 32,000 cells (locked figure 64,000; the size check allows 1.5 times it) | 82,412 cells, buffers and ties aside; 89,644 after synthesis | sign-off `size`, r09 |
-| Outline | die_area_um2 4,124,000 to 4,125,500 (frozen at RTL freeze) | 4,124,710 | sign-off `goals`, r09 |
-| Starting utilization | 52% | 52.00% | `make check-targets`, r09 |
-| Aspect | 4:1 | core 4046.9 x 1009.3 um, 4.010:1 | `make check-targets`, r09 |
-| Banned cells | 0 | 0 | `make check-targets`, r09 |
-| Hold buffers | under 8% of cell area | 1,385 buffers, 10,052 um2, 0.60% | `make check-targets`, r09 |
-| Clock insertion and skew | specification: `core_clk` at most 2.3 ns, spread at most 0.40 ns (free registers) and 0.25 ns (a channel); `apb_clk` 2.0 ns and 0.20 ns (the plan's 2 ns and 200 ps were not reached in three attempts) | core_clk 2.262 ns latest, free registers 0.387 ns, channels 0.163 to 0.204 ns; apb_clk 0.696 ns and 0.018 ns (sign-off's slow extraction: core_clk latest 2.371 ns) | `make check-targets`, r09 |
-| SRAM clock lead | 1.00 to 1.30 ns at slow | 1.071 to 1.188 ns, all six macros | `make check-targets`, r09 |
-| Port register skew | sign-off's limits | passes: core_clk port registers within 0.261 ns of the mean at slow (limit 0.5), apb_clk 0.011 ns (limit 0.6) | sign-off `clocks`, r09 |
-| Pin edges | north: clock, samples, strobe; south: the rest | 10 north, 103 south, 0 elsewhere | `make check-targets`, r09 |
-| Electrical limits | Liberty's slew, capacitance and fanout limits; ports buffered | slew, fanout and port buffers pass at every corner; capacitance passes at typical and fast, and at slow one pin is over (fanout31536/X 314.4 fF against 300) | sign-off `electrical`, r09 |
-| Static IR drop | at most 3%, fed at the assumed TopMetal2 crossings | VDD 0.173% (2.08 mV), VSS 0.227% (2.73 mV), at 401 and 410 feed points | sign-off `ir`, r09 |
-| Power | workload at typical | 106.3 mW (test=workload, typ) | sign-off `power`, r09 |
-| Routing | no open, short or rule marker; no signal above Metal5 | passes: 0 opens in 99,200 signal nets, 0 shorts, 0 rule violations, nothing above Metal5; every loaded net has parasitics | sign-off `routing`, `parasitics`, r09 |
-| LVS | layout equals the netlist | passes (SRAMs as the kit's black boxes) | sign-off `lvs`, r09 |
-| DRC | the kit's decks | passes, 0 markers in the main deck and the six extra rule sets (862 rules; density not checked by the command) | sign-off `drc`, r09 |
-| Bench, coverage, mutants | 90% lines and branches; mutants per the limits | 16 runs pass; 99.4% lines, 99.0% branches; 27 of 30 and 20 of 20 mutants caught | sign-off, r09 |
-| Gate-level simulation | every run on both netlists, four starts | 24 of 24 | sign-off `gatesim`, r09 |
-| Scan | 8 equal chains, no lockup latch | 8 chains of 1,653; all shift on the stitched netlist with apb_clk 0, 6 and 15 ns late | `make scan-sim`, r09 |
-| Four-state simulation | no control output unknown after reset | 0 unknown in 5,909 APB and 12,090 core_clk samples | `make sim4` in CI, 4fc5ed2 |
-| Hand-off views | Liberty within tolerance of flat timing; LEF pins equal the database's | every Liberty figure within 1.0 ps of flat timing at slow, typ and fast (limit 10 ps); 115 LEF pins equal the database's | `make check-views-frozen`, r09 |
-
-The block has one level, so flat timing across a hierarchy does not arise.
-
 ## What is closed and what is open
 
 Closed:
 
-- Timing: every setup, hold, port and clock check of the sign-off run passes
-  in func and shift at every corner (r09), with the margins kept for the kit
-  update (0.2 ns at the tree and global route, 0.15 ns in the ECO).
-- Ports: a buffer sits beside every port pin but the clocks, and no port
-  reaches logic without one (sign-off `electrical`, port_buffers, r09).
-- Slew and fanout limits pass at every corner; capacitance passes at typical
-  and fast and on every pin but one at slow (open, below).
-- The SRAM address pin of r06 (0.669 ns against 0.595) and its driver, a
-  `sg13g2_buf_1` 233 um away, are gone: every net within 10% of a limit on
-  sign-off's own SPEF gets an `sg13g2_buf_8` beside its driver in the ECO,
-  and the worst SRAM pin slew is 0.470 ns at slow against 0.595 (r09).
-- Supply feed: the IR check is fed at the 401 `VDD` and 410 `VSS` crossings of
-  the chip's assumed TopMetal2 straps (100 um pitch) with the block's
-  TopMetal1 straps, as the specification's power grid section states, and
-  each rail's drop is reported against 3% (VDD 0.173%, VSS 0.227%, r09).
-- Decap: 46,888 `sg13g2_decap_8` (1.665 nF at typical) in every second free
-  gap before detailed routing, reasoned in the specification.
-- Clock tree: repeaters 300 um apart and a tap buffer for each SRAM took the
-  `core_clk` insertion from 2.95 to 2.26 ns and brought every SRAM clock lead
-  into 1.00 to 1.30 ns (1.071 to 1.188 ns). The plan's 2 ns and 200 ps were
-  not reached in three attempts (`runs/r07_closure_pass.rst`), and the
-  specification now gives the reachable figures with their cause.
-- The specification's floorplan section gives the frozen outline and run
-  r07's macro positions.
-- The kit update script and its timing of r06 (`runs/r06_kit_update.rst`),
-  from which the margins above were chosen.
-- Hand-off views of the frozen database (`make views`), with both own checks
-  passing on r09 (Liberty within 1.0 ps of flat timing at every corner, 115
-  LEF pins equal to the database's), and the integration notes
+- Electrical: the ECO rounds of the frozen flow no longer run
+  `repair_design`, which counts antenna diodes as fanout (sign-off does not)
+  and rebuilt those nets' buffer trees on wire-load estimates. Those trees
+  were the pins over their limits in r09 and in r10's first build. The rounds
+  now buffer every net within 10% of a slew or capacitance limit and size up
+  every driver loaded to half of its limit, both on sign-off's own SPEF.
+  Every electrical item passes on r10, and `signoff/pending` is empty.
+- Timing with the margins kept for the kit update, which then needed no
+  timing repair: the ECO on the updated rules started at setup +0.091 ns and
+  hold +0.046 ns and changed 2 instances.
+- Supply feed at the chip's assumed TopMetal2 crossings, decap
+  (`sg13g2_decap_8` in every second free gap), the clock tree with its
+  figures in the specification, and the floorplan section, as in r09.
+- Planted faults: `make test-check-targets` now also plants a clock insertion
+  and spread fault, and `make test-check-kit-eco` a share divisor that
+  differs from the start's count.
+- The routed netlist shifts in simulation (`make scan-sim-routed`).
+- Hand-off views of both databases (`make views`) and the integration notes
   (`doc/integration.rst`).
 
-Open (each sign-off miss has a row in `signoff/pending` with its cause):
+Open:
 
-- Electrical, the one open sign-off check: `fanout31536/X` drives 314.4 fF
-  against 300 at slow (r09). Three attempts have not closed capacitance
-  (r06, r07, and the second ECO round of r08 and r09); the cause and the next
-  step stand in `signoff/pending`. The design is therefore **not signed
-  off**, and the kit update's ECO goes on from run r09's database.
-- `make signoff` has not been run from a clean clone. Run r07 was built from
-  an empty build folder by make, which is the flow part of it; its stage
-  times are in `runs/r09_closure.rst`.
-- The kit update ECO's full sign-off, the views of its database, and release
-  1.0. The ECO stage (`make kit-eco`, `eco/`) ran on run r09's database:
-  on the updated rules, setup at slow went from -0.273 to +0.149 ns, hold
-  stayed at +0.045 ns or more, the capacitance miss (`fanout31536/X`,
-  344 fF) was cleared, and 8 of 101,889 instances changed (0.008%).
-  `signoff run --only frozen,goals` on it passes, and `make check-kit-eco`
-  passes and fails each planted bad copy. The full `signoff run` of
-  `signoff/malvern_dvc_eco.toml` was not run. These figures come from the
-  ECO script before commit 6b8d5e5, which makes its net selection stop
-  on a report pin that it cannot find instead of skipping it; the stage has
-  not been run again since.
-- The routed netlist of r09 has not been simulated in shift; the stitched
-  netlist has.
+- The kit's extra DRC rule sets: a release of over 10,000 cells runs only
+  the main deck, so they have not been run on r10 or r11. They passed on
+  r09 (862 rules, no marker), whose flow differs only in its ECO rounds. A
+  plain full run of r10 was started after its release and had not finished
+  when this release was made.
+- `make signoff` has not been run as one command from a clean clone. Its
+  parts were run one by one in this build folder, which started empty: the
+  flow stages by make (about 95 minutes, `runs/r10_rebuild.rst`), the kit
+  update ECO (about 15 minutes), each database's record run of every check
+  but DRC (20 to 23 minutes) and release run (27 to 29 minutes), the views
+  and the own checks. The two chains after the flow ran side by side, so the
+  whole took about three and a half hours on this machine.
+- The chip's TopMetal2 strap positions are assumed (100 um pitch), so the IR
+  figures hold only for them.
 - Three mutants survive that no port can see in a zero-delay simulation
   (never-reset registers that are always loaded before use, and the
   measurement SRAM's write port on the inverted clock).
@@ -146,12 +114,13 @@ Open (each sign-off miss has a row in `signoff/pending` with its cause):
 - Metastability on the reset flags cannot be shown in zero-delay simulation;
   the bench shows the consistent outcome, and the structure is the
   synchronizer's.
-- The clock insertion and skew figures are checked on the flow's own
-  extraction; the planted-fault test of `check_targets` covers the SRAM lead
-  but plants no clock insertion or spread fault.
-- A comment in `flow/eco.tcl` still says that later ECO rounds leave the
-  trunk alone; the round settings in `flow/make/route.mk` route it in both.
-  Editing it would rerun both rounds, so it waits for the next flow change.
+- The clock insertion and spread figures of `check_targets` are on the
+  flow's own extraction. On sign-off's slow extraction `core_clk` arrives at
+  2.06 ns on average (sign-off `clocks`).
+- The ECO's share goal divides by the start's count as a number in
+  `signoff/malvern_dvc_eco.toml`; `make check-kit-eco` fails when the two
+  differ, so the number must be set again after each rebuild of the frozen
+  database.
 
 ## Tools
 
@@ -170,8 +139,9 @@ and checks that the rest is present.
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/flow/` |
 | `make stitch cts grt` | scan stitching (with a buffer at every port but the clocks), clock trees and global route |
 | `make gds` | antenna protection, decap and detailed route, two ECO rounds each on sign-off's own extraction of its input at three corners, filler and metal fill (TopMetal2 left to the chip), `final.odb` and `final.gds` |
-| `make signoff` | the flow stage by stage with each stage's wall time in `build/signoff_times.txt`, then the full `signoff run --record` and the own checks side by side; `make stage-times` lists the times |
-| `make check-targets`, `make sim4`, `make scan-sim` | own checks: targets the command does not measure (utilization, outline, banned cells, hold buffers, pin edges, clock insertion and spread, SRAM clock leads), the four-state Icarus simulation, the scan shift simulation; each has a test that it fails on a bad input |
+| `make signoff` | the frozen flow stage by stage, then side by side: its `signoff run --record` and `--release`, the kit update ECO with its own record and release runs, the views of both databases and the own checks of both; wall times in `build/signoff_times.txt`, listed by `make stage-times` |
+| `make kit-eco`, `make check-kit-eco`, `make test-check-kit-eco` | the kit update ECO on the frozen `build/flow/final.odb` into `build/eco/`, and its own checks (banned cells, changed-instance share and its divisor, power grid unchanged) with their bad copies |
+| `make check-targets`, `make sim4`, `make scan-sim` | own checks: targets the command does not measure (utilization, outline, banned cells, hold buffers, pin edges, clock insertion and spread, SRAM clock leads), the four-state Icarus simulation, the scan shift simulation (`make scan-sim-routed` and `make scan-sim-eco` on the routed netlists); each has a test that it fails on a bad input |
 | `make views`, `make check-views`, `make test-check-views` | hand-off views of a routed run (GDS, netlists with and without supplies, LEF abstract, one-corner Liberty models, sign-off's SPEF, a stand-alone SDC per mode) in `build/views/SET`, and their checks against flat timing and the database's pins |
 | `make kit-update`, `make test-kit-update` | the kit's late update made from the installed kit (banned cells by query, extraction rules and placement RC with 10% more capacitance on Metal1 to Metal5) in `build/kit_update`, and its bad inputs |
 | `make integration-pins`, `make integration-clocks` | the pin table of the integration notes and the clock arrivals at each corner on sign-off's SPEF |
