@@ -520,6 +520,5 @@ Open items
 * Capture (``scan_en`` 0 with ``test_mode`` 1) has no timing mode of its own.
   The functional mode times the same paths with the reset synchronizers in
   place.
-* The kit's extra DRC rule sets have not been run on runs r10 and r11,
-  since a release of this size runs only the main deck. They passed on run
-  r09.
+* The kit's extra DRC rule sets have not been run on run r11, since a
+  release of this size runs only the main deck. They pass on run r10.

@@ -119,8 +119,9 @@ check::
     SIGNOFF PASS malvern_dvc: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The release runs the kit's main deck only. The kit's extra rule sets, which
-passed on r09, are run by the plain full run. That run was started after the
-release and had not finished when this record was written.
+passed on r09, are run by the plain full run. That run (5 jobs, started
+after the release) passed them too, with DRC taking 5,133 s, and gave
+``SIGNOFF PASS malvern_dvc: 30 passed``.
 
 .. list-table::
    :header-rows: 1

@@ -24,8 +24,9 @@ and both release runs give SIGNOFF PASS.
 
 A release compares its figures with the record, so each followed a run of
 every check but DRC with ``--record`` (1,169 s and 1,346 s). A release of over
-10,000 cells runs the kit's main DRC deck only, and its extra rule sets were
-not run on r10 or r11.
+10,000 cells runs the kit's main DRC deck only. A plain full run of r10 then
+ran the extra rule sets as well and gave SIGNOFF PASS (DRC 5,133 s). They
+were not run on r11.
 
 What was built and run, in order, with wall times on this machine (12 threads
 for the flow, routing pinned to 12, 8 threads for the ECO):

@@ -24,7 +24,7 @@ at 102.3 MHz with six kit SRAMs and our own Yosys and OpenROAD scripts.
 | Static IR drop | at most 3%, fed at the assumed TopMetal2 crossings | VDD 0.173% (2.08 mV), VSS 0.227% (2.72 mV) | VDD 0.175% (2.10 mV), VSS 0.232% (2.78 mV) | sign-off `ir` |
 | Power | workload at typical | 106.4 mW | 107.4 mW | sign-off `power` |
 | Routing, LVS | no open, short or rule marker; layout equals the netlist | pass (0 opens in 99,271 nets; SRAMs as the kit's black boxes) | pass (0 opens in 99,273 nets) | sign-off `routing`, `lvs` |
-| DRC | the kit's decks | the kit's main deck finds nothing (release run); the extra rule sets, which a release leaves out, are in the open list | the kit's main deck finds nothing (release run); extra rule sets not run | sign-off `drc` |
+| DRC | the kit's decks | the main deck and the extra rule sets find nothing (plain full run after the release) | the kit's main deck finds nothing (release run); extra rule sets not run | sign-off `drc` |
 | Banned cells | 0 | 0 | 0 against the update's list | `make check-targets`; `make check-kit-eco` |
 | Changed instances | at most 5% (specification, kit update ECO section) | not applicable | 2 of 102,080 (0.002%), both buffers | `make check-kit-eco`; sign-off `goals` |
 | Power grid | unchanged by the ECO | not applicable | 0 of 28,012 VDD and 28,893 VSS shapes changed | `make check-kit-eco` |
@@ -91,11 +91,10 @@ Closed:
 
 Open:
 
-- The kit's extra DRC rule sets: a release of over 10,000 cells runs only
-  the main deck, so they have not been run on r10 or r11. They passed on
-  r09 (862 rules, no marker), whose flow differs only in its ECO rounds. A
-  plain full run of r10 was started after its release and had not finished
-  when this release was made.
+- The kit's extra DRC rule sets on r11: a release of over 10,000 cells runs
+  only the main deck, and no plain full run of the ECO configuration was
+  made. On r10 the plain full `signoff run` (5,133 s of DRC) passed them and
+  gave SIGNOFF PASS, 30 passed.
 - `make signoff` has not been run as one command from a clean clone. Its
   parts were run one by one in this build folder, which started empty: the
   flow stages by make (about 95 minutes, `runs/r10_rebuild.rst`), the kit
