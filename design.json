@@ -22,6 +22,9 @@
     "rtl/malvern_dvc.v"
   ],
   "inc": [],
+  "defines": {
+    "DVC_NUM_CHANNELS": 6
+  },
   "clocks": [
     {
       "port": "core_clk",

@@ -54,9 +54,11 @@ it. Bench runs are named by their plusargs (``+test=NAME``).
      - Snapshots stay frozen until every channel has been read; an earlier
        strobe is ignored and counted.
      - ``test=strobe_pairs``: strobe pairs one round apart at every slot phase,
-       every record and ``STROBE_COUNT`` compared with the model. Only the
-       built channel count (6) is simulated, since the bench may not override
-       parameters; 8 and 9 channels are not run.
+       every record and ``STROBE_COUNT`` compared with the model. Sign-off runs
+       it at the built channel count (6). The count now comes from the define
+       ``DVC_NUM_CHANNELS``; the bench's 16 runs, this one included, also passed
+       at 8 channels under a trial configuration outside the repository. 7 and
+       9 channels are not run.
    * - R5
      - A toggle hand-over of the banks broke on a reset of one domain, and
        nothing stopped a read of a bank that the core was writing.

@@ -19,15 +19,17 @@ foreach lib $::env(SRAM_LIBS_SLOW) {
     read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
+# The design's defines, the channel count among them
+set define_args {}
+if {[dict exists $design defines]} {
+    dict for {name value} [dict get $design defines] { lappend define_args -D$name=$value }
+}
+
 # Yosys's own frontend: read_slang refuses an assertion in a block with an asynchronous reset
 set include_args {}
 foreach dir [dict get $design inc] { lappend include_args -I$dir }
-read_verilog -sv -defer {*}$include_args {*}[dict get $design files]
-set parameter_args {}
-if {[info exists ::env(NUM_CHANNELS)] && $::env(NUM_CHANNELS) ne ""} {
-    set parameter_args [list -chparam NUM_CHANNELS $::env(NUM_CHANNELS)]
-}
-hierarchy -check -top $top {*}$parameter_args
+read_verilog -sv -defer {*}$define_args {*}$include_args {*}[dict get $design files]
+hierarchy -check -top $top
 
 # Generic synthesis, no flattening
 synth -top $top -run :fine

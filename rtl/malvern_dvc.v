@@ -1,6 +1,12 @@
 // Malvern-DVC two-path diversity combiner and correlator
+
+// Channel count from a define, since sign-off passes defines to every tool and never parameters
+`ifndef DVC_NUM_CHANNELS
+`define DVC_NUM_CHANNELS 6
+`endif
+
 module malvern_dvc #(
-    parameter NUM_CHANNELS = 6
+    parameter NUM_CHANNELS = `DVC_NUM_CHANNELS
 ) (
     input  wire        core_clk,
     input  wire [3:0]  smp_a,

@@ -3,10 +3,11 @@
 
 module malvern_dvc_tb;
 
-  // the design's channel count is read from GSTATUS, between 6 and 9
+  // The channel count is the build's DVC_NUM_CHANNELS, and GSTATUS must report it. There is a
+  // model for every count from 6 to 9.
   localparam int MAX_CHANNELS = 9;
 
-  int channels = 0;
+  int channels = `DVC_NUM_CHANNELS;
 
   logic        core_clk = 1'b0;
   logic        apb_clk = 1'b0;
@@ -221,8 +222,8 @@ module malvern_dvc_tb;
   end
 
   always @(negedge core_clk)
-    if (s_valid && s_now() > 0 && (s_now() % 1024) == 0 && model_8.sample_count() != 32'(s_now()))
-      bench_fail($sformatf("model sample count %0d, bench %0d", model_8.sample_count(), s_now()));
+    if (s_valid && s_now() > 0 && (s_now() % 1024) == 0 && model_sample_count() != 32'(s_now()))
+      bench_fail($sformatf("model sample count %0d, bench %0d", model_sample_count(), s_now()));
 
   // Design and reference model
 
@@ -296,6 +297,15 @@ module malvern_dvc_tb;
     endcase
   endfunction
 
+  function automatic logic [31:0] model_sample_count();
+    case (channels)
+      6:       return model_6.sample_count();
+      7:       return model_7.sample_count();
+      9:       return model_9.sample_count();
+      default: return model_8.sample_count();
+    endcase
+  endfunction
+
   function automatic logic [31:0] model_strobe_count();
     case (channels)
       6:       return model_6.strobe_count();
@@ -329,6 +339,10 @@ module malvern_dvc_tb;
     apb_phase_ns = 0.25 + real'(random_range(0, 1950)) / 100.0;
     noise_state[0] = random_word() | 32'h1;
     noise_state[1] = random_word() | 32'h2;
+
+    $display("the design has %0d channels", channels);
+    if (channels < 6 || channels > MAX_CHANNELS)
+      bench_fail($sformatf("DVC_NUM_CHANNELS is %0d, outside 6 to 9", channels));
 
     // both resets fall before the first clock edge, so that every flop is reset from any start
     #1.0;

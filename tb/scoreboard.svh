@@ -387,14 +387,8 @@ endtask
 
 task automatic read_gstatus(output logic [31:0] status);
   reg_read(ADDR_GSTATUS, status);
-  if (channels == 0) begin
-    channels = int'(status[19:16]);
-    $display("the design has %0d channels", channels);
-    if (channels < 6 || channels > MAX_CHANNELS)
-      bench_fail($sformatf("GSTATUS gives %0d channels, outside 6 to 9", channels));
-  end
-  if (status[19:16] != 4'(channels))
-    bench_fail($sformatf("GSTATUS gives %0d channels, earlier %0d", status[19:16], channels));
+  if (status[19:16] !== 4'(channels))
+    bench_fail($sformatf("GSTATUS gives %0d channels, DVC_NUM_CHANNELS %0d", status[19:16], channels));
 endtask
 
 task automatic check_irq_level(bit owned_any);

@@ -475,8 +475,8 @@ class bench_tests;
                     random_word(), random_word());
     release_resets();
     common_setup(0, loop_gain(12, 16, 11, 23, 23), 100, 0, 1'b1);
-    for (int c = 0; c < 6; c++)
-      start_channel(c, c / 2, 0, 0, 0.0);
+    for (int c = 0; c < channels; c++)
+      start_channel(c, (c / 2) % 3, 0, 0, 0.0);
     plan_strobes(s_now() + 600, 15, 1300, 1600, strobes);
 
     for (int k = 0; k < 5; k++) begin

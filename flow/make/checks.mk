@@ -35,7 +35,10 @@ SIM4_SOURCES := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(wildcard scripts/sim4/*.v)
-SIM4_COMPILE = iverilog -g2012 -DFUNCTIONAL $(if $(NUM_CHANNELS),-DNUM_CHANNELS=$(NUM_CHANNELS)) -s malvern_dvc_sim4
+# The design's defines, the channel count among them, as synthesis and the bench take them
+SIM4_DEFINES = $(shell python3 -c 'import json, sys; defines = json.load(open(sys.argv[1])).get("defines") or {}; \
+	print(" ".join(f"-D{name}={value}" for name, value in defines.items()))' $(DESIGN_JSON))
+SIM4_COMPILE = iverilog -g2012 -DFUNCTIONAL $(SIM4_DEFINES) -s malvern_dvc_sim4
 SIM4_RUN = timeout 600 vvp -n
 
 sim4:

@@ -38,12 +38,7 @@ module malvern_dvc_sim4;
     wire        irq;
     wire [7:0]  scan_out;
 
-    // Channel count of the synthesis setting, or the RTL's own default
-`ifdef NUM_CHANNELS
-    malvern_dvc #(.NUM_CHANNELS(`NUM_CHANNELS)) dut (
-`else
     malvern_dvc dut (
-`endif
         .core_clk(core_clk),
         .smp_a(smp_a),
         .smp_b(smp_b),
@@ -278,9 +273,10 @@ module malvern_dvc_sim4;
             fail("ID does not read 0x44564301");
         end
         wait_core_running;
-        channels = read_data[19:16];
-        if (channels < 1 || channels > 9) begin
-            fail("GSTATUS gives no channel count");
+        channels = `DVC_NUM_CHANNELS;
+        if (read_data[19:16] !== channels) begin
+            $display("%t: GSTATUS gives %0d channels, DVC_NUM_CHANNELS %0d", $realtime, read_data[19:16], channels);
+            fail("GSTATUS gives another channel count than the build");
         end
         apb_write(12'h008, 32'd1);
         apb_write(12'h048, LOOP_GAINS);
