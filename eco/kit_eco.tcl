@@ -1,6 +1,7 @@
 # Kit update ECO on the frozen routed database: sizing and buffers on the updated extraction
 set start [clock seconds]
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/eco_repair.tcl
 set out $::env(KIT_ECO_DIR)
 set reports $out/reports
 file mkdir $reports
@@ -57,22 +58,6 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 set corner_spef_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 foreach corner $corners {
     read_spef -corner $corner $::env(KIT_ECO_SPEF_DIR)/[dict get $corner_spef_names $corner].spef
-}
-
-proc worst_slack_of {scene delay} {
-    set worst ""
-    foreach path_end [sta::find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] {
-        set slack [sta::time_sta_ui [$path_end slack]]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
-    }
-    if {$worst eq ""} { return 1e9 }
-    return [format %.3f $worst]
-}
-proc worst_of_corners {delay} {
-    global corners
-    set worst 1e9
-    foreach corner $corners { set worst [expr {min($worst, [worst_slack_of $corner $delay])}] }
-    return $worst
 }
 
 set figures {}
@@ -175,76 +160,30 @@ proc changed_cells {} {
     return [list $added $resized]
 }
 
-# Nets near their slew or capacitance limit on the SPEF, from the pins nearest their limits at every
-# corner. Clock nets and nets driven by a port are left to the tree and the port buffers.
-proc electrical_nets {margin_pct} {
-    utl::redirectStringBegin
-    report_check_types -max_slew -max_capacitance -max_count $::env(KIT_ECO_ELECTRICAL_PINS) -digits 4
-    set report [utl::redirectStringEnd]
-    set nets {}
-    set listed 0
-    set near 0
-    foreach line [linsert [split $report \n] end "max end"] {
-        if {[regexp {^max (slew|capacitance|end)} $line]} {
-            if {$listed == $::env(KIT_ECO_ELECTRICAL_PINS) && $near == $listed} {
-                error "all $listed pins listed lie within the margin: raise KIT_ECO_ELECTRICAL_PINS"
-            }
-            set listed 0
-            set near 0
-        }
-        if {![regexp {^\s*(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)} $line -> name limit value slack]} continue
-        incr listed
-        if {$value < $limit * (1.0 - $margin_pct / 100.0)} continue
-        incr near
-        if {[catch {sta::find_pin $name} pin] || $pin eq "NULL" || $pin eq ""} {
-            error "report_check_types pin $name is not found"
-        }
-        if {[$pin is_top_level_port] || [sta::is_clock_src $pin] || [sta::is_clock $pin]} continue
-        set db_net [[sta::sta_to_db_pin $pin] getNet]
-        if {$db_net eq "NULL"} { error "report_check_types pin $name is on no net" }
-        if {[llength [$db_net getBTerms]] || [$db_net getSigType] eq "CLOCK"} continue
-        dict set nets [$db_net getName] $db_net
-    }
-    return $nets
-}
-
 global_route -start_incremental
 
-# A buffer beside the driver of each such net takes all its loads
+# A buffer beside the driver of each net near a slew or capacitance limit on the SPEF
 # repair_design sizes a net from its own wire estimate rather than the SPEF, and left such nets over
 # their limit in run r06.
 # With scan_en's case analysis off, so that its tree is seen as in the stitching
-unset_case_analysis [get_ports scan_en]
-set repair_nets [electrical_nets $::env(KIT_ECO_ELECTRICAL_MARGIN)]
-set_case_analysis 0 [get_ports scan_en]
+without_scan_case {
+    set repair_nets [electrical_nets KIT_ECO_ELECTRICAL_PINS $::env(KIT_ECO_ELECTRICAL_MARGIN) 0]
+}
 puts "[dict size $repair_nets] nets within $::env(KIT_ECO_ELECTRICAL_MARGIN)% of a slew or capacitance limit"
 set buffer_master [$db findMaster $::env(KIT_ECO_ELECTRICAL_BUFFER)]
 set electrical_buffers 0
 dict for {name db_net} $repair_nets {
-    set driver [$db_net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [$driver getAvgXY] found x y
-    set buffer [odb::dbInst_create $block $buffer_master kit_eco_buffer_$electrical_buffers]
-    set output [odb::dbNet_create $block kit_eco_net_$electrical_buffers]
-    foreach iterm [$db_net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        $iterm disconnect
-        $iterm connect $output
-    }
-    [$buffer findITerm A] connect $db_net
-    [$buffer findITerm X] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr electrical_buffers
+    buffer_net $db_net $buffer_master kit_eco_buffer_ kit_eco_net_ electrical_buffers
 }
 dict set figures kit_eco_electrical_buffers $electrical_buffers
 
 # Repairs with sizing and buffers only
 # Hold is repaired with buffers, since the delay cells are banned. A resized cell that no longer fits
 # where it stands is given its old size back and kept from further sizing, and the repairs run again,
-# so that no cell of the start moves. repair_design is left out: it counts antenna diodes as fanout,
-# which sign-off does not, and buffered such nets on wire-load estimates (EST-0027) into long
-# sg13g2_buf_1 nets over their limits, as in the frozen flow's ECO of run r10's first build.
+# so that no cell of the start moves. A misfit left after the last round stops the run.
+# repair_design is left out: it counts antenna diodes as fanout, which sign-off does not, and
+# buffered such nets on wire-load estimates (EST-0027) into long sg13g2_buf_1 nets over their
+# limits, as in the frozen flow's ECO of run r10's first build.
 set repair_args [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap \
     -max_buffer_percent $::env(KIT_ECO_MAX_BUFFER_PERCENT)]
 set kept_size 0
@@ -255,21 +194,22 @@ for {set round 1} {$round <= $::env(KIT_ECO_ROUNDS)} {incr round} {
     if {[worst_of_corners min] < $::env(KIT_ECO_HOLD_MARGIN)} {
         repair_timing -hold -hold_margin $::env(KIT_ECO_HOLD_MARGIN) {*}$repair_args
     }
-    set misfits 0
+    set misfits {}
     foreach inst [lindex [changed_cells] 1] {
         if {[fits_in_place $inst]} continue
+        lappend misfits "[$inst getName] as [[$inst getMaster] getName]"
         $inst swapMaster [$db findMaster [dict get $start_master [$inst getName]]]
         set_dont_touch [get_cells [$inst getName]]
-        incr misfits
         incr kept_size
     }
-    puts "round $round: $misfits resized cells did not fit in place"
-    if {!$misfits} break
+    puts "round $round: [llength $misfits] resized cells did not fit in place"
+    if {![llength $misfits]} break
 }
-# The last round's misfits have their old size back, and the repair that they served is not redone:
-# sign-off's slack check judges what is left
+if {[llength $misfits]} {
+    error "[llength $misfits] resized cells still outgrow their place after $::env(KIT_ECO_ROUNDS) rounds:\
+        [join $misfits {, }]"
+}
 dict set figures kit_eco_cells_kept_size $kept_size
-dict set figures kit_eco_misfits_last_round $misfits
 
 # Legal places for the new cells only; resized cells stay where they are
 lassign [changed_cells] added resized
@@ -330,28 +270,9 @@ proc restore_spacers {kinds} {
 set removed_spacers {}
 dict set figures kit_eco_decap_restored [restore_spacers decap]
 
-# New wires for every net of a new or resized cell
-set touched_nets {}
-foreach inst [concat $added $resized] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched_nets [$net getName] $net }
-    }
-}
-# The clock trunk nets with their double-width rule are routed again too. A detailed route on the
-# loaded database left such nets open at sign-off in run r05, and routed afresh they were clean.
-set trunk_nets 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched_nets [$net getName]]} {
-        dict set touched_nets [$net getName] $net
-        incr trunk_nets
-    }
-}
+# New wires for every net of a new or resized cell and for the clock trunk nets
+lassign [reroute_nets [concat $added $resized] 1] touched_nets trunk_nets
 dict set figures kit_eco_trunk_nets_rerouted $trunk_nets
-foreach net [dict values $touched_nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
 set handle [open $out/touched_nets.txt w]
 puts $handle [join [lsort [dict keys $touched_nets]] \n]
 close $handle

@@ -1,6 +1,7 @@
 # Timing ECO on the routed database: buffers, legal placement of the new cells, incremental routing
 set start [clock seconds]
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/eco_repair.tcl
 set out $::env(BUILD_DIR)
 set reports $out/reports
 file mkdir $reports
@@ -40,23 +41,8 @@ foreach corner $corners {
     read_spef -corner $corner $spef
 }
 
-proc worst_slack_of {scene delay} {
-    set worst ""
-    foreach path_end [sta::find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] {
-        set slack [sta::time_sta_ui [$path_end slack]]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
-    }
-    if {$worst eq ""} { return 1e9 }
-    return [format %.3f $worst]
-}
-proc worst_hold {} {
-    global corners
-    set worst 1e9
-    foreach corner $corners { set worst [expr {min($worst, [worst_slack_of $corner min])}] }
-    return $worst
-}
 set setup_before [worst_slack_of slow max]
-set hold_before [worst_hold]
+set hold_before [worst_of_corners min]
 puts "before the ECO: setup $setup_before ns, hold $hold_before ns (worst of $corners)"
 
 set figures {}
@@ -65,79 +51,28 @@ dict set figures ${stage}_hold_before_ns $hold_before
 set needs_setup [expr {$setup_before < $::env(ECO_SETUP_MARGIN)}]
 set needs_hold [expr {$hold_before < $::env(ECO_HOLD_MARGIN)}]
 
-# Nets near their slew or capacitance limit on sign-off's parasitics
-# report_check_types lists the pins closest to their limits at every corner. A net is taken when
-# its driver's capacitance, or the slew at any of its pins, lies within the margin of that pin's own
-# limit. Clock nets and nets driven by a port are left to the tree and the port buffers.
-proc electrical_nets {margin_pct} {
-    utl::redirectStringBegin
-    report_check_types -max_slew -max_capacitance -max_count $::env(ECO_ELECTRICAL_PINS) -digits 4
-    set report [utl::redirectStringEnd]
-    set nets {}
-    set listed 0
-    set near 0
-    foreach line [split $report \n] {
-        if {[regexp {^max (slew|capacitance)} $line]} {
-            if {$listed == $::env(ECO_ELECTRICAL_PINS) && $near == $listed} {
-                error "all $listed pins listed lie within the margin: raise ECO_ELECTRICAL_PINS"
-            }
-            set listed 0
-            set near 0
-        }
-        if {![regexp {^\s*(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)} $line -> name limit value slack]} continue
-        incr listed
-        if {$value < $limit * (1.0 - $margin_pct / 100.0)} continue
-        incr near
-        if {[catch {sta::find_pin $name} pin] || $pin eq "NULL" || $pin eq ""} {
-            error "report_check_types pin $name is not found"
-        }
-        if {[$pin is_top_level_port] || [sta::is_clock_src $pin] || [sta::is_clock $pin]} continue
-        set db_net [[sta::sta_to_db_pin $pin] getNet]
-        if {$db_net eq "NULL"} { error "report_check_types pin $name is on no net" }
-        if {[llength [$db_net getBTerms]] || [$db_net getSigType] eq "CLOCK"} continue
-        if {![dict exists $nets [$db_net getName]]} { puts "near a limit: $name, net [$db_net getName]" }
-        dict set nets [$db_net getName] $db_net
-    }
-    if {$listed == $::env(ECO_ELECTRICAL_PINS) && $near == $listed} {
-        error "all $listed pins listed lie within the margin: raise ECO_ELECTRICAL_PINS"
-    }
-    return $nets
-}
-# The selections see the scan_en tree too, with its case analysis taken off as in the stitching
-unset_case_analysis [get_ports scan_en]
-set repair_nets [electrical_nets $::env(ECO_ELECTRICAL_MARGIN)]
-puts "[dict size $repair_nets] nets within $::env(ECO_ELECTRICAL_MARGIN)% of a slew or capacitance limit"
-
 # Weak drivers on sign-off's parasitics
 # A driver whose load reaches (100 - ECO_DRIVER_MARGIN)% of its own capacitance limit, on a net that
-# is not buffered above, is sized up within its family, which at least doubles that limit. In runs r08
-# and r09 the net of an sg13g2_buf_1 sat under the buffer margin before the last round and rose 4.8%
-# over its limit in that round's route, so a near limit alone is not enough headroom for the nets that
-# a round's route disturbs. Returns the driving instances' names with their pins.
+# is not taken for a buffer, is sized up within its family, which at least doubles that limit. In
+# runs r08 and r09 the net of an sg13g2_buf_1 sat under the buffer margin before the last round and
+# rose 4.8% over its limit in that round's route, so a near limit alone is not enough headroom for
+# the nets that a round's route disturbs. Returns the driving instances' names with their pins.
 proc weak_drivers {margin_pct skip_nets} {
-    utl::redirectStringBegin
-    report_check_types -max_capacitance -max_count $::env(ECO_ELECTRICAL_PINS) -digits 4
-    set report [utl::redirectStringEnd]
     set drivers {}
     set listed 0
     set near 0
-    foreach line [split $report \n] {
-        if {![regexp {^\s*(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)} $line -> name limit value slack]} continue
-        incr listed
-        if {$value < $limit * (1.0 - $margin_pct / 100.0)} continue
-        incr near
-        if {[catch {sta::find_pin $name} pin] || $pin eq "NULL" || $pin eq ""} {
-            error "report_check_types pin $name is not found"
+    foreach section [near_limit_pins -max_capacitance $::env(ECO_ELECTRICAL_PINS) $margin_pct] {
+        lassign $section section_listed names
+        incr listed $section_listed
+        incr near [llength $names]
+        foreach name $names {
+            set iterm [limit_pin_iterm $name]
+            if {$iterm eq "NULL"} continue
+            if {[dict exists $skip_nets [[$iterm getNet] getName]]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getType] ne "CORE"} continue
+            dict set drivers [$inst getName] $name
         }
-        if {[$pin is_top_level_port] || [sta::is_clock_src $pin] || [sta::is_clock $pin]} continue
-        set iterm [sta::sta_to_db_pin $pin]
-        set db_net [$iterm getNet]
-        if {$db_net eq "NULL"} { error "report_check_types pin $name is on no net" }
-        if {[llength [$db_net getBTerms]] || [$db_net getSigType] eq "CLOCK"} continue
-        if {[dict exists $skip_nets [$db_net getName]]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getType] ne "CORE"} continue
-        dict set drivers [$inst getName] $name
     }
     if {$listed == 0} { error "report_check_types listed no capacitance pins" }
     if {$listed == $::env(ECO_ELECTRICAL_PINS) && $near == $listed} {
@@ -165,8 +100,14 @@ proc larger_master {master_name} {
     }
     return ""
 }
-set weak [weak_drivers $::env(ECO_DRIVER_MARGIN) $repair_nets]
-set_case_analysis 0 [get_ports scan_en]
+
+# Nets near their slew or capacitance limit, then weak drivers, on sign-off's parasitics
+# The selections see the scan_en tree too, with its case analysis taken off as in the stitching
+without_scan_case {
+    set repair_nets [electrical_nets ECO_ELECTRICAL_PINS $::env(ECO_ELECTRICAL_MARGIN) 1]
+    puts "[dict size $repair_nets] nets within $::env(ECO_ELECTRICAL_MARGIN)% of a slew or capacitance limit"
+    set weak [weak_drivers $::env(ECO_DRIVER_MARGIN) $repair_nets]
+}
 puts "[dict size $weak] drivers within $::env(ECO_DRIVER_MARGIN)% of their capacitance limit"
 set needs_electrical [expr {[dict size $repair_nets] > 0 || [dict size $weak] > 0}]
 
@@ -179,30 +120,12 @@ if {$needs_setup || $needs_hold || $needs_electrical} {
 
     # A buffer beside each such net's driver
     # repair_design sizes and buffers a net from its own wire estimate rather than the SPEF, so in
-    # run r06 it left a flop on a long bus at 374 fF against 300. The new buffer takes every load of
-    # the net and leaves the driver a stub. It is wired in the database, since insert_buffer passes
-    # over nets inside the hierarchy.
+    # run r06 it left a flop on a long bus at 374 fF against 300.
     set buffer_master [[ord::get_db] findMaster $::env(ECO_ELECTRICAL_BUFFER)]
     set electrical_buffers 0
-    proc buffer_net {db_net} {
-        global block buffer_master stage electrical_buffers
-        set driver [$db_net getFirstOutput]
-        if {$driver eq "NULL"} return
-        lassign [$driver getAvgXY] found x y
-        set buffer [odb::dbInst_create $block $buffer_master ${stage}_electrical_$electrical_buffers]
-        set output [odb::dbNet_create $block ${stage}_electrical_net_$electrical_buffers]
-        foreach iterm [$db_net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            $iterm disconnect
-            $iterm connect $output
-        }
-        [$buffer findITerm A] connect $db_net
-        [$buffer findITerm X] connect $output
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        incr electrical_buffers
+    dict for {name db_net} $repair_nets {
+        buffer_net $db_net $buffer_master ${stage}_electrical_ ${stage}_electrical_net_ electrical_buffers
     }
-    dict for {name db_net} $repair_nets { buffer_net $db_net }
 
     # Weak drivers sized up, once more where the first size up still leaves the load within the
     # margin; a driver with no larger size in its family gets the buffer instead
@@ -223,7 +146,7 @@ if {$needs_setup || $needs_hold || $needs_electrical} {
             if {$larger eq "" || $clocked} {
                 set db_net [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getNet]
                 puts "no larger size of $master_name for $inst_name, or a register: a buffer on [$db_net getName]"
-                buffer_net $db_net
+                buffer_net $db_net $buffer_master ${stage}_electrical_ ${stage}_electrical_net_ electrical_buffers
                 dict set repair_nets [$db_net getName] $db_net
                 continue
             }
@@ -231,9 +154,7 @@ if {$needs_setup || $needs_hold || $needs_electrical} {
             replace_cell [[sta::find_pin $pin_name] instance] [sta::find_liberty_cell $larger]
             incr resized_drivers
         }
-        unset_case_analysis [get_ports scan_en]
-        set weak [weak_drivers $::env(ECO_DRIVER_MARGIN) $repair_nets]
-        set_case_analysis 0 [get_ports scan_en]
+        without_scan_case { set weak [weak_drivers $::env(ECO_DRIVER_MARGIN) $repair_nets] }
     }
     if {[dict size $weak] > 0} { error "[dict size $weak] drivers still within the driver margin after three passes" }
     dict set figures ${stage}_electrical_buffers $electrical_buffers
@@ -276,35 +197,12 @@ if {$needs_setup || $needs_hold || $needs_electrical} {
     check_placement
     global_connect
 
-    # New wires for every net of a touched cell
-    set touched_nets {}
-    foreach inst $touched {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched_nets [$net getName] $net }
-        }
-    }
-    # The trunk nets are routed again too, from their stored guides and with their rule. In run r05
-    # the ECO's detailed route on the loaded database left 10 trunk nets open at sign-off (minimum-area
-    # markers on their double-width wires), and with the rule taken off for the ECO route still 3,
-    # while the same database before the ECO passed the routing check. Routed afresh in one session,
-    # as in the detailed-route stage, they were clean.
+    # New wires for every net of a touched cell and for the trunk nets
     # Each round routes the trunk again (ECO_REROUTE_TRUNKS): left alone in run r08, the second
     # round's route opened a trunk net.
-    set trunk_nets 0
-    foreach net [$block getNets] {
-        if {!$::env(ECO_REROUTE_TRUNKS)} break
-        if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched_nets [$net getName]]} {
-            dict set touched_nets [$net getName] $net
-            incr trunk_nets
-        }
-    }
+    lassign [reroute_nets $touched $::env(ECO_REROUTE_TRUNKS)] touched_nets trunk_nets
     puts "$trunk_nets trunk nets with the double-width rule to be routed again"
     dict set figures ${stage}_trunk_nets_rerouted $trunk_nets
-    foreach net [dict values $touched_nets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
     global_route -end_incremental
 
     set drt_args [list -droute_end_iter $::env(DRT_END_ITER) -verbose 1]
@@ -328,7 +226,7 @@ if {$needs_setup || $needs_hold || $needs_electrical} {
     # Timing on the new wires, after the database is written, since extraction drops the router's patches
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
     dict set figures ${stage}_setup_after_ns [worst_slack_of slow max]
-    dict set figures ${stage}_hold_after_ns [worst_hold]
+    dict set figures ${stage}_hold_after_ns [worst_of_corners min]
 } else {
     file copy -force $input $output_db
     dict set figures ${stage}_touched_cells 0

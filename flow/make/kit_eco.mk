@@ -45,7 +45,7 @@ $(KIT_ECO_SPEF_FILES) &: $(KIT_ECO_DIR)/start.toml
 		> $(KIT_ECO_DIR)/start_signoff.log 2>&1 || grep -E '^(PASS|FAIL)' $(KIT_ECO_DIR)/start_signoff.log
 	for spef in $(KIT_ECO_SPEF_FILES); do test -s $$spef || { echo "no sign-off SPEF $$spef"; exit 1; }; done
 
-$(KIT_ECO_DIR)/final.odb $(KIT_ECO_DIR)/final.def &: $(KIT_ECO_SPEF_FILES) eco/kit_eco.tcl
+$(KIT_ECO_DIR)/final.odb $(KIT_ECO_DIR)/final.def &: $(KIT_ECO_SPEF_FILES) eco/kit_eco.tcl flow/eco_repair.tcl
 	KIT_CORNERS="slow typ fast" THREADS=$(KIT_ECO_THREADS) KIT_ECO_DIR=$(KIT_ECO_DIR) KIT_ECO_START=$(KIT_ECO_START) \
 	KIT_ECO_SPEF_DIR=$(KIT_ECO_DIR)/start_signoff/parasitics KIT_ECO_BANNED=$(KIT_UPDATE_DIR)/banned_cells.txt \
 	KIT_ECO_SET_RC=$(KIT_UPDATE_DIR)/setRC.tcl KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN) \

@@ -101,7 +101,7 @@ $$($(1)_SPEF_FILES) &: $(BUILD_DIR)/$(1)_signoff.toml
 	for spef in $$($(1)_SPEF_FILES); do test -s $$$$spef || { echo "no sign-off SPEF $$$$spef"; exit 1; }; done
 
 $(BUILD_DIR)/$(1).inputs: $(BUILD_DIR)/$(2).odb $$(if $$(ECO_SPEF_DIR),$$($(1)_SPEF_FILES)) FORCE
-	$$(call record_inputs,$$< flow/eco.tcl flow/kit.tcl flow/rc.tcl flow/metrics.tcl $$(SDC_FILE) /opt/signoff/sdc.tcl \
+	$$(call record_inputs,$$< flow/eco.tcl flow/eco_repair.tcl flow/kit.tcl flow/rc.tcl flow/metrics.tcl $$(SDC_FILE) /opt/signoff/sdc.tcl \
 		$$(KIT_VIEWS) $$(TYP_VIEWS) $(BUILD_DIR)/drt.spef $$(if $$(ECO_SPEF_DIR),$$($(1)_SPEF_FILES)), \
 		ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MAX_BUFFER_PERCENT ECO_ANTENNA_ROUNDS ECO_SPEF_DIR ECO_CORNERS DRT_END_ITER \
 		ECO_ELECTRICAL_MARGIN ECO_DRIVER_MARGIN ECO_ELECTRICAL_PINS ECO_ELECTRICAL_BUFFER \
