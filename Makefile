@@ -11,7 +11,7 @@ export TMPDIR := /tmp
 include flow/settings.mk
 
 export DESIGN_JSON BUILD_DIR THREADS PLATFORM_DIR SRAM_DIR SRAM_MACROS STDCELL_LIB_SLOW SRAM_LIBS_SLOW
-export BANNED_CELLS DONT_USE_CELLS NUM_CHANNELS ABC_SCRIPT ABC_PERIOD_PS ADDER_MAP SYNTH_GENERIC_ABC
+export BANNED_CELLS DONT_USE_CELLS ABC_SCRIPT ABC_PERIOD_PS ADDER_MAP SYNTH_GENERIC_ABC
 export CORE_UTILIZATION CORE_ASPECT MACRO_HALO MACRO_SPACING NORTH_PIN_GAP PIN_SPACING_TRACKS
 export PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET PDN_SRAM_WIDTH PDN_SRAM_PITCH PDN_SRAM_OFFSET
 export SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_GUIDE_PENALTY
@@ -31,16 +31,17 @@ pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/placed.odb $(BUILD_DIR)/metrics.json
 
 # A stage reruns only when the content of its inputs or settings changes. Each stage's .inputs file
-# holds their hashes and values and is rewritten only when those differ.
+# holds their hashes and values and is rewritten only when those differ. Each make writes its own
+# temporary copy, since several makes can check one stage at once.
 define record_inputs
 	@mkdir -p $(@D) $(LOGS)
-	@{ sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) } > $$new && \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(BUILD_DIR)/synth.inputs: FORCE
 	$(call record_inputs,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc_delay.script flow/metrics.tcl \
-		$(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW),NUM_CHANNELS ABC_SCRIPT ABC_PERIOD_PS ADDER_MAP SYNTH_GENERIC_ABC DONT_USE_CELLS)
+		$(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW),ABC_SCRIPT ABC_PERIOD_PS ADDER_MAP SYNTH_GENERIC_ABC DONT_USE_CELLS)
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
 	yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
@@ -124,10 +125,10 @@ signoff-early: $(BUILD_DIR)/placed.odb
 ci: signoff-function ci-flow signoff-early ci-scripts
 	@echo "4 passed, 0 failed"
 
-# Own scripts that need no routed database: the four-state simulation, the scan shift simulation and
-# the kit update script, each with the bad input that it must reject
+# Own scripts that need no routed database: the four-state simulation, the scan shift simulation, the
+# kit update script and make signoff's step table, each with the bad input that it must reject
 ci-scripts: stitch
-	$(MAKE) sim4 test-sim4 scan-sim test-kit-update
+	$(MAKE) sim4 test-sim4 scan-sim test-kit-update test-signoff-steps
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

@@ -140,7 +140,8 @@ if {$routed} {
     # The kit has one extraction rule set, so both corners get the same parasitics here
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-    set spef $::env(BUILD_DIR)/check_targets.spef
+    # Beside the database, so that checks of two databases can run together
+    set spef [file rootname $::env(CHECK_DB)]_targets.spef
     write_spef $spef
     read_spef -corner slow $spef
     read_spef -corner fast $spef

@@ -1,6 +1,9 @@
 # Flow settings for malvern_dvc, by stage
 
-# Kit
+# Kit, where the machine image puts it unless the environment says otherwise
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -18,7 +21,6 @@ DONT_USE_CELLS := $(BANNED_CELLS) sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg
 # Synthesis
 # ABC's delay script left +0.82 ns on core_clk in the mapped netlist, where Yosys's default script left
 # -1.34 ns for 12% fewer cells, so the delay script is used.
-NUM_CHANNELS :=
 ABC_SCRIPT := delay
 ABC_PERIOD_PS := 9775
 

@@ -13,8 +13,15 @@ kit_update = python3 flow/kit_update.py $(foreach lib,$(1),--liberty $(lib)) \
 
 .PHONY: kit-update test-kit-update kit-update-timing kit-update-base-timing
 
-kit-update:
-	@mkdir -p $(KIT_UPDATE_DIR)
+# Made once for every make that reads it, since sign-off runs read the rules while others start
+KIT_UPDATE_FILES := $(KIT_UPDATE_DIR)/banned_cells.txt $(KIT_UPDATE_RULES) $(KIT_UPDATE_DIR)/setRC.tcl
+kit-update: $(KIT_UPDATE_FILES)
+
+$(KIT_UPDATE_DIR)/kit_update.inputs: FORCE
+	$(call record_inputs,flow/kit_update.py $(KIT_UPDATE_LIBS) $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(KIT_RULES) \
+		$(KIT_SET_RC),BANNED_CELLS)
+
+$(KIT_UPDATE_FILES) &: $(KIT_UPDATE_DIR)/kit_update.inputs
 	$(call kit_update,$(KIT_UPDATE_LIBS),$(KIT_RULES),$(KIT_SET_RC),$(BANNED_CELLS),$(KIT_UPDATE_DIR)) \
 		2>&1 | tee $(KIT_UPDATE_DIR)/kit_update.log
 

@@ -1,75 +1,177 @@
-# Sign-off from a clean checkout: the frozen flow to GDS, then both databases' sign-off runs, the kit
-# update ECO, the hand-off views and the own checks side by side. Each step's wall time goes to
-# SIGNOFF_TIMES, the flow stages' own times to their metrics files.
+# Sign-off from a clean checkout: the frozen flow to GDS, both databases' sign-off runs, the kit
+# update ECO, the hand-off views and the own checks, in one make graph. Every step runs through
+# scripts/run_step.sh, which starts it only when its memory budget fits beside the running steps and
+# writes its wall time, peak resident size, exit status and verdict to the step table.
 
 SIGNOFF_THREADS ?= 6
-SIGNOFF_TIMES := build/signoff_times.txt
+SIGNOFF_JOBS ?= 4
+STEP_MEMORY_GB ?= 40
+STEPS_DIR ?= build/steps
+STEP_TABLE = $(STEPS_DIR)/steps.tsv
 SIGNOFF_FULL := build/signoff/full
 SIGNOFF_ECO_CONFIG := signoff/malvern_dvc_eco.toml
 SIGNOFF_ECO := build/signoff/eco
+export STEP_MEMORY_GB
 
-.PHONY: signoff signoff-flow signoff-after-flow signoff-frozen signoff-frozen-release signoff-own \
-	signoff-kit-eco signoff-eco signoff-eco-release signoff-eco-own signoff-views stage-times
+# Arguments: step name, memory budget in GB, 'verdict' for a sign-off run
+step = scripts/run_step.sh --name $(1) --budget-gb $(2) $(if $(3),--verdict) --table $(STEP_TABLE) \
+	--log $(STEPS_DIR)/$(1).log --
+step_ok = $(STEPS_DIR)/$(1).ok
 
-# Arguments: step name, command. The step's exit status is kept.
-timed = (start=$$(date +%s); $(2); status=$$?; \
-	echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> $(SIGNOFF_TIMES); exit $$status)
-
-signoff:
-	@mkdir -p build && rm -f $(SIGNOFF_TIMES)
-	$(MAKE) signoff-flow
-	$(call timed,after-flow,$(MAKE) -k -j 8 signoff-after-flow $(SIGNOFF_EXTRA))
-	$(MAKE) -s stage-times
+# Memory budgets in GB, each the step's peak resident size with room (runs/r12_clean_signoff.rst)
+SIGNOFF_RUN_GB := 16
+FLOW_STAGE_GB := 16
+KIT_ECO_GB := 12
+VIEWS_GB := 12
+CHECK_GB := 6
+SMALL_GB := 2
 
 FLOW_STAGES := synth floorplan scan pdn place stitch cts grt antenna drt eco eco2 finish gds
+RTL_CHECKS := sim4 test-sim4 test-kit-update test-signoff-steps
+FROZEN_CHECKS := check-targets test-check-targets scan-sim scan-sim-routed check-floorplan test-check-floorplan check-sdc
+ECO_CHECKS := check-kit-eco test-check-kit-eco scan-sim-eco
+VIEWS_STEPS := views-frozen check-views-frozen test-check-views views-eco check-views-eco
+SIGNOFF_RUNS := signoff-frozen-record signoff-frozen-release signoff-eco-record signoff-eco-release
 
-signoff-flow:
-	@for stage in $(FLOW_STAGES); do \
-		$(call timed,$$stage,$(MAKE) $$stage) || exit 1; \
+# The long chains first, so that make starts them ahead of the short checks
+SIGNOFF_STEPS ?= $(addprefix flow-,$(FLOW_STAGES)) flow-picture signoff-frozen-record kit-eco signoff-eco-record \
+	signoff-frozen-release signoff-eco-release $(VIEWS_STEPS) $(FROZEN_CHECKS) $(ECO_CHECKS) $(RTL_CHECKS)
+
+.PHONY: signoff signoff-steps stage-times test-signoff-steps
+
+# The table lists every step that ran. A step that failed, or that never ran because an earlier one
+# failed, fails make signoff.
+signoff:
+	@rm -rf $(STEPS_DIR) && mkdir -p $(STEPS_DIR)
+	@printf 'step\tbudget_gb\tpeak_mib\twall_s\twaited_s\texit\tverdict\tresult\n' > $(STEP_TABLE)
+	@status=0; $(MAKE) -k -j $(SIGNOFF_JOBS) signoff-steps || status=$$?; \
+		awk -F '\t' '{printf "%-24s %9s %8s %7s %8s %4s  %-16s %s\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8}' $(STEP_TABLE); \
+		ran=$$(( $$(wc -l < $(STEP_TABLE)) - 1 )); \
+		failed=$$(awk -F '\t' 'NR > 1 && $$8 != "pass"' $(STEP_TABLE) | wc -l); \
+		echo "make signoff: $$ran of $(words $(SIGNOFF_STEPS)) steps ran, $$failed failed"; \
+		test $$status = 0 && test $$failed = 0 && test $$ran = $(words $(SIGNOFF_STEPS))
+
+signoff-steps: $(foreach name,$(SIGNOFF_STEPS),$(call step_ok,$(name)))
+
+# The flow, a stage at a time; nothing that reads its databases starts before it ends
+FLOW_DONE := $(call step_ok,flow-picture)
+define flow_step
+$(call step_ok,flow-$(1)): $(2)
+	$$(call step,flow-$(1),$(FLOW_STAGE_GB)) $$(MAKE) -j1 $(1)
+	@touch $$@
+endef
+$(foreach index,$(shell seq 1 $(words $(FLOW_STAGES))),$(eval $(call flow_step,$(word $(index),$(FLOW_STAGES)),$(if \
+	$(filter 1,$(index)),,$(call step_ok,flow-$(word $(shell expr $(index) - 1),$(FLOW_STAGES)))))))
+
+$(call step_ok,flow-picture): $(call step_ok,flow-gds)
+	$(call step,flow-picture,$(SMALL_GB)) $(MAKE) -j1 $(BUILD_DIR)/final.png
+	@touch $@
+
+# Two chains after the flow: the frozen database's record and release runs, and the kit update ECO
+# with its own record and release runs. A release compares its figures with the record, so it follows it.
+$(call step_ok,signoff-frozen-record): $(FLOW_DONE)
+	$(call step,signoff-frozen-record,$(SIGNOFF_RUN_GB),verdict) \
+		signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_FULL) -j $(SIGNOFF_THREADS)
+	@touch $@
+
+$(call step_ok,signoff-frozen-release): $(call step_ok,signoff-frozen-record)
+	$(call step,signoff-frozen-release,$(SIGNOFF_RUN_GB),verdict) \
+		signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_FULL)_release -j $(SIGNOFF_THREADS)
+	@touch $@
+
+$(call step_ok,kit-eco): $(FLOW_DONE)
+	$(call step,kit-eco,$(KIT_ECO_GB)) $(MAKE) -j1 kit-eco $(KIT_ECO_DIR)/final.png
+	@touch $@
+
+$(call step_ok,signoff-eco-record): $(call step_ok,kit-eco)
+	$(call step,signoff-eco-record,$(SIGNOFF_RUN_GB),verdict) \
+		signoff run $(SIGNOFF_ECO_CONFIG) --record --out $(SIGNOFF_ECO) -j $(SIGNOFF_THREADS)
+	@touch $@
+
+$(call step_ok,signoff-eco-release): $(call step_ok,signoff-eco-record)
+	$(call step,signoff-eco-release,$(SIGNOFF_RUN_GB),verdict) \
+		signoff run $(SIGNOFF_ECO_CONFIG) --release --out $(SIGNOFF_ECO)_release -j $(SIGNOFF_THREADS)
+	@touch $@
+
+# Views of each database, then their checks on them
+views_vars = VIEWS_RUN=$(VIEWS_RUN_$(1)) VIEWS_CONFIG=$(VIEWS_CONFIG_$(1)) VIEWS_DIR=build/views/$(1) THREADS=4
+
+$(call step_ok,views-frozen): $(FLOW_DONE)
+	$(call step,views-frozen,$(VIEWS_GB)) $(MAKE) -j1 views-set $(call views_vars,frozen)
+	@touch $@
+
+$(call step_ok,check-views-frozen): $(call step_ok,views-frozen)
+	$(call step,check-views-frozen,$(CHECK_GB)) $(MAKE) -j1 -k check-views-liberty check-views-lef $(call views_vars,frozen)
+	@touch $@
+
+$(call step_ok,test-check-views): $(call step_ok,views-frozen)
+	$(call step,test-check-views,$(CHECK_GB)) $(MAKE) -j1 test-check-views $(call views_vars,frozen)
+	@touch $@
+
+$(call step_ok,views-eco): $(call step_ok,kit-eco)
+	$(call step,views-eco,$(VIEWS_GB)) $(MAKE) -j1 views-set $(call views_vars,eco)
+	@touch $@
+
+$(call step_ok,check-views-eco): $(call step_ok,views-eco)
+	$(call step,check-views-eco,$(CHECK_GB)) $(MAKE) -j1 -k check-views-liberty check-views-lef $(call views_vars,eco)
+	@touch $@
+
+# Own checks: on the frozen database after the flow, on the ECO's after the ECO, and on the RTL and
+# scripts beside the flow
+define check_step
+$(call step_ok,$(1)): $(2)
+	$$(call step,$(1),$(3)) $$(MAKE) -j1 $(1) THREADS=2
+	@touch $$@
+endef
+$(foreach name,$(FROZEN_CHECKS),$(eval $(call check_step,$(name),$(FLOW_DONE),$(CHECK_GB))))
+$(foreach name,$(ECO_CHECKS),$(eval $(call check_step,$(name),$(call step_ok,kit-eco),$(CHECK_GB))))
+$(foreach name,$(RTL_CHECKS),$(eval $(call check_step,$(name),,$(SMALL_GB))))
+
+# make signoff must fail on a failed step: here a sign-off run whose database is missing, a run whose
+# verdict is PARTIAL though it exits 0, a killed step, and a step that never runs after a failure
+STEPS_TEST_DIR := build/steps_test
+STEPS_TEST := step-test-pass step-test-partial step-test-killed step-test-no-database step-test-after-failure
+
+$(call step_ok,step-test-pass):
+	$(call step,step-test-pass,$(SMALL_GB)) true
+	@touch $@
+
+$(call step_ok,step-test-partial):
+	$(call step,step-test-partial,$(SMALL_GB),verdict) \
+		signoff run $(SIGNOFF_CONFIG) --only lock --out $(STEPS_TEST_DIR)/partial -j 1
+	@touch $@
+
+$(call step_ok,step-test-killed):
+	$(call step,step-test-killed,$(SMALL_GB)) sh -c 'kill -9 $$$$'
+	@touch $@
+
+$(call step_ok,step-test-no-database):
+	$(call step,step-test-no-database,$(SMALL_GB),verdict) \
+		signoff run $(STEPS_TEST_DIR)/no_database.toml --only parasitics,slack --out $(STEPS_TEST_DIR)/no_database -j 1
+	@touch $@
+
+$(call step_ok,step-test-after-failure): $(call step_ok,step-test-no-database)
+	$(call step,step-test-after-failure,$(SMALL_GB)) true
+	@touch $@
+
+test-signoff-steps:
+	@rm -rf $(STEPS_TEST_DIR) && mkdir -p $(STEPS_TEST_DIR)
+	sed -e 's|^odb = .*|odb = "$(STEPS_TEST_DIR)/missing.odb"|' -e 's|^gds = .*|gds = "$(STEPS_TEST_DIR)/missing.gds"|' \
+		$(SIGNOFF_CONFIG) > $(STEPS_TEST_DIR)/no_database.toml
+	test $$(grep -c '^\(odb\|gds\) = "$(STEPS_TEST_DIR)/missing\.' $(STEPS_TEST_DIR)/no_database.toml) = 2
+	@if $(MAKE) signoff STEPS_DIR=$(STEPS_TEST_DIR)/steps SIGNOFF_STEPS="$(STEPS_TEST)" > $(STEPS_TEST_DIR)/signoff.log 2>&1; then \
+		cat $(STEPS_TEST_DIR)/signoff.log; echo "make signoff passed with failed steps"; exit 1; \
+	fi
+	@cat $(STEPS_TEST_DIR)/signoff.log
+	@for expected in 'step-test-pass.*pass$$' "step-test-partial.*FAIL (verdict 'SIGNOFF PARTIAL')" \
+		'step-test-killed.*FAIL (killed by signal 9)' "step-test-no-database.*FAIL (exit 1, verdict 'SIGNOFF FAIL')" \
+		'^make signoff: 4 of 5 steps ran, 3 failed$$'; do \
+		grep -q -- "$$expected" $(STEPS_TEST_DIR)/signoff.log || { echo "make signoff did not report: $$expected"; exit 1; }; \
 	done
-	$(MAKE) $(BUILD_DIR)/final.png
+	@echo "make signoff failed on every failed step, as expected"
 
-# Two chains after the flow: the frozen database's record and release runs, and the ECO followed by
-# its own record and release runs. A release compares its figures with the record, so it follows it.
-signoff-after-flow: signoff-frozen-release signoff-eco-release signoff-own signoff-eco-own signoff-views
-
-signoff-frozen:
-	$(call timed,signoff-frozen,signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_FULL) -j $(SIGNOFF_THREADS) \
-		> $(LOGS)/signoff_full.log 2>&1; tail -1 $(LOGS)/signoff_full.log)
-
-signoff-frozen-release: signoff-frozen
-	$(call timed,signoff-frozen-release,signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_FULL)_release \
-		-j $(SIGNOFF_THREADS) > $(LOGS)/signoff_full_release.log 2>&1; tail -1 $(LOGS)/signoff_full_release.log)
-
-signoff-kit-eco:
-	$(call timed,kit-eco,$(MAKE) kit-eco $(KIT_ECO_DIR)/final.png)
-
-signoff-eco: signoff-kit-eco
-	$(call timed,signoff-eco,signoff run $(SIGNOFF_ECO_CONFIG) --record --out $(SIGNOFF_ECO) -j $(SIGNOFF_THREADS) \
-		> $(LOGS)/signoff_eco.log 2>&1; tail -1 $(LOGS)/signoff_eco.log)
-
-signoff-eco-release: signoff-eco
-	$(call timed,signoff-eco-release,signoff run $(SIGNOFF_ECO_CONFIG) --release --out $(SIGNOFF_ECO)_release \
-		-j $(SIGNOFF_THREADS) > $(LOGS)/signoff_eco_release.log 2>&1; tail -1 $(LOGS)/signoff_eco_release.log)
-
-# Own checks on the frozen database, each with its planted bad input
-OWN_CHECKS := check-targets test-check-targets scan-sim scan-sim-routed sim4 test-sim4 test-kit-update \
-	check-floorplan test-check-floorplan check-sdc
-
-signoff-own:
-	$(call timed,own-checks,$(MAKE) -k THREADS=2 $(OWN_CHECKS))
-
-# Own checks on the ECO's database
-signoff-eco-own: signoff-kit-eco
-	$(call timed,eco-own-checks,$(MAKE) -k THREADS=2 check-kit-eco test-check-kit-eco scan-sim-eco)
-
-# Views of both databases and their checks
-signoff-views: signoff-kit-eco
-	$(call timed,views,$(MAKE) -k THREADS=2 views check-views test-check-views)
-
-# Wall time of every flow stage and sign-off step, from the metrics files and SIGNOFF_TIMES
+# Wall time of every flow stage from the metrics files
 stage-times:
 	@for file in $(BUILD_DIR)/metrics/*.json; do \
 		grep -E '"(synth|floorplan|scan|pdn|place|stitch|cts|grt|antenna|drt|eco|eco2|final)_s"' $$file; \
 	done | tr -d ' ",' | sed 's/:/ /'
-	@cat $(SIGNOFF_TIMES)
