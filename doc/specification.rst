@@ -61,9 +61,13 @@ Units
      - ``dvc_sram_2p_1024x32``, ``dvc_sram_1p_256x32``, ``dvc_sram_2p_512x32``,
        ``dvc_clock_gate`` (sg13g2_slgcp_1), ``dvc_sync``, ``dvc_reset_sync``
 
-``NUM_CHANNELS`` is the top-level parameter. It is 6, the value in the
-accepted range of 6 to 9 that comes nearest the planned 32,000 cells; the size
-section gives the measured figures.
+``NUM_CHANNELS`` is the top-level parameter. Its default is the define
+``DVC_NUM_CHANNELS``, which the design description (``design.json``) sets to 6,
+the value in the accepted range of 6 to 9 that comes nearest the planned 32,000
+cells; the size section gives the measured figures. Synthesis, the four-state
+simulation and the testbench all take the count from that define, and the
+testbench fails when GSTATUS reports another count, so a build at another
+count needs only its own design description.
 
 Time and numbering
 ------------------
@@ -782,16 +786,79 @@ positions are not given yet, so we assume horizontal straps, one a rail every
 VSS points, written by ``make ir-sources``) and holds the static drop of each
 rail to 3% of the supply.
 
-At 107 mW (run r06's workload at the typical corner) the block draws 89 mA,
-or 0.87 nC a core cycle, and switches about 0.73 nF a cycle (P / V\ :sup:`2`
-f). Most of that charge is drawn within a nanosecond of the clock edge, faster
-than the chip's grid and package respond, so it comes from the capacitance on
-the block's own rails. Before detailed routing we place ``sg13g2_decap_8``
-cells (35.5 fF each at the typical corner, from the kit's transistor models)
-in every second free gap that takes one. That gives about 1.6 nF, twice the
-charge switched in a cycle, and leaves the other gaps for the ECO's buffers and
-plain fill. Decap placed after routing breaks M1.b next to routed Metal1, so
-none is added later.
+Before detailed routing we place ``sg13g2_decap_8`` cells (35.5 fF each at
+the typical corner, from the kit's transistor models) in every second free gap
+that takes one, and leave the other gaps for the ECO's buffers and plain fill.
+Run r10's routed database holds 46,888 of them, 1.665 nF. Decap placed after
+routing breaks M1.b next to routed Metal1, so none is added later.
+
+At run r10's 106.4 mW (sign-off's power of the functional workload at the
+typical corner) the block draws 88.7 mA, so a core cycle takes
+*Q* = *P* / (*V f*) = 106.4 mW / (1.2 V × 102.3 MHz) = 0.867 nC from the
+supply. Much of it is drawn in the first nanoseconds after the clock edge,
+when the clock tree, the registers and the logic behind them switch. For a
+worst case we let all of *Q* come from the capacitance on the block's own
+rails, with no help from the supply within the cycle. That capacitance is the
+decap and the nets that do not switch in the cycle, since a quiet net holds
+its level through its driver and so sits between ``VDD`` and ``VSS`` like a
+decap. The charge is shared among them, and the rails droop by
+Δ\ *V* = *Q* / (*C*\ :sub:`decap` + *C*\ :sub:`quiet`).
+
+The nets of the routed design after its first ECO round carry 0.866 nF of
+pin capacitance from the typical Liberty, with 5.8 pF of SRAM inputs, and
+0.980 nF of wire on sign-off's typical SPEF, 1.846 nF in all. The workload's
+activity per net was not at hand, so the switching part is bounded by the
+power. The nets charged in a cycle hold at most *Q* / *V* = 0.722 nF (less
+in fact, because part of the power is internal to the cells and the SRAMs),
+and as much is discharged, so at most 1.445 nF changes state and at least
+1.846 - 1.445 = 0.401 nF stays quiet.
+
+.. list-table:: Worst-case droop of a core cycle, *Q* = 0.867 nC
+   :header-rows: 1
+
+   * - Reservoir
+     - Capacitance (nF)
+     - Droop (mV)
+     - Share of 1.2 V
+   * - decap alone
+     - 1.665
+     - 521
+     - 43%
+   * - decap and the quiet nets
+     - 1.665 + 0.401 = 2.066
+     - 420
+     - 35%
+   * - decap and every net, as if none switched
+     - 1.665 + 1.846 = 3.511
+     - 247
+     - 21%
+
+The quiet nets are counted whole, which overstates them. A net held low, for
+example, adds only its capacitance to ``VDD``, and a coupling capacitance is
+counted in both of its nets. The n-well junctions of the rows, the junctions
+of the transistors on the rails and the SRAMs' own capacitance (their Liberty
+gives none) are left out, which understates the reservoir. If the package
+carries the average current all through the cycle, as a large inductance
+would, it delivers 88.7 mA × 1 ns = 0.089 nC during a burst of 1 ns, and the
+droop with the quiet nets falls by a tenth to 377 mV. How much more the chip's
+grid, its decap and the package supply within the cycle is not known until
+the chip's straps and package are. The figures were made by
+``scripts/decap_droop.py``.
+
+This specification sets no limit on dynamic drop. Timing is signed off at
+1.08 V, 10% below nominal, which the chip's regulation, the static drop and
+any droop must share. Against an assumed budget of 5% of 1.2 V (60 mV) even
+the last row's 247 mV is four times too large, and holding 60 mV on the
+block's own charge would take 0.867 nC / 60 mV = 14.4 nF on the rails. The
+real droop therefore rests on the supply's help within the cycle and on how
+the charge spreads over the cycle, and neither is credited here.
+
+Dynamic drop was not analysed. Sign-off's IR check is static, with each
+instance drawing its average power. A dynamic analysis would need each
+instance's current through the cycle (from a timed simulation of the
+workload, or vectorless from the timing windows), the grid's resistance and
+capacitance with the decap and the quiet cells on it, and a model of the
+chip's straps, decap and package.
 
 Timing budget
 -------------
