@@ -13,17 +13,20 @@ SIGNOFF_ECO_CONFIG := signoff/malvern_dvc_eco.toml
 SIGNOFF_ECO := build/signoff/eco
 export STEP_MEMORY_GB
 
-# Arguments: step name, memory budget in GB, 'verdict' for a sign-off run
-step = scripts/run_step.sh --name $(1) --budget-gb $(2) $(if $(3),--verdict) --table $(STEP_TABLE) \
+# Arguments: step name, memory budget in GB, 'verdict' for a sign-off run, further options
+step = scripts/run_step.sh --name $(1) --budget-gb $(2) $(if $(3),--verdict) $(4) --table $(STEP_TABLE) \
 	--log $(STEPS_DIR)/$(1).log --
 step_ok = $(STEPS_DIR)/$(1).ok
 
-# Memory budgets in GB, each the step's peak resident size with room (runs/r12_clean_signoff.rst)
-SIGNOFF_RUN_GB := 16
-FLOW_STAGE_GB := 16
-KIT_ECO_GB := 12
-VIEWS_GB := 12
-CHECK_GB := 6
+# Memory budgets in GB, each the step's peak resident size with room (runs/r12_clean_signoff.rst).
+# A sign-off run peaks at about 23 GB while its checks run side by side, and holds about 15 GB in
+# its DRC after some 35 minutes, so a second run can start beside it only then.
+SIGNOFF_RUN_GB := 24
+SIGNOFF_TAIL := --tail-gb 16 --tail-after-s 2400
+FLOW_STAGE_GB := 12
+KIT_ECO_GB := 14
+VIEWS_GB := 10
+CHECK_GB := 4
 SMALL_GB := 2
 
 FLOW_STAGES := synth floorplan scan pdn place stitch cts grt antenna drt eco eco2 finish gds
@@ -70,12 +73,12 @@ $(call step_ok,flow-picture): $(call step_ok,flow-gds)
 # Two chains after the flow: the frozen database's record and release runs, and the kit update ECO
 # with its own record and release runs. A release compares its figures with the record, so it follows it.
 $(call step_ok,signoff-frozen-record): $(FLOW_DONE)
-	$(call step,signoff-frozen-record,$(SIGNOFF_RUN_GB),verdict) \
+	$(call step,signoff-frozen-record,$(SIGNOFF_RUN_GB),verdict,$(SIGNOFF_TAIL)) \
 		signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_FULL) -j $(SIGNOFF_THREADS)
 	@touch $@
 
 $(call step_ok,signoff-frozen-release): $(call step_ok,signoff-frozen-record)
-	$(call step,signoff-frozen-release,$(SIGNOFF_RUN_GB),verdict) \
+	$(call step,signoff-frozen-release,$(SIGNOFF_RUN_GB),verdict,$(SIGNOFF_TAIL)) \
 		signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_FULL)_release -j $(SIGNOFF_THREADS)
 	@touch $@
 
@@ -84,12 +87,12 @@ $(call step_ok,kit-eco): $(FLOW_DONE)
 	@touch $@
 
 $(call step_ok,signoff-eco-record): $(call step_ok,kit-eco)
-	$(call step,signoff-eco-record,$(SIGNOFF_RUN_GB),verdict) \
+	$(call step,signoff-eco-record,$(SIGNOFF_RUN_GB),verdict,$(SIGNOFF_TAIL)) \
 		signoff run $(SIGNOFF_ECO_CONFIG) --record --out $(SIGNOFF_ECO) -j $(SIGNOFF_THREADS)
 	@touch $@
 
 $(call step_ok,signoff-eco-release): $(call step_ok,signoff-eco-record)
-	$(call step,signoff-eco-release,$(SIGNOFF_RUN_GB),verdict) \
+	$(call step,signoff-eco-release,$(SIGNOFF_RUN_GB),verdict,$(SIGNOFF_TAIL)) \
 		signoff run $(SIGNOFF_ECO_CONFIG) --release --out $(SIGNOFF_ECO)_release -j $(SIGNOFF_THREADS)
 	@touch $@
 
