@@ -3,27 +3,23 @@
 set -u
 
 usage() {
-    echo "usage: run_step.sh --name NAME --log LOG --table TABLE --budget-gb N [--tail-gb N --tail-after-s S]" \
-        "[--verdict] -- COMMAND..." >&2
+    echo "usage: run_step.sh --name NAME --log LOG --table TABLE --budget-gb N [--verdict] -- COMMAND..." >&2
     exit 2
 }
 
-name= log= table= budget= tail_budget= tail_after= verdict_needed=0
+name= log= table= budget= verdict_needed=0
 while [ $# -gt 0 ]; do
     case $1 in
         --name) name=$2; shift 2 ;;
         --log) log=$2; shift 2 ;;
         --table) table=$2; shift 2 ;;
         --budget-gb) budget=$2; shift 2 ;;
-        --tail-gb) tail_budget=$2; shift 2 ;;
-        --tail-after-s) tail_after=$2; shift 2 ;;
         --verdict) verdict_needed=1; shift ;;
         --) shift; break ;;
         *) usage ;;
     esac
 done
 [ -n "$name" ] && [ -n "$log" ] && [ -n "$table" ] && [ -n "$budget" ] && [ $# -gt 0 ] || usage
-[ -z "$tail_budget" ] || [ -n "$tail_after" ] || usage
 total=${STEP_MEMORY_GB:-40}
 if [ "$budget" -gt "$total" ]; then
     echo "step $name: budget $budget GB is over the machine's $total GB" >&2
@@ -60,10 +56,6 @@ setsid "$@" > "$log" 2>&1 < /dev/null &
 pid=$!
 peak_kib=0
 while kill -0 "$pid" 2> /dev/null; do
-    # A step whose heavy part comes first holds less of the budget for the rest of its run
-    if [ -n "$tail_budget" ] && [ $(( $(date +%s) - start )) -ge "$tail_after" ] && [ "$(cat "$running/$name")" != "$tail_budget" ]; then
-        { flock 9; echo "$tail_budget" > "$running/$name"; } 9> "$running.lock"
-    fi
     kib=$(ps -o rss= -s "$pid" 2> /dev/null | awk '{sum += $1} END {print sum + 0}')
     [ "$kib" -gt "$peak_kib" ] && peak_kib=$kib
     sleep 2

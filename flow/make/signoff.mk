@@ -13,19 +13,17 @@ SIGNOFF_ECO_CONFIG := signoff/malvern_dvc_eco.toml
 SIGNOFF_ECO := build/signoff/eco
 export STEP_MEMORY_GB
 
-# Arguments: step name, memory budget in GB, 'verdict' for a sign-off run, further options
-step = scripts/run_step.sh --name $(1) --budget-gb $(2) $(if $(3),--verdict) $(4) --table $(STEP_TABLE) \
+# Arguments: step name, memory budget in GB, 'verdict' for a sign-off run
+step = scripts/run_step.sh --name $(1) --budget-gb $(2) $(if $(3),--verdict) --table $(STEP_TABLE) \
 	--log $(STEPS_DIR)/$(1).log --
 step_ok = $(STEPS_DIR)/$(1).ok
 
-# Memory budgets in GB, each the step's peak resident size with room (runs/r12_clean_signoff.rst).
-# A sign-off run peaks at about 23 GB while its checks run side by side, and holds about 15 GB in
-# its DRC after some 35 minutes, so a second run can start beside it only then.
-SIGNOFF_RUN_GB := 24
-SIGNOFF_TAIL := --tail-gb 16 --tail-after-s 2400
+# Memory budgets in GB, each the step's peak resident size in run r12 with room
+# (runs/r12_clean_signoff.rst). A sign-off run peaked at 28.8 GB, so the four run one at a time.
+SIGNOFF_RUN_GB := 32
 FLOW_STAGE_GB := 12
 KIT_ECO_GB := 14
-VIEWS_GB := 10
+VIEWS_GB := 8
 CHECK_GB := 4
 SMALL_GB := 2
 
@@ -36,8 +34,8 @@ ECO_CHECKS := check-kit-eco test-check-kit-eco scan-sim-eco
 VIEWS_STEPS := views-frozen check-views-frozen test-check-views views-eco check-views-eco
 SIGNOFF_RUNS := signoff-frozen-record signoff-frozen-release signoff-eco-record signoff-eco-release
 
-# The long chains first, so that make starts them ahead of the short checks
-SIGNOFF_STEPS ?= $(addprefix flow-,$(FLOW_STAGES)) flow-picture signoff-frozen-record kit-eco signoff-eco-record \
+# The long steps first, so that make starts them ahead of the short checks
+SIGNOFF_STEPS ?= $(addprefix flow-,$(FLOW_STAGES)) flow-picture kit-eco signoff-frozen-record signoff-eco-record \
 	signoff-frozen-release signoff-eco-release $(VIEWS_STEPS) $(FROZEN_CHECKS) $(ECO_CHECKS) $(RTL_CHECKS)
 
 .PHONY: signoff signoff-steps stage-times test-signoff-steps
@@ -70,15 +68,16 @@ $(call step_ok,flow-picture): $(call step_ok,flow-gds)
 	$(call step,flow-picture,$(SMALL_GB)) $(MAKE) -j1 $(BUILD_DIR)/final.png
 	@touch $@
 
-# Two chains after the flow: the frozen database's record and release runs, and the kit update ECO
-# with its own record and release runs. A release compares its figures with the record, so it follows it.
-$(call step_ok,signoff-frozen-record): $(FLOW_DONE)
-	$(call step,signoff-frozen-record,$(SIGNOFF_RUN_GB),verdict,$(SIGNOFF_TAIL)) \
+# After the flow: the kit update ECO, then the frozen database's record and release runs and the
+# ECO's, in whichever order the budget admits them. A release compares its figures with the record,
+# so it follows it. The kit update ECO goes first because it does not fit beside a sign-off run.
+$(call step_ok,signoff-frozen-record): $(FLOW_DONE) | $(call step_ok,kit-eco)
+	$(call step,signoff-frozen-record,$(SIGNOFF_RUN_GB),verdict) \
 		signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_FULL) -j $(SIGNOFF_THREADS)
 	@touch $@
 
 $(call step_ok,signoff-frozen-release): $(call step_ok,signoff-frozen-record)
-	$(call step,signoff-frozen-release,$(SIGNOFF_RUN_GB),verdict,$(SIGNOFF_TAIL)) \
+	$(call step,signoff-frozen-release,$(SIGNOFF_RUN_GB),verdict) \
 		signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_FULL)_release -j $(SIGNOFF_THREADS)
 	@touch $@
 
@@ -87,12 +86,12 @@ $(call step_ok,kit-eco): $(FLOW_DONE)
 	@touch $@
 
 $(call step_ok,signoff-eco-record): $(call step_ok,kit-eco)
-	$(call step,signoff-eco-record,$(SIGNOFF_RUN_GB),verdict,$(SIGNOFF_TAIL)) \
+	$(call step,signoff-eco-record,$(SIGNOFF_RUN_GB),verdict) \
 		signoff run $(SIGNOFF_ECO_CONFIG) --record --out $(SIGNOFF_ECO) -j $(SIGNOFF_THREADS)
 	@touch $@
 
 $(call step_ok,signoff-eco-release): $(call step_ok,signoff-eco-record)
-	$(call step,signoff-eco-release,$(SIGNOFF_RUN_GB),verdict,$(SIGNOFF_TAIL)) \
+	$(call step,signoff-eco-release,$(SIGNOFF_RUN_GB),verdict) \
 		signoff run $(SIGNOFF_ECO_CONFIG) --release --out $(SIGNOFF_ECO)_release -j $(SIGNOFF_THREADS)
 	@touch $@
 
