@@ -105,7 +105,7 @@ second free gap. The routed database of run r10 holds 46,888 of them, 1.665 nF
 at the typical corner (35.5 fF each, from the kit's transistor models). The
 block takes 0.867 nC from the supply in a core cycle at run r10's 106.4 mW,
 much of it soon after each ``core_clk`` edge. Drawn from the block's own decap
-and quiet nets alone, that charge would drop the rails by 247 to 420 mV (the
+and quiet nets alone, that charge would drop the rails by about 265 mV (the
 specification's power grid section gives the estimate and its assumptions),
 so the chip's grid, decap and package must supply most of it within the
 cycle. Only static drop was analysed. The chip's dynamic analysis needs the

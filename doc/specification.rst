@@ -804,14 +804,16 @@ its level through its driver and so sits between ``VDD`` and ``VSS`` like a
 decap. The charge is shared among them, and the rails droop by
 Δ\ *V* = *Q* / (*C*\ :sub:`decap` + *C*\ :sub:`quiet`).
 
-The nets of the routed design after its first ECO round carry 0.866 nF of
-pin capacitance from the typical Liberty, with 5.8 pF of SRAM inputs, and
-0.980 nF of wire on sign-off's typical SPEF, 1.846 nF in all. The workload's
-activity per net was not at hand, so the switching part is bounded by the
-power. The nets charged in a cycle hold at most *Q* / *V* = 0.722 nF (less
-in fact, because part of the power is internal to the cells and the SRAMs),
-and as much is discharged, so at most 1.445 nF changes state and at least
-1.846 - 1.445 = 0.401 nF stays quiet.
+The 99,271 nets of the routed database carry 0.866 nF of pin capacitance
+from the typical Liberty, with 5.8 pF of SRAM inputs, and 0.979 nF of wire on
+sign-off's typical SPEF, 1.845 nF in all (run r12's record run). Weighted by
+the workload's activity from the same run, 0.238 nF changes state in an
+average cycle, which accounts for 25.4 mW of the net switching power. The
+rest of the 106.4 mW is internal to the cells and the SRAMs, and its charge is
+drawn from the rails too. So 1.607 nF stays quiet. Without the activity, the
+power alone would bound the switching part at twice *Q* / *V*, or 1.445 nF,
+and leave 0.401 nF quiet (the same run on the database after the first ECO
+round of this flow).
 
 .. list-table:: Worst-case droop of a core cycle, *Q* = 0.867 nC
    :header-rows: 1
@@ -824,12 +826,16 @@ and as much is discharged, so at most 1.445 nF changes state and at least
      - 1.665
      - 521
      - 43%
-   * - decap and the quiet nets
+   * - decap and the quiet nets, power bound
      - 1.665 + 0.401 = 2.066
      - 420
      - 35%
+   * - decap and the quiet nets, workload activity
+     - 1.665 + 1.607 = 3.272
+     - 265
+     - 22%
    * - decap and every net, as if none switched
-     - 1.665 + 1.846 = 3.511
+     - 1.665 + 1.845 = 3.510
      - 247
      - 21%
 
@@ -840,15 +846,16 @@ of the transistors on the rails and the SRAMs' own capacitance (their Liberty
 gives none) are left out, which understates the reservoir. If the package
 carries the average current all through the cycle, as a large inductance
 would, it delivers 88.7 mA × 1 ns = 0.089 nC during a burst of 1 ns, and the
-droop with the quiet nets falls by a tenth to 377 mV. How much more the chip's
-grid, its decap and the package supply within the cycle is not known until
-the chip's straps and package are. The figures were made by
-``scripts/decap_droop.py``.
+droop with the workload's quiet nets falls by a tenth to 238 mV. How much more
+the chip's grid, its decap and the package supply within the cycle is not
+known until the chip's straps and package are. The figures were made by
+``scripts/decap_droop.py`` on sign-off's export, typical SPEF and activity of
+run r12's frozen record run.
 
 This specification sets no limit on dynamic drop. Timing is signed off at
 1.08 V, 10% below nominal, which the chip's regulation, the static drop and
-any droop must share. Against an assumed budget of 5% of 1.2 V (60 mV) even
-the last row's 247 mV is four times too large, and holding 60 mV on the
+any droop must share. Against an assumed budget of 5% of 1.2 V (60 mV) the
+workload's 265 mV is more than four times too large, and holding 60 mV on the
 block's own charge would take 0.867 nC / 60 mV = 14.4 nF on the rails. The
 real droop therefore rests on the supply's help within the cycle and on how
 the charge spreads over the cycle, and neither is credited here.
