@@ -149,9 +149,21 @@ Malvern-DVC runs
      - 102,082 with fillers and decaps aside
      - 0
      - as r10, 2 buffers added
+   * - r12
+     - 5080ce3, make signoff from a clean clone
+     - both databases, both record runs, the frozen release run, views, own checks
+     - +0.643 (sign-off, func, slow)
+     - 0
+     - +0.052 (sign-off, func, fast)
+     - 0
+     - router 0; main deck and extra rule sets pass (both record runs)
+     - as r10
+     - 102,080 and 102,082, as r10 and r11
+     - 0
+     - as r10
 
 Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
 hold at the fast corner; from r05 on the figures are the sign-off command's,
-on extracted parasitics at every corner. The records r01 to r11 give the
+on extracted parasitics at every corner. The records r01 to r12 give the
 causes and the fixes. Runs r10 and r11 are timed on
 their own extraction rules: r11 on the kit update's.

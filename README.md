@@ -24,7 +24,7 @@ at 102.3 MHz with six kit SRAMs and our own Yosys and OpenROAD scripts.
 | Static IR drop | at most 3%, fed at the assumed TopMetal2 crossings | VDD 0.173% (2.08 mV), VSS 0.227% (2.72 mV) | VDD 0.175% (2.10 mV), VSS 0.232% (2.78 mV) | sign-off `ir` |
 | Power | workload at typical | 106.4 mW | 107.4 mW | sign-off `power` |
 | Routing, LVS | no open, short or rule marker; layout equals the netlist | pass (0 opens in 99,271 nets; SRAMs as the kit's black boxes) | pass (0 opens in 99,273 nets) | sign-off `routing`, `lvs` |
-| DRC | the kit's decks | the main deck and the extra rule sets find nothing (plain full run after the release) | the kit's main deck finds nothing (release run); extra rule sets not run | sign-off `drc` |
+| DRC | the kit's decks | the main deck and the extra rule sets find nothing (plain full run after the release) | the main deck and the extra rule sets find nothing (r12's full record run) | sign-off `drc` |
 | Banned cells | 0 | 0 | 0 against the update's list | `make check-targets`; `make check-kit-eco` |
 | Changed instances | at most 5% (specification, kit update ECO section) | not applicable | 2 of 102,080 (0.002%), both buffers | `make check-kit-eco`; sign-off `goals` |
 | Power grid | unchanged by the ECO | not applicable | 0 of 28,012 VDD and 28,893 VSS shapes changed | `make check-kit-eco` |
@@ -40,14 +40,23 @@ at 102.3 MHz with six kit SRAMs and our own Yosys and OpenROAD scripts.
 
 Run r10 is the frozen database, built from an empty folder with the flow of
 commit ab9faa2 (RTL of 8046650), and run r11 is the kit update ECO on it
-(`eco/` of 3f0bab3, configuration of 41a6e55). Sign-off figures come from
-each database's `signoff run --record` of every check but DRC, and from the
-full `signoff run --release` that followed it (`runs/r10_rebuild.rst`,
-`runs/r11_kit_update_eco.rst`). Both release runs give SIGNOFF PASS, so the
-frozen database is signed off on the original kit and the ECO database on the
-updated kit, and the views of both are built and pass their checks. Release 1.0 is tagged `v1.0`; the figures above come from
-the databases that the commits named here built, and the release commit adds
-only records and documents to them.
+(`eco/` of 3f0bab3, configuration of 41a6e55). Release 1.0 is commit 69ed4bc,
+which adds only records and documents to those.
+
+Release 1.0.1, which answers the review of release 1.0, is not finished. Run r12
+ran `make signoff` from a fresh clone of commit 5080ce3 with an empty HOME
+and an empty build folder (`runs/r12_clean_signoff.rst`). It rebuilt the
+frozen database and the kit update ECO exactly as r10 and r11 (the same
+netlist, the same ECO edits, 102,080 instances), its own checks and views all
+passed, and the frozen database's full record run gave SIGNOFF PASS with
+exactly r10's figures. The ECO's record run, started beside the frozen one,
+was killed for memory, and make signoff did not reach its end, so the
+budgets now run the four sign-off runs one at a time (commit 9784c4d); that
+schedule has not been run. The ECO's record run, started again alone by its
+make target, then gave SIGNOFF PASS with the kit's extra DRC rule sets and
+exactly r11's figures, and the frozen release run gave SIGNOFF PASS, 30 passed. The ECO release run was not run in r12. The table's figures
+are r10's and r11's, which r12 reproduced where it ran. The repository carries
+no tags, so releases are named by commit.
 
 ## RTL freeze
 
@@ -69,45 +78,62 @@ macros), 52% starting utilization in a 4:1 core gives:
 
 Closed:
 
+- `make signoff` is one make graph in which every step runs within a memory
+  budget and passes only on its own status and, for a sign-off run, on the
+  verdict SIGNOFF PASS; no target is built by two makes at once. Run r12 ran
+  it from a clean checkout and its step table caught the record run that the
+  OOM killer ended.
+- The kit's extra DRC rule sets on the ECO database: r12's full record run of
+  `signoff/malvern_dvc_eco.toml` ran them with the main deck and gave SIGNOFF
+  PASS, 30 passed (DRC 4,752 s).
+- The review of release 1.0: the channel count comes from the define
+  `DVC_NUM_CHANNELS` in synthesis, the four-state simulation and the bench,
+  with release 1.0's netlist byte-identical; the frozen ECO and the kit update
+  ECO share one file for net selection, buffer insertion and the scan enable's
+  case analysis, and the kit update ECO stops again on a cell that still does
+  not fit after its last round; the two sign-off configurations include their
+  shared part from `signoff/malvern_dvc.common.toml`; the decap is judged by
+  charge sharing in the specification's power grid section; releases are
+  named by commit.
 - Electrical: the ECO rounds of the frozen flow no longer run
   `repair_design`, which counts antenna diodes as fanout (sign-off does not)
-  and rebuilt those nets' buffer trees on wire-load estimates. Those trees
-  were the pins over their limits in r09 and in r10's first build. The rounds
-  now buffer every net within 10% of a slew or capacitance limit and size up
+  and rebuilt those nets' buffer trees on wire-load estimates. The rounds
+  buffer every net within 10% of a slew or capacitance limit and size up
   every driver loaded to half of its limit, both on sign-off's own SPEF.
-  Every electrical item passes on r10, and `signoff/pending` is empty.
+  Every electrical item passes, and `signoff/pending` is empty.
 - Timing with the margins kept for the kit update, which then needed no
   timing repair: the ECO on the updated rules started at setup +0.091 ns and
   hold +0.046 ns and changed 2 instances.
 - Supply feed at the chip's assumed TopMetal2 crossings, decap
   (`sg13g2_decap_8` in every second free gap), the clock tree with its
-  figures in the specification, and the floorplan section, as in r09.
-- Planted faults: `make test-check-targets` now also plants a clock insertion
-  and spread fault, and `make test-check-kit-eco` a share divisor that
-  differs from the start's count.
-- The routed netlist shifts in simulation (`make scan-sim-routed`).
-- Hand-off views of both databases (`make views`) and the integration notes
+  figures in the specification, and the floorplan section.
+- Planted faults for every own check, the routed netlists' scan shift, the
+  hand-off views of both databases and the integration notes
   (`doc/integration.rst`).
 
 Open:
 
-- The kit's extra DRC rule sets on r11: a release of over 10,000 cells runs
-  only the main deck, and no plain full run of the ECO configuration was
-  made. On r10 the plain full `signoff run` (5,133 s of DRC) passed them and
-  gave SIGNOFF PASS, 30 passed.
-- `make signoff` has not been run as one command from a clean clone. Its
-  parts were run one by one in this build folder, which started empty: the
-  flow stages by make (about 95 minutes, `runs/r10_rebuild.rst`), the kit
-  update ECO (about 15 minutes), each database's record run of every check
-  but DRC (20 to 23 minutes) and release run (27 to 29 minutes), the views
-  and the own checks. The two chains after the flow ran side by side, so the
-  whole took about three and a half hours on this machine.
+- `make signoff` from a clean checkout to its end (review of release 1.0).
+  Run r12 stopped short: the ECO's record run was killed for memory beside
+  the frozen one, and the ECO's release run was not run in r12 (the frozen one passed). With the
+  four sign-off runs one at a time, the whole is expected to take about five
+  and a half hours on this machine (flow about 85 minutes, kit update ECO
+  about 17, record runs about 85 each, release runs about 30 each).
+- Dynamic supply drop was not analysed; sign-off's IR check is static. By
+  charge sharing, a core cycle's 0.867 nC drawn from the block's decap and
+  quiet nets alone would drop the rails by about 265 mV, so the chip's grid,
+  decap and package must supply most of it within the cycle (specification,
+  power grid section). The specification sets no limit on it.
 - The chip's TopMetal2 strap positions are assumed (100 um pitch), so the IR
   figures hold only for them.
 - Three mutants survive that no port can see in a zero-delay simulation
   (never-reset registers that are always loaded before use, and the
   measurement SRAM's write port on the inverted clock).
-- R4 of the review is run only for the built channel count (6).
+- Sign-off runs the bench at the built channel count (6). The bench's runs
+  passed at 8 channels only under a trial configuration outside the
+  repository; 7 and 9 are not run. At 8 channels the define gives 112,460
+  synthesized cells where Yosys's `-chparam` gave 112,605; the difference was
+  not examined, and the 6-channel netlists are identical.
 - The workload's sample latency is measured on a channel whose code loop is
   open, so that the generator's code state can be matched exactly.
 - Metastability on the reset flags cannot be shown in zero-delay simulation;
@@ -138,7 +164,7 @@ and checks that the rest is present.
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/flow/` |
 | `make stitch cts grt` | scan stitching (with a buffer at every port but the clocks), clock trees and global route |
 | `make gds` | antenna protection, decap and detailed route, two ECO rounds each on sign-off's own extraction of its input at three corners, filler and metal fill (TopMetal2 left to the chip), `final.odb` and `final.gds` |
-| `make signoff` | the frozen flow stage by stage, then side by side: its `signoff run --record` and `--release`, the kit update ECO with its own record and release runs, the views of both databases and the own checks of both; wall times in `build/signoff_times.txt`, listed by `make stage-times` |
+| `make signoff` | the release's proof in one make graph: the frozen flow stage by stage, the kit update ECO, both databases' `signoff run --record` and `--release`, the views of both and the own checks of both, each step admitted within its memory budget; the step table (wall time, peak memory, exit status, verdict) in `build/steps/steps.tsv`; fails on any failed or unrun step (see below) |
 | `make kit-eco`, `make check-kit-eco`, `make test-check-kit-eco` | the kit update ECO on the frozen `build/flow/final.odb` into `build/eco/`, and its own checks (banned cells, changed-instance share and its divisor, power grid unchanged) with their bad copies |
 | `make check-targets`, `make sim4`, `make scan-sim` | own checks: targets the command does not measure (utilization, outline, banned cells, hold buffers, pin edges, clock insertion and spread, SRAM clock leads), the four-state Icarus simulation, the scan shift simulation (`make scan-sim-routed` and `make scan-sim-eco` on the routed netlists); each has a test that it fails on a bad input |
 | `make views`, `make check-views`, `make test-check-views` | hand-off views of a routed run (GDS, netlists with and without supplies, LEF abstract, one-corner Liberty models, sign-off's SPEF, a stand-alone SDC per mode) in `build/views/SET`, and their checks against flat timing and the database's pins |
@@ -150,6 +176,32 @@ and checks that the rest is present.
 
 A stage reruns only when the content of its inputs changes. `build/` may be a
 link to a cache folder.
+
+## make signoff
+
+`make signoff` runs every step of the release as one make graph at `-j 4`.
+Each step goes through `scripts/run_step.sh`, which starts it only when its
+memory budget fits, with the budgets of the steps already running, within 40
+GB of the machine's 47 GiB. It samples the step's resident size and writes its
+wall time, peak, exit status and verdict to `build/steps/steps.tsv`. A
+sign-off step passes only on its verdict line `SIGNOFF PASS`, because the
+command also exits 0 on OPEN and PARTIAL. `make signoff` prints the table and
+fails when a step failed or never ran. `make test-signoff-steps` (in CI) shows
+it failing on a sign-off run whose database is missing, on a PARTIAL verdict
+that exits 0, on a killed step, and on the step that never runs after a
+failure.
+
+| Step | Budget (GB) | Peak in run r12 (MiB) | Runs after |
+|---|---|---|---|
+| flow stages, synthesis to GDS, one at a time | 12 | 10,023 | the stage before |
+| four-state simulation, kit update script, `test-signoff-steps` | 2 | 32 | nothing, beside the flow |
+| kit update ECO (8 threads) | 14 | 11,509 | the flow |
+| record and release runs of both databases (`-j 6`) | 32 | 29,520 | the kit update ECO; a release after its record |
+| views of each database, their sign-off extraction included | 8 | 7,787 | the flow or the ECO |
+| own checks and view checks | 4 | 2,619 | the flow or the ECO |
+
+So the four sign-off runs run one at a time, each with the smaller steps
+that fit beside it, and each step's make runs `-j1`.
 
 ## Layout of the repository
 
