@@ -83,6 +83,9 @@ r10's 17 figures to ``runs/signoff.csv`` (no digit changed).
      - 0.8 ps (frozen), 0.9 ps (ECO); 115
      - 0.8 ps (frozen), 0.9 ps (ECO); 115
 
+The layout picture of r12's finished frozen database, ``runs/r12_final.png``,
+is byte-identical to r10's.
+
 A trial of the shared ECO file on this machine's cache before r12 routed the
 same ``drt.odb`` through both ECO rounds and wrote a ``final.def`` equal to
 r12's apart from its date line.

@@ -32,7 +32,6 @@ RTL_CHECKS := sim4 test-sim4 test-kit-update test-signoff-steps
 FROZEN_CHECKS := check-targets test-check-targets scan-sim scan-sim-routed check-floorplan test-check-floorplan check-sdc
 ECO_CHECKS := check-kit-eco test-check-kit-eco scan-sim-eco
 VIEWS_STEPS := views-frozen check-views-frozen test-check-views views-eco check-views-eco
-SIGNOFF_RUNS := signoff-frozen-record signoff-frozen-release signoff-eco-record signoff-eco-release
 
 # The long steps first, so that make starts them ahead of the short checks
 SIGNOFF_STEPS ?= $(addprefix flow-,$(FLOW_STAGES)) flow-picture kit-eco signoff-frozen-record signoff-eco-record \
