@@ -132,8 +132,17 @@ Open:
 - Sign-off runs the bench at the built channel count (6). The bench's runs
   passed at 8 channels only under a trial configuration outside the
   repository; 7 and 9 are not run. At 8 channels the define gives 112,460
-  synthesized cells where Yosys's `-chparam` gave 112,605; the difference was
-  not examined, and the 6-channel netlists are identical.
+  synthesized cells where Yosys's `-chparam` gave 112,605, and the 6-channel
+  netlists are identical. A trial synthesis of commit e21fbca's RTL with
+  `-chparam NUM_CHANNELS 8` in place of the define (outside the repository)
+  showed where: every flip-flop type has the same count in both, and the
+  combinational cells differ in units that take no channel parameter (hub 859
+  and 849 cells, deskew 678 and 660, divider 1,399 and 1,389) and between
+  channels of one netlist whose RTL differs only in their index (10,059 to
+  10,123 cells with the define). The likely cause, which was not shown, is
+  that ABC's mapping depends on the order of the netlist's objects and the
+  elaboration of a `-chparam` top changes it; the two netlists were not
+  compared for equivalence.
 - The workload's sample latency is measured on a channel whose code loop is
   open, so that the generator's code state can be matched exactly.
 - Metastability on the reset flags cannot be shown in zero-delay simulation;
