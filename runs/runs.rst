@@ -161,9 +161,21 @@ Malvern-DVC runs
      - 102,080 and 102,082, as r10 and r11
      - 0
      - as r10
+   * - r13
+     - e21fbca, make signoff from a clean clone, to its end
+     - both databases, all four sign-off runs, views, own checks
+     - +0.643 (sign-off, func, slow); +0.091 on the updated rules
+     - 0
+     - +0.052 (sign-off, func, fast); +0.046 on the updated rules
+     - 0
+     - router 0; main deck and extra rule sets pass (both record runs)
+     - as r10
+     - 102,080 and 102,082, as r10 and r11
+     - 0
+     - as r10
 
 Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
 hold at the fast corner; from r05 on the figures are the sign-off command's,
-on extracted parasitics at every corner. The records r01 to r12 give the
+on extracted parasitics at every corner. The records r01 to r13 give the
 causes and the fixes. Runs r10 and r11 are timed on
 their own extraction rules: r11 on the kit update's.

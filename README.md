@@ -24,7 +24,7 @@ at 102.3 MHz with six kit SRAMs and our own Yosys and OpenROAD scripts.
 | Static IR drop | at most 3%, fed at the assumed TopMetal2 crossings | VDD 0.173% (2.08 mV), VSS 0.227% (2.72 mV) | VDD 0.175% (2.10 mV), VSS 0.232% (2.78 mV) | sign-off `ir` |
 | Power | workload at typical | 106.4 mW | 107.4 mW | sign-off `power` |
 | Routing, LVS | no open, short or rule marker; layout equals the netlist | pass (0 opens in 99,271 nets; SRAMs as the kit's black boxes) | pass (0 opens in 99,273 nets) | sign-off `routing`, `lvs` |
-| DRC | the kit's decks | the main deck and the extra rule sets find nothing (plain full run after the release) | the main deck and the extra rule sets find nothing (r12's full record run) | sign-off `drc` |
+| DRC | the kit's decks | the main deck and the extra rule sets find nothing (plain full run after the release) | the main deck and the extra rule sets find nothing (r12's and r13's full record runs) | sign-off `drc` |
 | Banned cells | 0 | 0 | 0 against the update's list | `make check-targets`; `make check-kit-eco` |
 | Changed instances | at most 5% (specification, kit update ECO section) | not applicable | 2 of 102,080 (0.002%), both buffers | `make check-kit-eco`; sign-off `goals` |
 | Power grid | unchanged by the ECO | not applicable | 0 of 28,012 VDD and 28,893 VSS shapes changed | `make check-kit-eco` |
@@ -43,20 +43,19 @@ commit ab9faa2 (RTL of 8046650), and run r11 is the kit update ECO on it
 (`eco/` of 3f0bab3, configuration of 41a6e55). Release 1.0 is commit 69ed4bc,
 which adds only records and documents to those.
 
-Release 1.0.1, which answers the review of release 1.0, is not finished. Run r12
-ran `make signoff` from a fresh clone of commit 5080ce3 with an empty HOME
-and an empty build folder (`runs/r12_clean_signoff.rst`). It rebuilt the
-frozen database and the kit update ECO exactly as r10 and r11 (the same
-netlist, the same ECO edits, 102,080 instances), its own checks and views all
-passed, and the frozen database's full record run gave SIGNOFF PASS with
-exactly r10's figures. The ECO's record run, started beside the frozen one,
-was killed for memory, and make signoff did not reach its end, so the
-budgets now run the four sign-off runs one at a time (commit 9784c4d); that
-schedule has not been run. The ECO's record run, started again alone by its
-make target, then gave SIGNOFF PASS with the kit's extra DRC rule sets and
-exactly r11's figures, and the frozen release run gave SIGNOFF PASS, 30 passed. The ECO release run was not run in r12. The table's figures
-are r10's and r11's, which r12 reproduced where it ran. The repository carries
-no tags, so releases are named by commit.
+Release 1.0.1, which answers the review of release 1.0, is commit e21fbca;
+the commits after it add only records and documents. Run r13 ran `make
+signoff` as one command from a fresh clone of e21fbca with an empty HOME and
+an empty build folder (`runs/r13_clean_signoff.rst`), and it ran to its end
+with every one of its 39 steps passing: it rebuilt the frozen database and
+the kit update ECO exactly as r10 and r11 (the same netlist, the same ECO
+edits, 102,080 instances), its own checks and views passed, and all four
+sign-off runs gave SIGNOFF PASS (frozen record 29 passed, frozen release 30,
+ECO record 30 with the kit's extra DRC rule sets, ECO release 31), with
+exactly r10's and r11's figures. The table's figures are r10's and r11's,
+which r12 and r13 reproduced. Run r12 (`runs/r12_clean_signoff.rst`) was the
+first try, which the OOM killer stopped and which set the budgets. The
+repository carries no tags, so releases are named by commit.
 
 ## RTL freeze
 
@@ -80,12 +79,13 @@ Closed:
 
 - `make signoff` is one make graph in which every step runs within a memory
   budget and passes only on its own status and, for a sign-off run, on the
-  verdict SIGNOFF PASS; no target is built by two makes at once. Run r12 ran
-  it from a clean checkout and its step table caught the record run that the
-  OOM killer ended.
-- The kit's extra DRC rule sets on the ECO database: r12's full record run of
+  verdict SIGNOFF PASS; no target is built by two makes at once. Run r13 ran
+  it from a clean checkout of e21fbca to its end, every step passing, in
+  19,524 s (5 h 25 min); run r12 before it, with smaller budgets, showed its step table
+  catching the record run that the OOM killer ended.
+- The kit's extra DRC rule sets on the ECO database: r12's and r13's full record runs of
   `signoff/malvern_dvc_eco.toml` ran them with the main deck and gave SIGNOFF
-  PASS, 30 passed (DRC 4,752 s).
+  PASS, 30 passed (DRC 4,752 s in r12 and 4,742 s in r13).
 - The review of release 1.0: the channel count comes from the define
   `DVC_NUM_CHANNELS` in synthesis, the four-state simulation and the bench,
   with release 1.0's netlist byte-identical; the frozen ECO and the kit update
@@ -113,12 +113,10 @@ Closed:
 
 Open:
 
-- `make signoff` from a clean checkout to its end (review of release 1.0).
-  Run r12 stopped short: the ECO's record run was killed for memory beside
-  the frozen one, and the ECO's release run was not run in r12 (the frozen one passed). With the
-  four sign-off runs one at a time, the whole is expected to take about five
-  and a half hours on this machine (flow about 85 minutes, kit update ECO
-  about 17, record runs about 85 each, release runs about 30 each).
+- In `make signoff` the frozen record run waits on the kit update ECO only to
+  fix the order (the two do not fit in memory together), so a failed kit
+  update ECO leaves the frozen database's sign-off runs unrun; `make signoff`
+  then fails and lists them as not run.
 - Dynamic supply drop was not analysed; sign-off's IR check is static. By
   charge sharing, a core cycle's 0.867 nC drawn from the block's decap and
   quiet nets alone would drop the rails by about 265 mV, so the chip's grid,
@@ -200,14 +198,14 @@ it failing on a sign-off run whose database is missing, on a PARTIAL verdict
 that exits 0, on a killed step, and on the step that never runs after a
 failure.
 
-| Step | Budget (GB) | Peak in run r12 (MiB) | Runs after |
+| Step | Budget (GB) | Peak in run r13 (MiB) | Runs after |
 |---|---|---|---|
-| flow stages, synthesis to GDS, one at a time | 12 | 10,023 | the stage before |
-| four-state simulation, kit update script, `test-signoff-steps` | 2 | 32 | nothing, beside the flow |
-| kit update ECO (8 threads) | 14 | 11,509 | the flow |
-| record and release runs of both databases (`-j 6`) | 32 | 29,520 | the kit update ECO; a release after its record |
-| views of each database, their sign-off extraction included | 8 | 7,787 | the flow or the ECO |
-| own checks and view checks | 4 | 2,619 | the flow or the ECO |
+| flow stages, synthesis to GDS, one at a time | 12 | 10,415 | the stage before |
+| four-state simulation, kit update script, `test-signoff-steps` | 2 | 33 | nothing, beside the flow |
+| kit update ECO (8 threads) | 14 | 11,431 | the flow |
+| record and release runs of both databases (`-j 6`) | 32 | 29,427 | the kit update ECO; a release after its record |
+| views of each database, their sign-off extraction included | 8 | 7,766 | the flow or the ECO |
+| own checks and view checks | 4 | 2,557 | the flow or the ECO |
 
 So the four sign-off runs run one at a time, each with the smaller steps
 that fit beside it, and each step's make runs `-j1`.
