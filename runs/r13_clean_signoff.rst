@@ -123,8 +123,9 @@ The four sign-off runs took 12,751 s one after another, two thirds of the
 whole; the flow took 5,958 s, against run r12's 6,755 s beside other work.
 
 The layout picture of r13's finished frozen database is byte-identical to
-r12's (``runs/r12_final.png``), as the database is, so it is not committed
-again.
+r12's (``runs/r12_final.png``), as the database is, and that of its kit
+update ECO database is byte-identical to r11's (``runs/r11_eco_final.png``),
+so neither is committed again.
 
 What was not run
 ----------------

@@ -24,7 +24,7 @@ at 102.3 MHz with six kit SRAMs and our own Yosys and OpenROAD scripts.
 | Static IR drop | at most 3%, fed at the assumed TopMetal2 crossings | VDD 0.173% (2.08 mV), VSS 0.227% (2.72 mV) | VDD 0.175% (2.10 mV), VSS 0.232% (2.78 mV) | sign-off `ir` |
 | Power | workload at typical | 106.4 mW | 107.4 mW | sign-off `power` |
 | Routing, LVS | no open, short or rule marker; layout equals the netlist | pass (0 opens in 99,271 nets; SRAMs as the kit's black boxes) | pass (0 opens in 99,273 nets) | sign-off `routing`, `lvs` |
-| DRC | the kit's decks | the main deck and the extra rule sets find nothing (plain full run after the release) | the main deck and the extra rule sets find nothing (r12's and r13's full record runs) | sign-off `drc` |
+| DRC | the kit's decks | the main deck and the extra rule sets find nothing (a plain full run after release 1.0, and r13's full record run) | the main deck and the extra rule sets find nothing (r12's and r13's full record runs) | sign-off `drc` |
 | Banned cells | 0 | 0 | 0 against the update's list | `make check-targets`; `make check-kit-eco` |
 | Changed instances | at most 5% (specification, kit update ECO section) | not applicable | 2 of 102,080 (0.002%), both buffers | `make check-kit-eco`; sign-off `goals` |
 | Power grid | unchanged by the ECO | not applicable | 0 of 28,012 VDD and 28,893 VSS shapes changed | `make check-kit-eco` |
