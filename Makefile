@@ -10,6 +10,13 @@ export TMPDIR := /tmp
 
 include flow/settings.mk
 
+# A derivative's own settings: make VARIANT=c8
+ifeq ($(VARIANT),c8)
+include flow/c8.mk
+else ifneq ($(VARIANT),)
+$(error unknown VARIANT $(VARIANT))
+endif
+
 export DESIGN_JSON BUILD_DIR THREADS PLATFORM_DIR SRAM_DIR SRAM_MACROS STDCELL_LIB_SLOW SRAM_LIBS_SLOW
 export BANNED_CELLS DONT_USE_CELLS ABC_SCRIPT ABC_PERIOD_PS ADDER_MAP SYNTH_GENERIC_ABC
 export CORE_UTILIZATION CORE_ASPECT MACRO_HALO MACRO_SPACING NORTH_PIN_GAP PIN_SPACING_TRACKS
@@ -115,12 +122,13 @@ ci-flow: check-sdc check-floorplan test-check-floorplan
 # Sign-off checks that CI runs: the bench, coverage and mutants on the RTL, and the constraints and
 # taps on the placed design. Each run has its own folder, since a run empties it.
 SIGNOFF_CONFIG := signoff/malvern_dvc.toml
+SIGNOFF_OUT ?= build/signoff
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(THREADS)
 
 signoff-early: $(BUILD_DIR)/placed.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.odb --out build/signoff/early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.odb --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 ci: signoff-function ci-flow signoff-early ci-scripts
 	@echo "4 passed, 0 failed"
@@ -147,13 +155,16 @@ cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 
 $(BUILD_DIR)/cts.inputs: $(CTS_INPUT) FORCE
-	$(call record_inputs,$< flow/cts.tcl flow/kit.tcl flow/rc.tcl flow/metrics.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(KIT_VIEWS), \
+	$(call record_inputs,$< flow/cts.tcl flow/kit.tcl flow/rc.tcl flow/metrics.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(KIT_VIEWS) \
+		$(if $(CTS_BALANCE),flow/cts_balance.tcl), \
 		CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS CTS_ROOT_BUFFER CTS_TRUNK_NDR CTS_MAX_FANOUT \
 		SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER SRAM_READ_CLOCK_INVERTER SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT \
-		MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER BANNED_CELLS DONT_USE_CELLS)
+		MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER BANNED_CELLS DONT_USE_CELLS $(if $(CTS_BALANCE),$(CTS_BALANCE_SETTINGS)))
 
+# A design that sets CTS_BALANCE delays its gated branches between the tree and the repair
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs
 	CTS_STEP=tree $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+	$(if $(CTS_BALANCE),$(OPENROAD) flow/cts_balance.tcl 2>&1 | tee -a $(LOGS)/cts.log)
 	CTS_STEP=repair $(OPENROAD) flow/cts.tcl 2>&1 | tee -a $(LOGS)/cts.log
 
 $(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/cts.odb FORCE

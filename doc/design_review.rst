@@ -53,12 +53,19 @@ it. Bench runs are named by their plusargs (``+test=NAME``).
      - serious
      - Snapshots stay frozen until every channel has been read; an earlier
        strobe is ignored and counted.
-     - ``test=strobe_pairs``: strobe pairs one round apart at every slot phase,
-       every record and ``STROBE_COUNT`` compared with the model. Sign-off runs
-       it at the built channel count (6). The count now comes from the define
-       ``DVC_NUM_CHANNELS``; the bench's 16 runs, this one included, also passed
-       at 8 channels under a trial configuration outside the repository. 7 and
-       9 channels are not run.
+     - ``test=strobe_pairs``: strobe pairs one round apart, laid out from the
+       built channel count. The first strobe falls once in every cycle of a
+       slot, taking the slots of the round in turn, and in every slot also in
+       cycle 21 (the last whose second strobe is ignored) and cycle 22 (the
+       first whose second strobe the writer takes). Every record and
+       ``STROBE_COUNT`` are compared with the model after each pair, and the
+       run fails unless every slot of the round has shown both outcomes and
+       every slot cycle was driven. That is 44 pairs over the six slots of the
+       192-cycle round at 6 channels and 46 pairs over the eight slots of the
+       256-cycle round at 8 channels. Both passed in the function sign-off of
+       the C8 configuration and in that of release 1.0's configuration. At 8
+       channels a run that leaves out slot 5 (``+skip_slot=5``) fails the
+       check. 7 and 9 channels are not run.
    * - R5
      - A toggle hand-over of the banks broke on a reset of one domain, and
        nothing stopped a read of a bank that the core was writing.
@@ -207,3 +214,92 @@ it. Bench runs are named by their plusargs (``+test=NAME``).
        two edges before the flag is seen could still be served, so the request
        to the core is held low by the unsynchronized flag. Metastability itself
        is not visible in zero-delay simulation.
+
+Eight-channel derivative (C8)
+-----------------------------
+
+Before the derivative's first synthesis its plan (the specification's section
+on the eight-channel derivative) was read against the requirements and the
+specification by working 8-channel cases through the RTL, and release 1.0's
+database on the updated extraction was timed for the paths that the two extra
+channels load. K1 to K4 were known from a first reading of the plan and are
+answered by it. C1 to C4 came from the review. Banks (144 of 256 words), the
+writer's time against a strobe one round later, the register map's windows,
+the context addresses, the loop schedule and the scan chains were worked
+through and hold at 8 channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - K1
+     - The channel count could not reach sign-off's bench and ``rtl`` check
+       as a parameter, so an 8-channel sign-off would have run 6 channels.
+     - serious
+     - The define ``DVC_NUM_CHANNELS``, set in each design description.
+     - GSTATUS checked against the define in every bench run; the C8 function
+       sign-off.
+   * - K2
+     - Spare flops under ``dont_touch`` stop the tree builder (ODB-0370), and
+       spares in the stitched netlist would join the scan chains.
+     - serious
+     - Spare cells are added in a stage of their own after stitching, with
+       ``dont_touch`` on the combinational spares only.
+     - ``make check-spares`` on the routed C8 database, with its planted-fault
+       test.
+   * - K3
+     - Release 1.0's clock figures (2.3 ns insertion, 0.40 ns spread) do not
+       hold on the longer strip with 10% more wire capacitance (about 2.40 and
+       0.44 ns estimated).
+     - moderate
+     - C8 has its own targets, set per design in ``check_targets``.
+     - ``make check-targets`` on the routed C8 database.
+   * - K4
+     - The 0.54 ns between the free registers' tree and the gated branches on
+       release 1.0's worst path was judged by no target.
+     - moderate
+     - A cross-branch target, and gated branches delayed after the tree.
+     - ``make check-targets``: the cross-branch items.
+   * - C1
+     - The cross-branch target compares branch means with the mean of all free
+       registers, most of which sit in the channels' own columns. On release
+       1.0's updated-rules database a branch that just met 0.15 ns would keep
+       0.37 of the 0.54 ns between ``u_hub``'s ``bc_time`` launch (2.378 ns)
+       and the earliest capture in ``g_ch[1]``, and buffers ahead of a gate
+       can only delay a branch.
+     - moderate
+     - Balance each gated branch to the hub's launch registers, and judge per
+       channel the earliest register against the latest hub register that
+       drives a strip bus. A branch that comes out late is reported.
+     - ``make check-targets``: the per-channel launch-to-capture item, seen to
+       fail on release 1.0's routed database (0.60 ns).
+   * - C2
+     - Four strip crossings do logic at the far end in the cycle of the wire:
+       ``bus_word``/``bus_sel`` into the channel's ``bus_data`` multiplexer,
+       ``bc_time`` into ``start_hit``, the OR of every channel's ``bus_data``
+       into the loop multiplier's operand, and the bridge's ``reg_*`` into the
+       channel windows. On the updated rules they had +0.09 to +0.54 ns in
+       release 1.0, and at 8 channels each bit drives 8 loads.
+     - moderate
+     - The flow's repairs see them on the updated rules from placement on,
+       with 0.2 ns of setup margin; their slack per channel is reported at the
+       clock tree and global route.
+     - The C8 strip-crossing report at global route and on the routed
+       database.
+   * - C3
+     - Release 1.0's IR feed points end at its outline, so three VDD and three
+       VSS straps at C8's east end would get no feed.
+     - minor
+     - C8 has its own feed points, written from its own power grid.
+     - The C8 record run's ``ir`` item.
+   * - C4
+     - The plan put the outermost channel 1.5 mm from the hub at six channels;
+       run r10's floorplan gives 1.85 mm to its centre.
+     - minor
+     - The specification gives the floorplan's figures.
+     - The floorplan log of the first C8 pass.

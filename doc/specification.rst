@@ -957,6 +957,165 @@ below 5%. Sign-off's goal divides by the base as a number written into the ECO's
 configuration, and the project's ECO check fails when that number differs from
 the frozen database's count.
 
+Eight-channel derivative (C8)
+-----------------------------
+
+C8 is the same RTL built at ``DVC_NUM_CHANNELS`` = 8, from its own design
+description (``design_c8.json``) and sign-off configuration. Ports, clocks,
+modes, port budgets, latencies and the update interval (one channel every 32
+cycles, a round of 256 cycles) are release 1.0's. It is a new implementation
+on the kit as its late update left it: no banned cell from synthesis on, the
+placement RC with 10% more capacitance on Metal1 to Metal5 from the first
+placement, and the updated extraction rules in the flow's extraction, its ECO
+rounds and every sign-off corner. Hold is repaired with buffers only.
+
+Outline and columns
+~~~~~~~~~~~~~~~~~~~
+
+The outline follows from the same rule as release 1.0: 52% starting
+utilization of the cells (before scan) and the six macros in a 4:1 core. With
+two more channels of about 0.17 mm2 each we expect a core of about 4,340 x
+1,085 um. The macros keep their places relative to the north gap and the
+south edge, the pins keep their edges, and the floorplan script finds the
+channels by query and gives four columns to the west of the hub
+(``g_ch[0]`` to ``g_ch[3]``) and four to the east (``g_ch[4]`` to
+``g_ch[7]``). The far edge of the outermost column moves from about 2.06 mm
+to about 2.17 mm from the hub's middle, so the strip grows by only 0.1 to
+0.15 mm a side. What grows more is the load on the broadcasts from the hub:
+every bit of ``bus_word``, ``bus_sel`` and ``bc_time`` drives 8 channels in
+place of 6, and every ``bus_data`` bit is an OR of 8. The outline is fixed at
+the first full pass and held as a goal on ``die_area_um2``.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in release 1.0, from the north gap, with the SRAM clocks
+hung on earlier taps. Release 1.0 left the gated channel branches about
+0.5 ns earlier than the free registers (hub, loop processor, measurement),
+which costs every hub-to-channel path that much setup. C8 balances them after
+the tree is built: each channel's clock gate is fed through added buffers
+until the mean arrival of its branch lies within the cross-branch target of
+the free registers' mean. The targets are settings of each design, judged at
+the slow corner on the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the slow corner
+     - Release 1.0
+     - C8
+   * - ``core_clk`` insertion
+     - at most 2.3 ns
+     - at most 2.6 ns
+   * - spread of the free ``core_clk`` registers
+     - at most 0.40 ns
+     - at most 0.48 ns
+   * - spread within one channel's gated branch
+     - at most 0.25 ns
+     - at most 0.25 ns
+   * - mean of each gated branch against the free registers' mean
+     - not judged
+     - within 0.15 ns
+   * - SRAM clock lead
+     - 1.00 to 1.30 ns
+     - 1.00 to 1.30 ns
+
+The C8 insertion and spread scale release 1.0's 2.246 and 0.381 ns by the
+longer strip (about 0.13 ns for each 300 um of trunk) and by the 10% more
+wire capacitance, which gives about 2.40 and 0.44 ns; the targets leave room
+for the balancing buffers.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Each reset synchronizer drives its domain's asynchronous resets through a
+buffer tree of its own, built in a stage between scan stitching and the spare
+cells. The root of a tree is the output of the synchronizer's test-mode
+multiplexer, so the same tree carries the reset in functional and shift mode.
+The stage finds the synchronizers by their structure (two flops on one reset
+net, the first loading a constant high), takes off the buffers that
+``repair_design`` put on their output nets, and builds each tree again from the
+loads:
+
+* the loads are split by position into groups of at most eight (Liberty's
+  fanout limit), each group behind a buffer at its centre,
+* each higher level groups the buffers below it in the same way, up to a single
+  buffer,
+* a group of four or more that spans more than 800 um (half perimeter) is
+  halved even when it has eight members or fewer,
+* a root buffer beside the multiplexer, a small NAND, drives the wire to the
+  top of the tree.
+
+Every load thus passes through the same number of buffers. Each buffer is then
+given the smallest of ``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8``
+whose load limit covers its estimated wire and pin load at the slow corner.
+The limits are 75, 150 and 300 fF, the loads at which each buffer's output
+transition reaches 0.25 ns from a 0.17 ns input in the slow Liberty tables. A
+group 800 um wide carries 1,000 to 1,500 um of wire, 200 to 300 fF, which is
+why groups are halved at that width. A buffer over 300 fF keeps
+``sg13g2_buf_8``. On release 1.0's database that was only the buffer at the top
+of the core tree, whose two children lie about 2 mm apart (415 fF).
+
+The stage fails when a load is missing from its tree, when a tree net drives
+more than eight loads, or when a tree net breaks a slew, capacitance or fanout
+limit at any corner. For each tree it reports the levels, the buffers by size,
+and the mean (insertion) and spread of the rising reset arrival at the reset
+pins at the slow corner, measured from the multiplexer output, with the worst
+recovery and removal slack before and after.
+
+On release 1.0's stitched database (ideal clocks, placement estimates) the
+trees compare with the buffering left by ``repair_design`` as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``repair_design``
+     - Reset tree
+   * - core reset buffers (13,081 loads)
+     - 2,169, of which 2,137 ``sg13g2_buf_1``
+     - 1,887 (1,741 ``sg13g2_buf_2``, 110 ``sg13g2_buf_4``, 36 ``sg13g2_buf_8``)
+   * - buffers between the multiplexer and a reset pin
+     - 2 to 12
+     - 8
+   * - core reset insertion and spread
+     - 3.01 and 4.00 ns
+     - 2.94 and 0.38 ns
+   * - APB reset buffers (62 loads), insertion and spread
+     - 9, 1.14 and 2.19 ns
+     - 10, 0.81 and 0.05 ns
+   * - estimated wire of the trees
+     - 214 mm
+     - 247 mm
+   * - worst recovery slack (slow), removal slack (fast)
+     - +3.99 and +0.47 ns
+     - +5.47 and +0.49 ns
+
+Spare cells
+~~~~~~~~~~~
+
+C8 carries spare cells so that a later fix can be made in the metal layers
+alone. They are added in a stage of their own after scan stitching and before
+the clock tree, so they are in no scan chain. Each group holds two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_2``, one
+``sg13g2_mux2_1``, one ``sg13g2_a21o_1``, one ``sg13g2_buf_4`` and one
+``sg13g2_sdfrbpq_1`` (the scan flop of the design), enough for a small state machine fix or a gated term, with
+one ``sg13g2_tielo`` and one ``sg13g2_tiehi`` holding their inputs. About 1% of
+the standard-cell instances are spares. The groups sit on a grid over the
+whole core, with at least one group in every channel column and in the hub,
+so that no register is more than about 250 um from a group. Every spare is
+named with the prefix ``spare_``. The combinational spares are marked
+``dont_touch`` so that no repair removes or resizes them. The spare flops are
+not, because a ``dont_touch`` flop stops the tree builder; their clock pins
+are tied low and stay off the tree. Outputs are left open.
+
+Supply
+~~~~~~
+
+Eight channels draw about a quarter more than six, about 135 mW at the typical
+corner. Release 1.0's static drop was 0.23% at 106 mW on the same grid and
+feed pattern, so C8 is expected near 0.3% against the 3% limit.
+
 Signal generator of the testbench
 ---------------------------------
 
@@ -991,3 +1150,52 @@ planned 32,000 cells.
 The outline follows from 52% starting utilization of the cells (before scan
 replacement) and the six macros (0.83 mm2) in a 4:1 core: 3955.7 x 986.6 um
 in run r02, against the plan's 3,560 x 890 um.
+
+The first synthesis of C8 (the same settings at 8 channels, ``make VARIANT=c8
+synth``) gave 112,460 cells in Yosys's count, which includes the 60 module
+instances of the hierarchy, so 112,400 leaf cells and 103,184 without the
+logic mapper's buffers, against the planned 103,000. By unit, from the
+hierarchical netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Without buffers
+     - Flops
+   * - each channel (``g_ch[0]`` to ``g_ch[7]``)
+     - 11,468 to 11,532
+     - 10,485 to 10,512
+     - 1,835
+   * - loop processor (``u_loop``)
+     - 15,048
+     - 14,012
+     - 1,281
+   * - measurement (``u_measure``)
+     - 1,424
+     - 1,351
+     - 233
+   * - hub (``u_hub``)
+     - 859
+     - 833
+     - 204
+   * - APB completer and bridge (``u_apb``)
+     - 814
+     - 763
+     - 188
+   * - deskew logic (``u_deskew_a``, ``u_deskew_b``, each)
+     - 681
+     - 664
+     - 160
+   * - top level and reset synchronizers
+     - 983
+     - 975
+     - 4
+   * - total
+     - 112,400
+     - 103,184
+     - 16,910
+
+The channels differ by up to 64 cells, although their RTL differs only in
+the window index. The cause was not traced.

@@ -17,9 +17,14 @@ foreach name {VDD VSS} {
             set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
             set y1 [expr {[$box yMin] / 1000.0}]
             set y2 [expr {[$box yMax] / 1000.0}]
+            set fed 0
             for {set y [dict get $offsets $name]} {$y <= $y2} {set y [expr {$y + $pitch}]} {
-                if {$y >= $y1} { lappend points [format {["TopMetal1", %.3f, %.3f]} $x $y] }
+                if {$y >= $y1} {
+                    lappend points [format {["TopMetal1", %.3f, %.3f]} $x $y]
+                    incr fed
+                }
             }
+            if {!$fed} { error "$name strap at x = $x um gets no feed point" }
         }
     }
     if {[llength $points] < 10} { error "only [llength $points] feed points on $name" }

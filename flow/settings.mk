@@ -4,7 +4,8 @@
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
-PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+PLATFORM_DIR := $(KIT_DIR)
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 STDCELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib

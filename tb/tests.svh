@@ -775,14 +775,59 @@ class bench_tests;
 
   // Strobe pairs one round apart, the first at every slot phase
 
+  static function bit position_planned(longint positions [$], longint position);
+    foreach (positions[i])
+      if (positions[i] == position)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The first strobe of a pair is placed by its position in the round, 32 * slot + slot cycle. It
+  // visits every slot cycle, taking the slots in turn, and then cycles 21 and 22 of every slot, the
+  // last whose second strobe finds the writer still reading and the first that finds it done.
   static task test_strobe_pairs();
-    longint strobes [$];
+    longint positions [$];
+    longint round;
     longint first;
     longint s;
+    int     skip_slot;
+    int     slot;
+    int     cycle;
+    int     epochs_before;
+    int     epochs_after;
+    int     ignored_now;
+    bit     ignored [MAX_CHANNELS][32];
+    bit     taken [MAX_CHANNELS][32];
+    bit     slot_ignored;
+    bit     slot_taken;
+    bit     cycle_seen;
+    string  ignored_cycles;
+    string  taken_cycles;
+    logic [31:0] count_start;
     logic [31:0] count_before;
     logic [31:0] count_after;
 
-    watchdog_us = 900.0;
+    // a diagnostic run leaves out one slot, to see the coverage check below fail
+    if (!$value$plusargs("skip_slot=%d", skip_slot))
+      skip_slot = -1;
+
+    round = 32 * channels;
+    for (int j = 0; j < 32; j++)
+      positions.push_back(32 * (j % channels) + j);
+    for (int n = 0; n < channels; n++)
+      for (int j = 21; j <= 22; j++)
+        if (!position_planned(positions, 32 * n + j))
+          positions.push_back(32 * n + j);
+    for (int i = positions.size() - 1; i >= 0; i--)
+      if (positions[i] / 32 == skip_slot)
+        positions.delete(i);
+    for (int n = 0; n < MAX_CHANNELS; n++)
+      for (int j = 0; j < 32; j++) begin
+        ignored[n][j] = 1'b0;
+        taken[n][j] = 1'b0;
+      end
+
+    watchdog_us = 300.0 + 16.0 * real'(positions.size());
     noise_amplitude = 1.5;
     path_delay[0] = 0;
     path_delay[1] = 3;
@@ -793,8 +838,8 @@ class bench_tests;
       start_channel(c, (c / 2) % 4, 0, 0, 0.0);
     run_until(s_now() + 1500);
 
-    count_before = model_strobe_count();
-    for (int phase = 0; phase < 32; phase++) begin
+    count_start = model_strobe_count();
+    foreach (positions[i]) begin
       // both banks free, so that only the writer decides about the second strobe
       while (!failed && (model_epochs_done() != next_epoch || sw_owned[0] || sw_owned[1]))
         run_until(s_now() + 16);
@@ -802,18 +847,72 @@ class bench_tests;
       if (first < last_strobe() + WRITER_BUSY + 40)
         first = last_strobe() + WRITER_BUSY + 40;
       s = first;
-      while ((s - 256) % (32 * channels) != 32 * (phase % channels) + phase)
+      while ((s - 256) % round != positions[i])
         s++;
+
+      count_before = model_strobe_count();
+      epochs_before = model_epochs_done();
       plan_strobe(s);
-      plan_strobe(s + 32 * channels);
-      run_until(s + 32 * channels + WRITER_BUSY);
+      plan_strobe(s + round);
+      run_until(s + round + WRITER_BUSY);
+      check_strobe_count();
+      count_after = model_strobe_count();
+      epochs_after = model_epochs_done();
+
+      // phase of the strobe as driven
+      slot = int'(((s - 256) / 32) % channels);
+      cycle = int'((s - 256) % 32);
+      ignored_now = int'(count_after[15:0] - count_before[15:0]);
+      if (count_after[31:16] != count_before[31:16])
+        bench_fail($sformatf("strobe pair in slot %0d cycle %0d dropped an epoch", slot, cycle));
+      else if (ignored_now == 1 && epochs_after - epochs_before == 1)
+        ignored[slot][cycle] = 1'b1;
+      else if (ignored_now == 0 && epochs_after - epochs_before == 2)
+        taken[slot][cycle] = 1'b1;
+      else
+        bench_fail($sformatf("strobe pair in slot %0d cycle %0d: %0d strobes ignored, %0d epochs completed",
+                             slot, cycle, ignored_now, epochs_after - epochs_before));
     end
     finish_test();
     count_after = model_strobe_count();
-    $display("strobe pairs: %0d second strobes ignored, %0d dropped", count_after[15:0] - count_before[15:0],
-             count_after[31:16] - count_before[31:16]);
-    if (count_after[15:0] == count_before[15:0])
+    $display("strobe pairs: %0d second strobes ignored, %0d dropped", count_after[15:0] - count_start[15:0],
+             count_after[31:16] - count_start[31:16]);
+    if (count_after[15:0] == count_start[15:0])
       bench_fail("no strobe of a pair was ignored");
+
+    // coverage of the round
+    $display("strobe pairs over the %0d slots of a %0d-cycle round, by slot cycle of the first strobe:",
+             channels, round);
+    for (int n = 0; n < channels; n++) begin
+      ignored_cycles = "";
+      taken_cycles = "";
+      for (int j = 0; j < 32; j++) begin
+        if (ignored[n][j])
+          ignored_cycles = {ignored_cycles, $sformatf(" %0d", j)};
+        if (taken[n][j])
+          taken_cycles = {taken_cycles, $sformatf(" %0d", j)};
+      end
+      $display("  slot %0d: second strobe ignored at%s, taken at%s", n,
+               ignored_cycles == "" ? " none" : ignored_cycles, taken_cycles == "" ? " none" : taken_cycles);
+    end
+    for (int n = 0; n < channels; n++) begin
+      slot_ignored = 1'b0;
+      slot_taken = 1'b0;
+      for (int j = 0; j < 32; j++) begin
+        slot_ignored = slot_ignored | ignored[n][j];
+        slot_taken = slot_taken | taken[n][j];
+      end
+      if (!slot_ignored || !slot_taken)
+        bench_fail($sformatf("slot %0d of the round has no strobe pair whose second strobe is %s", n,
+                             slot_ignored ? "taken" : "ignored"));
+    end
+    for (int j = 0; j < 32; j++) begin
+      cycle_seen = 1'b0;
+      for (int n = 0; n < channels; n++)
+        cycle_seen = cycle_seen | ignored[n][j] | taken[n][j];
+      if (!cycle_seen)
+        bench_fail($sformatf("no strobe pair starts in slot cycle %0d", j));
+    end
   endtask
 
   // Core reset while software holds a bank, then the APB reset

@@ -62,7 +62,8 @@ test-sim4:
 # Feed points of the IR check where the chip's straps cross ours, written into the sign-off
 # configuration's included file signoff/malvern_dvc.sources.toml, which is committed
 IR_SOURCE_PITCH := 100
+IR_SOURCES_TOML ?= signoff/malvern_dvc.sources.toml
 .PHONY: ir-sources
 ir-sources: $(BUILD_DIR)/pdn.odb
-	IR_SOURCES_DB=$< IR_SOURCE_PITCH=$(IR_SOURCE_PITCH) IR_SOURCES_TOML=signoff/malvern_dvc.sources.toml \
+	IR_SOURCES_DB=$< IR_SOURCE_PITCH=$(IR_SOURCE_PITCH) IR_SOURCES_TOML=$(IR_SOURCES_TOML) \
 		$(OPENROAD) flow/ir_sources.tcl

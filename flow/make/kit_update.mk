@@ -1,15 +1,15 @@
 # Kit update, made from the installed kit at build time and never committed
 
 KIT_UPDATE_DIR ?= build/kit_update
-KIT_UPDATE_LIBS := $(STDCELL_LIB_SLOW) $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-KIT_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
-KIT_SET_RC := $(PLATFORM_DIR)/setRC.tcl
+KIT_UPDATE_LIBS := $(STDCELL_LIB_SLOW) $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+KIT_RULES := $(KIT_DIR)/IHP_rcx_patterns.rules
+KIT_SET_RC := $(KIT_DIR)/setRC.tcl
 KIT_UPDATE_RULES := $(KIT_UPDATE_DIR)/IHP_rcx_patterns.rules
 
 # Arguments: Liberty files, rules, setRC, banned cells, output folder
 kit_update = python3 flow/kit_update.py $(foreach lib,$(1),--liberty $(lib)) \
-	--tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --rules $(2) --setrc $(3) --banned "$(4)" --out $(5)
+	--tech-lef $(KIT_DIR)/lef/sg13g2_tech.lef --rules $(2) --setrc $(3) --banned "$(4)" --out $(5)
 
 .PHONY: kit-update test-kit-update kit-update-timing kit-update-base-timing
 
@@ -17,8 +17,19 @@ kit_update = python3 flow/kit_update.py $(foreach lib,$(1),--liberty $(lib)) \
 KIT_UPDATE_FILES := $(KIT_UPDATE_DIR)/banned_cells.txt $(KIT_UPDATE_RULES) $(KIT_UPDATE_DIR)/setRC.tcl
 kit-update: $(KIT_UPDATE_FILES)
 
+# The updated kit as a platform folder, for a design built on it from the start: the installed
+# platform with the update's placement RC and extraction rules in place of its own
+KIT_UPDATED_PLATFORM := $(KIT_UPDATE_DIR)/platform
+KIT_UPDATED_STAMP := $(KIT_UPDATED_PLATFORM)/made
+$(KIT_UPDATED_STAMP): $(KIT_UPDATE_FILES)
+	rm -rf $(KIT_UPDATED_PLATFORM) && mkdir -p $(KIT_UPDATED_PLATFORM)
+	for entry in $(KIT_DIR)/*; do ln -s $$entry $(KIT_UPDATED_PLATFORM)/; done
+	rm $(KIT_UPDATED_PLATFORM)/setRC.tcl $(KIT_UPDATED_PLATFORM)/IHP_rcx_patterns.rules
+	cp $(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_RULES) $(KIT_UPDATED_PLATFORM)/
+	touch $@
+
 $(KIT_UPDATE_DIR)/kit_update.inputs: FORCE
-	$(call record_inputs,flow/kit_update.py $(KIT_UPDATE_LIBS) $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(KIT_RULES) \
+	$(call record_inputs,flow/kit_update.py $(KIT_UPDATE_LIBS) $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_RULES) \
 		$(KIT_SET_RC),BANNED_CELLS)
 
 $(KIT_UPDATE_FILES) &: $(KIT_UPDATE_DIR)/kit_update.inputs

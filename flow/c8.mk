@@ -1,0 +1,53 @@
+# Malvern-DVC C8, the eight-channel derivative: what differs from release 1.0
+# Read when make runs with VARIANT=c8. The overrides hold against the later assignments of the
+# shared makefiles, and VARIANT reaches every sub-make through the command line.
+
+override DESIGN_JSON := design_c8.json
+override BUILD_DIR := build/c8/flow
+override SIGNOFF_CONFIG := signoff/malvern_dvc_c8.toml
+SIGNOFF_OUT := build/c8/signoff
+
+# The kit as its update left it, from the first stage on: placement RC and extraction rules of the
+# update, everything else the installed platform's (make kit-update builds the folder)
+C8_KIT_STAMP := build/kit_update/platform/made
+override PLATFORM_DIR := $(CURDIR)/build/kit_update/platform
+override KIT_VIEWS := $(filter-out $(KIT_DIR)/setRC.tcl,$(KIT_VIEWS)) $(PLATFORM_DIR)/setRC.tcl \
+	$(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+# Reset tree and spare cells between scan stitching and the clock tree
+override CTS_INPUT = $(BUILD_DIR)/spared.odb
+override FLOW_STAGES := synth floorplan scan pdn place stitch reset spares cts grt antenna drt eco eco2 finish gds
+
+# IR feed points of its own outline
+IR_SOURCES_TOML := signoff/malvern_dvc_c8.sources.toml
+
+# Hand-off views of the routed database
+override VIEWS_SETS := c8
+VIEWS_RUN_c8 := build/c8/flow
+VIEWS_CONFIG_c8 := signoff/malvern_dvc_c8.toml
+VIEWS_RUN := $(VIEWS_RUN_c8)
+VIEWS_CONFIG := $(VIEWS_CONFIG_c8)
+VIEWS_DIR := build/views/c8
+
+# make signoff VARIANT=c8: the flow, the record and release runs, the views and the own checks
+STEPS_DIR := build/c8/steps
+override SIGNOFF_FULL := build/c8/signoff/full
+override FROZEN_CHECKS := check-targets test-check-targets check-spares test-check-spares scan-sim scan-sim-routed \
+	check-floorplan test-check-floorplan check-sdc
+override RTL_CHECKS := sim4 test-sim4
+SIGNOFF_STEPS := $(addprefix flow-,$(FLOW_STAGES)) flow-picture signoff-record signoff-release \
+	views-c8 check-views-c8 $(FROZEN_CHECKS) $(RTL_CHECKS)
+
+$(addprefix $(BUILD_DIR)/,$(addsuffix .inputs,synth floorplan scan pdn place stitch reset spares cts grt antenna \
+	drt eco eco2 finish gds)): | $(C8_KIT_STAMP)
+
+# Gated branches delayed to the free registers' mean after the tree
+CTS_BALANCE := 1
+CTS_BALANCE_SETTINGS := CTS_BALANCE_TARGET_NS CTS_BALANCE_BUFFERS
+CTS_BALANCE_TARGET_NS := 0.15
+CTS_BALANCE_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_BALANCE_TARGET_NS CTS_BALANCE_BUFFERS
+
+# No sg13g2_buf_1 in the repairs: release 1.0's placement repair built its fanout trees as chains of
+# it (four on the worst hub-to-channel path of run r10, eight on the reset into g_ch[5])
+override DONT_USE_CELLS := $(DONT_USE_CELLS) sg13g2_buf_1

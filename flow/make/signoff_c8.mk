@@ -1,0 +1,20 @@
+# Sign-off runs and views of a derivative built in one make graph (make signoff VARIANT=c8): the
+# record run, then the release run, which compares its figures with the record
+
+$(call step_ok,signoff-record): $(FLOW_DONE)
+	$(call step,signoff-record,$(SIGNOFF_RUN_GB),verdict) \
+		signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_FULL) -j $(SIGNOFF_THREADS)
+	@touch $@
+
+$(call step_ok,signoff-release): $(call step_ok,signoff-record)
+	$(call step,signoff-release,$(SIGNOFF_RUN_GB),verdict) \
+		signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_FULL)_release -j $(SIGNOFF_THREADS)
+	@touch $@
+
+$(call step_ok,views-c8): $(FLOW_DONE)
+	$(call step,views-c8,$(VIEWS_GB)) $(MAKE) -j1 views-set $(call views_vars,c8)
+	@touch $@
+
+$(call step_ok,check-views-c8): $(call step_ok,views-c8)
+	$(call step,check-views-c8,$(CHECK_GB)) $(MAKE) -j1 -k check-views-liberty check-views-lef $(call views_vars,c8)
+	@touch $@
