@@ -32,7 +32,7 @@ VIEWS_DIR := build/views/c8
 # make signoff VARIANT=c8: the flow, the record and release runs, the views and the own checks
 STEPS_DIR := build/c8/steps
 override SIGNOFF_FULL := build/c8/signoff/full
-override FROZEN_CHECKS := check-targets test-check-targets check-spares test-check-spares scan-sim scan-sim-routed \
+override FROZEN_CHECKS := check-targets test-check-targets check-spares test-check-spares test-reset-tree scan-sim scan-sim-routed \
 	check-floorplan test-check-floorplan check-sdc
 override RTL_CHECKS := sim4 test-sim4
 SIGNOFF_STEPS := $(addprefix flow-,$(FLOW_STAGES)) flow-picture signoff-record signoff-release \
@@ -51,3 +51,7 @@ export CTS_BALANCE_TARGET_NS CTS_BALANCE_BUFFERS
 # No sg13g2_buf_1 in the repairs: release 1.0's placement repair built its fanout trees as chains of
 # it (four on the worst hub-to-channel path of run r10, eight on the reset into g_ch[5])
 override DONT_USE_CELLS := $(DONT_USE_CELLS) sg13g2_buf_1
+
+# A sign-off run of release 1.0 peaked at 29.4 GB for 102,080 instances (run r13); C8 has about a
+# third more, so its runs go one at a time with nothing beside them
+override SIGNOFF_RUN_GB := 38
