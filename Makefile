@@ -29,7 +29,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 OPENROAD := openroad -no_init -exit
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: synth floorplan scan pdn place picture ci ci-flow ci-scripts signoff-function signoff-early check-sdc check-floorplan test-check-floorplan clean-flow FORCE
+.PHONY: synth floorplan scan pdn place picture ci ci-c8 ci-flow ci-scripts signoff-function signoff-early check-sdc check-floorplan test-check-floorplan clean-flow FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -130,8 +130,12 @@ signoff-function:
 signoff-early: $(BUILD_DIR)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.odb --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
-ci: signoff-function ci-flow signoff-early ci-scripts
-	@echo "4 passed, 0 failed"
+ci: signoff-function ci-flow signoff-early ci-scripts ci-c8
+	@echo "5 passed, 0 failed"
+
+# The derivative's function sign-off at 8 channels: bench, coverage and mutants
+ci-c8:
+	$(MAKE) VARIANT=c8 signoff-function
 
 # Own scripts that need no routed database: the four-state simulation, the scan shift simulation, the
 # kit update script and make signoff's step table, each with the bad input that it must reject

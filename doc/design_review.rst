@@ -276,8 +276,10 @@ through and hold at 8 channels.
      - Balance each gated branch to the hub's launch registers, and judge per
        channel the earliest register against the latest hub register that
        drives a strip bus. A branch that comes out late is reported.
-     - ``make check-targets``: the per-channel launch-to-capture item, seen to
-       fail on release 1.0's routed database (0.60 ns).
+     - ``make check-targets``: the per-channel launch-to-capture item (at most
+       0.48 ns), seen to fail on release 1.0's routed database in four of six
+       channels (0.53 to 0.59 ns on the flow's extraction), and the planted
+       fault of ``make test-check-targets``.
    * - C2
      - Four strip crossings do logic at the far end in the cycle of the wire:
        ``bus_word``/``bus_sel`` into the channel's ``bus_data`` multiplexer,

@@ -990,13 +990,89 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is built as in release 1.0, from the north gap, with the SRAM clocks
-hung on earlier taps. Release 1.0 left the gated channel branches about
-0.5 ns earlier than the free registers (hub, loop processor, measurement),
-which costs every hub-to-channel path that much setup. C8 balances them after
-the tree is built: each channel's clock gate is fed through added buffers
-until the mean arrival of its branch lies within the cross-branch target of
-the free registers' mean. The targets are settings of each design, judged at
-the slow corner on the flow's extraction:
+hung on earlier taps. The free registers hang on the tree directly: the hub,
+the loop processor, the measurement, the deskew buffers and the registers of
+each channel that its clock gate does not switch. On release 1.0's routed
+database (run r10, the flow's extraction) the gated channel branches arrive
+0.13 to 0.30 ns earlier by mean than the free registers, and the worst
+hub-to-channel path at sign-off sees 0.54 ns between its launch clock
+(``u_hub``, 2.38 ns) and its capture clock (``g_ch[1]``, 1.84 ns).
+
+C8 balances the branches after the tree is built and before its repair. Each
+channel's clock gate is fed through added ``sg13g2_buf_2`` stages placed beside
+it until the mean arrival of its branch lies within 0.08 ns of the free
+registers' mean. A branch that is later than that loses a tree buffer that
+drives its gate alone, and is reported when there is none.
+
+The plain placement estimate cannot judge the branches, because it gives every
+clock wire the kit's 2.5 ohm/um. The routed tree runs its long nets on Metal4
+and Metal5 and the trunk at double width, and on release 1.0's tree the
+estimate had the gated branches only 0.02 to 0.15 ns early. The balancing
+therefore scales the Elmore delays of the inner tree nets at the slow corner,
+by 0.2 on the trunk and by 0.4 on the other nets, and keeps the estimate for
+the cell delays and the leaf nets, whose routed delays matched it. On release
+1.0's tree this put every branch within 0.04 ns of its routed offset, and the
+balancing aims at 0.08 ns so that the routed figure stays within 0.15 ns with
+that error. We tried it on release 1.0's tree (six channels) and routed the
+result with the flow's stages. Offsets are the free mean less the branch mean
+at the slow corner, positive when the branch is early:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Run r10, routed
+     - Balancing, before
+     - Balancing, after
+     - Stages
+     - Trial, routed
+   * - ``g_ch[0]``
+     - -0.015 ns
+     - -0.005 ns
+     - -0.009 ns
+     - 0
+     - -0.028 ns
+   * - ``g_ch[1]``
+     - +0.273 ns
+     - +0.257 ns
+     - -0.058 ns
+     - 3
+     - -0.060 ns
+   * - ``g_ch[2]``
+     - +0.285 ns
+     - +0.237 ns
+     - +0.018 ns
+     - 2
+     - +0.030 ns
+   * - ``g_ch[3]``
+     - +0.138 ns
+     - +0.147 ns
+     - +0.041 ns
+     - 1
+     - +0.049 ns
+   * - ``g_ch[4]``
+     - +0.302 ns
+     - +0.276 ns
+     - -0.038 ns
+     - 3
+     - -0.006 ns
+   * - ``g_ch[5]``
+     - +0.264 ns
+     - +0.238 ns
+     - +0.019 ns
+     - 2
+     - +0.059 ns
+
+After detailed routing, on the flow's extraction, the worst hub-to-channel
+setup slack rose from 0.894 to 1.419 ns and the worst setup slack of the design from 0.313 to 0.843 ns. Note
+that the tree's repair, the global route and the ECO rounds still time on their
+own estimates, on which the balanced branches look 0.2 to 0.26 ns late. Hold
+repair then pads hub-to-channel paths that the routed tree does not need: the
+clock tree stage of the trial added 2,032 hold buffers against release 1.0's
+937 (0.89% of the cell area against 0.41%).
+
+The targets are settings of each design, judged at the slow corner on the
+flow's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -1016,9 +1092,21 @@ the slow corner on the flow's extraction:
    * - mean of each gated branch against the free registers' mean
      - not judged
      - within 0.15 ns
+   * - latest register feeding a channel against the channel's earliest
+     - not judged
+     - at most 0.48 ns
    * - SRAM clock lead
      - 1.00 to 1.30 ns
      - 1.00 to 1.30 ns
+
+A target on means alone would let a branch pass with most of the skew that a
+single path sees, since the free registers are spread over the whole strip
+and most of them sit in the channels' own columns. The launch-to-capture
+figure therefore takes, for each channel, the latest register outside the
+channel that reaches a data pin in it (mostly ``u_hub`` and ``u_loop``) and
+the channel's earliest register, gated or free. It may not exceed the spread
+allowed among the free registers themselves. Release 1.0's routed database
+gives 0.37 to 0.59 ns, over 0.48 ns in four of its six channels.
 
 The C8 insertion and spread scale release 1.0's 2.246 and 0.381 ns by the
 longer strip (about 0.13 ns for each 300 um of trunk) and by the 10% more
@@ -1050,9 +1138,10 @@ Every load thus passes through the same number of buffers. Each buffer is then
 given the smallest of ``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8``
 whose load limit covers its estimated wire and pin load at the slow corner.
 The limits are 75, 150 and 300 fF, the loads at which each buffer's output
-transition reaches 0.25 ns from a 0.17 ns input in the slow Liberty tables. A
-group 800 um wide carries 1,000 to 1,500 um of wire, 200 to 300 fF, which is
-why groups are halved at that width. A buffer over 300 fF keeps
+transition reaches 0.25 ns from a 0.17 ns input in the slow Liberty tables.
+Groups are halved at 800 um because a group of eight carries 1.2 to 1.5 times
+its width in wire. At 800 um that is 185 to 235 fF, which with eight
+``sg13g2_buf_8`` inputs (64 fF) stays under 300 fF. A buffer over 300 fF keeps
 ``sg13g2_buf_8``. On release 1.0's database that was only the buffer at the top
 of the core tree, whose two children lie about 2 mm apart (415 fF).
 
@@ -1095,19 +1184,130 @@ Spare cells
 ~~~~~~~~~~~
 
 C8 carries spare cells so that a later fix can be made in the metal layers
-alone. They are added in a stage of their own after scan stitching and before
-the clock tree, so they are in no scan chain. Each group holds two
-``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_2``, one
-``sg13g2_mux2_1``, one ``sg13g2_a21o_1``, one ``sg13g2_buf_4`` and one
-``sg13g2_sdfrbpq_1`` (the scan flop of the design), enough for a small state machine fix or a gated term, with
-one ``sg13g2_tielo`` and one ``sg13g2_tiehi`` holding their inputs. About 1% of
-the standard-cell instances are spares. The groups sit on a grid over the
-whole core, with at least one group in every channel column and in the hub,
-so that no register is more than about 250 um from a group. Every spare is
-named with the prefix ``spare_``. The combinational spares are marked
-``dont_touch`` so that no repair removes or resizes them. The spare flops are
-not, because a ``dont_touch`` flop stops the tree builder; their clock pins
-are tied low and stay off the tree. Outputs are left open.
+alone. They are added by a stage of their own (``make spares``) between the
+reset tree and the clock tree. Stitching is done by then, so they are in no
+scan chain. Each group holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``,
+two ``sg13g2_inv_2``, one ``sg13g2_mux2_1``, one ``sg13g2_a21o_1``, one
+``sg13g2_buf_4`` and one ``sg13g2_sdfrbpq_1`` (the scan flop of the design),
+enough for a small state machine fix or a gated term. One ``sg13g2_tielo``
+holds every input of the group low, the flop's clock and scan pins among them,
+and one ``sg13g2_tiehi`` holds the flop's ``RESET_B`` high. We keep the reset
+inactive so that a fix can take the flop by moving only ``D`` and ``CLK``, and
+the tie-high net gives a fix a constant one as well. Outputs are left open.
+
+Every spare is named by the prefix, its group and its cell, for example
+``spare_g012_nand2_0`` and ``spare_g012_tielo``, with the tie nets
+``spare_g012_lo`` and ``spare_g012_hi``. The combinational spares are marked
+``dont_touch`` so that no repair removes, resizes or rewires them. Note that a
+fix must clear the mark before it connects one, because OpenROAD refuses to
+connect a pin of a ``dont_touch`` cell (ODB-0369). The spare flops are not
+marked, because a ``dont_touch`` flop stops the tree builder (ODB-0370). With
+their clock and inputs tied they start and end no timing path, so the timing
+repairs leave them alone.
+
+About 1% of the standard-cell instances are spares. The share counts the spares
+without their ties against every instance of class CORE, which leaves out
+fill, decap, tap and antenna cells and takes in the spares and ties. The groups
+sit on a grid of nearly square cells over the core. A grid point on a macro or
+a placement blockage is dropped, and the grid is made finer until the points
+left reach the share and every register (every sequential standard cell) lies
+within 95% of the distance limit of its nearest point. Distances are Manhattan,
+as a fix would be routed, and the 5% is left for legalisation. A guide region
+of the floorplan (``guide_hub``, ``guide_u_ch_N``, ``guide_u_deskew_a`` and
+``_b``) that holds no point gets a group at its centre. The cells of a group
+are set in two rows around its point and legalised with every other cell
+locked, so nothing else moves. The stage records the number of groups in the
+database (block property ``spare_groups``) for the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Default
+     - Meaning
+   * - ``SPARE_PREFIX``
+     - ``spare_``
+     - start of every spare cell and tie net name
+   * - ``SPARE_GROUP``
+     - the ten cells above
+     - cells of one group, ties not included
+   * - ``SPARE_SHARE_PCT``
+     - 1.0
+     - spares as a percentage of the standard-cell instances
+   * - ``SPARE_MAX_DISTANCE_UM``
+     - 250
+     - largest distance from a register to its nearest group
+
+``make check-spares`` holds the spares on the routed database (``make
+check-spares SPARES_DB=...`` on any other one after the stage) and prints one
+line per item. An item that cannot be computed, a missing database or chains
+file among them, fails. ``make test-check-spares`` plants faults in a copy and
+requires every planted item to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Passes when
+   * - ``spare_groups``
+     - every recorded group holds exactly its cells and two ties, with no
+       other name under the prefix
+   * - ``spare_cells``
+     - each cell type is present as many times as the groups need
+   * - ``spare_share``
+     - the share lies between 0.75 and 1.5 times ``SPARE_SHARE_PCT``, since
+       the tree and the repairs add cells after the stage and the grid can
+       need more groups than the share
+   * - ``spare_inputs``, ``spare_outputs``
+     - every input is on a net driven by tie cells alone, and every output is
+       on no net or on a net of its own
+   * - ``spare_supplies``, ``spare_placed``
+     - every supply pin is connected and every spare is placed
+   * - ``spare_dont_touch``, ``spare_flop_dont_touch``
+     - every combinational spare is ``dont_touch`` and no spare flop is
+   * - ``spare_flop_clocks``
+     - every clock pin that the timer finds on a spare flop is on a tie net
+       that is no clock net
+   * - ``spare_scan``
+     - no spare is listed in the scan chains of the stitching (without a
+       chains file, no spare flop has a scan pin off a tie net)
+   * - ``spare_region`` *region*
+     - the guide region holds the centre of at least one group
+   * - ``spare_distance``
+     - no register lies farther than ``SPARE_MAX_DISTANCE_UM`` from the centre
+       of its nearest group
+
+As an example, the stage on release 1.0's stitched database (six channels,
+94,712 cells) needed 96 groups for the share and placed 110 on a grid of 23 x
+6, in 9 s and 0.43 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - groups
+     - 110 (hub 21, ``u_ch_0`` to ``u_ch_5``: 15, 16, 12, 16, 18, 12,
+       deskew 4 and 4)
+   * - spares
+     - 1,100 (220 each of NAND, NOR and inverter, 110 of each other cell), with
+       220 ties
+   * - share after the stage
+     - 1.145% of 96,032 cells
+   * - share after the clock tree and global route
+     - 1.089% of 101,040 cells
+   * - farthest register
+     - 220.3 um
+   * - farthest cell of a group from its point
+     - 38.5 um
+
+On a copy of that database the clock tree, global route and antenna stages of
+release 1.0 ran unchanged and the check passed after each of them. Their
+repairs (``repair_timing`` with every move, ``repair_design``) left every
+spare in place and at its size. The ECO rounds were not run on it. They only
+buffer nets within 10% of a slew or capacitance limit and resize drivers at
+half their capacitance limit or more, and a group's tie-low net carries about
+90 fF against 300 fF at the slow corner.
 
 Supply
 ~~~~~~

@@ -3,7 +3,7 @@
 # shared makefiles, and VARIANT reaches every sub-make through the command line.
 
 override DESIGN_JSON := design_c8.json
-override BUILD_DIR := build/c8/flow
+BUILD_DIR := build/c8/flow
 override SIGNOFF_CONFIG := signoff/malvern_dvc_c8.toml
 SIGNOFF_OUT := build/c8/signoff
 
@@ -41,12 +41,25 @@ SIGNOFF_STEPS := $(addprefix flow-,$(FLOW_STAGES)) flow-picture signoff-record s
 $(addprefix $(BUILD_DIR)/,$(addsuffix .inputs,synth floorplan scan pdn place stitch reset spares cts grt antenna \
 	drt eco eco2 finish gds)): | $(C8_KIT_STAMP)
 
-# Gated branches delayed to the free registers' mean after the tree
+# Gated branches delayed to the free registers' mean after the tree. The step aims at 0.08 ns, inside
+# the 0.15 ns target, for the error of its wire model (specification, C8 clock tree).
 CTS_BALANCE := 1
-CTS_BALANCE_SETTINGS := CTS_BALANCE_TARGET_NS CTS_BALANCE_BUFFERS
-CTS_BALANCE_TARGET_NS := 0.15
-CTS_BALANCE_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
-export CTS_BALANCE_TARGET_NS CTS_BALANCE_BUFFERS
+CTS_BALANCE_SETTINGS := CTS_BALANCE_TARGET_NS CTS_BALANCE_BUFFER CTS_BALANCE_WIRE_SCALE
+CTS_BALANCE_TARGET_NS := 0.08
+CTS_BALANCE_BUFFER := sg13g2_buf_2
+CTS_BALANCE_WIRE_SCALE := 0.2 0.4
+export CTS_BALANCE_TARGET_NS CTS_BALANCE_BUFFER CTS_BALANCE_WIRE_SCALE
+
+# Clock targets of the derivative (specification, C8 clock tree)
+TARGET_CORE_INSERTION_NS := 2.6
+TARGET_CORE_SPREAD_NS := 0.48
+TARGET_BRANCH_SPREAD_NS := 0.25
+TARGET_CROSS_BRANCH_NS := 0.15
+# No path from the hub into a channel may see more skew than two free registers may show (review C1)
+TARGET_LAUNCH_CAPTURE_NS := 0.48
+TARGET_APB_INSERTION_NS := 2.0
+TARGET_APB_SPREAD_NS := 0.2
+TARGET_SRAM_LEAD_NS := 1.00 1.30
 
 # No sg13g2_buf_1 in the repairs: release 1.0's placement repair built its fanout trees as chains of
 # it (four on the worst hub-to-channel path of run r10, eight on the reset into g_ch[5])

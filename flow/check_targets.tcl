@@ -13,6 +13,27 @@ proc unknown {name target message} {
     verdict $name 0 "not computed: [lindex [split $message \n] 0]" $target
 }
 
+# Clock figures of the design's specification, ns at slow, from the check-targets settings
+proc setting {name count} {
+    if {![info exists ::env($name)]} { error "$name is not set" }
+    set values $::env($name)
+    if {[llength $values] != $count} { error "$name must hold $count figures: $values" }
+    foreach value $values {
+        if {![string is double -strict $value]} { error "$name must hold figures: $values" }
+    }
+    return $values
+}
+set core_insertion [setting TARGET_CORE_INSERTION_NS 1]
+set core_spread [setting TARGET_CORE_SPREAD_NS 1]
+set branch_spread [setting TARGET_BRANCH_SPREAD_NS 1]
+set apb_insertion [setting TARGET_APB_INSERTION_NS 1]
+set apb_spread [setting TARGET_APB_SPREAD_NS 1]
+lassign [setting TARGET_SRAM_LEAD_NS 2] lead_low lead_high
+if {![info exists ::env(TARGET_CROSS_BRANCH_NS)]} { error "TARGET_CROSS_BRANCH_NS is not set" }
+set cross_target [expr {$::env(TARGET_CROSS_BRANCH_NS) eq "" ? "" : [setting TARGET_CROSS_BRANCH_NS 1]}]
+if {![info exists ::env(TARGET_LAUNCH_CAPTURE_NS)]} { error "TARGET_LAUNCH_CAPTURE_NS is not set" }
+set launch_target [expr {$::env(TARGET_LAUNCH_CAPTURE_NS) eq "" ? "" : [setting TARGET_LAUNCH_CAPTURE_NS 1]}]
+
 proc um {dbu} { ord::dbu_to_microns $dbu }
 
 proc master_area {master} {
@@ -154,8 +175,9 @@ set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 
 # Branch of a clock net: the clock gate above it, or the port at its root
 array set branch_of {}
+array set gated {}
 proc clock_branch {net} {
-    global branch_of
+    global branch_of gated
     set path {}
     set branch ""
     for {set depth 0} {$depth < 64 && $branch eq ""} {incr depth} {
@@ -172,6 +194,7 @@ proc clock_branch {net} {
         if {[string match sg13g2_slgcp_* $master] || [string match sg13g2_lgcp_* $master]} {
             set branch [$inst getName]
             if {[regexp {g_ch\\?\[(\d+)\\?\]} $branch -> index]} { set branch "g_ch\[$index\]" }
+            set gated($branch) 1
             break
         }
         set input [$inst findITerm A]
@@ -183,9 +206,10 @@ proc clock_branch {net} {
     return $branch
 }
 
-# Insertion and skew by branch, with the specification's figures: core_clk's free registers span the
-# strip, its gated branches one channel each
-set clock_targets {core_clk {2.3 0.4} core_clk/* {2.3 0.25} apb_clk* {2.0 0.2}}
+# Insertion and skew by branch: core_clk's free registers span the strip, its gated branches one
+# channel each
+set clock_targets [list core_clk [list $core_insertion $core_spread] core_clk/* [list $core_insertion $branch_spread] \
+    apb_clk* [list $apb_insertion $apb_spread]]
 if {[catch {
     set branches {}
     dict for {clock pins} $latencies {
@@ -220,9 +244,98 @@ if {[catch {
     unknown clock_skew "at most the specification's figure at slow" $message
 }
 
+# Each gated core_clk branch against the free registers, by mean arrival. A design whose
+# specification has no such target (release 1.0) gets the figure reported and not judged.
+set cross_text [expr {$cross_target eq "" ? "not judged: no target for this design" : [format "at most %.3f ns at slow" $cross_target]}]
+proc cross_line {name measured passed} {
+    global cross_target cross_text
+    if {$cross_target eq ""} {
+        puts [format "%-4s %-34s %-40s %s" INFO $name $measured $cross_text]
+    } else {
+        verdict $name $passed $measured $cross_text
+    }
+}
+if {[catch {
+    if {![info exists branches] || ![dict exists $branches core_clk]} { error "no free core_clk register" }
+    set free_times [dict get $branches core_clk]
+    set free_mean [expr {[tcl::mathop::+ {*}$free_times] / double([llength $free_times])}]
+    set judged 0
+    foreach branch [lsort [dict keys $branches]] {
+        if {![string match core_clk/* $branch] || ![info exists gated([regsub {^core_clk/} $branch {}])]} continue
+        set times [dict get $branches $branch]
+        set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+        set offset [expr {$free_mean - $mean}]
+        cross_line "clock_cross_branch $branch" \
+            [format "%.3f ns %s, mean %.3f against %.3f" [expr {abs($offset)}] [expr {$offset >= 0 ? "early" : "late"}] $mean $free_mean] \
+            [expr {$cross_target ne "" && abs($offset) <= $cross_target}]
+        incr judged
+    }
+    if {!$judged} { error "no gated core_clk branch" }
+} message]} {
+    if {$cross_target eq ""} {
+        cross_line clock_cross_branch "not computed: [lindex [split $message \n] 0]" 0
+    } else {
+        unknown clock_cross_branch $cross_text $message
+    }
+}
+
+# Each channel's earliest register against the latest register outside the channel that feeds its
+# data pins: the worst skew that a path from the hub into the channel can see. Empty target: reported
+# and not judged.
+set launch_text [expr {$launch_target eq "" ? "not judged: no target for this design" : [format "at most %.3f ns at slow" $launch_target]}]
+proc launch_line {name measured passed} {
+    global launch_target launch_text
+    if {$launch_target eq ""} {
+        puts [format "%-4s %-34s %-40s %s" INFO $name $measured $launch_text]
+    } else {
+        verdict $name $passed $measured $launch_text
+    }
+}
+if {[catch {
+    set arrival_of {}
+    dict for {pin corners} [dict get $latencies core_clk] {
+        if {[dict exists $corners slow]} {
+            dict set arrival_of [get_full_name [$pin instance]] [expr {1e9 * [dict get $corners slow]}]
+        }
+    }
+    set channel_registers {}
+    dict for {name time} $arrival_of {
+        if {[regexp {^g_ch\[(\d+)\]} $name -> index]} { dict lappend channel_registers $index $name }
+    }
+    if {![dict size $channel_registers]} { error "no channel register on core_clk" }
+    foreach index [lsort -integer [dict keys $channel_registers]] {
+        set names [dict get $channel_registers $index]
+        set earliest ""
+        set data_pins {}
+        foreach name $names {
+            set time [dict get $arrival_of $name]
+            if {$earliest eq "" || $time < $earliest} { set earliest $time; set earliest_name $name }
+            set pin [get_pins -quiet $name/D]
+            if {[llength $pin]} { lappend data_pins $pin }
+        }
+        set latest ""
+        foreach register [get_fanin -to $data_pins -flat -only_cells -startpoints_only] {
+            set name [get_full_name $register]
+            if {[regexp {^g_ch\[} $name] || ![dict exists $arrival_of $name]} continue
+            set time [dict get $arrival_of $name]
+            if {$latest eq "" || $time > $latest} { set latest $time; set latest_name $name }
+        }
+        if {$latest eq ""} { error "no register outside g_ch\[$index\] feeds it" }
+        launch_line "clock_launch_capture g_ch\[$index\]" \
+            [format "%.3f ns (%s %.3f, %s %.3f)" [expr {$latest - $earliest}] $latest_name $latest $earliest_name $earliest] \
+            [expr {$launch_target ne "" && $latest - $earliest <= $launch_target}]
+    }
+} message]} {
+    if {$launch_target eq ""} {
+        launch_line clock_launch_capture "not computed: [lindex [split $message \n] 0]" 0
+    } else {
+        unknown clock_launch_capture $launch_text $message
+    }
+}
+
 # SRAM clock lead: each core_clk pin of a macro against the mean arrival of the registers that
 # drive the macro or take its read data
-set lead_target "1.000 to 1.300 ns at slow"
+set lead_target [format "%.3f to %.3f ns at slow" $lead_low $lead_high]
 if {[catch {
     set register_arrival {}
     dict for {pin corners} [dict get $latencies core_clk] {
@@ -263,7 +376,7 @@ if {[catch {
         }
         set lowest [tcl::mathfunc::min {*}$leads]
         set highest [tcl::mathfunc::max {*}$leads]
-        verdict "sram_clock_lead $unit" [expr {$lowest >= 1.0 && $highest <= 1.3}] \
+        verdict "sram_clock_lead $unit" [expr {$lowest >= $lead_low && $highest <= $lead_high}] \
             [format "%.3f to %.3f ns, %d registers" $lowest $highest [dict size $registers]] $lead_target
     }
     if {!$macros} { error "no macro in the design" }

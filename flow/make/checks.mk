@@ -4,21 +4,38 @@
 TARGETS_DB ?= $(BUILD_DIR)/final.odb
 TARGETS_TESTS := $(BUILD_DIR)/targets_faults
 
+# Clock figures of the design's specification at the slow corner, ns. Release 1.0 has no target for
+# a gated branch against the free registers, nor for a channel's earliest register against the
+# latest one that feeds it, so those figures are empty here and only reported.
+TARGET_CORE_INSERTION_NS ?= 2.3
+TARGET_CORE_SPREAD_NS ?= 0.4
+TARGET_BRANCH_SPREAD_NS ?= 0.25
+TARGET_CROSS_BRANCH_NS ?=
+TARGET_LAUNCH_CAPTURE_NS ?=
+TARGET_APB_INSERTION_NS ?= 2.0
+TARGET_APB_SPREAD_NS ?= 0.2
+TARGET_SRAM_LEAD_NS ?= 1.00 1.30
+TARGET_SETTINGS = $(foreach name,TARGET_CORE_INSERTION_NS TARGET_CORE_SPREAD_NS TARGET_BRANCH_SPREAD_NS \
+	TARGET_CROSS_BRANCH_NS TARGET_LAUNCH_CAPTURE_NS TARGET_APB_INSERTION_NS TARGET_APB_SPREAD_NS TARGET_SRAM_LEAD_NS,$(name)='$($(name))')
+
 .PHONY: check-targets test-check-targets sim4 test-sim4
 
 check-targets: $(TARGETS_DB) $(BUILD_DIR)/floorplan.odb
 	@mkdir -p $(LOGS)
-	CHECK_FLOORPLAN=$(BUILD_DIR)/floorplan.odb CHECK_DB=$(TARGETS_DB) \
+	$(TARGET_SETTINGS) CHECK_FLOORPLAN=$(BUILD_DIR)/floorplan.odb CHECK_DB=$(TARGETS_DB) \
 		$(OPENROAD) flow/check_targets.tcl 2>&1 | tee $(LOGS)/check_targets.log
 
-# The same check must fail every target that a copy with planted faults breaks
-PLANTED_TARGETS := starting_utilization outline banned_cells hold_buffers pin_edges 'sram_clock_lead u_ctx_code' 'clock_insertion core_clk' 'clock_skew core_clk'
+# The same check must fail every target that a copy with planted faults breaks. The copy's g_ch[0]
+# branch is delayed only where the design has a cross-branch target.
+PLANTED_TARGETS := starting_utilization outline banned_cells hold_buffers pin_edges 'sram_clock_lead u_ctx_code' 'clock_insertion core_clk' 'clock_skew core_clk' \
+	$(if $(TARGET_CROSS_BRANCH_NS),'clock_cross_branch core_clk/g_ch\[0\]') \
+	$(if $(TARGET_LAUNCH_CAPTURE_NS),'clock_launch_capture g_ch\[1\]')
 
 test-check-targets: $(TARGETS_DB) $(BUILD_DIR)/floorplan.odb
 	@mkdir -p $(LOGS) $(TARGETS_TESTS)
-	PLANT_DB=$(TARGETS_DB) PLANT_FLOORPLAN=$(BUILD_DIR)/floorplan.odb PLANT_OUT=$(TARGETS_TESTS) \
+	$(TARGET_SETTINGS) PLANT_DB=$(TARGETS_DB) PLANT_FLOORPLAN=$(BUILD_DIR)/floorplan.odb PLANT_OUT=$(TARGETS_TESTS) \
 		$(OPENROAD) tests/targets/plant_target_faults.tcl > $(LOGS)/plant_target_faults.log 2>&1
-	@if CHECK_FLOORPLAN=$(TARGETS_TESTS)/targets_bad_floorplan.odb CHECK_DB=$(TARGETS_TESTS)/targets_bad.odb \
+	@if $(TARGET_SETTINGS) CHECK_FLOORPLAN=$(TARGETS_TESTS)/targets_bad_floorplan.odb CHECK_DB=$(TARGETS_TESTS)/targets_bad.odb \
 		$(OPENROAD) flow/check_targets.tcl > $(LOGS)/check_targets_bad.log 2>&1; then \
 		echo "check_targets passed a database with planted faults"; exit 1; \
 	fi

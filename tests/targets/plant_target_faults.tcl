@@ -119,6 +119,49 @@ for {set index 0} {$index < 16} {incr index} {
     [$stage findITerm X] connect $feed
 }
 $leaf_input connect $feed
+set planted "core 10% shorter, $swapped as sg13g2_dlygate4sd3_1, 6000 hold buffers, epoch_strobe east, irq north, u_ctx_code on the port, 16 buffers ahead of [$leaf getName]"
+
+# Six weak buffers ahead of the g_ch[0] clock gate, about 0.5 ns at slow, where the design has a
+# cross-branch target
+if {[info exists ::env(TARGET_CROSS_BRANCH_NS)] && $::env(TARGET_CROSS_BRANCH_NS) ne ""} {
+    set gate ""
+    foreach inst [$block getInsts] {
+        if {[string match *lgcp_* [[$inst getMaster] getName]] && [regexp {^g_ch\\?\[0\\?\]} [$inst getName]]} { set gate $inst }
+    }
+    if {$gate eq ""} { error "no clock gate in g_ch\[0\]" }
+    set gate_input [$gate findITerm CLK]
+    set feed [$gate_input getNet]
+    $gate_input disconnect
+    lassign [$gate getLocation] x y
+    for {set index 0} {$index < 6} {incr index} {
+        set stage [odb::dbInst_create $block $weak gate_chain_$index]
+        $stage setLocation $x $y
+        $stage setPlacementStatus PLACED
+        [$stage findITerm A] connect $feed
+        set feed [odb::dbNet_create $block gate_chain_net_$index]
+        $feed setSigType CLOCK
+        [$stage findITerm X] connect $feed
+    }
+    $gate_input connect $feed
+    append planted ", 6 buffers ahead of [$gate getName]"
+}
+
+# One g_ch[1] register clocked straight from the port, far ahead of every register that feeds it,
+# where the design has a launch-to-capture target
+if {[info exists ::env(TARGET_LAUNCH_CAPTURE_NS)] && $::env(TARGET_LAUNCH_CAPTURE_NS) ne ""} {
+    set early ""
+    foreach inst [$block getInsts] {
+        if {[regexp {^g_ch\\?\[1\\?\]} [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            set early $inst
+            break
+        }
+    }
+    if {$early eq ""} { error "no scan flop in g_ch\[1\]" }
+    set clock_pin [$early findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet core_clk]
+    append planted ", [$early getName] on the core_clk port"
+}
 
 write_db $out/targets_bad.odb
-puts "planted: core 10% shorter, $swapped as sg13g2_dlygate4sd3_1, 6000 hold buffers, epoch_strobe east, irq north, u_ctx_code on the port, 16 buffers ahead of [$leaf getName]"
+puts "planted: $planted"
