@@ -139,7 +139,7 @@ $(call step_ok,step-test-pass):
 
 $(call step_ok,step-test-partial):
 	$(call step,step-test-partial,$(SMALL_GB),verdict) \
-		signoff run $(SIGNOFF_CONFIG) --only lock --out $(STEPS_TEST_DIR)/partial -j 1
+		signoff run $(SIGNOFF_CONFIG) --only lock,design --out $(STEPS_TEST_DIR)/partial -j 1
 	@touch $@
 
 $(call step_ok,step-test-killed):
