@@ -68,3 +68,6 @@ override DONT_USE_CELLS := $(DONT_USE_CELLS) sg13g2_buf_1
 # A sign-off run of release 1.0 peaked at 29.4 GB for 102,080 instances (run r13); C8 has about a
 # third more, so its runs go one at a time with nothing beside them
 override SIGNOFF_RUN_GB := 38
+
+# Its sign-off configuration names the update's extraction rules, so every run needs them made
+signoff-function signoff-early: kit-update
