@@ -173,6 +173,18 @@ Malvern-DVC runs
      - 102,080 and 102,082, as r10 and r11
      - 0
      - as r10
+   * - r14
+     - a0187a1 (C8, 8 channels, updated kit)
+     - routed, own checks; no sign-off record run
+     - +0.861 (sign-off's extraction in the second ECO round, slow)
+     - 0
+     - +0.067 (same, fast)
+     - 0
+     - router 0
+     - 2.153 at global route
+     - 126,956 standard cells at the spare check
+     - 0
+     - 1.17%
 
 Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
 hold at the fast corner; from r05 on the figures are the sign-off command's,

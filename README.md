@@ -57,6 +57,44 @@ which r12 and r13 reproduced. Run r12 (`runs/r12_clean_signoff.rst`) was the
 first try, which the OOM killer stopped and which set the budgets. The
 repository carries no tags, so releases are named by commit.
 
+## Release 1.1: Malvern-DVC C8 (in progress, not signed off)
+
+C8 is the same RTL at 8 channels, built with `make VARIANT=c8` into
+`build/c8/flow` on the kit as its update left it, with a reset tree, spare
+cells and balanced clock branches (specification, section on the
+eight-channel derivative). Its design description is `design_c8.json` and its
+sign-off configuration `signoff/malvern_dvc_c8.toml`. Run r14
+(`runs/r14_c8_first_pass.rst`, stages of commits a386f42 to a0187a1) is its
+first full pass, which fixed the outline. No sign-off record or release run
+of C8 has been made yet, so release 1.1 is not declared.
+
+![C8 finished layout, run r14: channels in blue shades, loop processor red, hub orange, measurement violet, APB black, macros grey](runs/r14_c8_final.png)
+
+| Target | Specification (C8) | C8, run r14 | Source |
+|---|---|---|---|
+| Clock | 102.3 MHz, slow corner, 5% OCV, updated rules | setup +0.861 ns on sign-off's extraction of the first ECO round's database (flow's ECO report); sign-off `slack` not run on `final.odb` yet | flow ECO rounds |
+| Hold | met at every corner, without delay cells | +0.067 ns (same report) | flow ECO rounds |
+| Size | about 103,000 cells (locked ceiling 206,000) | 112,460 synthesized, 103,244 without mapper buffers | synthesis; sign-off `size` (pass, partial run) |
+| Outline | die_area_um2 4,786,400 to 4,787,900 (fixed at r14) | 4,787,149 (die 4367.04 x 1096.20 um) | floorplan; sign-off `goals` |
+| Starting utilization, aspect | 52%, 4:1 | 52.00%, core 4357.4 x 1088.6 um (4.003:1) | `make VARIANT=c8 check-targets`, `check-floorplan` |
+| Banned cells | 0 against the update's list | 0 | `make VARIANT=c8 check-targets` |
+| Hold buffers | under 8% of cell area | 2,803 buffers, 1.17% | `make VARIANT=c8 check-targets` |
+| Pin edges | as release 1.0 | 10 north, 103 south | `make VARIANT=c8 check-targets` |
+| Clock insertion and spread | `core_clk` at most 2.6 ns and 0.48 ns (free), 0.25 ns (a channel); `apb_clk` 2.0 and 0.20 ns | `core_clk` 2.419 ns and 0.440 ns, channels 0.177 to 0.247 ns; `apb_clk` 0.744 and 0.029 ns | `make VARIANT=c8 check-targets` |
+| Gated branch against free registers | within 0.15 ns by mean | 0.019 to 0.113 ns | `make VARIANT=c8 check-targets` |
+| Launch to capture, hub into a channel | at most 0.48 ns | 0.255 to 0.375 ns | `make VARIANT=c8 check-targets` |
+| SRAM clock lead | 1.00 to 1.30 ns at slow | **miss**: `u_deskew_a` 1.336 ns; the other five 1.046 to 1.149 ns | `make VARIANT=c8 check-targets` |
+| Spare cells | about 1%, every column and the hub, at most 250 um away | 134 groups, 1,340 spares (1.055%), 10 to 21 groups a column, farthest register 201.9 um | `make VARIANT=c8 check-spares` |
+| Scan | 8 chains, shift at 25 MHz | 8 chains of 2,113 to 2,114 cycles; the routed netlist shifts with `apb_clk` 0, 6 and 15 ns late | `make VARIANT=c8 scan-sim-routed` |
+| Routing | no open, short or rule marker | router 0 violations, 0 antenna violations | flow; sign-off `routing`, `drc`, `lvs` not run yet |
+| Bench, coverage, mutants | as release 1.0, at 8 channels | 12 of 12 runs pass; 99.44% lines, 98.97% branches; 27 of 30 and 19 of 20 mutants caught | `make VARIANT=c8 signoff-function` (in CI) |
+| Four-state simulation | at 8 channels | pass | `make VARIANT=c8 sim4` |
+
+The figures of r14 come from the working tree of commit 07ae4ac on the
+routed database of r14. The C8 views, the integration notes for C8, the
+record and release runs and `make signoff VARIANT=c8` from a clean checkout
+have not been run.
+
 ## RTL freeze
 
 The RTL is frozen at commit 8046650, the RTL that runs r05 to r11
@@ -113,6 +151,22 @@ Closed:
 
 Open:
 
+- Release 1.1 (C8, issue 15) is not finished. Done: the derivative's design
+  description and configuration, the plan and its review (K1 to K4, C1 to
+  C4 in the design review), the reset tree and spare-cell stages, the branch
+  balancing, per-design clock targets with the cross-branch and
+  launch-to-capture items, strobe pairs over every slot of the round, and the
+  first full pass r14. Open: `u_deskew_a`'s SRAM clock lead of 1.336 ns over
+  the 1.30 ns ceiling on r14's routed database (1.172 ns at the clock tree on
+  the estimate); the record and release runs; the C8 views and their checks;
+  the C8 section of the integration notes; `make signoff VARIANT=c8` from a
+  clean checkout; and a rebuild of release 1.0 with its record runs, which is
+  owed once C8's changes are final (the stage inputs of release 1.0 were
+  compared with e21fbca's and are unchanged, which is not a rebuild). At 8
+  channels one more control mutant survives (`g_ch[6].reset_clocking` held
+  at 1, which keeps that channel's clock gate open), so 19 of 20 are caught.
+  The bad input of `strobe_pairs` (`+skip_slot=5`, which must fail) was run
+  once by hand, and no make target repeats it.
 - In `make signoff` the frozen record run waits on the kit update ECO only to
   fix the order (the two do not fit in memory together), so a failed kit
   update ECO leaves the frozen database's sign-off runs unrun; `make signoff`
@@ -127,9 +181,8 @@ Open:
 - Three mutants survive that no port can see in a zero-delay simulation
   (never-reset registers that are always loaded before use, and the
   measurement SRAM's write port on the inverted clock).
-- Sign-off runs the bench at the built channel count (6). The bench's runs
-  passed at 8 channels only under a trial configuration outside the
-  repository; 7 and 9 are not run. At 8 channels the define gives 112,460
+- Release 1.0's sign-off runs the bench at its built count (6), and C8's
+  function sign-off (in CI) runs it at 8; 7 and 9 are not run. At 8 channels the define gives 112,460
   synthesized cells where Yosys's `-chparam` gave 112,605, and the 6-channel
   netlists are identical. A trial synthesis of commit e21fbca's RTL with
   `-chparam NUM_CHANNELS 8` in place of the define (outside the repository)
@@ -167,7 +220,7 @@ and checks that the rest is present.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | CI: installs packages, then `make ci` |
-| `make ci` | sign-off function checks (bench, coverage, mutants), the flow through placement with `check_sdc` and `check_floorplan`, `signoff run --early` on the placed database, scan stitching, the four-state and scan shift simulations and the kit update script, each with its bad inputs |
+| `make ci` | sign-off function checks (bench, coverage, mutants) of release 1.0 and of C8, the flow through placement with `check_sdc` and `check_floorplan`, `signoff run --early` on the placed database, scan stitching, the four-state and scan shift simulations and the kit update script, each with its bad inputs |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/flow/` |
 | `make stitch cts grt` | scan stitching (with a buffer at every port but the clocks), clock trees and global route |
 | `make gds` | antenna protection, decap and detailed route, two ECO rounds each on sign-off's own extraction of its input at three corners, filler and metal fill (TopMetal2 left to the chip), `final.odb` and `final.gds` |
@@ -180,6 +233,8 @@ and checks that the rest is present.
 | `make picture` | the layout picture of the placed database (`build/flow/final.png` for the finished one) |
 | `make signoff-function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ir-sources` | the IR check's feed points where the chip's assumed TopMetal2 straps cross ours (`signoff/malvern_dvc.sources.toml`) |
+| `make VARIANT=c8 TARGET` | the same targets for the derivative C8 in `build/c8/`: `gds` (with the `reset` and `spares` stages before the clock tree), `check-targets`, `check-spares`, `test-check-spares`, `test-reset-tree`, `scan-sim-routed`, `signoff-function`, `ir-sources` (`signoff/malvern_dvc_c8.sources.toml`), and `signoff` for its flow, record and release runs, views and own checks in one graph |
+| `make strip-report STRIP_STAGE=place` | worst setup slack of the buses that cross the strip, by class and channel, on a stage's database |
 
 A stage reruns only when the content of its inputs changes. `build/` may be a
 link to a cache folder.
