@@ -163,8 +163,39 @@ fix is an ECO stage on the routed database that delays that macro's clock
 (its tap buffer moved to a later tree net, or one stage added in its clock
 wire), since the lead has 0.336 ns to spare above the 1.00 ns floor.
 
+Sign-off checks and views
+-------------------------
+
+One subset run of the sign-off command on ``final.odb`` (``signoff run
+signoff/malvern_dvc_c8.toml --only
+parasitics,slack,clocks,electrical,ir,power,goals,size -j 6``) gave:
+
+::
+
+    PASS  size         2 of 2 items passed, 16 s
+    PASS  power        4 of 4 items passed, 320 s
+    PASS  electrical   19 of 19 items passed, 344 s
+    PASS  parasitics   3 of 3 items passed, 345 s
+    PASS  slack        39 of 39 items passed, 346 s
+    PASS  clocks       16 of 16 items passed, 545 s
+    PASS  ir           2 of 2 items passed, 1084 s
+    ERROR goals        0 of 4 items passed, 0 s
+
+Setup is +0.860 ns at slow in func (the ECO's own figure was +0.861 ns), hold
++0.248, +0.136 and +0.066 ns at slow, typical and fast, the static drop
+0.335% (4.0 mV) and the workload's power 133.9 mW at typical, against the
+specification's estimate of about 135 mW. ``goals`` errored because the
+bench's figures and the die area come from checks that the subset left out,
+so the verdict is SIGNOFF FAIL and the run signs nothing off. It was a
+mistake to include ``goals`` in the subset.
+
+``make VARIANT=c8 views-set`` wrote the views in ``build/views/c8``, and
+their checks passed: every Liberty figure within 10 ps of flat timing at each
+corner, and 115 LEF pins equal to the database's.
+
 Not run
 -------
 
-The sign-off record and release runs, the views and the integration notes of
-C8 were not run in this pass, and neither was ``make signoff VARIANT=c8``.
+DRC, LVS, routing, antenna, gate-level simulation, equivalence and the other
+checks of a full sign-off run, the record and release runs, the integration
+notes of C8 and ``make signoff VARIANT=c8`` were not run in this pass.

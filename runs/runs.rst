@@ -175,10 +175,10 @@ Malvern-DVC runs
      - as r10
    * - r14
      - a0187a1 (C8, 8 channels, updated kit)
-     - routed, own checks; no sign-off record run
-     - +0.861 (sign-off's extraction in the second ECO round, slow)
+     - routed, own checks, views, a sign-off subset run; no record run
+     - +0.860 (sign-off, func, slow)
      - 0
-     - +0.067 (same, fast)
+     - +0.066 (sign-off, func, fast)
      - 0
      - router 0
      - 2.153 at global route

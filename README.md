@@ -72,9 +72,9 @@ of C8 has been made yet, so release 1.1 is not declared.
 
 | Target | Specification (C8) | C8, run r14 | Source |
 |---|---|---|---|
-| Clock | 102.3 MHz, slow corner, 5% OCV, updated rules | setup +0.861 ns on sign-off's extraction of the first ECO round's database (flow's ECO report); sign-off `slack` not run on `final.odb` yet | flow ECO rounds |
-| Hold | met at every corner, without delay cells | +0.067 ns (same report) | flow ECO rounds |
-| Size | about 103,000 cells (locked ceiling 206,000) | 112,460 synthesized, 103,244 without mapper buffers | synthesis; sign-off `size` (pass, partial run) |
+| Clock | 102.3 MHz, slow corner, 5% OCV, updated rules | setup +0.860 ns worst (func, slow); all 39 slack items pass in func and shift at three corners | sign-off `slack`, subset run |
+| Hold | met at every corner, without delay cells | +0.248, +0.136, +0.066 ns (slow, typ, fast); no delay cell | sign-off `slack`, subset run; `check-targets` banned cells |
+| Size | about 103,000 cells (locked ceiling 206,000) | 103,150 logic cells (112,460 synthesized) | sign-off `size`, subset run |
 | Outline | die_area_um2 4,786,400 to 4,787,900 (fixed at r14) | 4,787,149 (die 4367.04 x 1096.20 um) | floorplan; sign-off `goals` |
 | Starting utilization, aspect | 52%, 4:1 | 52.00%, core 4357.4 x 1088.6 um (4.003:1) | `make VARIANT=c8 check-targets`, `check-floorplan` |
 | Banned cells | 0 against the update's list | 0 | `make VARIANT=c8 check-targets` |
@@ -87,13 +87,24 @@ of C8 has been made yet, so release 1.1 is not declared.
 | Spare cells | about 1%, every column and the hub, at most 250 um away | 134 groups, 1,340 spares (1.055%), 10 to 21 groups a column, farthest register 201.9 um | `make VARIANT=c8 check-spares` |
 | Scan | 8 chains, shift at 25 MHz | 8 chains of 2,113 to 2,114 cycles; the routed netlist shifts with `apb_clk` 0, 6 and 15 ns late | `make VARIANT=c8 scan-sim-routed` |
 | Routing | no open, short or rule marker | router 0 violations, 0 antenna violations | flow; sign-off `routing`, `drc`, `lvs` not run yet |
+| Electrical limits | Liberty's slew, capacitance and fanout limits | every item passes at every corner | sign-off `electrical`, subset run |
+| Static IR drop | at most 3%, fed at the assumed TopMetal2 crossings (473 VDD, 441 VSS points) | 0.335% (4.0 mV) worst rail | sign-off `ir`, subset run |
+| Power | workload at typical | 133.9 mW | sign-off `power`, subset run |
+| Clock checks | sign-off's clock items | 16 of 16 pass | sign-off `clocks`, subset run |
+| Hand-off views | Liberty within 10 ps of flat timing; LEF pins equal the database's | every figure within 10 ps at each corner; 115 pins equal | `make VARIANT=c8 views-set`, `check-views-liberty`, `check-views-lef` |
 | Bench, coverage, mutants | as release 1.0, at 8 channels | 12 of 12 runs pass; 99.44% lines, 98.97% branches; 27 of 30 and 19 of 20 mutants caught | `make VARIANT=c8 signoff-function` (in CI) |
 | Four-state simulation | at 8 channels | pass | `make VARIANT=c8 sim4` |
 
 The figures of r14 come from the working tree of commit 07ae4ac on the
-routed database of r14. The C8 views, the integration notes for C8, the
-record and release runs and `make signoff VARIANT=c8` from a clean checkout
-have not been run.
+routed database of r14. The sign-off figures are from one subset run,
+`signoff run signoff/malvern_dvc_c8.toml --only
+parasitics,slack,clocks,electrical,ir,power,goals,size`: its seven checks
+passed, and `goals` stopped with an error because its figures (the bench's
+and the die area) come from checks that the subset left out, so the run's
+verdict is SIGNOFF FAIL and it signs nothing off. DRC, LVS, routing,
+antenna, gate-level simulation, equivalence and the rest have not been run
+on C8, nor have the record and release runs, the integration notes for C8
+and `make signoff VARIANT=c8` from a clean checkout.
 
 ## RTL freeze
 
@@ -158,8 +169,7 @@ Open:
   launch-to-capture items, strobe pairs over every slot of the round, and the
   first full pass r14. Open: `u_deskew_a`'s SRAM clock lead of 1.336 ns over
   the 1.30 ns ceiling on r14's routed database (1.172 ns at the clock tree on
-  the estimate); the record and release runs; the C8 views and their checks;
-  the C8 section of the integration notes; `make signoff VARIANT=c8` from a
+  the estimate); the record and release runs; the C8 section of the integration notes; `make signoff VARIANT=c8` from a
   clean checkout; and a rebuild of release 1.0 with its record runs, which is
   owed once C8's changes are final (the stage inputs of release 1.0 were
   compared with e21fbca's and are unchanged, which is not a rebuild). At 8
