@@ -1314,7 +1314,9 @@ Supply
 
 Eight channels draw about a quarter more than six, about 135 mW at the typical
 corner. Release 1.0's static drop was 0.23% at 106 mW on the same grid and
-feed pattern, so C8 is expected near 0.3% against the 3% limit.
+feed pattern, so C8 is expected near 0.3% against the 3% limit. Run r14's
+first routed database drew 133.9 mW with a worst static drop of 0.335%
+(sign-off's ``power`` and ``ir`` in a subset run).
 
 Signal generator of the testbench
 ---------------------------------
