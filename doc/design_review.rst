@@ -298,7 +298,8 @@ through and hold at 8 channels.
        VSS straps at C8's east end would get no feed.
      - minor
      - C8 has its own feed points, written from its own power grid.
-     - The C8 record run's ``ir`` item.
+     - The C8 record run's ``ir`` item (not run yet); in run r14's subset
+       run the ``ir`` item passed at 0.335%.
    * - C4
      - The plan put the outermost channel 1.5 mm from the hub at six channels;
        run r10's floorplan gives 1.85 mm to its centre.

@@ -1180,6 +1180,11 @@ trees compare with the buffering left by ``repair_design`` as follows:
      - +3.99 and +0.47 ns
      - +5.47 and +0.49 ns
 
+On C8 itself (run r14, the same estimate) the tree has 2,416 buffers in 8
+levels to 16,767 loads, with an insertion of 3.262 ns and a spread of 0.591
+ns, against 2,752 buffers, up to 14 in a row, and 4.239 ns of spread before
+it. The worst recovery slack rose from +3.471 to +4.757 ns.
+
 Spare cells
 ~~~~~~~~~~~
 

@@ -4,8 +4,9 @@ Run r14: first full pass of C8, the eight-channel derivative
 The derivative was built stage by stage with ``make VARIANT=c8`` into
 ``build/c8/flow``, on 8 threads (routing stages pinned to 12), from the RTL of
 release 1.0 with ``DVC_NUM_CHANNELS`` = 8 and the kit as its update left it.
-The stages up to the clock tree ran on commits a386f42 and 694356b, the clock
-tree and everything after it on a0187a1 (the balancing step and its settings).
+The stages up to the clock tree ran on the working tree that was committed as
+a386f42 and 694356b, the clock tree and everything after it on a0187a1 (the
+balancing step and its settings).
 Later commits up to the one that adds this record change no stage input of C8.
 
 Synthesis and outline
