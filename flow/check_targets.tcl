@@ -244,17 +244,20 @@ if {[catch {
     unknown clock_skew "at most the specification's figure at slow" $message
 }
 
-# Each gated core_clk branch against the free registers, by mean arrival. A design whose
-# specification has no such target (release 1.0) gets the figure reported and not judged.
-set cross_text [expr {$cross_target eq "" ? "not judged: no target for this design" : [format "at most %.3f ns at slow" $cross_target]}]
-proc cross_line {name measured passed} {
-    global cross_target cross_text
-    if {$cross_target eq ""} {
-        puts [format "%-4s %-34s %-40s %s" INFO $name $measured $cross_text]
+# An item whose target is empty is reported and not judged
+proc target_text {target} {
+    expr {$target eq "" ? "not judged: no target for this design" : [format "at most %.3f ns at slow" $target]}
+}
+proc optional_verdict {target name measured passed} {
+    if {$target eq ""} {
+        puts [format "%-4s %-34s %-40s %s" INFO $name $measured [target_text $target]]
     } else {
-        verdict $name $passed $measured $cross_text
+        verdict $name $passed $measured [target_text $target]
     }
 }
+
+# Each gated core_clk branch against the free registers, by mean arrival. A design whose
+# specification has no such target (release 1.0) gets the figure reported and not judged.
 if {[catch {
     if {![info exists branches] || ![dict exists $branches core_clk]} { error "no free core_clk register" }
     set free_times [dict get $branches core_clk]
@@ -265,7 +268,7 @@ if {[catch {
         set times [dict get $branches $branch]
         set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
         set offset [expr {$free_mean - $mean}]
-        cross_line "clock_cross_branch $branch" \
+        optional_verdict $cross_target "clock_cross_branch $branch" \
             [format "%.3f ns %s, mean %.3f against %.3f" [expr {abs($offset)}] [expr {$offset >= 0 ? "early" : "late"}] $mean $free_mean] \
             [expr {$cross_target ne "" && abs($offset) <= $cross_target}]
         incr judged
@@ -273,24 +276,15 @@ if {[catch {
     if {!$judged} { error "no gated core_clk branch" }
 } message]} {
     if {$cross_target eq ""} {
-        cross_line clock_cross_branch "not computed: [lindex [split $message \n] 0]" 0
+        optional_verdict $cross_target clock_cross_branch "not computed: [lindex [split $message \n] 0]" 0
     } else {
-        unknown clock_cross_branch $cross_text $message
+        unknown clock_cross_branch [target_text $cross_target] $message
     }
 }
 
 # Each channel's earliest register against the latest register outside the channel that feeds its
 # data pins: the worst skew that a path from the hub into the channel can see. Empty target: reported
 # and not judged.
-set launch_text [expr {$launch_target eq "" ? "not judged: no target for this design" : [format "at most %.3f ns at slow" $launch_target]}]
-proc launch_line {name measured passed} {
-    global launch_target launch_text
-    if {$launch_target eq ""} {
-        puts [format "%-4s %-34s %-40s %s" INFO $name $measured $launch_text]
-    } else {
-        verdict $name $passed $measured $launch_text
-    }
-}
 if {[catch {
     set arrival_of {}
     dict for {pin corners} [dict get $latencies core_clk] {
@@ -321,15 +315,15 @@ if {[catch {
             if {$latest eq "" || $time > $latest} { set latest $time; set latest_name $name }
         }
         if {$latest eq ""} { error "no register outside g_ch\[$index\] feeds it" }
-        launch_line "clock_launch_capture g_ch\[$index\]" \
+        optional_verdict $launch_target "clock_launch_capture g_ch\[$index\]" \
             [format "%.3f ns (%s %.3f, %s %.3f)" [expr {$latest - $earliest}] $latest_name $latest $earliest_name $earliest] \
             [expr {$launch_target ne "" && $latest - $earliest <= $launch_target}]
     }
 } message]} {
     if {$launch_target eq ""} {
-        launch_line clock_launch_capture "not computed: [lindex [split $message \n] 0]" 0
+        optional_verdict $launch_target clock_launch_capture "not computed: [lindex [split $message \n] 0]" 0
     } else {
-        unknown clock_launch_capture $launch_text $message
+        unknown clock_launch_capture [target_text $launch_target] $message
     }
 }
 

@@ -104,21 +104,25 @@ proc register_leaf {net} {
 set leaf [register_leaf [$block findNet core_clk]]
 if {$leaf eq ""} { error "no core_clk tree net that clocks registers only" }
 set leaf_buffer [[$leaf getFirstOutput] getInst]
-set leaf_input [$leaf_buffer findITerm A]
-set feed [$leaf_input getNet]
-$leaf_input disconnect
-lassign [$leaf_buffer getLocation] x y
-set weak [[ord::get_db] findMaster sg13g2_buf_1]
-for {set index 0} {$index < 16} {incr index} {
-    set stage [odb::dbInst_create $block $weak clock_chain_$index]
-    $stage setLocation $x $y
-    $stage setPlacementStatus PLACED
-    [$stage findITerm A] connect $feed
-    set feed [odb::dbNet_create $block clock_chain_net_$index]
-    $feed setSigType CLOCK
-    [$stage findITerm X] connect $feed
+
+# A chain of weak buffers between a clock pin and its net, at the pin's cell
+proc delay_clock_pin {block iterm count prefix} {
+    set feed [$iterm getNet]
+    $iterm disconnect
+    lassign [[$iterm getInst] getLocation] x y
+    set weak [[ord::get_db] findMaster sg13g2_buf_1]
+    for {set index 0} {$index < $count} {incr index} {
+        set stage [odb::dbInst_create $block $weak ${prefix}_$index]
+        $stage setLocation $x $y
+        $stage setPlacementStatus PLACED
+        [$stage findITerm A] connect $feed
+        set feed [odb::dbNet_create $block ${prefix}_net_$index]
+        $feed setSigType CLOCK
+        [$stage findITerm X] connect $feed
+    }
+    $iterm connect $feed
 }
-$leaf_input connect $feed
+delay_clock_pin $block [$leaf_buffer findITerm A] 16 clock_chain
 set planted "core 10% shorter, $swapped as sg13g2_dlygate4sd3_1, 6000 hold buffers, epoch_strobe east, irq north, u_ctx_code on the port, 16 buffers ahead of [$leaf getName]"
 
 # Six weak buffers ahead of the g_ch[0] clock gate, about 0.5 ns at slow, where the design has a
@@ -129,20 +133,7 @@ if {[info exists ::env(TARGET_CROSS_BRANCH_NS)] && $::env(TARGET_CROSS_BRANCH_NS
         if {[string match *lgcp_* [[$inst getMaster] getName]] && [regexp {^g_ch\\?\[0\\?\]} [$inst getName]]} { set gate $inst }
     }
     if {$gate eq ""} { error "no clock gate in g_ch\[0\]" }
-    set gate_input [$gate findITerm CLK]
-    set feed [$gate_input getNet]
-    $gate_input disconnect
-    lassign [$gate getLocation] x y
-    for {set index 0} {$index < 6} {incr index} {
-        set stage [odb::dbInst_create $block $weak gate_chain_$index]
-        $stage setLocation $x $y
-        $stage setPlacementStatus PLACED
-        [$stage findITerm A] connect $feed
-        set feed [odb::dbNet_create $block gate_chain_net_$index]
-        $feed setSigType CLOCK
-        [$stage findITerm X] connect $feed
-    }
-    $gate_input connect $feed
+    delay_clock_pin $block [$gate findITerm CLK] 6 gate_chain
     append planted ", 6 buffers ahead of [$gate getName]"
 }
 

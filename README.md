@@ -126,6 +126,10 @@ macros), 52% starting utilization in a 4:1 core gives:
 
 Closed:
 
+- Review finding R4 at 8 channels: `strobe_pairs` lays out its pairs from the
+  built count and fails when a slot of the round is not covered; it passed at
+  6 and 8 channels in the function sign-off of each configuration (commit
+  a386f42, the C8 run in CI from 07ae4ac on).
 - `make signoff` is one make graph in which every step runs within a memory
   budget and passes only on its own status and, for a sign-off run, on the
   verdict SIGNOFF PASS; no target is built by two makes at once. Run r13 ran
