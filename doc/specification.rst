@@ -1113,6 +1113,24 @@ longer strip (about 0.13 ns for each 300 um of trunk) and by the 10% more
 wire capacitance, which gives about 2.40 and 0.44 ns; the targets leave room
 for the balancing buffers.
 
+The SRAM clock pins are hung on taps of the built tree as in release 1.0,
+by the lead that the placement estimate gives. Routed, a long tap wire can
+move a macro out of its window: in run r14 ``u_deskew_a`` hung on the
+``core_clk_regs`` root through a 1,382 um wire, at 1.160 ns on the estimate
+and 1.336 ns on the routed wires. C8 therefore has one more stage after the
+last ECO round (``flow/sram_lead.tcl``). It extracts the routed wires in a
+session of its own, measures each macro's lead as ``check_targets`` does,
+and gives a macro above the window ``sg13g2_buf_2`` stages between its clock
+buffer and its clock pins, as many (up to three) as bring the lead nearest
+the window's centre. The count is chosen on the placement estimate's change
+in lead, added to the routed figure. The new cells are legalised with every
+other cell locked, their nets and the clock trunk are routed again, and the
+stage stops if a macro still lies outside the window on the new wires or
+if the route leaves a violation. A lead below the window would need an
+earlier tap, which the stage does not make; it stops then too. In run r15
+it gave ``u_deskew_a`` two stages (1.104 ns predicted, 1.096 ns routed)
+and left the other five macros within 0.001 ns of their figures.
+
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 

@@ -16,7 +16,11 @@ override KIT_VIEWS := $(filter-out $(KIT_DIR)/setRC.tcl,$(KIT_VIEWS)) $(PLATFORM
 
 # Reset tree and spare cells between scan stitching and the clock tree
 override CTS_INPUT = $(BUILD_DIR)/spared.odb
-override FLOW_STAGES := synth floorplan scan pdn place stitch reset spares cts grt antenna drt eco eco2 finish gds
+override FLOW_STAGES := synth floorplan scan pdn place stitch reset spares cts grt antenna drt eco eco2 lead finish gds
+
+# SRAM clock lead ECO after the last ECO round (flow/make/sram_lead.mk): in run r14 the routed wires
+# moved u_deskew_a's lead from the clock tree's 1.160 ns estimate to 1.336 ns
+override ECO_LAST := lead
 
 # IR feed points of its own outline
 IR_SOURCES_TOML := signoff/malvern_dvc_c8.sources.toml
@@ -29,6 +33,12 @@ VIEWS_RUN := $(VIEWS_RUN_c8)
 VIEWS_CONFIG := $(VIEWS_CONFIG_c8)
 VIEWS_DIR := build/views/c8
 
+# Integration notes of the derivative: its pin table and clock arrivals, on its record run's SPEF
+INTEGRATION_RUN := r15
+INTEGRATION_DIR := build/c8/integration
+INTEGRATION_PINS_RST := doc/integration_pins_c8.rst
+INTEGRATION_SPEF_DIR := build/c8/signoff/full/parasitics
+
 # make signoff VARIANT=c8: the flow, the record and release runs, the views and the own checks
 STEPS_DIR := build/c8/steps
 override SIGNOFF_FULL := build/c8/signoff/full
@@ -39,7 +49,7 @@ SIGNOFF_STEPS := $(addprefix flow-,$(FLOW_STAGES)) flow-picture signoff-record s
 	views-c8 check-views-c8 $(FROZEN_CHECKS) $(RTL_CHECKS)
 
 $(addprefix $(BUILD_DIR)/,$(addsuffix .inputs,synth floorplan scan pdn place stitch reset spares cts grt antenna \
-	drt eco eco2 finish gds)): | $(C8_KIT_STAMP)
+	drt eco eco2 lead finish gds)): | $(C8_KIT_STAMP)
 
 # Gated branches delayed to the free registers' mean after the tree. The step aims at 0.08 ns, inside
 # the 0.15 ns target, for the error of its wire model (specification, C8 clock tree).

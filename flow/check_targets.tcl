@@ -330,40 +330,10 @@ if {[catch {
 # SRAM clock lead: each core_clk pin of a macro against the mean arrival of the registers that
 # drive the macro or take its read data
 set lead_target [format "%.3f to %.3f ns at slow" $lead_low $lead_high]
+source $::env(FLOW_DIR)/sram_leads.tcl
 if {[catch {
-    set register_arrival {}
-    dict for {pin corners} [dict get $latencies core_clk] {
-        if {[dict exists $corners slow]} {
-            dict set register_arrival [get_full_name [$pin instance]] [expr {1e9 * [dict get $corners slow]}]
-        }
-    }
-    set macros 0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        incr macros
-        set name [$inst getName]
-        set cell [get_cells $name]
-        set inputs [get_pins -of_objects $cell -filter "direction == input"]
-        set outputs [get_pins -of_objects $cell -filter "direction == output"]
-        set registers {}
-        foreach register [concat [get_fanin -to $inputs -flat -only_cells -startpoints_only] \
-                              [get_fanout -from $outputs -flat -only_cells -endpoints_only]] {
-            set register_name [get_full_name $register]
-            if {[dict exists $register_arrival $register_name]} {
-                dict set registers $register_name [dict get $register_arrival $register_name]
-            }
-        }
-        set leads {}
-        foreach pin $inputs {
-            if {![string match *CLK [get_property $pin lib_pin_name]]} continue
-            set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-            if {![dict exists $found core_clk slow]} continue
-            if {![dict size $registers]} { error "no core_clk register next to $name" }
-            set times [dict values $registers]
-            set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
-            lappend leads [expr {$mean - 1e9 * [dict get $found core_clk slow]}]
-        }
-        set unit [lindex [split $name /] [expr {[string match u_loop/* $name] ? 1 : 0}]]
+    foreach entry [sram_clock_leads $latencies] {
+        lassign $entry name unit register_count leads
         if {![llength $leads]} {
             unknown "sram_clock_lead $unit" $lead_target "no core_clk pin reached"
             continue
@@ -371,9 +341,8 @@ if {[catch {
         set lowest [tcl::mathfunc::min {*}$leads]
         set highest [tcl::mathfunc::max {*}$leads]
         verdict "sram_clock_lead $unit" [expr {$lowest >= $lead_low && $highest <= $lead_high}] \
-            [format "%.3f to %.3f ns, %d registers" $lowest $highest [dict size $registers]] $lead_target
+            [format "%.3f to %.3f ns, %d registers" $lowest $highest $register_count] $lead_target
     }
-    if {!$macros} { error "no macro in the design" }
 } message]} {
     unknown sram_clock_lead $lead_target $message
 }

@@ -2,7 +2,8 @@
 
 INTEGRATION_RUN ?= r10
 INTEGRATION_DB ?= $(BUILD_DIR)/final.odb
-INTEGRATION_DIR := build/integration
+INTEGRATION_DIR ?= build/integration
+INTEGRATION_PINS_RST ?= doc/integration_pins.rst
 # Sign-off's SPEF of the database, one file a corner. integration-parasitics extracts it again into
 # build/integration/signoff/parasitics, for use before the full sign-off run has written its own.
 INTEGRATION_SPEF_DIR ?= build/signoff/full/parasitics
@@ -13,7 +14,7 @@ INTEGRATION_OPENROAD := THREADS=2 openroad -no_init -exit
 
 integration-pins: $(INTEGRATION_DB)
 	@mkdir -p $(INTEGRATION_DIR)
-	PIN_TABLE_DB=$< PIN_TABLE_RUN=$(INTEGRATION_RUN) PIN_TABLE_RST=doc/integration_pins.rst \
+	PIN_TABLE_DB=$< PIN_TABLE_RUN=$(INTEGRATION_RUN) PIN_TABLE_RST=$(INTEGRATION_PINS_RST) \
 		$(INTEGRATION_OPENROAD) scripts/integration/pin_table.tcl 2>&1 | tee $(INTEGRATION_DIR)/pin_table.log
 
 integration-parasitics: $(INTEGRATION_DB)

@@ -174,5 +174,5 @@ test-signoff-steps:
 # Wall time of every flow stage from the metrics files
 stage-times:
 	@for file in $(BUILD_DIR)/metrics/*.json; do \
-		grep -E '"(synth|floorplan|scan|pdn|place|stitch|cts|grt|antenna|drt|eco|eco2|final)_s"' $$file; \
+		grep -E '"(synth|floorplan|scan|pdn|place|stitch|reset|spares|cts|grt|antenna|drt|eco|eco2|lead|final)_s"' $$file; \
 	done | tr -d ' ",' | sed 's/:/ /'
