@@ -84,3 +84,29 @@ IR_SOURCES_TOML ?= signoff/malvern_dvc.sources.toml
 ir-sources: $(BUILD_DIR)/pdn.odb
 	IR_SOURCES_DB=$< IR_SOURCE_PITCH=$(IR_SOURCE_PITCH) IR_SOURCES_TOML=$(IR_SOURCES_TOML) \
 		$(OPENROAD) flow/ir_sources.tcl
+
+# The bench's strobe_pairs run at the design's channel count, and the same run with one slot of the
+# round left out (+skip_slot=5), which its coverage check must fail. The bench is built as the
+# sign-off bench builds it, with the kit's SRAM models and the design's defines.
+BENCH_TEST_DIR := $(BUILD_DIR)/bench_test
+BENCH_TEST_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL $(SIM4_DEFINES) --Mdir $(BENCH_TEST_DIR)/obj \
+	--top-module malvern_dvc_tb -o bench -j 4 -Itb -Imodel -Irtl
+BENCH_TEST_SOURCES = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	scripts/sim4/sg13g2_slgcp_1.v $(RTL_FILES) model/dvc_model.sv tb/malvern_dvc_tb.sv
+BENCH_TEST_RUN = timeout 600 $(BENCH_TEST_DIR)/obj/bench +test=strobe_pairs +seed=6 +period_ns=9.775
+
+.PHONY: test-strobe-pairs
+test-strobe-pairs:
+	@mkdir -p $(BENCH_TEST_DIR) $(LOGS)
+	$(BENCH_TEST_BUILD) $(BENCH_TEST_SOURCES) > $(LOGS)/bench_test_build.log 2>&1 || { tail -20 $(LOGS)/bench_test_build.log; exit 1; }
+	$(BENCH_TEST_RUN) > $(LOGS)/strobe_pairs.log 2>&1 || { tail -5 $(LOGS)/strobe_pairs.log; exit 1; }
+	@grep -qx 'BENCH PASS' $(LOGS)/strobe_pairs.log && ! grep -q 'BENCH FAIL' $(LOGS)/strobe_pairs.log || \
+		{ echo "strobe_pairs gave no BENCH PASS, or a BENCH FAIL"; exit 1; }
+	@if $(BENCH_TEST_RUN) +skip_slot=5 > $(LOGS)/strobe_pairs_skip.log 2>&1 && ! grep -q 'BENCH FAIL' $(LOGS)/strobe_pairs_skip.log; then \
+		echo "strobe_pairs passed with slot 5 left out"; exit 1; \
+	fi
+	@grep -m 1 'BENCH FAIL' $(LOGS)/strobe_pairs_skip.log
+	@echo "strobe_pairs passed at its channel count and failed with slot 5 left out, as expected"

@@ -20,10 +20,11 @@ read_db $::env(PLANT_DB)
 set block [ord::get_db_block]
 shorten_core $block
 
-# One banned cell in place of a placement buffer
+# One banned cell in place of a placement buffer, of any size: C8 leaves sg13g2_buf_1 out of its
+# repairs, so its database has none of that size
 set swapped ""
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_buf_1" && [string match place* [lindex [split [$inst getName] /] end]]} {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [string match place* [lindex [split [$inst getName] /] end]]} {
         $inst swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
         set swapped [$inst getName]
         break
@@ -31,11 +32,22 @@ foreach inst [$block getInsts] {
 }
 if {$swapped eq ""} { error "no placement buffer to swap" }
 
-# Hold buffers worth about 9% of the cell area, named as repair_timing names them
+# Hold buffers worth about 9% of the standard-cell area with them, named as repair_timing names
+# them. Their count follows from the database's own area: a fixed 6,000 gave 9% on release 1.0 and
+# only 7.24% on C8.
 set buffer [[ord::get_db] findMaster sg13g2_buf_8]
-for {set index 0} {$index < 6000} {incr index} {
+set stdcell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    set stdcell_area [expr {$stdcell_area + [$master getWidth] * double([$master getHeight])}]
+}
+set buffer_area [expr {[$buffer getWidth] * double([$buffer getHeight])}]
+set hold_count [expr {int(ceil(0.09 / 0.91 * $stdcell_area / $buffer_area))}]
+for {set index 0} {$index < $hold_count} {incr index} {
     odb::dbInst_create $block $buffer hold[expr {900000 + $index}]
 }
+puts "$hold_count hold buffers planted"
 
 # epoch_strobe moved to the east edge, irq to the north edge
 proc move_pin {block name edge} {
@@ -123,7 +135,7 @@ proc delay_clock_pin {block iterm count prefix} {
     $iterm connect $feed
 }
 delay_clock_pin $block [$leaf_buffer findITerm A] 16 clock_chain
-set planted "core 10% shorter, $swapped as sg13g2_dlygate4sd3_1, 6000 hold buffers, epoch_strobe east, irq north, u_ctx_code on the port, 16 buffers ahead of [$leaf getName]"
+set planted "core 10% shorter, $swapped as sg13g2_dlygate4sd3_1, $hold_count hold buffers, epoch_strobe east, irq north, u_ctx_code on the port, 16 buffers ahead of [$leaf getName]"
 
 # Six weak buffers ahead of the g_ch[0] clock gate, about 0.5 ns at slow, where the design has a
 # cross-branch target
