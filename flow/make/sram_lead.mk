@@ -22,3 +22,30 @@ $(BUILD_DIR)/lead.odb: $(BUILD_DIR)/lead.inputs
 		{ tail -5 $(LOGS)/lead_extract.log; exit 1; }
 	LEAD_PHASE=eco LEAD_INPUT=eco2 ECO_REROUTE_TRUNKS=1 KIT_CORNERS="$(ECO_CORNERS)" TARGET_SRAM_LEAD_NS='$(TARGET_SRAM_LEAD_NS)' \
 		$(OPENROAD) flow/sram_lead.tcl 2>&1 | tee $(LOGS)/lead.log
+
+# The stage must stop on a macro that leads by less than the window, and on a macro that no stage
+# count brings nearer the window's centre. Each case runs in a folder of its own on the last ECO
+# round's database, with the routed wires extracted once for both, and must stop with its reason
+# before the stage routes anything.
+SRAM_LEAD_TEST_DIR := $(BUILD_DIR)/lead_test
+SRAM_LEAD_TEST_CASES := \
+	"below|below the window: it needs an earlier tap|TARGET_SRAM_LEAD_NS=1.10 1.30" \
+	"no_stage|no stage count brings its lead nearer|SRAM_LEAD_MAX_STAGES=0"
+
+.PHONY: test-sram-lead
+test-sram-lead: $(BUILD_DIR)/eco2.odb
+	@mkdir -p $(LOGS) $(SRAM_LEAD_TEST_DIR)
+	ln -sf $(CURDIR)/$< $(SRAM_LEAD_TEST_DIR)/eco2.odb
+	LEAD_PHASE=extract LEAD_INPUT=eco2 KIT_CORNERS=slow BUILD_DIR=$(SRAM_LEAD_TEST_DIR) \
+		$(OPENROAD) flow/sram_lead.tcl > $(LOGS)/lead_test_extract.log 2>&1
+	@for case in $(SRAM_LEAD_TEST_CASES); do \
+		IFS='|' read -r name reason settings <<< "$$case"; \
+		log=$(LOGS)/lead_test_$$name.log; \
+		if env TARGET_SRAM_LEAD_NS='$(TARGET_SRAM_LEAD_NS)' "$$settings" LEAD_PHASE=eco LEAD_INPUT=eco2 \
+			ECO_REROUTE_TRUNKS=1 KIT_CORNERS="$(ECO_CORNERS)" BUILD_DIR=$(SRAM_LEAD_TEST_DIR) \
+			$(OPENROAD) flow/sram_lead.tcl > $$log 2>&1; then \
+			echo "the SRAM clock lead stage passed the $$name case ($$settings)"; exit 1; \
+		fi; \
+		grep -m 1 -- "$$reason" $$log || { echo "the $$name case failed for another reason, see $$log"; exit 1; }; \
+	done
+	@echo "the SRAM clock lead stage rejected both bad cases, as expected"
