@@ -46,7 +46,7 @@ override FROZEN_CHECKS := check-targets test-check-targets check-spares test-che
 	check-floorplan test-check-floorplan check-sdc
 override RTL_CHECKS := sim4 test-sim4
 SIGNOFF_STEPS := $(addprefix flow-,$(FLOW_STAGES)) flow-picture signoff-record signoff-release \
-	views-c8 check-views-c8 $(FROZEN_CHECKS) $(RTL_CHECKS)
+	views-c8 check-views-c8 $(FROZEN_CHECKS) test-sram-lead $(RTL_CHECKS) test-strobe-pairs
 
 $(addprefix $(BUILD_DIR)/,$(addsuffix .inputs,synth floorplan scan pdn place stitch reset spares cts grt antenna \
 	drt eco eco2 lead finish gds)): | $(C8_KIT_STAMP)

@@ -35,7 +35,7 @@ VIEWS_STEPS := views-frozen check-views-frozen test-check-views views-eco check-
 
 # The long steps first, so that make starts them ahead of the short checks
 SIGNOFF_STEPS ?= $(addprefix flow-,$(FLOW_STAGES)) flow-picture kit-eco signoff-frozen-record signoff-eco-record \
-	signoff-frozen-release signoff-eco-release $(VIEWS_STEPS) $(FROZEN_CHECKS) $(ECO_CHECKS) $(RTL_CHECKS)
+	signoff-frozen-release signoff-eco-release $(VIEWS_STEPS) $(FROZEN_CHECKS) $(ECO_CHECKS) $(RTL_CHECKS) test-strobe-pairs
 
 .PHONY: signoff signoff-steps stage-times test-signoff-steps
 

@@ -18,3 +18,8 @@ $(call step_ok,views-c8): $(FLOW_DONE)
 $(call step_ok,check-views-c8): $(call step_ok,views-c8)
 	$(call step,check-views-c8,$(CHECK_GB)) $(MAKE) -j1 -k check-views-liberty check-views-lef $(call views_vars,c8)
 	@touch $@
+
+# The bench's strobe_pairs run with its bad input (both designs), and the SRAM clock lead stage's own
+# test (a derivative that runs the stage); the lead test extracts the routed design, as a flow stage does
+$(eval $(call check_step,test-strobe-pairs,,$(CHECK_GB)))
+$(eval $(call check_step,test-sram-lead,$(FLOW_DONE),$(FLOW_STAGE_GB)))
