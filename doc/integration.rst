@@ -509,6 +509,221 @@ and 115 LEF pins equal.
 The SDC files give the clocks and port budgets as numbers and source no file
 of the sign-off installation.
 
+Eight-channel derivative (C8)
+-----------------------------
+
+C8 is release 1.0's RTL at 8 channels (``DVC_NUM_CHANNELS`` = 8), built on
+the kit as its update left it by ``make VARIANT=c8`` into
+``build/c8/flow`` and signed off with ``signoff/malvern_dvc_c8.toml``. It has
+release 1.0's ports, clocks, modes, port budgets, resets, scan interface and
+SRAM tie-offs, so the sections above hold for it except where this section
+gives its own figures. Unless a figure names another source, it comes from
+run r15 (``runs/r15_c8_closure.rst``): run r14's routed database with the
+SRAM clock lead stage after its ECO rounds, and the record run of
+``signoff run`` on it.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 4367.04 x 1096.20 um (4,787,149 um2) and the core 4357.44 x
+1088.64 um, again 4.80 um inside the die on the short edges and 3.78 um on
+the long ones. The pins keep their edges, order, layer and shape: the 10
+north pins lie between x = 2175.36 and 2211.84 um in the gap between the
+``u_ctx_carrier`` and ``u_ctx_power`` macros, and the 103 south pins between
+x = 2526.72 and 2722.56 um. The tables are generated from run r15's routed
+database by ``make VARIANT=c8 integration-pins``.
+
+.. include:: integration_pins_c8.rst
+
+Routing over the block is as for release 1.0: signals on Metal1 to Metal5,
+supply straps and fill on TopMetal1, nothing on TopMetal2. The sign-off
+routing check of run r15's record run passes (6 of 6 items).
+
+Supply
+~~~~~~
+
+``VDD`` has 43 TopMetal1 straps every 100 um from x = 74.8 um, ``VSS`` 44
+from x = 24.8 um, and a short ``VSS`` piece at x = 2185.70 um in the north
+pin gap is a pin too. With the chip's TopMetal2 straps assumed as for release
+1.0 (one a rail every 100 um), the block is fed at 473 ``VDD`` and 441
+``VSS`` crossings (``signoff/malvern_dvc_c8.sources.toml``). The sign-off
+``power`` check of the record run gives 133.9 mW at the typical corner for
+the functional workload, and its ``ir`` check passes:
+
+.. list-table:: Static IR drop, run r15 record run
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop (mV)
+     - Worst drop (% of 1.2 V)
+     - Average drop (mV)
+     - Limit
+   * - ``VDD``
+     - 4.03
+     - 0.34
+     - 0.32
+     - 3%
+   * - ``VSS``
+     - 2.28
+     - 0.19
+     - 0.31
+     - 3%
+
+The routed database holds 51,139 ``sg13g2_decap_8``, 1.815 nF at the typical
+corner (35.5 fF each). At 133.9 mW the block takes 1.091 nC from the
+supply in a core cycle. The charge-sharing estimate of the specification's
+power grid section was made for release 1.0 and has not been made again for
+C8; only static drop was analysed.
+
+Clocks
+~~~~~~
+
+The clock pins keep their periods, modes and uncertainties. Each still drives
+the inputs of two ``sg13g2_buf_8`` and nothing else. The loads and arrivals
+below were measured by ``make VARIANT=c8 integration-clocks`` on run r15's
+routed database with the record run's extraction of each corner, one corner a
+session, nominal (OCV derates off).
+
+.. list-table:: Load on the clock pins, run r15 (fF)
+   :header-rows: 1
+
+   * - Pin
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``
+     - 136.3 (wire 119.9)
+     - 124.5 (wire 107.1)
+     - 113.0 (wire 94.2)
+   * - ``apb_clk``
+     - 72.4 (wire 56.0)
+     - 67.4 (wire 50.0)
+     - 62.8 (wire 44.0)
+
+.. list-table:: Clock arrival at the block's registers, run r15 (ns)
+   :header-rows: 1
+
+   * - Clock, corner
+     - Registers
+     - Earliest
+     - Mean
+     - Latest
+   * - ``core_clk``, slow
+     - 16,802
+     - 2.072
+     - 2.354
+     - 2.552
+   * - ``core_clk``, typical
+     - 16,802
+     - 1.281
+     - 1.457
+     - 1.602
+   * - ``core_clk``, fast
+     - 16,802
+     - 0.835
+     - 0.945
+     - 1.057
+   * - ``apb_clk``, slow
+     - 108
+     - 0.736
+     - 0.752
+     - 0.768
+   * - ``apb_clk``, typical
+     - 108
+     - 0.457
+     - 0.467
+     - 0.479
+   * - ``apb_clk``, fast
+     - 108
+     - 0.296
+     - 0.302
+     - 0.311
+
+The falling-edge retiming flop of chain 4 sees the falling edge of
+``core_clk`` 2.322, 1.444 and 0.951 ns late at slow, typical and fast. The SRAM clock pins
+are tapped from earlier points of the tree as in release 1.0;
+``u_deskew_a``'s pins have two more ``sg13g2_buf_2`` stages from the SRAM
+clock lead stage (specification, C8 clock tree).
+
+.. list-table:: Clock arrival at the SRAM clock pins, run r15 (ns)
+   :header-rows: 1
+
+   * - Macro, pins
+     - Clock edge
+     - Slow
+     - Typical
+     - Fast
+   * - ``u_deskew_a``, A_CLK and B_CLK
+     - ``core_clk`` rising
+     - 1.219 to 1.220
+     - 0.775
+     - 0.524
+   * - ``u_deskew_b``, A_CLK and B_CLK
+     - ``core_clk`` rising
+     - 1.225
+     - 0.752
+     - 0.487
+   * - ``u_loop/u_ctx_carrier``, A_CLK
+     - ``core_clk`` rising
+     - 1.245
+     - 0.770
+     - 0.501
+   * - ``u_loop/u_ctx_code``, A_CLK
+     - ``core_clk`` rising
+     - 1.231
+     - 0.754
+     - 0.487
+   * - ``u_loop/u_ctx_power``, A_CLK
+     - ``core_clk`` rising
+     - 1.173
+     - 0.723
+     - 0.467
+   * - ``u_measure``, A_CLK
+     - ``core_clk`` rising
+     - 1.203
+     - 0.744
+     - 0.484
+   * - ``u_measure``, B_CLK
+     - ``apb_clk`` falling
+     - 0.655
+     - 0.409
+     - 0.267
+
+The port budgets count from the mean arrivals above, as for release 1.0. In
+the record run's ``clocks`` check the ``core_clk`` port register furthest
+from the mean sees the clock 0.084 ns early at slow (``u_loop/_13239_``), and
+the ``apb_clk`` one 0.017 ns late (limits 0.5 and 0.6 ns in ``func``). Its
+``slack`` check passes in both modes at all three corners (39 of 39 items);
+the tightest output paths are ``scan_out[0]`` for setup (3.342 ns in
+``func`` at slow) and ``irq`` for hold (0.206 ns at fast).
+
+Spare cells
+~~~~~~~~~~~
+
+C8 carries 134 groups of ten spare cells (1,340 cells, 1.055% of the
+standard-cell instances), at least 10 in every channel column and 21 in the
+hub; no register lies more than 201.9 um from a group (``make VARIANT=c8
+check-spares`` on run r15's database). Each group holds two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_2``, one
+``sg13g2_mux2_1``, one ``sg13g2_a21o_1``, one ``sg13g2_buf_4`` and one
+``sg13g2_sdfrbpq_1``, with one ``sg13g2_tielo`` on every input and one
+``sg13g2_tiehi`` on the flop's reset. Names start with ``spare_gNNN_``, the tie
+nets are ``spare_gNNN_lo`` and ``spare_gNNN_hi``, and the block property
+``spare_groups`` holds the count. The combinational spares are
+``dont_touch``, which a metal-only fix must clear before connecting one
+(ODB-0369). The spares are in no scan chain. The specification's spare cell
+section gives the plan and the check.
+
+Views
+~~~~~
+
+``make VARIANT=c8 views-set`` builds the same views as for release 1.0 into
+``build/views/c8``, from run r15's ``final.odb`` and ``final.gds`` with
+sign-off's extraction on the updated rules. Their checks (``make VARIANT=c8
+check-views-liberty check-views-lef``) pass: every Liberty figure lies within
+0.7 ps of flat timing at slow, typical and fast (limit 10 ps), and the LEF's
+115 pins equal the database's.
+
 Open items
 ----------
 
@@ -523,5 +738,10 @@ Open items
 * Capture (``scan_en`` 0 with ``test_mode`` 1) has no timing mode of its own.
   The functional mode times the same paths with the reset synchronizers in
   place.
+* C8: ``make signoff VARIANT=c8`` has not been run from a clean checkout;
+  run r15's database comes from run r14's stages with the SRAM clock lead
+  stage added, and its sign-off runs were started one by one. The assumed
+  TopMetal2 straps and the charge-sharing estimate above apply to it as well;
+  the estimate was not made again for C8.
 * The kit's extra DRC rule sets have not been run on run r11, since a
   release of this size runs only the main deck. They pass on run r10.

@@ -185,6 +185,18 @@ Malvern-DVC runs
      - 126,956 standard cells at the spare check
      - 0
      - 1.17%
+   * - r15
+     - 84f02f9 (C8, r14's database with the SRAM clock lead stage)
+     - signed off: record run SIGNOFF PASS, own checks, views
+     - +0.859 (sign-off, func, slow)
+     - 0
+     - +0.065 (sign-off, func, fast)
+     - 0
+     - 0 (sign-off ``drc``, main deck and extra rule sets)
+     - 2.166 (sign-off)
+     - 126,958 standard cells at the spare check
+     - 0
+     - 1.17%
 
 Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
 hold at the fast corner; from r05 on the figures are the sign-off command's,

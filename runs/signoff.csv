@@ -16,6 +16,23 @@ malvern_dvc,setup_slack_ns,0.642924
 malvern_dvc,synth_cells,89644
 malvern_dvc,timed_endpoints,79860
 malvern_dvc,wire_length_um,6.03027e+06
+malvern_dvc_c8,bench_combine_latency_cycles,6
+malvern_dvc_c8,bench_cycles,30549
+malvern_dvc_c8,bench_sample_latency_cycles,20
+malvern_dvc_c8,bench_update_interval_cycles,32
+malvern_dvc_c8,cell_area_um2,2.16567e+06
+malvern_dvc_c8,core_area_um2,4.74368e+06
+malvern_dvc_c8,die_area_um2,4.78715e+06
+malvern_dvc_c8,excepted_endpoints,33904
+malvern_dvc_c8,exceptions,13
+malvern_dvc_c8,hold_slack_ns,0.065039
+malvern_dvc_c8,max_delays_ns,49.775
+malvern_dvc_c8,period_ns,9.775
+malvern_dvc_c8,power_mw,133.92
+malvern_dvc_c8,setup_slack_ns,0.85856
+malvern_dvc_c8,synth_cells,112394
+malvern_dvc_c8,timed_endpoints,101975
+malvern_dvc_c8,wire_length_um,7.43268e+06
 malvern_dvc_eco,bench_combine_latency_cycles,6
 malvern_dvc_eco,bench_cycles,30064
 malvern_dvc_eco,bench_sample_latency_cycles,20

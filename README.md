@@ -57,54 +57,61 @@ which r12 and r13 reproduced. Run r12 (`runs/r12_clean_signoff.rst`) was the
 first try, which the OOM killer stopped and which set the budgets. The
 repository carries no tags, so releases are named by commit.
 
-## Release 1.1: Malvern-DVC C8 (in progress, not signed off)
+## Release 1.1: Malvern-DVC C8, signed off
 
 C8 is the same RTL at 8 channels, built with `make VARIANT=c8` into
 `build/c8/flow` on the kit as its update left it, with a reset tree, spare
-cells and balanced clock branches (specification, section on the
-eight-channel derivative). Its design description is `design_c8.json` and its
-sign-off configuration `signoff/malvern_dvc_c8.toml`. Run r14
-(`runs/r14_c8_first_pass.rst`, stages of commits a386f42 to a0187a1) is its
-first full pass, which fixed the outline. No sign-off record or release run
-of C8 has been made yet, so release 1.1 is not declared.
+cells, balanced clock branches and an SRAM clock lead stage after its ECO
+rounds (specification, section on the eight-channel derivative). Its design
+description is `design_c8.json` and its sign-off configuration
+`signoff/malvern_dvc_c8.toml`. Run r14 (`runs/r14_c8_first_pass.rst`) was its
+first full pass, which fixed the outline; run r15
+(`runs/r15_c8_closure.rst`) added the SRAM clock lead stage on r14's routed
+database (commit 84f02f9) and signed it off: the record run with the kit's
+extra DRC rule sets gave SIGNOFF PASS (29 passed) and the release run
+gave SIGNOFF PASS (30 passed), its figures equal to the record's. Release 1.1 is the flow of commit 4a2eeaa with run r15's
+database; the commits after 4a2eeaa add only records and documents. The
+integration notes have a section for C8.
 
-![C8 finished layout, run r14: channels in blue shades, loop processor red, hub orange, measurement violet, APB black, macros grey](runs/r14_c8_final.png)
+![C8 finished layout, run r15: channels in blue shades, loop processor red, hub orange, measurement violet, APB black, macros grey](runs/r15_c8_final.png)
 
-| Target | Specification (C8) | C8, run r14 | Source |
+| Target | Specification (C8) | C8, run r15 | Source |
 |---|---|---|---|
-| Clock | 102.3 MHz, slow corner, 5% OCV, updated rules | setup +0.860 ns worst (func, slow); all 39 slack items pass in func and shift at three corners | sign-off `slack`, subset run |
-| Hold | met at every corner, without delay cells | +0.248, +0.136, +0.066 ns (slow, typ, fast); no delay cell | sign-off `slack`, subset run; `check-targets` banned cells |
-| Size | about 103,000 cells (locked ceiling 206,000) | 103,150 logic cells (112,460 synthesized) | sign-off `size`, subset run |
-| Outline | die_area_um2 4,786,400 to 4,787,900 (fixed at r14) | 4,787,149 (die 4367.04 x 1096.20 um) | floorplan; sign-off `goals` |
+| Clock | 102.3 MHz, slow corner, 5% OCV, updated rules | setup +0.859 ns worst (func, slow); all 39 slack items pass in func and shift at three corners | sign-off `slack`, r15 record run |
+| Hold | met at every corner, without delay cells | +0.246, +0.135, +0.065 ns (slow, typ, fast); no delay cell | sign-off `slack`; `check-targets` banned cells |
+| Update interval, sample and combining latency | at most 32, 24 and 7 cycles | 32, 20, 6 | sign-off `goals` |
+| Size | about 103,000 cells (locked figure 206,000; the size check allows 1.5 times it) | 103,150 logic cells (112,394 synthesized) | sign-off `size` |
+| Outline | die_area_um2 4,786,400 to 4,787,900 (fixed at r14) | 4,787,149 (die 4367.04 x 1096.20 um) | sign-off `goals` |
 | Starting utilization, aspect | 52%, 4:1 | 52.00%, core 4357.4 x 1088.6 um (4.003:1) | `make VARIANT=c8 check-targets`, `check-floorplan` |
 | Banned cells | 0 against the update's list | 0 | `make VARIANT=c8 check-targets` |
 | Hold buffers | under 8% of cell area | 2,803 buffers, 1.17% | `make VARIANT=c8 check-targets` |
 | Pin edges | as release 1.0 | 10 north, 103 south | `make VARIANT=c8 check-targets` |
-| Clock insertion and spread | `core_clk` at most 2.6 ns and 0.48 ns (free), 0.25 ns (a channel); `apb_clk` 2.0 and 0.20 ns | `core_clk` 2.419 ns and 0.440 ns, channels 0.177 to 0.247 ns; `apb_clk` 0.744 and 0.029 ns | `make VARIANT=c8 check-targets` |
-| Gated branch against free registers | within 0.15 ns by mean | 0.019 to 0.113 ns | `make VARIANT=c8 check-targets` |
+| Clock insertion and spread | `core_clk` at most 2.6 ns and 0.48 ns (free), 0.25 ns (a channel); `apb_clk` 2.0 and 0.20 ns | `core_clk` 2.425 ns and 0.440 ns, channels 0.177 to 0.247 ns; `apb_clk` 0.744 and 0.029 ns | `make VARIANT=c8 check-targets` |
+| Gated branch against free registers | within 0.15 ns by mean | 0.020 to 0.113 ns | `make VARIANT=c8 check-targets` |
 | Launch to capture, hub into a channel | at most 0.48 ns | 0.255 to 0.375 ns | `make VARIANT=c8 check-targets` |
-| SRAM clock lead | 1.00 to 1.30 ns at slow | **miss**: `u_deskew_a` 1.336 ns; the other five 1.046 to 1.149 ns | `make VARIANT=c8 check-targets` |
-| Spare cells | about 1%, every column and the hub, at most 250 um away | 134 groups, 1,340 spares (1.055%), 10 to 21 groups a column, farthest register 201.9 um | `make VARIANT=c8 check-spares` |
+| SRAM clock lead | 1.00 to 1.30 ns at slow | 1.046 to 1.150 ns, all six macros (`u_deskew_a` 1.096 ns after the lead stage, 1.336 ns in r14) | `make VARIANT=c8 check-targets` |
+| Spare cells | about 1%, every column and the hub, at most 250 um away | 134 groups, 1,340 spares (1.055%), farthest register 201.9 um | `make VARIANT=c8 check-spares` |
 | Scan | 8 chains, shift at 25 MHz | 8 chains of 2,113 to 2,114 cycles; the routed netlist shifts with `apb_clk` 0, 6 and 15 ns late | `make VARIANT=c8 scan-sim-routed` |
-| Routing | no open, short or rule marker | router 0 violations, 0 antenna violations | flow; sign-off `routing`, `drc`, `lvs` not run yet |
-| Electrical limits | Liberty's slew, capacitance and fanout limits | every item passes at every corner | sign-off `electrical`, subset run |
-| Static IR drop | at most 3%, fed at the assumed TopMetal2 crossings (473 VDD, 441 VSS points) | 0.335% (4.0 mV) worst rail | sign-off `ir`, subset run |
-| Power | workload at typical | 133.9 mW | sign-off `power`, subset run |
-| Clock checks | sign-off's clock items | 16 of 16 pass | sign-off `clocks`, subset run |
-| Hand-off views | Liberty within 10 ps of flat timing; LEF pins equal the database's | every figure within 10 ps at each corner; 115 pins equal | `make VARIANT=c8 views-set`, `check-views-liberty`, `check-views-lef` |
-| Bench, coverage, mutants | as release 1.0, at 8 channels | 12 of 12 runs pass; 99.44% lines, 98.97% branches; 27 of 30 and 19 of 20 mutants caught | `make VARIANT=c8 signoff-function` (in CI) |
-| Four-state simulation | at 8 channels | pass | `make VARIANT=c8 sim4` |
+| Routing, LVS | no open, short or rule marker; layout equals the netlist | pass (0 opens in 124,739 nets; 383,557 instances compared) | sign-off `routing`, `lvs` |
+| DRC | the kit's decks | the main deck and the extra rule sets find nothing (862 rules) | sign-off `drc`, r15 record run |
+| Electrical limits | Liberty's slew, capacitance and fanout limits | every item passes at every corner | sign-off `electrical` |
+| Static IR drop | at most 3%, fed at the assumed TopMetal2 crossings (473 VDD, 441 VSS points) | VDD 0.335% (4.02 mV), VSS 0.190% (2.28 mV) | sign-off `ir` |
+| Power | workload at typical | 133.9 mW | sign-off `power` |
+| Equivalence, gate-level simulation | routed netlist equals the synthesized one; every run on both netlists | 16,910 registers and 35 outputs proved; 24 of 24 | sign-off `equiv`, `gatesim` |
+| Hand-off views | Liberty within 10 ps of flat timing; LEF pins equal the database's | within 0.7 ps at every corner; 115 pins equal | `make VARIANT=c8 views-set`, `check-views-liberty`, `check-views-lef` |
+| Bench, coverage, mutants | as release 1.0, at 8 channels | 16 of 16; 99.44% lines, 98.97% branches; 27 of 30 and 19 of 20 mutants caught | sign-off `bench`, `coverage`, `mutants` |
+| Four-state simulation | at 8 channels | pass (run r14; RTL unchanged since) | `make VARIANT=c8 sim4` |
 
-The figures of r14 come from the working tree of commit 07ae4ac on the
-routed database of r14. The sign-off figures are from one subset run,
-`signoff run signoff/malvern_dvc_c8.toml --only
-parasitics,slack,clocks,electrical,ir,power,goals,size`: its seven checks
-passed, and `goals` stopped with an error because its figures (the bench's
-and the die area) come from checks that the subset left out, so the run's
-verdict is SIGNOFF FAIL and it signs nothing off. DRC, LVS, routing,
-antenna, gate-level simulation, equivalence and the rest have not been run
-on C8, nor have the record and release runs, the integration notes for C8
-and `make signoff VARIANT=c8` from a clean checkout.
+The sign-off figures come from r15's record run, `signoff run
+signoff/malvern_dvc_c8.toml --record` (6,783 s, peak 34.7 GB, alone on the
+machine), on the database that the flow of 84f02f9 built; the own checks were
+run on it from the working trees of 84f02f9 to 4a2eeaa. The release run, `--release` on the
+same database (2,069 s, peak 26.9 GB), gave SIGNOFF PASS with 30 checks
+passed and every recorded figure equal.
+CI passed on a fresh clone of 4a2eeaa ("5 passed, 0 failed"). Not run:
+`make signoff VARIANT=c8` from a clean checkout (the stages before the lead
+stage are run r14's, built stage by stage), and the four-state simulation and
+`test-reset-tree` were last run in r14, whose inputs have not changed.
 
 ## RTL freeze
 
@@ -163,24 +170,39 @@ Closed:
 - Planted faults for every own check, the routed netlists' scan shift, the
   hand-off views of both databases and the integration notes
   (`doc/integration.rst`).
+- C8's SRAM clock lead: a stage after the ECO rounds (`flow/sram_lead.tcl`)
+  gives a macro above the window buffer stages by the placement estimate's
+  change, checks the routed result and stops on a lead outside the window
+  (`make VARIANT=c8 test-sram-lead` shows it stopping on two bad inputs).
+  It moved `u_deskew_a` from 1.336 to 1.096 ns in r15.
+- `strobe_pairs`' bad input is a make target, `make test-strobe-pairs`, which
+  must see the run pass and fail with slot 5 left out; it did at 6 and 8
+  channels, and it is a step of both `make signoff` graphs.
+- `test-check-targets` on C8's own database: its planted-fault script assumed
+  an `sg13g2_buf_1` and a fixed hold-buffer count, which failed on C8, and
+  now follows the database (r15).
 
 Open:
 
-- Release 1.1 (C8, issue 15) is not finished. Done: the derivative's design
-  description and configuration, the plan and its review (K1 to K4, C1 to
-  C4 in the design review), the reset tree and spare-cell stages, the branch
-  balancing, per-design clock targets with the cross-branch and
-  launch-to-capture items, strobe pairs over every slot of the round, and the
-  first full pass r14. Open: `u_deskew_a`'s SRAM clock lead of 1.336 ns over
-  the 1.30 ns ceiling on r14's routed database (1.172 ns at the clock tree on
-  the estimate); the record and release runs; the C8 section of the integration notes; `make signoff VARIANT=c8` from a
-  clean checkout; and a rebuild of release 1.0 with its record runs, which is
-  owed once C8's changes are final (the stage inputs of release 1.0 were
-  compared with e21fbca's and are unchanged, which is not a rebuild). At 8
-  channels one more control mutant survives (`g_ch[6].reset_clocking` held
-  at 1, which keeps that channel's clock gate open), so 19 of 20 are caught.
-  The bad input of `strobe_pairs` (`+skip_slot=5`, which must fail) was run
-  once by hand, and no make target repeats it.
+- Release 1.1 (C8): `make signoff VARIANT=c8` has not been run from a clean
+  checkout. Its graph holds every step that r14 and r15 ran one by one (the
+  flow with the lead stage, both sign-off runs, views and own checks), but
+  the flow and its sign-off runs together take longer than one working
+  session here (r14's stages about 3 h, r15's record run 1 h 53 min).
+- Release 1.0 has not been rebuilt since r13 (e21fbca). No stage input of it
+  changed: the file hashes and settings of its 14 stages' `.inputs` files
+  match a clean build of e21fbca, compared in r14 and again in r15. Its
+  `make signoff` graph gained one step, `test-strobe-pairs`, which passes on
+  its own at 6 channels; the graph as a whole was not run again.
+- At 8 channels one more control mutant survives (`g_ch[6].reset_clocking`
+  held at 1, which keeps that channel's clock gate open), so 19 of 20 are
+  caught.
+- The C8 balancing step's wire factors (0.2 and 0.4) were fitted on release
+  1.0's tree; on C8 the routed branches came within 0.113 ns of the free
+  mean against the step's 0.08 ns aim (the target is 0.15 ns).
+- `cts_balance.tcl`, `reset_tree.tcl` and `sram_lead.tcl` read the SDC and
+  check its warnings with the same ten lines as the release 1.0 stages; a
+  shared file would change release 1.0's stage inputs and force its rebuild.
 - In `make signoff` the frozen record run waits on the kit update ECO only to
   fix the order (the two do not fit in memory together), so a failed kit
   update ECO leaves the frozen database's sign-off runs unrun; `make signoff`
@@ -247,7 +269,8 @@ and checks that the rest is present.
 | `make picture` | the layout picture of the placed database (`build/flow/final.png` for the finished one) |
 | `make signoff-function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ir-sources` | the IR check's feed points where the chip's assumed TopMetal2 straps cross ours (`signoff/malvern_dvc.sources.toml`) |
-| `make VARIANT=c8 TARGET` | the same targets for the derivative C8 in `build/c8/`: `gds` (with the `reset` and `spares` stages before the clock tree), `check-targets`, `check-spares`, `test-check-spares`, `test-reset-tree`, `scan-sim-routed`, `signoff-function`, `ir-sources` (`signoff/malvern_dvc_c8.sources.toml`), and `signoff` for its flow, record and release runs, views and own checks in one graph |
+| `make VARIANT=c8 TARGET` | the same targets for the derivative C8 in `build/c8/`: `gds` (with the `reset` and `spares` stages before the clock tree and the `lead` stage after the ECO rounds), `check-targets`, `check-spares`, `test-check-spares`, `test-reset-tree`, `test-sram-lead`, `scan-sim-routed`, `views-set`, `integration-pins`, `integration-clocks` (into `doc/integration_pins_c8.rst` and `build/c8/integration`), `signoff-function`, `ir-sources` (`signoff/malvern_dvc_c8.sources.toml`), and `signoff` for its flow, record and release runs, views and own checks in one graph |
+| `make test-strobe-pairs` | the bench's `strobe_pairs` run built with Verilator, which must pass, and again with slot 5 left out, which must fail |
 | `make strip-report STRIP_STAGE=place` | worst setup slack of the buses that cross the strip, by class and channel, on a stage's database |
 
 A stage reruns only when the content of its inputs changes. `build/` may be a
