@@ -42,7 +42,7 @@ and once by ``make check-targets`` through the new dependency of
 Own checks on the routed database
 ---------------------------------
 
-Run from the working tree of 84f02f9 to 8155257 (``make VARIANT=c8
+Run from the working trees of 84f02f9 to 99746ea (``make VARIANT=c8
 TARGET``), each on r15's ``final.odb`` or, for the stage's own test, on r14's
 ``eco2.odb``:
 
@@ -68,6 +68,10 @@ TARGET``), each on r15's ``final.odb`` or, for the stage's own test, on r14's
      - both modes read with 0 warnings and 0 ``check_setup`` problems
    * - ``test-sram-lead``
      - both bad cases stopped with their reasons, before routing
+   * - ``test-reset-tree``, ``test-check-floorplan``
+     - every bad case rejected (on r14's stitched and floorplan databases)
+   * - ``sim4``, ``test-sim4``, ``scan-sim``
+     - pass at 8 channels; the bad RTL and both faulty netlists rejected
    * - ``test-strobe-pairs``
      - ``strobe_pairs`` passes at 8 channels and fails with slot 5 left out;
        the same at 6 channels

@@ -100,7 +100,7 @@ integration notes have a section for C8.
 | Equivalence, gate-level simulation | routed netlist equals the synthesized one; every run on both netlists | 16,910 registers and 35 outputs proved; 24 of 24 | sign-off `equiv`, `gatesim` |
 | Hand-off views | Liberty within 10 ps of flat timing; LEF pins equal the database's | within 0.7 ps at every corner; 115 pins equal | `make VARIANT=c8 views-set`, `check-views-liberty`, `check-views-lef` |
 | Bench, coverage, mutants | as release 1.0, at 8 channels | 16 of 16; 99.44% lines, 98.97% branches; 27 of 30 and 19 of 20 mutants caught | sign-off `bench`, `coverage`, `mutants` |
-| Four-state simulation | at 8 channels | pass (run r14; RTL unchanged since) | `make VARIANT=c8 sim4` |
+| Four-state simulation | at 8 channels | pass, and its bad RTL fails (r15) | `make VARIANT=c8 sim4` |
 
 The sign-off figures come from r15's record run, `signoff run
 signoff/malvern_dvc_c8.toml --record` (6,783 s, peak 34.7 GB, alone on the
@@ -108,10 +108,9 @@ machine), on the database that the flow of 84f02f9 built; the own checks were
 run on it from the working trees of 84f02f9 to 4a2eeaa. The release run, `--release` on the
 same database (2,069 s, peak 26.9 GB), gave SIGNOFF PASS with 30 checks
 passed and every recorded figure equal.
-CI passed on a fresh clone of 4a2eeaa ("5 passed, 0 failed"). Not run:
+CI passed on fresh clones of 4a2eeaa and 99746ea ("5 passed, 0 failed"). Not run:
 `make signoff VARIANT=c8` from a clean checkout (the stages before the lead
-stage are run r14's, built stage by stage), and the four-state simulation and
-`test-reset-tree` were last run in r14, whose inputs have not changed.
+stage are run r14's, built stage by stage).
 
 ## RTL freeze
 
@@ -201,8 +200,11 @@ Open:
   1.0's tree; on C8 the routed branches came within 0.113 ns of the free
   mean against the step's 0.08 ns aim (the target is 0.15 ns).
 - `cts_balance.tcl`, `reset_tree.tcl` and `sram_lead.tcl` read the SDC and
-  check its warnings with the same ten lines as the release 1.0 stages; a
-  shared file would change release 1.0's stage inputs and force its rebuild.
+  check its warnings with the same ten lines as the release 1.0 stages, and
+  `sram_lead.tcl` repeats `eco.tcl`'s legalisation with the other cells
+  locked and its detailed-route and antenna rounds (the `duplicates` tool
+  lists these pairs). A shared file would change release 1.0's stage inputs
+  and force its rebuild.
 - In `make signoff` the frozen record run waits on the kit update ECO only to
   fix the order (the two do not fit in memory together), so a failed kit
   update ECO leaves the frozen database's sign-off runs unrun; `make signoff`
