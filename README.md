@@ -203,8 +203,12 @@ Open:
   check its warnings with the same ten lines as the release 1.0 stages, and
   `sram_lead.tcl` repeats `eco.tcl`'s legalisation with the other cells
   locked and its detailed-route and antenna rounds (the `duplicates` tool
-  lists these pairs). A shared file would change release 1.0's stage inputs
-  and force its rebuild.
+  lists these pairs), and `flow/sram_leads.tcl` finds a macro's registers
+  in the same way as `cts.tcl`'s tap choice. A shared file would change
+  release 1.0's stage inputs and force its rebuild.
+- The SRAM clock lead stage records setup and hold on its new wires
+  (+1.063 ns and +0.062 ns in r15, flow extraction) but does not stop on a
+  negative figure; sign-off's `slack` check is what judges them.
 - In `make signoff` the frozen record run waits on the kit update ECO only to
   fix the order (the two do not fit in memory together), so a failed kit
   update ECO leaves the frozen database's sign-off runs unrun; `make signoff`
