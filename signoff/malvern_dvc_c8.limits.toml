@@ -83,3 +83,10 @@ max = 24
 [[goal]]
 figure = "bench_combine_latency_cycles"
 max = 7
+
+# outline fixed at C8's first full pass: 52% starting utilization in a 4:1 core,
+# die 4367.04 x 1096.20 um
+[[goal]]
+figure = "die_area_um2"
+min = 4786400
+max = 4787900
