@@ -75,9 +75,16 @@ TARGET_SRAM_LEAD_NS := 1.00 1.30
 # it (four on the worst hub-to-channel path of run r10, eight on the reset into g_ch[5])
 override DONT_USE_CELLS := $(DONT_USE_CELLS) sg13g2_buf_1
 
-# A sign-off run of release 1.0 peaked at 29.4 GB for 102,080 instances (run r13); C8 has about a
-# third more, so its runs go one at a time with nothing beside them
+# Memory budgets from measured peaks with about a tenth of room. Run r15's record run peaked at
+# 34,693 MiB and its release run at 26,869 MiB (runs/r15_steps.tsv). C8's flow stages were not
+# measured whole: the detailed router's own peak reached 11.8 GB in the first ECO round of r15's
+# build, and release 1.0's first ECO round measured 10.4 GB whole for a router peak of 10.3 GB (r13).
+# Views and the SRAM lead test scale from release 1.0's 7.7 GB and the lead stage's router peak.
 override SIGNOFF_RUN_GB := 38
+override SIGNOFF_RELEASE_GB := 30
+override FLOW_STAGE_GB := 16
+override VIEWS_GB := 12
+LEAD_TEST_GB := 16
 
 # Its sign-off configuration names the update's extraction rules, so every run needs them made
 signoff-function signoff-early: kit-update

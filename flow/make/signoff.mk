@@ -13,14 +13,26 @@ SIGNOFF_ECO_CONFIG := signoff/malvern_dvc_eco.toml
 SIGNOFF_ECO := build/signoff/eco
 export STEP_MEMORY_GB
 
-# Arguments: step name, memory budget in GB, 'verdict' for a sign-off run
+# Each invocation of make signoff is a session of its own in the step table. A step that passed in an
+# earlier session is done while nothing it read has changed (scripts/run_step.sh), so the graph can
+# resume in a later session, and a change reruns only the steps that read it.
+export STEP_SESSION ?= $(shell date -u +%Y-%m-%dT%H:%MZ)
+export STEP_COMMIT ?= $(shell git rev-parse --short=7 HEAD 2> /dev/null || echo none)$(shell \
+	git status --porcelain --untracked-files=no 2> /dev/null | grep -q . && echo -modified)
+
+# Arguments: step name, memory budget in GB, 'verdict' for a sign-off run, and what decides whether
+# it must run: 'traced' (with a dry run of its make target as the recipe) or a flow build folder
 step = scripts/run_step.sh --name $(1) --budget-gb $(2) $(if $(3),--verdict) --table $(STEP_TABLE) \
-	--log $(STEPS_DIR)/$(1).log --
+	--log $(STEPS_DIR)/$(1).log --inputs $(or $(4),traced) $(if $(5),--recipe-cmd '$(MAKE) -n -s --no-print-directory $(5)') --
 step_ok = $(STEPS_DIR)/$(1).ok
+
+# A step that is one make target: name, budget, the target with its variables
+make_step = $(call step,$(1),$(2),,,$(3)) $(MAKE) $(3)
 
 # Memory budgets in GB, each the step's peak resident size in run r12 with room
 # (runs/r12_clean_signoff.rst). A sign-off run peaked at 28.8 GB, so the four run one at a time.
 SIGNOFF_RUN_GB := 32
+SIGNOFF_RELEASE_GB := 32
 FLOW_STAGE_GB := 12
 KIT_ECO_GB := 14
 VIEWS_GB := 8
@@ -42,14 +54,18 @@ SIGNOFF_STEPS ?= $(addprefix flow-,$(FLOW_STAGES)) flow-picture kit-eco signoff-
 # The table lists every step that ran. A step that failed, or that never ran because an earlier one
 # failed, fails make signoff.
 signoff:
-	@rm -rf $(STEPS_DIR) && mkdir -p $(STEPS_DIR)
-	@printf 'step\tbudget_gb\tpeak_mib\twall_s\twaited_s\texit\tverdict\tresult\n' > $(STEP_TABLE)
+	@mkdir -p $(STEPS_DIR) && rm -rf $(STEPS_DIR)/running $(STEPS_DIR)/*.ok
+	@printf 'step\tbudget_gb\tpeak_mib\twall_s\twaited_s\texit\tverdict\tresult\tsession\tcommit\tthis_run\n' > $(STEP_TABLE)
+	@echo "make signoff: session $(STEP_SESSION) at $(STEP_COMMIT)"
 	@status=0; $(MAKE) -k -j $(SIGNOFF_JOBS) signoff-steps || status=$$?; \
-		awk -F '\t' '{printf "%-24s %9s %8s %7s %8s %4s  %-16s %s\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8}' $(STEP_TABLE); \
-		ran=$$(( $$(wc -l < $(STEP_TABLE)) - 1 )); \
+		awk -F '\t' '{printf "%-24s %9s %8s %7s %8s %4s  %-14s %-6s %-18s %-9s %s\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7, \
+			$$8, $$9, $$10, $$11}' $(STEP_TABLE); \
+		rows=$$(( $$(wc -l < $(STEP_TABLE)) - 1 )); \
+		ran=$$(awk -F '\t' 'NR > 1 && $$11 == "ran"' $(STEP_TABLE) | wc -l); \
 		failed=$$(awk -F '\t' 'NR > 1 && $$8 != "pass"' $(STEP_TABLE) | wc -l); \
-		echo "make signoff: $$ran of $(words $(SIGNOFF_STEPS)) steps ran, $$failed failed"; \
-		test $$status = 0 && test $$failed = 0 && test $$ran = $(words $(SIGNOFF_STEPS))
+		echo "make signoff: $$rows of $(words $(SIGNOFF_STEPS)) steps done or tried, $$ran ran in this session and" \
+			"$$(( rows - ran )) were up to date, $$failed failed"; \
+		test $$status = 0 && test $$failed = 0 && test $$rows = $(words $(SIGNOFF_STEPS))
 
 signoff-steps: $(foreach name,$(SIGNOFF_STEPS),$(call step_ok,$(name)))
 
@@ -57,14 +73,14 @@ signoff-steps: $(foreach name,$(SIGNOFF_STEPS),$(call step_ok,$(name)))
 FLOW_DONE := $(call step_ok,flow-picture)
 define flow_step
 $(call step_ok,flow-$(1)): $(2)
-	$$(call step,flow-$(1),$(FLOW_STAGE_GB)) $$(MAKE) -j1 $(1)
+	$$(call step,flow-$(1),$(FLOW_STAGE_GB),,$(BUILD_DIR)) $$(MAKE) -j1 $(1)
 	@touch $$@
 endef
 $(foreach index,$(shell seq 1 $(words $(FLOW_STAGES))),$(eval $(call flow_step,$(word $(index),$(FLOW_STAGES)),$(if \
 	$(filter 1,$(index)),,$(call step_ok,flow-$(word $(shell expr $(index) - 1),$(FLOW_STAGES)))))))
 
 $(call step_ok,flow-picture): $(call step_ok,flow-gds)
-	$(call step,flow-picture,$(SMALL_GB)) $(MAKE) -j1 $(BUILD_DIR)/final.png
+	$(call step,flow-picture,$(SMALL_GB),,$(BUILD_DIR)) $(MAKE) -j1 $(BUILD_DIR)/final.png
 	@touch $@
 
 # After the flow: the kit update ECO, then the frozen database's record and release runs and the
@@ -81,7 +97,7 @@ $(call step_ok,signoff-frozen-release): $(call step_ok,signoff-frozen-record)
 	@touch $@
 
 $(call step_ok,kit-eco): $(FLOW_DONE)
-	$(call step,kit-eco,$(KIT_ECO_GB)) $(MAKE) -j1 kit-eco $(KIT_ECO_DIR)/final.png
+	$(call step,kit-eco,$(KIT_ECO_GB),,$(KIT_ECO_DIR)) $(MAKE) -j1 kit-eco $(KIT_ECO_DIR)/final.png
 	@touch $@
 
 $(call step_ok,signoff-eco-record): $(call step_ok,kit-eco)
@@ -98,30 +114,30 @@ $(call step_ok,signoff-eco-release): $(call step_ok,signoff-eco-record)
 views_vars = VIEWS_RUN=$(VIEWS_RUN_$(1)) VIEWS_CONFIG=$(VIEWS_CONFIG_$(1)) VIEWS_DIR=build/views/$(1) THREADS=4
 
 $(call step_ok,views-frozen): $(FLOW_DONE)
-	$(call step,views-frozen,$(VIEWS_GB)) $(MAKE) -j1 views-set $(call views_vars,frozen)
+	$(call make_step,views-frozen,$(VIEWS_GB),-j1 views-set $(call views_vars,frozen))
 	@touch $@
 
 $(call step_ok,check-views-frozen): $(call step_ok,views-frozen)
-	$(call step,check-views-frozen,$(CHECK_GB)) $(MAKE) -j1 -k check-views-liberty check-views-lef $(call views_vars,frozen)
+	$(call make_step,check-views-frozen,$(CHECK_GB),-j1 -k check-views-liberty check-views-lef $(call views_vars,frozen))
 	@touch $@
 
 $(call step_ok,test-check-views): $(call step_ok,views-frozen)
-	$(call step,test-check-views,$(CHECK_GB)) $(MAKE) -j1 test-check-views $(call views_vars,frozen)
+	$(call make_step,test-check-views,$(CHECK_GB),-j1 test-check-views $(call views_vars,frozen))
 	@touch $@
 
 $(call step_ok,views-eco): $(call step_ok,kit-eco)
-	$(call step,views-eco,$(VIEWS_GB)) $(MAKE) -j1 views-set $(call views_vars,eco)
+	$(call make_step,views-eco,$(VIEWS_GB),-j1 views-set $(call views_vars,eco))
 	@touch $@
 
 $(call step_ok,check-views-eco): $(call step_ok,views-eco)
-	$(call step,check-views-eco,$(CHECK_GB)) $(MAKE) -j1 -k check-views-liberty check-views-lef $(call views_vars,eco)
+	$(call make_step,check-views-eco,$(CHECK_GB),-j1 -k check-views-liberty check-views-lef $(call views_vars,eco))
 	@touch $@
 
 # Own checks: on the frozen database after the flow, on the ECO's after the ECO, and on the RTL and
 # scripts beside the flow
 define check_step
 $(call step_ok,$(1)): $(2)
-	$$(call step,$(1),$(3)) $$(MAKE) -j1 $(1) THREADS=2
+	$$(call make_step,$(1),$(3),-j1 $(1) THREADS=2)
 	@touch $$@
 endef
 $(foreach name,$(FROZEN_CHECKS),$(eval $(call check_step,$(name),$(FLOW_DONE),$(CHECK_GB))))
@@ -155,6 +171,23 @@ $(call step_ok,step-test-after-failure): $(call step_ok,step-test-no-database)
 	$(call step,step-test-after-failure,$(SMALL_GB)) true
 	@touch $@
 
+# Resuming: a step that passed is not run again until a file it read changes, a failed one always
+# is, and a flow stage counts as run only when it writes into its build folder
+STEPS_RESUME := step-test-pass step-test-input step-test-flaky step-test-stage
+
+$(call step_ok,step-test-input):
+	$(call step,step-test-input,$(SMALL_GB)) cat $(STEPS_TEST_DIR)/input.txt
+	@touch $@
+
+$(call step_ok,step-test-flaky):
+	$(call step,step-test-flaky,$(SMALL_GB)) test -f $(STEPS_TEST_DIR)/allowed
+	@touch $@
+
+$(call step_ok,step-test-stage):
+	$(call step,step-test-stage,$(SMALL_GB),,$(STEPS_TEST_DIR)/stage) \
+		sh -c 'if [ -f $(STEPS_TEST_DIR)/stale ]; then rm $(STEPS_TEST_DIR)/stale; date > $(STEPS_TEST_DIR)/stage/product; fi'
+	@touch $@
+
 test-signoff-steps:
 	@rm -rf $(STEPS_TEST_DIR) && mkdir -p $(STEPS_TEST_DIR)
 	sed -e 's|^odb = .*|odb = "$(STEPS_TEST_DIR)/missing.odb"|' -e 's|^gds = .*|gds = "$(STEPS_TEST_DIR)/missing.gds"|' \
@@ -164,12 +197,31 @@ test-signoff-steps:
 		cat $(STEPS_TEST_DIR)/signoff.log; echo "make signoff passed with failed steps"; exit 1; \
 	fi
 	@cat $(STEPS_TEST_DIR)/signoff.log
-	@for expected in 'step-test-pass.*pass$$' "step-test-partial.*FAIL (verdict 'SIGNOFF PARTIAL')" \
+	@for expected in 'step-test-pass .* pass .* ran$$' "step-test-partial.*FAIL (verdict 'SIGNOFF PARTIAL')" \
 		'step-test-killed.*FAIL (killed by signal 9)' "step-test-no-database.*FAIL (exit 1, verdict 'SIGNOFF FAIL')" \
-		'^make signoff: 4 of 5 steps ran, 3 failed$$'; do \
+		'^make signoff: 4 of 5 steps done or tried, 4 ran in this session and 0 were up to date, 3 failed$$'; do \
 		grep -q -- "$$expected" $(STEPS_TEST_DIR)/signoff.log || { echo "make signoff did not report: $$expected"; exit 1; }; \
 	done
 	@echo "make signoff failed on every failed step, as expected"
+	@mkdir -p $(STEPS_TEST_DIR)/stage && echo first > $(STEPS_TEST_DIR)/input.txt && touch $(STEPS_TEST_DIR)/stale
+	@$(MAKE) signoff STEPS_DIR=$(STEPS_TEST_DIR)/resume SIGNOFF_STEPS="$(STEPS_RESUME)" STEP_SESSION=first \
+		> $(STEPS_TEST_DIR)/resume_first.log 2>&1 && { echo "the flaky step passed"; exit 1; } || true
+	@touch $(STEPS_TEST_DIR)/allowed
+	@$(MAKE) signoff STEPS_DIR=$(STEPS_TEST_DIR)/resume SIGNOFF_STEPS="$(STEPS_RESUME)" STEP_SESSION=second \
+		> $(STEPS_TEST_DIR)/resume_second.log 2>&1 || { cat $(STEPS_TEST_DIR)/resume_second.log; exit 1; }
+	@echo second > $(STEPS_TEST_DIR)/input.txt && touch $(STEPS_TEST_DIR)/stale
+	@$(MAKE) signoff STEPS_DIR=$(STEPS_TEST_DIR)/resume SIGNOFF_STEPS="$(STEPS_RESUME)" STEP_SESSION=third \
+		> $(STEPS_TEST_DIR)/resume_third.log 2>&1 || { cat $(STEPS_TEST_DIR)/resume_third.log; exit 1; }
+	@cat $(STEPS_TEST_DIR)/resume_*.log
+	@for expected in 'first:^step-test-flaky .*FAIL (exit 1) first .* ran$$' 'first:^step-test-stage .* first .* ran$$' \
+		'second:^step-test-pass .* first .* up to date$$' 'second:^step-test-input .* first .* up to date$$' \
+		'second:^step-test-flaky .* pass .* second .* ran$$' 'second:^step-test-stage .* first .* up to date$$' \
+		'third:^step-test-input .* pass .* third .* ran$$' 'third:^step-test-flaky .* second .* up to date$$' 'third:^step-test-stage .* third .* ran$$' \
+		'third:^make signoff: 4 of 4 steps done or tried, 2 ran in this session and 2 were up to date, 0 failed$$'; do \
+		grep -q -- "$${expected#*:}" $(STEPS_TEST_DIR)/resume_$${expected%%:*}.log || \
+			{ echo "make signoff did not report in its $${expected%%:*} session: $${expected#*:}"; exit 1; }; \
+	done
+	@echo "make signoff reran exactly the failed and the changed steps, as expected"
 
 # Wall time of every flow stage from the metrics files
 stage-times:
