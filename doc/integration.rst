@@ -571,9 +571,11 @@ the functional workload, and its ``ir`` check passes:
 
 The routed database holds 51,139 ``sg13g2_decap_8``, 1.815 nF at the typical
 corner (35.5 fF each). At 133.9 mW the block takes 1.091 nC from the
-supply in a core cycle. The charge-sharing estimate of the specification's
-power grid section was made for release 1.0 and has not been made again for
-C8; only static drop was analysed.
+supply in a core cycle. Drawn from the block's own decap and quiet nets
+alone, that charge would drop the rails by about 278 mV (265 mV for release
+1.0), by the charge-sharing estimate of the specification's power grid
+section on run r15's record run, so the chip's grid, decap and package must
+supply most of it within the cycle. Only static drop was analysed.
 
 Clocks
 ~~~~~~
@@ -741,7 +743,7 @@ Open items
 * C8: ``make signoff VARIANT=c8`` has not been run from a clean checkout;
   run r15's database comes from run r14's stages with the SRAM clock lead
   stage added, and its sign-off runs were started one by one. The assumed
-  TopMetal2 straps and the charge-sharing estimate above apply to it as well;
-  the estimate was not made again for C8.
+  TopMetal2 straps apply to it as well, and its own charge-sharing estimate
+  (278 mV, run r15) is in the specification's power grid section.
 * The kit's extra DRC rule sets have not been run on run r11, since a
   release of this size runs only the main deck. They pass on run r10.

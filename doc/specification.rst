@@ -860,6 +860,56 @@ block's own charge would take 0.867 nC / 60 mV = 14.4 nF on the rails. The
 real droop therefore rests on the supply's help within the cycle and on how
 the charge spreads over the cycle, and neither is credited here.
 
+C8's droop was estimated in the same way on run r15's record run, where the
+block draws 133.9 mW, or 111.6 mA. A core cycle then takes 133.9 mW / (1.2 V ×
+102.3 MHz) = 1.091 nC, and the routed database holds 51,139 decap cells,
+1.815 nF. The 124,739 nets carry 1.102 nF of pin capacitance, with the same
+5.8 pF of SRAM inputs, and 1.317 nF of wire, 2.419 nF in all. With the
+workload's activity of run r15, 0.313 nF changes state in an average cycle
+(33.4 mW of net switching power) and 2.107 nF stays quiet. The power bound
+leaves 0.602 nF quiet, and for C8 it was taken on the record run's own
+database.
+
+.. list-table:: Worst-case droop of a core cycle for C8, *Q* = 1.091 nC
+   :header-rows: 1
+
+   * - Reservoir
+     - Capacitance (nF)
+     - Droop (mV)
+     - Share of 1.2 V
+   * - decap alone
+     - 1.815
+     - 601
+     - 50%
+   * - decap and the quiet nets, power bound
+     - 1.815 + 0.602 = 2.417
+     - 451
+     - 38%
+   * - decap and the quiet nets, workload activity
+     - 1.815 + 2.107 = 3.922
+     - 278
+     - 23%
+   * - decap and every net, as if none switched
+     - 1.815 + 2.419 = 4.234
+     - 258
+     - 21%
+
+Against release 1.0 the charge of a cycle grows by 26% and the reservoir of
+decap and quiet nets by 20%, so the droop with the workload's quiet nets rises
+from 265 to 278 mV. The decap grew by only 9% (51,139 against 46,888 cells),
+and the droop on the decap alone rises more, from 521 to 601 mV. If the
+package carries the average current through a burst of 1 ns (0.112 nC), the
+workload's droop falls to 250 mV. The caveats above hold for C8 as well.
+Against the assumed 60 mV budget its 278 mV is more than four times too
+large, and holding 60 mV on the block's own charge would take
+1.091 nC / 60 mV = 18.2 nF on the rails, so C8 too rests on the supply's
+help within the cycle. The figures were made by ``make VARIANT=c8 droop``,
+which runs ``scripts/decap_droop.py`` on sign-off's export, typical SPEF,
+activity and power of run r15's record run, and the power bound by the same
+command with ``DROOP_ACTIVITY=`` left empty and
+``DROOP_DIR=build/c8/droop/bound``. On run r12's record run the target gives
+release 1.0's figures unchanged.
+
 Dynamic drop was not analysed. Sign-off's IR check is static, with each
 instance drawing its average power. A dynamic analysis would need each
 instance's current through the cycle (from a timed simulation of the
