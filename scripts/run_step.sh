@@ -4,11 +4,11 @@ set -u
 
 usage() {
     echo "usage: run_step.sh --name NAME --log LOG --table TABLE --budget-gb N [--verdict]" \
-        "[--inputs traced --recipe-cmd CMD | --inputs DIR] -- COMMAND..." >&2
+        "[--inputs traced [--recipe-cmd CMD] [--rows PATH=PREFIX] | --inputs DIR] -- COMMAND..." >&2
     exit 2
 }
 
-name= log= table= budget= verdict_needed=0 inputs= recipe_cmd=
+name= log= table= budget= verdict_needed=0 inputs= recipe_cmd= rows=()
 while [ $# -gt 0 ]; do
     case $1 in
         --name) name=$2; shift 2 ;;
@@ -18,6 +18,7 @@ while [ $# -gt 0 ]; do
         --verdict) verdict_needed=1; shift ;;
         --inputs) inputs=$2; shift 2 ;;
         --recipe-cmd) recipe_cmd=$2; shift 2 ;;
+        --rows) rows+=(--rows "$2"); shift 2 ;;
         --) shift; break ;;
         *) usage ;;
     esac
@@ -126,7 +127,7 @@ fi
 ran=ran
 if [ "$result" = pass ] && [ "$inputs" = traced ]; then
     if ! python3 scripts/step_manifest.py record --trace "$trace" --start "$started" --command "$command_text" \
-            --recipe "$recipe" --exclude "$steps_dir" --exclude "$log" --output "$manifest" >> "$log" 2>&1; then
+            --recipe "$recipe" --exclude "$steps_dir" --exclude "$log" "${rows[@]}" --output "$manifest" >> "$log" 2>&1; then
         result=FAIL reason="${reason:+$reason, }its inputs could not be recorded"
         rm -f "$manifest"
     fi

@@ -35,8 +35,15 @@ def file_digest(path):
     return digest.hexdigest()
 
 
-def state(path):
-    """The content key of one path: a file's hash, a folder's sorted listing, or its absence"""
+def state(path, prefix=None):
+    """The content key of one path: a file's hash (or that of its lines with a prefix), a folder's
+    sorted listing, or its absence"""
+    if prefix is not None:
+        if not os.path.isfile(path):
+            return f"rows:{prefix}:absent"
+        with open(path, errors="replace") as stream:
+            rows = "".join(line for line in stream if line.startswith(prefix))
+        return f"rows:{prefix}:" + hashlib.sha256(rows.encode()).hexdigest()
     if os.path.isdir(path):
         names = "\n".join(sorted(os.listdir(path)))
         return "dir:" + hashlib.sha256(names.encode()).hexdigest()
@@ -118,9 +125,17 @@ def record(arguments):
     cwd = os.getcwd()
     excluded = [os.path.abspath(path) for path in arguments.exclude]
     read, absent, written = parse_trace(arguments.trace, cwd)
+    # A file that several steps share a row each of, such as sign-off's record, is keyed on the rows
+    # of this step alone
+    row_files = {}
+    for item in arguments.rows:
+        path, prefix = item.split("=", 1)
+        row_files[os.path.realpath(path)] = prefix
     entries = {}
+    for path, prefix in row_files.items():
+        entries[path] = state(path, prefix)
     for path in sorted(read | absent):
-        if path in written or skipped(path, excluded):
+        if path in written or path in row_files or skipped(path, excluded):
             continue
         # Whatever changed while the step ran is its own output (or a neighbour's), not its input
         try:
@@ -148,7 +163,7 @@ def check(arguments):
         print("the recipe changed")
         return 1
     for path, key in manifest["entries"].items():
-        now = state(path)
+        now = state(path, key.split(":")[1]) if key.startswith("rows:") else state(path)
         if now != key:
             print(f"changed: {path} ({key.split(':')[0]} -> {now.split(':')[0]})")
             return 1
@@ -165,6 +180,7 @@ def main():
     recording.add_argument("--command", required=True)
     recording.add_argument("--recipe")
     recording.add_argument("--exclude", action="append", default=[])
+    recording.add_argument("--rows", action="append", default=[], help="PATH=PREFIX")
     recording.add_argument("--output", required=True)
     checking = commands.add_parser("check")
     checking.add_argument("--manifest", required=True)

@@ -21,10 +21,15 @@ export STEP_COMMIT ?= $(shell git rev-parse --short=7 HEAD 2> /dev/null || echo 
 	git status --porcelain --untracked-files=no 2> /dev/null | grep -q . && echo -modified)
 
 # Arguments: step name, memory budget in GB, 'verdict' for a sign-off run, and what decides whether
-# it must run: 'traced' (with a dry run of its make target as the recipe) or a flow build folder
+# it must run: 'traced' (with a dry run of its make target as the recipe) or a flow build folder.
+# A step that shares a file with others, as the sign-off runs share their record, names it with the
+# start of its own rows (6th, PATH=PREFIX), and its key takes those rows alone.
 step = scripts/run_step.sh --name $(1) --budget-gb $(2) $(if $(3),--verdict) --table $(STEP_TABLE) \
-	--log $(STEPS_DIR)/$(1).log --inputs $(or $(4),traced) $(if $(5),--recipe-cmd '$(MAKE) -n -s --no-print-directory $(5)') --
+	--log $(STEPS_DIR)/$(1).log --inputs $(or $(4),traced) $(if $(5),--recipe-cmd '$(MAKE) -n -s --no-print-directory $(5)') \
+	$(if $(6),--rows '$(6)') --
 step_ok = $(STEPS_DIR)/$(1).ok
+comma := ,
+record_rows = runs/signoff.csv=$(1)$(comma)
 
 # A step that is one make target: name, budget, the target with its variables
 make_step = $(call step,$(1),$(2),,,$(3)) $(MAKE) $(3)
@@ -87,12 +92,12 @@ $(call step_ok,flow-picture): $(call step_ok,flow-gds)
 # ECO's, in whichever order the budget admits them. A release compares its figures with the record,
 # so it follows it. The kit update ECO goes first because it does not fit beside a sign-off run.
 $(call step_ok,signoff-frozen-record): $(FLOW_DONE) | $(call step_ok,kit-eco)
-	$(call step,signoff-frozen-record,$(SIGNOFF_RUN_GB),verdict) \
+	$(call step,signoff-frozen-record,$(SIGNOFF_RUN_GB),verdict,,,$(call record_rows,malvern_dvc)) \
 		signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_FULL) -j $(SIGNOFF_THREADS)
 	@touch $@
 
 $(call step_ok,signoff-frozen-release): $(call step_ok,signoff-frozen-record)
-	$(call step,signoff-frozen-release,$(SIGNOFF_RUN_GB),verdict) \
+	$(call step,signoff-frozen-release,$(SIGNOFF_RELEASE_GB),verdict,,,$(call record_rows,malvern_dvc)) \
 		signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_FULL)_release -j $(SIGNOFF_THREADS)
 	@touch $@
 
@@ -101,12 +106,12 @@ $(call step_ok,kit-eco): $(FLOW_DONE)
 	@touch $@
 
 $(call step_ok,signoff-eco-record): $(call step_ok,kit-eco)
-	$(call step,signoff-eco-record,$(SIGNOFF_RUN_GB),verdict) \
+	$(call step,signoff-eco-record,$(SIGNOFF_RUN_GB),verdict,,,$(call record_rows,malvern_dvc_eco)) \
 		signoff run $(SIGNOFF_ECO_CONFIG) --record --out $(SIGNOFF_ECO) -j $(SIGNOFF_THREADS)
 	@touch $@
 
 $(call step_ok,signoff-eco-release): $(call step_ok,signoff-eco-record)
-	$(call step,signoff-eco-release,$(SIGNOFF_RUN_GB),verdict) \
+	$(call step,signoff-eco-release,$(SIGNOFF_RELEASE_GB),verdict,,,$(call record_rows,malvern_dvc_eco)) \
 		signoff run $(SIGNOFF_ECO_CONFIG) --release --out $(SIGNOFF_ECO)_release -j $(SIGNOFF_THREADS)
 	@touch $@
 
@@ -173,7 +178,11 @@ $(call step_ok,step-test-after-failure): $(call step_ok,step-test-no-database)
 
 # Resuming: a step that passed is not run again until a file it read changes, a failed one always
 # is, and a flow stage counts as run only when it writes into its build folder
-STEPS_RESUME := step-test-pass step-test-input step-test-flaky step-test-stage
+STEPS_RESUME := step-test-pass step-test-input step-test-flaky step-test-stage step-test-rows
+
+$(call step_ok,step-test-rows):
+	$(call step,step-test-rows,$(SMALL_GB),,,,$(STEPS_TEST_DIR)/shared.csv=mine$(comma)) grep '^mine,' $(STEPS_TEST_DIR)/shared.csv
+	@touch $@
 
 $(call step_ok,step-test-input):
 	$(call step,step-test-input,$(SMALL_GB)) cat $(STEPS_TEST_DIR)/input.txt
@@ -204,20 +213,27 @@ test-signoff-steps:
 	done
 	@echo "make signoff failed on every failed step, as expected"
 	@mkdir -p $(STEPS_TEST_DIR)/stage && echo first > $(STEPS_TEST_DIR)/input.txt && touch $(STEPS_TEST_DIR)/stale
+	@printf 'mine,1\nother,1\n' > $(STEPS_TEST_DIR)/shared.csv
 	@$(MAKE) signoff STEPS_DIR=$(STEPS_TEST_DIR)/resume SIGNOFF_STEPS="$(STEPS_RESUME)" STEP_SESSION=first \
 		> $(STEPS_TEST_DIR)/resume_first.log 2>&1 && { echo "the flaky step passed"; exit 1; } || true
 	@touch $(STEPS_TEST_DIR)/allowed
 	@$(MAKE) signoff STEPS_DIR=$(STEPS_TEST_DIR)/resume SIGNOFF_STEPS="$(STEPS_RESUME)" STEP_SESSION=second \
 		> $(STEPS_TEST_DIR)/resume_second.log 2>&1 || { cat $(STEPS_TEST_DIR)/resume_second.log; exit 1; }
-	@echo second > $(STEPS_TEST_DIR)/input.txt && touch $(STEPS_TEST_DIR)/stale
+	@echo second > $(STEPS_TEST_DIR)/input.txt && touch $(STEPS_TEST_DIR)/stale && printf 'mine,1\nother,2\n' > $(STEPS_TEST_DIR)/shared.csv
 	@$(MAKE) signoff STEPS_DIR=$(STEPS_TEST_DIR)/resume SIGNOFF_STEPS="$(STEPS_RESUME)" STEP_SESSION=third \
 		> $(STEPS_TEST_DIR)/resume_third.log 2>&1 || { cat $(STEPS_TEST_DIR)/resume_third.log; exit 1; }
+	@printf 'mine,2\nother,2\n' > $(STEPS_TEST_DIR)/shared.csv
+	@$(MAKE) signoff STEPS_DIR=$(STEPS_TEST_DIR)/resume SIGNOFF_STEPS="$(STEPS_RESUME)" STEP_SESSION=fourth \
+		> $(STEPS_TEST_DIR)/resume_fourth.log 2>&1 || { cat $(STEPS_TEST_DIR)/resume_fourth.log; exit 1; }
 	@cat $(STEPS_TEST_DIR)/resume_*.log
 	@for expected in 'first:^step-test-flaky .*FAIL (exit 1) first .* ran$$' 'first:^step-test-stage .* first .* ran$$' \
 		'second:^step-test-pass .* first .* up to date$$' 'second:^step-test-input .* first .* up to date$$' \
 		'second:^step-test-flaky .* pass .* second .* ran$$' 'second:^step-test-stage .* first .* up to date$$' \
 		'third:^step-test-input .* pass .* third .* ran$$' 'third:^step-test-flaky .* second .* up to date$$' 'third:^step-test-stage .* third .* ran$$' \
-		'third:^make signoff: 4 of 4 steps done or tried, 2 ran in this session and 2 were up to date, 0 failed$$'; do \
+		'third:^step-test-rows .* first .* up to date$$' \
+		'third:^make signoff: 5 of 5 steps done or tried, 2 ran in this session and 3 were up to date, 0 failed$$' \
+		'fourth:^step-test-rows .* fourth .* ran$$' \
+		'fourth:^make signoff: 5 of 5 steps done or tried, 1 ran in this session and 4 were up to date, 0 failed$$'; do \
 		grep -q -- "$${expected#*:}" $(STEPS_TEST_DIR)/resume_$${expected%%:*}.log || \
 			{ echo "make signoff did not report in its $${expected%%:*} session: $${expected#*:}"; exit 1; }; \
 	done

@@ -2,12 +2,12 @@
 # record run, then the release run, which compares its figures with the record
 
 $(call step_ok,signoff-record): $(FLOW_DONE)
-	$(call step,signoff-record,$(SIGNOFF_RUN_GB),verdict) \
+	$(call step,signoff-record,$(SIGNOFF_RUN_GB),verdict,,,$(call record_rows,malvern_dvc_c8)) \
 		signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_FULL) -j $(SIGNOFF_THREADS)
 	@touch $@
 
 $(call step_ok,signoff-release): $(call step_ok,signoff-record)
-	$(call step,signoff-release,$(SIGNOFF_RELEASE_GB),verdict) \
+	$(call step,signoff-release,$(SIGNOFF_RELEASE_GB),verdict,,,$(call record_rows,malvern_dvc_c8)) \
 		signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_FULL)_release -j $(SIGNOFF_THREADS)
 	@touch $@
 
