@@ -51,6 +51,28 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Spares that a metal-only change has taken (CHECK_SPARES_USED, a file of names): judged as used
+# below, and left out of the items of the spares still held
+set used {}
+set used_target "every listed spare in use, scan pins still tied"
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+    if {[catch {
+        set handle [open $::env(CHECK_SPARES_USED)]
+        set names [lsearch -all -inline -not -exact [split [read $handle] \n] {}]
+        close $handle
+        if {![llength $names]} { error "$::env(CHECK_SPARES_USED) lists no cell" }
+        foreach name $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [lsearch -exact $spares $inst] < 0} { error "$name is not a spare cell" }
+            lappend used $inst
+        }
+    } message]} {
+        unknown spare_used $used_target $message
+        set used {}
+    }
+}
+set spares [lmap inst $spares { if {[lsearch -exact $used $inst] >= 0} continue; set inst }]
+
 # Groups, each complete, against the count that the spare stage recorded
 set groups_target "all groups hold SPARE_GROUP and two ties"
 if {[catch {
@@ -127,6 +149,46 @@ proc is_tie_net {net} {
         incr drivers
     }
     return [expr {$drivers > 0}]
+}
+
+# Used spares: every input off the tie nets but a flop's scan pins, the output loaded, and a flop
+# clocked from a clock net and reset from a net other than a reset pin's
+if {[llength $used]} {
+    set faults {}
+    foreach inst $used {
+        set flop [[$inst getMaster] isSequential]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            if {[$iterm isInputSignal]} {
+                if {$flop && $pin in {SCD SCE}} {
+                    if {![is_tie_net $net]} { lappend faults "[$iterm getName] scanned" }
+                } elseif {$net eq "NULL" || [is_tie_net $net]} {
+                    lappend faults "[$iterm getName] tied"
+                } elseif {$flop && $pin eq "CLK" && [$net getSigType] ne "CLOCK"} {
+                    lappend faults "[$iterm getName] off a clock net"
+                } elseif {$flop && $pin eq "RESET_B" && [llength [$net getBTerms]]} {
+                    lappend faults "[$iterm getName] on a port's net"
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                if {$net eq "NULL" || [llength [$net getITerms]] < 2} { lappend faults "[$iterm getName] unloaded" }
+            }
+        }
+    }
+    verdict spare_used [expr {![llength $faults]}] "[llength $used] used, [llength $faults] faults [lindex $faults 0]" \
+        $used_target
+}
+
+# Used and left by group
+dict for {group members} $groups {
+    set taken [lmap inst $members { if {[lsearch -exact $used $inst] < 0} continue; [$inst getName] }]
+    if {![llength $taken]} continue
+    set left [lmap inst $members {
+        if {[lsearch -exact $used $inst] >= 0 || [[$inst getMaster] getName] in $tie_masters} continue
+        [$inst getName]
+    }]
+    puts [format "group g%03d: %d used (%s), %d left (%s)" $group [llength $taken] [join $taken] [llength $left] [join $left]]
 }
 
 # Pins: inputs tied, outputs open, supplies connected
