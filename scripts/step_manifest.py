@@ -143,6 +143,10 @@ def record(arguments):
                 continue
         except FileNotFoundError:
             pass
+        # Folders are left out: make lists the project's folders for its wildcards, and a new file in
+        # one would rerun every step. A step that globs a folder sees only the files it opens.
+        if os.path.isdir(path):
+            continue
         entries[path] = state(path)
     if not entries:
         raise ValueError("the trace names no input at all")
