@@ -6,6 +6,12 @@ This document gives what is seen at the ports and registers of
 (cycle, sample counter *S*, stream time, slot) are those of the Malvern-DVC
 specification, section "Time and numbering".
 
+The block exists in two revisions. Releases 1.0 and 1.1 are revision A.
+Release 1.2 is revision B, a change of the eight-channel C8 that is made in the
+metal layers alone. The two differ only in ``ID`` and ``IRQ_ENABLE``, and
+software tells them apart by ``ID``. With both mask bits of ``IRQ_ENABLE`` at
+their reset value, revision B behaves as revision A apart from ``ID``.
+
 Ports
 -----
 
@@ -62,8 +68,8 @@ Ports
      - out
      - south
      - ``apb_clk``
-     - level interrupt, high while software owns a bank and ``IRQ_ENABLE`` is
-       set; driven from a flop
+     - level interrupt, driven from a flop, high while ``IRQ_ENABLE[0]`` is set
+       and software owns a bank that is not masked (see Interrupt)
    * - ``scan_en``, ``test_mode``
      - in
      - south
@@ -92,108 +98,155 @@ Register map
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 8 8 54
+   :widths: 12 18 8 8 8 46
 
    * - Offset
      - Name
      - Side
      - Access
+     - Revision
      - Fields
    * - 0x000
      - ``ID``
      - APB
      - RO
+     - A
      - 0x4456_4301
+   * - 0x000
+     - ``ID``
+     - APB
+     - RO
+     - B
+     - 0x4456_4302
    * - 0x004
      - ``GSTATUS``
      - APB
      - RO
+     -
      - [0] core-in-reset flag, [9:8] banks owned by software, [19:16]
        ``NUM_CHANNELS``
    * - 0x008
      - ``IRQ_ENABLE``
      - APB
      - RW
+     - A
      - [0] interrupt enable (reset 0)
+   * - 0x008
+     - ``IRQ_ENABLE``
+     - APB
+     - RW
+     - B
+     - [0] interrupt enable, [1] mask bank 0, [2] mask bank 1 (each reset 0)
    * - 0x00C
      - ``BANK_RELEASE``
      - APB
      - WO
+     -
      - [1:0] write 1 to return a bank that software owns; reads 0
    * - 0x040
      - ``DESKEW``
      - core
      - RW
+     -
      - [12:0] *D* of path A, [28:16] *D* of path B, in samples; values above
        8184 are stored as 8184; taken at the next epoch strobe
    * - 0x044
      - ``DSP_CONFIG``
      - core
      - RW
+     -
      - [2:0] ``DUMP_SHIFT``
    * - 0x048
      - ``LOOP_GAIN``
      - core
      - RW
+     -
      - [4:0] ``kc1``, [9:5] ``kc2``, [14:10] ``kd1``, [19:15] ``kd2``,
        [24:20] ``kk``
    * - 0x04C
      - ``STROBE_COUNT``
      - core
      - RO
+     -
      - [15:0] strobes ignored, [31:16] epochs dropped; both saturate
    * - 0x050
      - ``SAMPLE_COUNT``
      - core
      - RO
+     -
      - *S* when the bridge reads it
    * - 0x100 + 0x20·c
      - ``CTRL``
      - core
      - RW
+     -
      - write: [0] start, [1] stop; read: [0] clock on, [1] armed, [2] running,
        [3] stop pending
    * - 0x104 + 0x20·c
      - ``PRN``
      - core
      - RW
+     -
      - [4:0] PRN minus one
    * - 0x108 + 0x20·c
      - ``CARRIER_SEED``
      - core
      - RW
+     -
      - carrier frequency word of both paths at the start
    * - 0x10C + 0x20·c
      - ``CODE_RATE_SEED``
      - core
      - RW
+     -
      - code rate word at the start
    * - 0x110 + 0x20·c
      - ``CODE_PHASE_SEED``
      - core
      - RW
+     -
      - code NCO phase at the start
    * - 0x114 + 0x20·c
      - ``START_COUNT``
      - core
      - RW
+     -
      - stream time of the first accumulated sample
    * - 0x800 + 4·w
      - bank 0, word *w*
      - APB
      - RO
+     -
      - measurement record words 0 to 255; ``apb_pslverr`` unless software owns
        bank 0
    * - 0xC00 + 4·w
      - bank 1, word *w*
      - APB
      - RO
+     -
      - as bank 0
 
 *c* runs from 0 to ``NUM_CHANNELS`` - 1; the channel window of a missing
 channel is unmapped. Every core register resets to 0. ``LOOP_GAIN`` and
 ``DSP_CONFIG`` are read by every update, so they are changed only while no
-channel runs.
+channel runs. A register with no revision given is the same in both.
+
+Interrupt
+---------
+
+``irq`` is high while ``IRQ_ENABLE[0]`` is set and software owns a bank that it
+has not masked. Revision A has no mask bits, so there every owned bank counts.
+In revision B, bit 1 of ``IRQ_ENABLE`` masks bank 0 and bit 2 masks bank 1. A
+masked bank is still handed to software and read and released as usual, and
+only its share of ``irq`` is removed. As an example, with ``IRQ_ENABLE`` = 0x3
+``irq`` stays low while software owns bank 0 alone and rises when the core
+hands over bank 1 as well. With ``IRQ_ENABLE`` = 0x7 it stays low whatever
+software owns.
+
+The mask bits are written, reset and read back together with bit 0, by the same
+access and under the same rules, and the bits above them read 0. ``irq`` is taken from a flop, and after a write
+to ``IRQ_ENABLE`` it shows the new bits from the ``apb_clk`` edge that completes
+the write.
 
 Measurement record
 ------------------
@@ -323,11 +376,21 @@ Where requests meet
      - ``apb_pslverr``, data 0
    * - APB write to a bank window
      - ignored while software owns the bank, ``apb_pslverr`` otherwise
+   * - core reset
+     - ``IRQ_ENABLE`` keeps every bit, the mask bits included. Both banks
+       return to the core, so ``irq`` falls.
+   * - APB reset
+     - every bit of ``IRQ_ENABLE`` is cleared, the mask bits included, and
+       ``irq`` falls
    * - any access while the core-in-reset flag is set (``ID`` and ``GSTATUS``
        aside)
-     - ``apb_pslverr``, no effect
+     - ``apb_pslverr``, no effect. A write to ``IRQ_ENABLE`` changes none of
+       its bits, and an access that starts while the flag is set ends this
+       way even if the flag clears before it completes.
    * - access in the first ``apb_clk`` cycle after ``core_rst_n`` rises
-     - ``apb_pslverr`` (the flag is still set)
+     - ``apb_pslverr`` (the flag is still set), so a write to ``IRQ_ENABLE``
+       changes neither the enable nor the mask bits
    * - access in the first ``apb_clk`` cycle after ``apb_rst_n`` rises
      - waits with ``apb_pready`` low until the APB logic leaves reset, then
-       completes normally
+       completes normally. A write to ``IRQ_ENABLE`` then sets all its bits
+       as written.
