@@ -306,3 +306,102 @@ through and hold at 8 channels.
      - minor
      - The specification gives the floorplan's figures.
      - The floorplan log of the first C8 pass.
+
+Revision B of C8
+----------------
+
+Revision B (release 1.2) adds the bank masks of ``IRQ_ENABLE`` and a new
+``ID`` to C8 in the metal layers alone, from the spare cells. Findings E1 to
+E5 and e1 to e3 come from a review of that plan before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - C8's design description already lists twelve bench runs, the most that
+       the sign-off command allows, so a thirteenth run for the masks would
+       fail the ``design`` check and revision B could never pass.
+     - serious
+     - The mask cases join the ``banks`` run, which already checks ``irq``
+       against bank ownership.
+     - ``design_c8b.json`` keeps the twelve runs; the ``banks`` run of the
+       patched bench (``make VARIANT=c8 test-rev-b-bench``) and revision B's
+       record run.
+   * - E2
+     - The finishing stage fills Metal1 to Metal5 and TopMetal1 to density, so
+       a new wire from a clock leaf to a spare flop runs into fill. The kit
+       update ECO removes all fill and fills again, which would also change
+       TopMetal1.
+     - serious
+     - The ECO takes the fill out of Metal1 to Metal5 only, routes, and fills
+       those layers again with rules that name no other layer. TopMetal1 is
+       held in the ``[frozen]`` table, and metal fill is not a base layer.
+     - The ECO stage's fill figures; the ``frozen`` check (TopMetal1) and the
+       ``routing`` and ``drc`` checks of revision B's record run.
+   * - E3
+     - ``set_max_fanout 8`` holds clock and reset nets too. The APB reset
+       tree's leaves carry 7 or 8 loads and the ``apb_clk`` leaves up to 8, so
+       a spare flop on a full leaf makes 9, and no buffer can be added.
+     - serious
+     - Each new flop takes a clock leaf and a reset leaf of at most 7 loads,
+       the reset leaf from the synchronized tree (never the ``apb_rst_n`` pin
+       net) and one flop per leaf. The stage reports fanout, clock-pin slew
+       and fast-corner hold on its own extraction and stops before routing on
+       a broken limit.
+     - The ECO stage's report before routing and ``make VARIANT=c8
+       rev-b-report`` on the routed wires; the ``electrical`` and ``clocks``
+       checks of revision B's record run.
+   * - E4
+     - Comparing the ECO with the start database of the same rebuild would
+       pass even if the clean rebuild differed from run r15's database, while
+       revision B no longer fitted release 1.1's masks.
+     - serious
+     - Per-layer digests of run r15's ``final.gds`` are committed as release
+       1.1's reference, and both the rebuilt release 1.1 and revision B are
+       compared with them.
+     - ``make VARIANT=c8 check-gds-layers`` (every layer of the rebuild) and
+       ``check-rev-b-layers`` (base layers of revision B), each seen to fail on
+       a copy with one cell moved (``test-check-gds-layers``,
+       ``test-check-rev-b-layers``).
+   * - E5
+     - The reroute also routes every clock trunk with a non-default rule, so
+       the ``core_clk`` trunks move, while C8 keeps 3 ps of spread margin in
+       ``g_ch[7]`` and 0.065 ns of hold at fast.
+     - medium
+     - The trunks are routed again, and revision B's own checks compare
+       ``check-targets``' clock, spread, cross-branch and SRAM lead items with
+       run r15's figures.
+     - ``make VARIANT=c8 check-rev-b-targets``, seen to fail on a log with one
+       insertion moved (``test-check-rev-b-targets``); the ``slack`` check of
+       revision B's record run.
+   * - e1
+     - The hold from ``apb_pwdata`` into the mask flops has only its own wire
+       and gate delay against the flop's hold, 50 ps of uncertainty and the
+       stub's clock lateness.
+     - minor
+     - Budgeted before routing (0.05 ns at fast); a spare ``sg13g2_buf_4`` is
+       the only delay to hand.
+     - The ECO stage's hold of the new paths before routing and on the routed
+       wires.
+   * - e2
+     - Every run checks ``ID`` first, so the patched bench fails on revision A
+       at ``ID``, which shows nothing about the masks.
+     - minor
+     - The mask cases are seen to fail on a copy of revision B without its
+       mask term, at a mask step.
+     - ``make VARIANT=c8 test-rev-b-bench`` with ``eco/rev_b_no_mask.patch``.
+   * - e3
+     - The plan's reason for leaving the new flops unscanned, that stitching
+       would move flops, was wrong: stitching is also a metal-only rewiring.
+     - minor
+     - The reason is the chain length (one chain two flops longer than the
+       rest) and the released chains. The faults that the two flops leave
+       untested are listed.
+     - The specification's section on revision B; ``make VARIANT=c8
+       scan-sim-rev-b`` on the 8 released chains.

@@ -182,11 +182,11 @@ if {[llength $used]} {
 
 # Used and left by group
 dict for {group members} $groups {
-    set taken [lmap inst $members { if {[lsearch -exact $used $inst] < 0} continue; [$inst getName] }]
+    set taken [lmap inst $members { if {[lsearch -exact $used $inst] < 0} continue; $inst getName }]
     if {![llength $taken]} continue
     set left [lmap inst $members {
         if {[lsearch -exact $used $inst] >= 0 || [[$inst getMaster] getName] in $tie_masters} continue
-        [$inst getName]
+        $inst getName
     }]
     puts [format "group g%03d: %d used (%s), %d left (%s)" $group [llength $taken] [join $taken] [llength $left] [join $left]]
 }

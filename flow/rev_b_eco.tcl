@@ -1,6 +1,6 @@
 # Revision B of C8 on release 1.1's routed database, in the metal layers alone
 # The IRQ_ENABLE mask bits are the spare scan flops of the two groups nearest the registers that
-# change, and the new read data, irq and write terms are spare gates of the same groups. No cell is
+# change, and the new read data and irq terms are spare gates of those groups and the next. No cell is
 # added, removed, moved or resized. The touched nets and the clock trunks are routed again, and the
 # metal fill of Metal1 to Metal5 is made again around them; TopMetal1 and its fill stay as they were.
 set start [clock seconds]
@@ -52,29 +52,34 @@ proc find_net {name} {
 }
 
 # The change, in the cells and nets of release 1.1's netlist. Each role is a spare cell of group A
-# (the nearest) or B with the net of each input pin and of its output. A net named eco_* is new;
+# (the nearest), B or C with the net of each input pin and of its output. A net named eco_* is new;
 # port:NAME is the net that the port's input buffer drives; clock and reset are leaves chosen below.
 # The functions of the old nets were read off the synthesized netlist: u_apb/_425_ is IRQ_ENABLE's
-# write enable, u_apb/_412_ is low for IRQ_ENABLE's address, u_apb/_258_ is high and u_apb/_154_
-# low for ID's, and u_apb/_256_ and u_apb/_262_ are low while software owns bank 1 and bank 0.
+# write enable, u_apb/_412_ is low for IRQ_ENABLE's address, u_apb/_258_ is high for ID's, and
+# u_apb/_256_ and u_apb/_262_ are low while software owns bank 1 and bank 0. The read data's old
+# terms (u_apb/_043_ to _045_) come from the measurement SRAM's read at the falling edge and bind,
+# so each meets its new gate in group A, beside its flop; the new terms come from far off.
 set roles {
     mask0        A sdfrbpq_0 {D eco_mask0_d CLK clock RESET_B reset}                            Q eco_mask0
     mask0_d      A mux2_0    {S u_apb/_425_ A0 eco_mask0 A1 port:apb_pwdata[1]}                  X eco_mask0_d
-    prdata1_d    A a21o_0    {A1 u_apb/local_pending A2 eco_id_or_mask0 B1 u_apb/_044_}         X eco_prdata1_d
-    id_read_n    A nand2_0   {A u_apb/local_pending B u_apb/_258_}                               Y eco_id_read_n
     prdata0_n    A nand2_1   {A u_apb/_045_ B eco_id_read_n}                                     Y eco_prdata0_n
-    prdata0_d    A inv_0     {A eco_prdata0_n}                                                   Y eco_prdata0_d
+    prdata0_d    A inv_1     {A eco_prdata0_n}                                                   Y eco_prdata0_d
+    prdata1_n    A inv_0     {A u_apb/_044_}                                                     Y eco_prdata1_n
+    prdata1_d    A nand2_0   {A eco_prdata1_n B eco_mask0_term_n}                                Y eco_prdata1_d
+    prdata2_d    A a21o_0    {A1 u_apb/local_pending A2 eco_mask1_read B1 u_apb/_043_}          X eco_prdata2_d
     mask1_read   A nor2_0    {A u_apb/_412_ B eco_mask1_n}                                       Y eco_mask1_read
-    irq_none     A nor2_1    {A eco_irq_bank0 B eco_irq_bank1}                                   Y eco_irq_none
-    mask1_n      A inv_1     {A eco_mask1}                                                       Y eco_mask1_n
+    mask0_read   A nor2_1    {A u_apb/_412_ B eco_mask0_n}                                       Y eco_mask0_read
     mask1        B sdfrbpq_0 {D eco_mask1_d CLK clock RESET_B reset}                            Q eco_mask1
     mask1_d      B mux2_0    {S u_apb/_425_ A0 eco_mask1 A1 port:apb_pwdata[2]}                  X eco_mask1_d
-    prdata2_d    B a21o_0    {A1 u_apb/local_pending A2 eco_mask1_read B1 u_apb/_043_}          X eco_prdata2_d
-    mask0_read_n B nand2_0   {A eco_ie_select B eco_mask0}                                       Y eco_mask0_read_n
-    id_or_mask0  B nand2_1   {A eco_mask0_read_n B u_apb/_154_}                                  Y eco_id_or_mask0
-    ie_select    B inv_0     {A u_apb/_412_}                                                     Y eco_ie_select
-    irq_bank0    B nor2_0    {A u_apb/_262_ B eco_mask0}                                         Y eco_irq_bank0
-    irq_bank1    B nor2_1    {A u_apb/_256_ B eco_mask1}                                         Y eco_irq_bank1
+    mask1_n      B inv_0     {A eco_mask1}                                                       Y eco_mask1_n
+    mask0_n      B inv_1     {A eco_mask0}                                                       Y eco_mask0_n
+    id_or_mask0  B a21o_0    {A1 u_apb/_258_ A2 u_apb/_258_ B1 eco_mask0_read}                  X eco_id_or_mask0
+    id_read_n    B nand2_0   {A u_apb/local_pending B u_apb/_258_}                               Y eco_id_read_n
+    mask0_term_n B nand2_1   {A u_apb/local_pending B eco_id_or_mask0}                           Y eco_mask0_term_n
+    irq_bank0    C nor2_0    {A u_apb/_262_ B eco_mask0}                                         Y eco_irq_bank0
+    irq_bank1    C nor2_1    {A u_apb/_256_ B eco_mask1}                                         Y eco_irq_bank1
+    irq_any      C a21o_0    {A1 eco_irq_bank0 A2 eco_irq_bank0 B1 eco_irq_bank1}               X eco_irq_any
+    irq_none     C inv_0     {A eco_irq_any}                                                     Y eco_irq_none
 }
 # Pins of release 1.1's cells that move to a new net, with the net they must be on now
 set rewires {
@@ -108,8 +113,10 @@ foreach {inst_name pin old new} $rewires {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} { error "cell $inst_name is not in the start database" }
     set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $old} {
-        error "$inst_name/$pin is not on $old in the start database"
+    # The report phase reads revision B, where the pin is on its new net
+    set expected [expr {$phase eq "eco" ? $old : $new}]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $expected} {
+        error "$inst_name/$pin is not on $expected in [file tail $::env(REV_B_INPUT)]"
     }
     lappend changed_cells $inst
 }
@@ -127,8 +134,9 @@ proc group_members_needed {letter} {
     return $members
 }
 
-# In the eco phase the two nearest groups with every needed member free are taken; in the report
-# phase the groups are those that the eco phase recorded
+# In the eco phase the nearest groups with every needed member free are taken, A first; in the
+# report phase the groups are those that the eco phase recorded
+set letters [lsort -unique [lmap {role group member pins output_pin output} $roles {set group}]]
 if {$phase eq "eco"} {
     set candidates {}
     dict for {group members} $groups {
@@ -138,25 +146,28 @@ if {$phase eq "eco"} {
     set chosen {}
     foreach candidate [lsort -real -index 0 $candidates] {
         lassign $candidate gap group
-        set letter [lindex {A B} [llength $chosen]]
+        set letter [lindex $letters [llength $chosen]]
         set usable 1
         foreach member [group_members_needed $letter] {
             if {![dict exists $groups $group $member] || ![lindex [dict get $groups $group $member] 1]} { set usable 0 }
         }
         if {$usable} { lappend chosen $group }
-        if {[llength $chosen] == 2} break
+        if {[llength $chosen] == [llength $letters]} break
     }
-    if {[llength $chosen] < 2} { error "fewer than two spare groups have every member that the change needs" }
+    if {[llength $chosen] < [llength $letters]} {
+        error "fewer than [llength $letters] spare groups have every member that the change needs"
+    }
 } else {
     set chosen [split [string trim [exec cat $out/rev_b_groups.txt]]]
 }
-lassign $chosen group_a group_b
-puts [format "spare groups: A %s, B %s, from the changed cells' centre at %.1f %.1f um" $group_a $group_b {*}$middle]
+set group_of {}
+foreach letter $letters group $chosen { dict set group_of $letter $group }
+puts [format "spare groups: %s, from the changed cells' centre at %.1f %.1f um" \
+    [join [lmap letter $letters {list $letter [dict get $group_of $letter]}] ", "] {*}$middle]
 
 proc role_inst {letter member} {
-    global groups group_a group_b
-    set group [expr {$letter eq "A" ? $group_a : $group_b}]
-    return [lindex [dict get $groups $group $member] 0]
+    global groups group_of
+    return [lindex [dict get $groups [dict get $group_of $letter] $member] 0]
 }
 
 # Leaves: apb_clk's tree leaves and the synchronized APB reset tree's, each with at most
@@ -286,7 +297,7 @@ if {$phase eq "eco"} {
     }
     set touched_nets [dict values $before_nets]
     set handle [open $out/rev_b_groups.txt w]
-    puts $handle "$group_a $group_b"
+    puts $handle $chosen
     close $handle
     set handle [open $out/rev_b_used.txt w]
     foreach inst $used { puts $handle [$inst getName] }

@@ -107,6 +107,13 @@ test-check-rev-b-spares: $(REV_B_DIR)/final.odb
 		grep -E "^FAIL $$item +-?[0-9]" $(REV_B_LOGS)/check_spares_bad.log || \
 			{ echo "check_spares missed the planted $$item fault"; exit 1; }; \
 	done
+	@{ cat $(REV_B_USED); sed -n '1s/_[a-z0-9]*_[0-9]*$$/_buf_0/p' $(REV_B_USED); } > $(REV_B_SPARES_TESTS)/used_bad.txt
+	! cmp -s $(REV_B_USED) $(REV_B_SPARES_TESTS)/used_bad.txt
+	@if CHECK_DB=$< CHECK_CHAINS=$(SPARES_CHAINS) CHECK_SPARES_USED=$(REV_B_SPARES_TESTS)/used_bad.txt \
+		$(OPENROAD) flow/check_spares.tcl > $(REV_B_LOGS)/check_spares_used_bad.log 2>&1; then \
+		echo "check_spares passed a spare listed as used that is still tied"; exit 1; \
+	fi
+	grep -E '^FAIL spare_used +[0-9]+ used, [1-9][0-9]* faults' $(REV_B_LOGS)/check_spares_used_bad.log
 	@echo "check_spares rejected every planted fault on revision B, as expected"
 
 # Shift through the 8 chains of the routed netlist, at the three clock offsets

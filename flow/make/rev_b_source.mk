@@ -48,9 +48,14 @@ $(REV_B_SYNTH_DIR)/synth.inputs: $(REV_B_SOURCE_ROOT)/src.made FORCE | $(C8_KIT_
 	$(call record_inputs,$(REV_B_SOURCE_DESIGN) $(REV_B_SOURCE_RTL) flow/synth.tcl flow/abc_delay.script \
 		flow/metrics.tcl $(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW),ABC_SCRIPT ABC_PERIOD_PS ADDER_MAP SYNTH_GENERIC_ABC DONT_USE_CELLS)
 
-$(REV_B_SYNTH_DIR)/synth.v: $(REV_B_SYNTH_DIR)/synth.inputs
-	DESIGN_JSON=$(REV_B_SOURCE_DESIGN) BUILD_DIR=$(REV_B_SYNTH_DIR) \
-		yosys -q -l $(REV_B_SYNTH_DIR)/logs/synth.log -c flow/synth.tcl
+# Registers then take release 1.1's instance names, where they drive a net of the same name, so
+# that equivalence pairs them (scripts/align_registers.py).
+$(REV_B_SYNTH_DIR)/raw/synth.v: $(REV_B_SYNTH_DIR)/synth.inputs
+	@mkdir -p $(@D)/logs
+	DESIGN_JSON=$(REV_B_SOURCE_DESIGN) BUILD_DIR=$(@D) yosys -q -l $(@D)/logs/synth.log -c flow/synth.tcl
+
+$(REV_B_SYNTH_DIR)/synth.v: $(REV_B_SYNTH_DIR)/raw/synth.v $(BUILD_DIR)/synth.v scripts/align_registers.py
+	python3 scripts/align_registers.py $(BUILD_DIR)/synth.v $< $@.new && mv $@.new $@
 
 # The banks run on revision B and on a bad copy of it without the mask term in irq. The bad copy
 # must fail at a mask step: every run reads ID first, so a failure there would show nothing.

@@ -40,7 +40,7 @@ endif
 
 $(eval $(call check_step,check-gds-layers,$(FLOW_DONE),$(CHECK_GB)))
 $(eval $(call check_step,test-check-gds-layers,$(FLOW_DONE),$(CHECK_GB)))
-$(eval $(call check_step,rev-b-synth,,$(CHECK_GB)))
+$(eval $(call check_step,rev-b-synth,$(call step_ok,flow-synth),$(CHECK_GB)))
 $(eval $(call check_step,test-rev-b-bench,,$(CHECK_GB)))
 
 $(REV_B_DONE): $(FLOW_DONE)
