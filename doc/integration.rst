@@ -726,6 +726,43 @@ check-views-liberty check-views-lef``) pass: every Liberty figure lies within
 0.7 ps of flat timing at slow, typical and fast (limit 10 ps), and the LEF's
 115 pins equal the database's.
 
+Revision B of C8 (release 1.2, in progress)
+-------------------------------------------
+
+Revision B is C8 with two changes that software sees, made in the metal
+layers alone on release 1.1's database (specification, section on revision
+B of C8). Its outline, pins, pin order, placement, base layers, TopMetal1 and
+power grid are release 1.1's, so the integration above holds for it
+unchanged, apart from the registers below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.1 (revision A)
+     - Release 1.2 (revision B)
+   * - ``ID`` (0x000)
+     - 0x4456_4301
+     - 0x4456_4302
+   * - ``IRQ_ENABLE`` (0x008)
+     - [0] interrupt enable
+     - [0] interrupt enable, [1] mask bank 0, [2] mask bank 1, each reset
+       to 0 by ``apb_rst_n`` and read back
+
+``irq`` is high while ``IRQ_ENABLE[0]`` is set and software owns a bank whose
+mask bit is clear. Software that never sets the mask bits sees revision A
+apart from ``ID``, and tells the two apart by ``ID``. On the chip's masks,
+Metal1 to Metal5 and Via1 to Via4 change. The two mask flops are outside the
+scan chains, which stay eight chains as released, so the chip's test program
+is release 1.1's; the faults that they leave untested are listed in the
+specification.
+
+Revision B's hand-off views are made by the same targets as C8's from its own
+database (``make VARIANT=c8 views-set VIEWS_RUN=build/c8b/flow
+VIEWS_CONFIG=signoff/malvern_dvc_c8b.toml VIEWS_DIR=build/views/c8b``). They
+have not been made yet, nor have revision B's record and release sign-off
+runs. Until they are, this section gives the register change alone.
+
 Open items
 ----------
 

@@ -1391,6 +1391,158 @@ feed pattern, so C8 is expected near 0.3% against the 3% limit. Run r14's
 first routed database drew 133.9 mW with a worst static drop of 0.335%
 (sign-off's ``power`` and ``ir`` in a subset run).
 
+Revision B of C8
+----------------
+
+Revision B (release 1.2) gives software two bank masks in ``IRQ_ENABLE``
+[2:1] and reads ``ID`` as 0x4456_4302 (interface specification, register
+map). It is made on release 1.1's routed database in the metal layers alone,
+from C8's spare cells, so the chip's base masks stay those of release 1.1.
+With the masks at their reset value it behaves as release 1.1 apart from
+``ID``.
+
+Source and reference netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C8's RTL is left as it is. The change to ``dvc_apb`` and to the bench is
+``eco/rev_b.patch``, which ``make VARIANT=c8 rev-b-source`` applies to a copy
+in ``build/c8b/src``. ``design_c8b.json`` names that copy. ``make VARIANT=c8
+rev-b-synth`` synthesizes it with C8's own script and settings. Yosys numbers
+a module's cells in order, so the changed module's registers come out under
+new names, and equivalence pairs registers by name. Each register of the new
+netlist that drives a net of the same name as one of release 1.1's therefore
+takes release 1.1's instance name (``scripts/align_registers.py``), and the
+other cells of those modules get a prefix. The result is the reference for
+equivalence. It is never laid out.
+
+The change in gates
+~~~~~~~~~~~~~~~~~~~
+
+The functions of release 1.1's nets were read off its synthesized netlist,
+each from its whole cone: ``u_apb/_425_`` is ``IRQ_ENABLE``'s write enable,
+``u_apb/_412_`` is low for ``IRQ_ENABLE``'s address, ``u_apb/_154_`` is low
+for ``ID``'s, and ``u_apb/_256_`` and ``u_apb/_262_`` are low while software
+owns bank 1 and bank 0. Random simulation is no proof of such a reading: it
+first matched ``u_apb/_258_`` with ``ID``'s address, although that net is
+also high for ``GSTATUS`` while bank 1 is not owned, and sign-off's
+equivalence check found the difference in ``apb_prdata[1]``. The mask flops and their logic are spare cells, and five pins of
+release 1.1's cells move to new nets: the ``D`` pins of the read data flops
+of ``apb_prdata[2:0]`` and both ``AND`` inputs of the ``a21oi`` that feeds
+the ``irq`` flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Gates
+   * - ``irq_mask[b]``
+     - spare scan flop, ``D`` from a ``mux2`` that loads ``apb_pwdata[b+1]``
+       on the write enable
+   * - read data bit 0
+     - old term AND NOT (transfer AND ``ID``), a ``nand2`` and an ``inv``
+   * - read data bit 1
+     - old term OR (transfer AND (``ID`` OR (``IRQ_ENABLE`` AND mask 0)))
+   * - read data bit 2
+     - old term OR (transfer AND ``IRQ_ENABLE`` AND mask 1), one ``a21o``
+   * - ``irq``
+     - the ``a21oi``'s product replaced by NOT ((owned 0 AND NOT mask 0) OR
+       (owned 1 AND NOT mask 1))
+
+The old read data terms come from the measurement SRAM's read at the falling
+edge and bind, so each one meets its new gate in the group beside its flop,
+while the new terms, which come from registers and the address decode, may
+come from further off. The first trial put the bit 2 gate in the second group
+and lost 0.93 ns of setup on a 370 um detour. The ECO takes the two nearest
+spare groups with every member free for the read data and the masks, and the
+third for ``irq``, whose path has over 15 ns of slack. In trial r16 (on run
+r15's database) these were ``spare_g073``, ``spare_g078`` and
+``spare_g069``, with 9, 8 and 4 cells taken (21 in all).
+
+Each mask flop's clock is an ``apb_clk`` leaf and its ``RESET_B`` a leaf of
+the synchronized APB reset tree, never the ``apb_rst_n`` pin net. Liberty's
+fanout limit of 8 holds clock and reset nets too and no buffer can be added,
+so a leaf may carry at most 7 loads before the flop joins it, and a reset leaf
+takes one flop. The reset leaves are paired with the flops for the least total
+distance. In trial r16 the flops took ``clknet_4_8__leaf_apb_clk_regs`` and
+``clknet_4_12__leaf_apb_clk_regs`` (7 loads each) and the reset leaves
+``reset_tree_apb_rst_sync_n_1_7_net`` and ``_1_3_net`` (7 loads each).
+
+Before anything is routed the stage times the new paths, with release 1.1's
+own extraction for every net that kept its pins and placement estimates for
+the touched ones. It stops on a net over 8 loads, a clock-pin slew over
+150 ps, setup below zero, or hold of a new path below 0.05 ns at the fast
+corner. The hold from ``apb_pwdata`` into a mask flop has only its own wire
+and gate delay against the flop's hold, the uncertainty and the stub's clock
+lateness, and a spare ``sg13g2_buf_4`` would be the only delay to hand. It
+was not needed:
+
+.. list-table:: New paths in trial r16, slow setup and fast hold (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Before routing
+     - Routed wires
+   * - setup into ``apb_prdata[0]``, ``[1]``, ``[2]`` (release 1.1: 1.182, 1.063, 1.168)
+     - 1.050, 0.947, 1.068
+     - 0.594, 0.811, 0.867
+   * - hold into the mask flops
+     - 0.130, 0.134
+     - 0.245, 0.220
+   * - clock-pin slew of the mask flops
+     - 0.043, 0.042
+     - 0.055, 0.057
+   * - largest fanout of a touched net
+     - 8
+     - 8
+
+Route and fill
+~~~~~~~~~~~~~~
+
+No cell is added, removed, moved or resized, and the filler cells stay, so the
+base layers (every layer below Metal1's wiring, with the fillers and the Activ
+and GatPoly fill) stay as they were. The stage takes the metal fill out of
+Metal1 to Metal5 only, destroys the wires of the touched nets and of the clock
+trunks that carry a non-default rule, routes them again (as the SRAM clock
+lead stage does, since a trunk patched in place leaves minimum-area markers),
+and fills Metal1 to Metal5 again with rules that name no other layer. No
+antenna diode can be added, so an antenna violation stops the stage. TopMetal1,
+its fill and the power grid are not touched. In trial r16, 57 nets were
+routed again (16 of them trunks) with 0 violations and 0 antenna violations,
+and 185,951 fill shapes were taken out and 185,900 put back, in 1,128 s on 4
+threads.
+
+What the chip's masks change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Against release 1.1's digests (run r15's ``final.gds``), trial r16 changes
+Metal1 to Metal5 and Via1 to Via4, with the fill of Metal2 to Metal5. Every
+base layer, Metal1's fill, pins and text, TopVia1, TopMetal1 and its fill are
+equal. The clock items of ``check-targets`` moved by at most 1 ps from run
+r15's figures, although the trunks were routed again.
+
+Scan
+~~~~
+
+The two mask flops stay outside the scan chains. Stitching them in would also
+be a metal-only change, but it would make one chain two flops longer than the
+rest, and we keep the eight chains as released. The shift neither loads nor
+unloads them. A pattern can set a mask bit only by a capture into it (or by
+the APB reset, which the tester drives from ``apb_rst_n`` while ``test_mode``
+is set, and which clears it), and its effect shows only in a later capture.
+With one capture a pattern, by reasoning over the gates above and not by fault
+simulation, these stuck-at faults are left untested:
+
+* every fault of the two ``mux2`` cells and of the flops' ``D``, ``CLK``,
+  ``RESET_B`` and ``Q`` pins, since only a capture into a mask flop would
+  show them;
+* in the read data and ``irq`` terms, each fault that needs a mask bit at 1 to
+  be excited or passed on: stuck-at 0 on the mask nets and the ``nor2`` and
+  ``a21o`` inputs they drive, stuck-at 1 on their inverted copies, and the
+  faults of the ``IRQ_ENABLE`` read terms that only a set mask bit reaches.
+
+Faults that a mask bit at 0 lets through, such as the rest of the ``irq``
+term and the ``ID`` terms of the read data, are tested as before.
+
 Signal generator of the testbench
 ---------------------------------
 

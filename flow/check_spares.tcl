@@ -151,20 +151,23 @@ proc is_tie_net {net} {
     return [expr {$drivers > 0}]
 }
 
-# Used spares: every input off the tie nets but a flop's scan pins, the output loaded, and a flop
-# clocked from a clock net and reset from a net other than a reset pin's
+# Used spares: an input off the tie nets (a fix may keep another on a tie as a constant), the
+# output loaded, and a flop with its data and clock in use, clocked from a clock net, reset from a
+# net other than a reset pin's and its scan pins still tied
 if {[llength $used]} {
     set faults {}
     foreach inst $used {
         set flop [[$inst getMaster] isSequential]
+        set driven 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             set pin [[$iterm getMTerm] getName]
             if {[$iterm getSigType] in {POWER GROUND}} continue
+            if {[$iterm isInputSignal] && $net ne "NULL" && ![is_tie_net $net]} { incr driven }
             if {[$iterm isInputSignal]} {
                 if {$flop && $pin in {SCD SCE}} {
                     if {![is_tie_net $net]} { lappend faults "[$iterm getName] scanned" }
-                } elseif {$net eq "NULL" || [is_tie_net $net]} {
+                } elseif {$net eq "NULL" || ($flop && [is_tie_net $net] && $pin in {D CLK})} {
                     lappend faults "[$iterm getName] tied"
                 } elseif {$flop && $pin eq "CLK" && [$net getSigType] ne "CLOCK"} {
                     lappend faults "[$iterm getName] off a clock net"
@@ -175,6 +178,7 @@ if {[llength $used]} {
                 if {$net eq "NULL" || [llength [$net getITerms]] < 2} { lappend faults "[$iterm getName] unloaded" }
             }
         }
+        if {!$driven} { lappend faults "[$inst getName] has every input tied" }
     }
     verdict spare_used [expr {![llength $faults]}] "[llength $used] used, [llength $faults] faults [lindex $faults 0]" \
         $used_target

@@ -54,8 +54,9 @@ proc find_net {name} {
 # The change, in the cells and nets of release 1.1's netlist. Each role is a spare cell of group A
 # (the nearest), B or C with the net of each input pin and of its output. A net named eco_* is new;
 # port:NAME is the net that the port's input buffer drives; clock and reset are leaves chosen below.
+# A pin left out stays on its group's tie-low net, so a nor2 with one pin named is an inverter.
 # The functions of the old nets were read off the synthesized netlist: u_apb/_425_ is IRQ_ENABLE's
-# write enable, u_apb/_412_ is low for IRQ_ENABLE's address, u_apb/_258_ is high for ID's, and
+# write enable, u_apb/_412_ is low for IRQ_ENABLE's address, u_apb/_154_ is low for ID's, and
 # u_apb/_256_ and u_apb/_262_ are low while software owns bank 1 and bank 0. The read data's old
 # terms (u_apb/_043_ to _045_) come from the measurement SRAM's read at the falling edge and bind,
 # so each meets its new gate in group A, beside its flop; the new terms come from far off.
@@ -73,8 +74,9 @@ set roles {
     mask1_d      B mux2_0    {S u_apb/_425_ A0 eco_mask1 A1 port:apb_pwdata[2]}                  X eco_mask1_d
     mask1_n      B inv_0     {A eco_mask1}                                                       Y eco_mask1_n
     mask0_n      B inv_1     {A eco_mask0}                                                       Y eco_mask0_n
-    id_or_mask0  B a21o_0    {A1 u_apb/_258_ A2 u_apb/_258_ B1 eco_mask0_read}                  X eco_id_or_mask0
-    id_read_n    B nand2_0   {A u_apb/local_pending B u_apb/_258_}                               Y eco_id_read_n
+    id_select    B nor2_0    {A u_apb/_154_}                                                     Y eco_id_select
+    id_or_mask0  B a21o_0    {A1 eco_id_select A2 eco_id_select B1 eco_mask0_read}              X eco_id_or_mask0
+    id_read_n    B nand2_0   {A u_apb/local_pending B eco_id_select}                             Y eco_id_read_n
     mask0_term_n B nand2_1   {A u_apb/local_pending B eco_id_or_mask0}                           Y eco_mask0_term_n
     irq_bank0    C nor2_0    {A u_apb/_262_ B eco_mask0}                                         Y eco_irq_bank0
     irq_bank1    C nor2_1    {A u_apb/_256_ B eco_mask1}                                         Y eco_irq_bank1

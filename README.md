@@ -112,6 +112,40 @@ CI passed on fresh clones of 4a2eeaa and 99746ea ("5 passed, 0 failed"). Not run
 `make signoff VARIANT=c8` from a clean checkout (the stages before the lead
 stage are run r14's, built stage by stage).
 
+## Release 1.1.1 and release 1.2: in progress
+
+Release 1.1.1 is release 1.1 rebuilt by `make signoff VARIANT=c8` from a
+fresh clone, with an empty HOME and an empty build folder. Run r17 started it
+(`runs/r17_c8_clean_rebuild.rst`). Its flow ran from commits b94eee6 and
+d2188a4 (the same flow as release 1.1; the two add only the graph's resuming
+and budgets), and its `final.gds` equals run r15's on all 42 layers of the
+committed digests (`eco/release_1.1_layers.tsv`, 12 base and 30 metal),
+with the synthesized netlist and `final.def` byte-identical apart from the
+date line. Its sign-off runs, views and own checks have not ended yet, and
+release 1.1.1 is not named until they pass.
+
+Release 1.2 is revision B of C8: `ID` 0x4456_4302 and the bank masks
+`IRQ_ENABLE[2:1]`, made in the metal layers alone from C8's spare cells
+(specification, section on revision B of C8; interface specification,
+register map). Its RTL and bench are `eco/rev_b.patch` on a copy, its ECO is
+`make VARIANT=c8 rev-b` (`flow/rev_b_eco.tcl`), and its sign-off
+configuration is `signoff/malvern_dvc_c8b.toml`. Trial r16
+(`runs/r16_rev_b_trial.rst`) ran the ECO on run r15's database, which the
+clean rebuild equals layer for layer; revision B's steps in the clean build
+folder, and its record and release runs, have not run yet.
+
+| Item | Target | Revision B, trial r16 | Source |
+|---|---|---|---|
+| Cells | none added, removed, moved or resized | 0, 21 spares taken in 3 groups | sign-off `frozen` and `goals` subset; `make VARIANT=c8 check-rev-b-spares` |
+| Base layers | equal to release 1.1's digests | 12 of 12 equal; Metal1 to Metal5 and Via1 to Via4 change | `make VARIANT=c8 check-rev-b-layers` |
+| TopMetal1 | unchanged | equal, with its fill | sign-off `frozen` subset; digests |
+| Equivalence | routed netlist equals the patched RTL's synthesis | pass, 6 of 6 items | sign-off `equiv` subset |
+| Fanout, clock-pin slew of the new nets | at most 8; 150 ps | 8; 0.057 ns | the ECO stage's report |
+| New paths at fast (hold) and slow (setup) | not negative | hold +0.220 ns; setup +0.594 ns (into `apb_prdata[0]`) | `make VARIANT=c8 rev-b-report` (own extraction) |
+| Clock items against run r15 | targets met, within 20 ps | within 1 ps | `make VARIANT=c8 check-rev-b-targets` |
+| Scan | 8 chains as released | all 8 chains shift | `make VARIANT=c8 scan-sim-rev-b` |
+| Bench | 12 runs, masks in `banks` | 16 of 16; copy without the mask term fails at a mask step | `make VARIANT=c8 test-rev-b-bench`; sign-off `bench` subset |
+
 ## RTL freeze
 
 The RTL is frozen at commit 8046650, the RTL that runs r05 to r11
@@ -195,7 +229,15 @@ Open:
   its own at 6 channels; the graph as a whole was not run again.
 - At 8 channels one more control mutant survives (`g_ch[6].reset_clocking`
   held at 1, which keeps that channel's clock gate open), so 19 of 20 are
-  caught.
+  caught. No test that keeps to the interface specification can catch it:
+  a stopped channel's gated registers are refreshed every cycle, reloaded at
+  a start, or written only while the channel runs, and the deskew phase-step
+  flag is reloaded at every announcement that a running channel can take.
+  The RTL and the mutant gave identical APB traces over all twelve runs and
+  over a directed stop-and-restart sequence on every channel; they differ only
+  when a channel is started with less than the 64-cycle lead, where the
+  outcome is not specified. Sign-off's proof of the mutant ran out of time,
+  so it stays a survivor. The bench is unchanged.
 - The C8 balancing step's wire factors (0.2 and 0.4) were fitted on release
   1.0's tree; on C8 the routed branches came within 0.113 ns of the free
   mean against the step's 0.08 ns aim (the target is 0.15 ns).
@@ -253,7 +295,8 @@ Open:
 
 The project needs the machine's installed tools: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS counts), Yosys with `read_slang`,
-OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT` with the
+OpenROAD, Verilator, Icarus Verilog, KLayout (with `$PYTHON_EXE`, a Python that has its module), `strace`
+for `make signoff`, and the IHP SG13G2 kit in `$PDK_ROOT` with the
 flow platform in `$FLOW_HOME`. `.ci/run` installs the Debian packages it uses
 and checks that the rest is present.
 
@@ -295,6 +338,20 @@ fails when a step failed or never ran. `make test-signoff-steps` (in CI) shows
 it failing on a sign-off run whose database is missing, on a PARTIAL verdict
 that exits 0, on a killed step, and on the step that never runs after a
 failure.
+
+The graph resumes by content, so a release can run over several sessions. A
+step that passed is done while nothing it read has changed: `run_step.sh`
+runs it under `strace`, and `scripts/step_manifest.py` keeps the hash of
+every file it opened, the absence of every file it looked for, and its make
+target's dry-run recipe. Folders and makefiles are left out, so adding a step
+or a file elsewhere reruns nothing, and a sign-off run's key takes only its
+own configuration's rows of `runs/signoff.csv`. A flow stage's own make
+decides by its input hashes, and the stage counts as run only when it writes
+into its build folder. Each row of the step table names the session and the
+commit that ran the step and whether it ran now or was up to date. `make
+test-signoff-steps` also shows a failed step run again, a changed input rerun
+only its step, a change to another step's row of a shared file rerun nothing,
+and a flow stage that writes nothing count as up to date.
 
 | Step | Budget (GB) | Peak in run r13 (MiB) | Runs after |
 |---|---|---|---|
