@@ -82,17 +82,39 @@ The own checks, run on the fourth try's database:
   run r15's; ``test-check-rev-b-targets`` fails on a moved insertion.
 
 Sign-off subsets on the fourth try (``--only``, each with its own ``--out``,
-at ``-j 2`` beside run r17's record run): ``equiv`` passed, 6 of 6 items. The
-further subset's results are given in the closing figures of release 1.2's
-record when it runs. Revision B's full record and release runs have not been
-made.
+at ``-j 2`` beside run r17's record run), with a copy of revision B's
+configuration naming this trial's files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``equiv``
+     - pass, 6 of 6
+   * - ``frozen``
+     - pass, 7 of 7 (ports, pins, pin order, outline, placement, base layers,
+       TopMetal1); 0 cells added, removed, resized or moved, 55 nets rerouted
+   * - ``slack``, ``corners``, ``parasitics``
+     - pass, 39 of 39; setup +0.493 ns (func, slow, the SRAM read into
+       ``apb_prdata[0]``), hold +0.065 ns (func, fast, unchanged from r15)
+   * - ``electrical``, ``clocks``, ``structure``, ``rtl``, ``gatesim``, ``lock``, ``design``
+     - pass
+   * - ``goals``
+     - the four cell goals pass; the bench and outline goals have no figure
+       in a subset run, so the subset ends SIGNOFF FAIL on ``goals``
+
+Revision B's full record and release runs have not been made.
 
 What was not checked
 --------------------
 
 The trial ran on run r15's database, not on run r17's; the ECO is
 deterministic at a fixed thread count, but that was not tested. DRC, LVS,
-IR, power, antenna, bench, coverage and mutants of revision B were not run on
-this database.
+IR, power, antenna, routing, bench, coverage and mutants were not run on
+this database; bench, coverage and mutants of the patched RTL were run on
+their own (``--only bench,coverage,mutants``): 16 of 16, 99.44% lines,
+98.97% branches, 27 of 30 and 19 of 20 mutants, the survivors those of
+release 1.1.
 
 .. image:: r16_rev_b_final.png

@@ -197,6 +197,19 @@ Malvern-DVC runs
      - 126,958 standard cells at the spare check
      - 0
      - 1.17%
+   * - r16
+     - bfc7306 (C8 revision B, trial on r15's database)
+     - metal-only ECO routed; own checks and sign-off subsets (equiv, frozen,
+       slack) pass; no full sign-off run
+     - +0.493 (sign-off subset, func, slow)
+     - 0
+     - +0.065 (sign-off subset, func, fast)
+     - 0
+     - not run
+     - as r15 (no cell added or moved)
+     - as r15; 21 spares taken
+     - 0
+     - as r15
 
 Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
 hold at the fast corner; from r05 on the figures are the sign-off command's,

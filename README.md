@@ -136,12 +136,14 @@ folder, and its record and release runs, have not run yet.
 
 | Item | Target | Revision B, trial r16 | Source |
 |---|---|---|---|
-| Cells | none added, removed, moved or resized | 0, 21 spares taken in 3 groups | sign-off `frozen` and `goals` subset; `make VARIANT=c8 check-rev-b-spares` |
+| Cells | none added, removed, moved or resized | 0 of each (55 nets rerouted by sign-off's count), 21 spares taken in 3 groups | sign-off `frozen` (7 of 7) and the four cell goals; `make VARIANT=c8 check-rev-b-spares` |
 | Base layers | equal to release 1.1's digests | 12 of 12 equal; Metal1 to Metal5 and Via1 to Via4 change | `make VARIANT=c8 check-rev-b-layers` |
 | TopMetal1 | unchanged | equal, with its fill | sign-off `frozen` subset; digests |
 | Equivalence | routed netlist equals the patched RTL's synthesis | pass, 6 of 6 items | sign-off `equiv` subset |
 | Fanout, clock-pin slew of the new nets | at most 8; 150 ps | 8; 0.057 ns | the ECO stage's report |
 | New paths at fast (hold) and slow (setup) | not negative | hold +0.220 ns; setup +0.594 ns (into `apb_prdata[0]`) | `make VARIANT=c8 rev-b-report` (own extraction) |
+| Slack, whole block | not negative in every mode at three corners | 39 of 39 items pass; setup +0.493 ns (func, slow, SRAM read into `apb_prdata[0]`), hold +0.065 ns (fast) | sign-off `slack` subset |
+| Electrical, clocks, structure, rtl, gatesim | as C8 | pass (19, 16, 7, 6 and 24 items) | sign-off subset |
 | Clock items against run r15 | targets met, within 20 ps | within 1 ps | `make VARIANT=c8 check-rev-b-targets` |
 | Scan | 8 chains as released | all 8 chains shift | `make VARIANT=c8 scan-sim-rev-b` |
 | Bench | 12 runs, masks in `banks` | 16 of 16; copy without the mask term fails at a mask step | `make VARIANT=c8 test-rev-b-bench`; sign-off `bench` subset |
