@@ -75,16 +75,15 @@ TARGET_SRAM_LEAD_NS := 1.00 1.30
 # it (four on the worst hub-to-channel path of run r10, eight on the reset into g_ch[5])
 override DONT_USE_CELLS := $(DONT_USE_CELLS) sg13g2_buf_1
 
-# Memory budgets from measured peaks with about a tenth of room. Run r15's record run peaked at
-# 34,693 MiB and its release run at 26,869 MiB (runs/r15_steps.tsv). C8's flow stages were not
-# measured whole: the detailed router's own peak reached 11.8 GB in the first ECO round of r15's
-# build, and release 1.0's first ECO round measured 10.4 GB whole for a router peak of 10.3 GB (r13).
-# Views and the SRAM lead test scale from release 1.0's 7.7 GB and the lead stage's router peak.
+# Memory budgets from measured peaks with a tenth to a fifth of room. Run r15's record run peaked at
+# 34,693 MiB and its release run at 26,869 MiB (runs/r15_steps.tsv). In run r17's clean rebuild the
+# flow stages peaked at 11,869 MiB (the second ECO round) and the lead stage at 10,066 MiB, which the
+# lead test repeats. Views scale from release 1.0's 7.7 GB by the cell count.
 override SIGNOFF_RUN_GB := 38
 override SIGNOFF_RELEASE_GB := 30
-override FLOW_STAGE_GB := 16
+override FLOW_STAGE_GB := 14
 override VIEWS_GB := 12
-LEAD_TEST_GB := 16
+LEAD_TEST_GB := 12
 
 # Its sign-off configuration names the update's extraction rules, so every run needs them made
 signoff-function signoff-early: kit-update
