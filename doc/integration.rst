@@ -759,9 +759,12 @@ specification.
 
 Revision B's hand-off views are made by the same targets as C8's from its own
 database (``make VARIANT=c8 views-set VIEWS_RUN=build/c8b/flow
-VIEWS_CONFIG=signoff/malvern_dvc_c8b.toml VIEWS_DIR=build/views/c8b``). They
-have not been made yet, nor have revision B's record and release sign-off
-runs. Until they are, this section gives the register change alone.
+VIEWS_CONFIG=signoff/malvern_dvc_c8b.toml VIEWS_DIR=build/views/c8b``). On
+trial r16's database (revision B on run r15's database) they passed their
+checks: Liberty within 0.7 ps of flat timing at every corner and 115 LEF pins
+equal to the database's. Revision B's own build on the clean rebuild and its
+record and release sign-off runs have not been made yet, so this section
+gives the register change and the trial's views alone.
 
 Open items
 ----------

@@ -104,6 +104,11 @@ configuration naming this trial's files:
      - the four cell goals pass; the bench and outline goals have no figure
        in a subset run, so the subset ends SIGNOFF FAIL on ``goals``
 
+The hand-off views of the trial's database (``views-set`` with the same
+configuration copy) passed their checks: every Liberty figure within 0.7 ps
+of flat timing at slow, typical and fast, and 115 LEF pins equal to the
+database's.
+
 Revision B's full record and release runs have not been made.
 
 What was not checked

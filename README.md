@@ -146,6 +146,7 @@ folder, and its record and release runs, have not run yet.
 | Electrical, clocks, structure, rtl, gatesim | as C8 | pass (19, 16, 7, 6 and 24 items) | sign-off subset |
 | Clock items against run r15 | targets met, within 20 ps | within 1 ps | `make VARIANT=c8 check-rev-b-targets` |
 | Scan | 8 chains as released | all 8 chains shift | `make VARIANT=c8 scan-sim-rev-b` |
+| Hand-off views | Liberty within 10 ps of flat timing; LEF pins equal the database's | within 0.7 ps at every corner; 115 pins equal | `views-set`, `check-views-liberty`, `check-views-lef` on the trial's database |
 | Bench | 12 runs, masks in `banks` | 16 of 16; copy without the mask term fails at a mask step | `make VARIANT=c8 test-rev-b-bench`; sign-off `bench` subset |
 
 ## RTL freeze
