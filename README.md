@@ -218,13 +218,36 @@ Closed:
   an `sg13g2_buf_1` and a fixed hold-buffer count, which failed on C8, and
   now follows the database (r15).
 
+- C8's charge-sharing droop is estimated on r15's record run: 278 mV with
+  the workload's quiet nets (release 1.0 265 mV), `make VARIANT=c8 droop`.
+- Release 1.1's GDS reference: per-layer digests of run r15's `final.gds`
+  (`eco/release_1.1_layers.tsv`, `scripts/gds_layers.py`), with a check on
+  every layer for a rebuild and on the base layers for a metal-only revision,
+  each seen to fail on a copy with one cell moved.
+- `make signoff` resumes by content across sessions (see its section).
+
 Open:
 
-- Release 1.1 (C8): `make signoff VARIANT=c8` has not been run from a clean
-  checkout. Its graph holds every step that r14 and r15 ran one by one (the
-  flow with the lead stage, both sign-off runs, views and own checks), but
-  the flow and its sign-off runs together take longer than one working
-  session here (r14's stages about 3 h, r15's record run 1 h 53 min).
+- Release 1.1.1 (C8 from a clean checkout): run r17's `make signoff
+  VARIANT=c8` rebuilt the flow, and its GDS equals run r15's on all 42
+  layers; its sign-off runs, views and own checks had not all ended when
+  this session stopped (`runs/r17_c8_clean_rebuild.rst` gives where it got).
+  The graph resumes in the same build folder.
+- Release 1.2 (revision B): only trial r16 on run r15's database has been
+  made. Revision B's steps of the C8 graph (synthesis, bench test, the ECO on
+  r17's database, record and release runs, views, own checks) have not run,
+  so revision B has no full sign-off run yet: DRC, LVS, IR, power, routing,
+  antenna and the record comparison are unjudged on it. The graph's last run,
+  with every C8 step up to date and only revision B's steps running, is still
+  to be made.
+- Revision B's ECO reads the functions of release 1.1's nets from a table in
+  `flow/rev_b_eco.tcl`, read by hand off the synthesized netlist; the stage
+  checks each pin's old net but not the nets' functions, which only
+  sign-off's `equiv` proves (it caught one wrong reading in trial r16).
+- Revision B's two mask flops are outside the scan chains; the faults they
+  leave untested are listed by reasoning in the specification, not by fault
+  simulation. Its worst setup is the SRAM read into `apb_prdata[0]`, +0.493 ns
+  in trial r16's sign-off subset, against release 1.1's +0.859 ns elsewhere.
 - Release 1.0 has not been rebuilt since r13 (e21fbca). No stage input of it
   changed: the file hashes and settings of its 14 stages' `.inputs` files
   match a clean build of e21fbca, compared in r14 and again in r15. Its
