@@ -131,6 +131,8 @@ if [ "$result" = pass ] && [ "$inputs" = traced ]; then
         result=FAIL reason="${reason:+$reason, }its inputs could not be recorded"
         rm -f "$manifest"
     fi
+elif [ "$result" = pass ] && [ ! -d "$inputs" ]; then
+    result=FAIL reason="its build folder $inputs is missing"
 elif [ "$result" = pass ] && [ -z "$(find "$inputs" -maxdepth 1 -type f -newer "$marker" -print -quit)" ]; then
     ran="up to date"
 fi

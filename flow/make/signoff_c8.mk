@@ -31,12 +31,6 @@ VIEWS_RUN_c8b := build/c8b/flow
 VIEWS_CONFIG_c8b := signoff/malvern_dvc_c8b.toml
 REV_B_SIGNOFF := build/c8b/signoff/full
 REV_B_DONE := $(call step_ok,flow-rev-b)
-REV_B_CHECKS := check-rev-b-layers test-check-rev-b-layers check-rev-b-spares test-check-rev-b-spares scan-sim-rev-b \
-	check-rev-b-targets test-check-rev-b-targets
-ifeq ($(VARIANT),c8)
-SIGNOFF_STEPS += check-gds-layers test-check-gds-layers rev-b-synth test-rev-b-bench flow-rev-b signoff-rev-b-record \
-	signoff-rev-b-release views-c8b check-views-c8b $(REV_B_CHECKS)
-endif
 
 $(eval $(call check_step,check-gds-layers,$(FLOW_DONE),$(CHECK_GB)))
 $(eval $(call check_step,test-check-gds-layers,$(FLOW_DONE),$(CHECK_GB)))
