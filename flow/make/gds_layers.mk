@@ -1,6 +1,7 @@
 # Per-layer GDS digests: release 1.1's reference and the comparison of another GDS with it
 
-GDS_LAYERS = $(or $(PYTHON_EXE),$(error PYTHON_EXE must name a Python with the klayout module)) scripts/gds_layers.py
+# Any Python with the klayout module; the script fails without it
+GDS_LAYERS = $(or $(PYTHON_EXE),python3) scripts/gds_layers.py
 GDS_LAYERS_REFERENCE := eco/release_1.1_layers.tsv
 GDS_LAYERS_GDS ?= $(BUILD_DIR)/final.gds
 GDS_LAYERS_CLASS ?= all
