@@ -780,10 +780,10 @@ Open items
 * Capture (``scan_en`` 0 with ``test_mode`` 1) has no timing mode of its own.
   The functional mode times the same paths with the reset synchronizers in
   place.
-* C8: ``make signoff VARIANT=c8`` has not been run from a clean checkout;
-  run r15's database comes from run r14's stages with the SRAM clock lead
-  stage added, and its sign-off runs were started one by one. The assumed
-  TopMetal2 straps apply to it as well, and its own charge-sharing estimate
-  (278 mV, run r15) is in the specification's power grid section.
+* C8: run r17 rebuilt it by ``make signoff VARIANT=c8`` from a clean
+  checkout, with a GDS equal to run r15's on every layer and the same
+  sign-off figures (release 1.1.1). The assumed TopMetal2 straps apply to it
+  as well, and its own charge-sharing estimate (278 mV, run r15) is in the
+  specification's power grid section.
 * The kit's extra DRC rule sets have not been run on run r11, since a
   release of this size runs only the main deck. They pass on run r10.

@@ -112,3 +112,30 @@ The own checks and the views ran after the record run: ``check-targets``,
 ``views-c8`` and ``check-views-c8`` all passed (``runs/r17_steps.tsv``).
 Every item line of ``check-targets`` is the same as run r15's
 (``eco/release_1.1_targets.txt``), and so are those of ``check-spares``.
+
+The release run (``--release``) gave ``SIGNOFF PASS malvern_dvc_c8: 30
+passed``, its ``record`` check 19 of 19 items equal to the committed figures
+(run r15's), in 1,918 s with a peak of 28,586 MiB. The invocation at d2188a4
+ended ``make signoff: 36 of 36 steps done or tried, 22 ran in this session
+and 14 were up to date, 0 failed`` after 14,473 s (4 h 1 min; the whole run,
+with the first invocation's stages, took from 02:51 to 07:41).
+
+Later invocations
+-----------------
+
+At d9121ea, with only the C8 steps named, 30 steps were up to date and 6 ran
+again, all passing: ``sim4``, ``test-sim4`` and ``test-strobe-pairs`` (their
+keys from 3c90204 still held folder listings), ``views-c8`` (its recipe's dry
+run changed) and ``check-spares`` and ``test-check-spares`` (the check's
+script gained the used-spare items, which a database without used spares
+does not reach). Release 1.1.1 is that commit.
+
+The full graph at d9121ea tried only the 36 C8 steps and failed on the count
+(36 of 52), because ``signoff.mk`` expands the list of steps where it reads
+it and revision B's were added after it; they are now named in
+``flow/c8.mk``. At ee700bc the full graph found all 36 C8 steps up to date
+and started revision B's. In the invocation at ee700bc ``rev-b-synth`` and
+``test-rev-b-bench`` passed, and ``check-gds-layers`` and its test stopped in
+their dry runs on a missing ``PYTHON_EXE`` (the clean environment has none);
+c8e3b0b lets them take ``python3``. The session ended during revision B's
+steps, which resume in the same build folder.

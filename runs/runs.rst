@@ -210,6 +210,19 @@ Malvern-DVC runs
      - as r15; 21 spares taken
      - 0
      - as r15
+   * - r17
+     - b94eee6 to d2188a4 (C8 from a clean checkout; release 1.1.1 at d9121ea)
+     - signed off: record and release runs SIGNOFF PASS, own checks, views;
+       GDS equal to r15's on every layer
+     - +0.859 (sign-off, func, slow)
+     - 0
+     - +0.065 (sign-off, func, fast)
+     - 0
+     - 0 (sign-off ``drc``, main deck and extra rule sets)
+     - as r15
+     - as r15
+     - 0
+     - 1.17%
 
 Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
 hold at the fast corner; from r05 on the figures are the sign-off command's,

@@ -112,17 +112,29 @@ CI passed on fresh clones of 4a2eeaa and 99746ea ("5 passed, 0 failed"). Not run
 `make signoff VARIANT=c8` from a clean checkout (the stages before the lead
 stage are run r14's, built stage by stage).
 
-## Release 1.1.1 and release 1.2: in progress
+## Release 1.1.1: release 1.1 from a clean checkout
 
-Release 1.1.1 is release 1.1 rebuilt by `make signoff VARIANT=c8` from a
-fresh clone, with an empty HOME and an empty build folder. Run r17 started it
-(`runs/r17_c8_clean_rebuild.rst`). Its flow ran from commits b94eee6 and
-d2188a4 (the same flow as release 1.1; the two add only the graph's resuming
-and budgets), and its `final.gds` equals run r15's on all 42 layers of the
-committed digests (`eco/release_1.1_layers.tsv`, 12 base and 30 metal),
-with the synthesized netlist and `final.def` byte-identical apart from the
-date line. Its sign-off runs, views and own checks have not ended yet, and
-release 1.1.1 is not named until they pass.
+Release 1.1.1 is commit d9121ea. Run r17 (`runs/r17_c8_clean_rebuild.rst`,
+step table `runs/r17_steps.tsv`) ran `make signoff VARIANT=c8` from a fresh
+clone with an empty HOME, an empty build folder and only `PATH` in the
+environment, in three invocations of the same build folder (the flow from
+b94eee6 and d2188a4, the sign-off runs and checks from d2188a4; the commits
+between changed only the graph's resuming). It ended with all 36 steps
+passing, and a further invocation at d9121ea found 30 of them up to date and
+ran the 6 whose keys had changed, all passing.
+
+- Its `final.gds` equals run r15's on all 42 layers of the committed digests
+  (`eco/release_1.1_layers.tsv`: 12 base, 30 metal); the synthesized netlist
+  and `final.def` are byte-identical apart from the date line.
+- Record run with the kit's extra DRC rule sets: SIGNOFF PASS, 29 passed,
+  6,005 s, peak 35,866 MiB; it rewrote `runs/signoff.csv` without changing a
+  digit (setup +0.859 ns, hold +0.065 ns at fast, IR 0.335%, 133.9 mW).
+- Release run: SIGNOFF PASS, 30 passed, `record` 19 of 19 equal to r15's,
+  1,918 s.
+- Own checks and views: all pass, and every item line of `check-targets` and
+  `check-spares` is the same as run r15's.
+
+## Release 1.2: in progress
 
 Release 1.2 is revision B of C8: `ID` 0x4456_4302 and the bank masks
 `IRQ_ENABLE[2:1]`, made in the metal layers alone from C8's spare cells
@@ -131,8 +143,9 @@ register map). Its RTL and bench are `eco/rev_b.patch` on a copy, its ECO is
 `make VARIANT=c8 rev-b` (`flow/rev_b_eco.tcl`), and its sign-off
 configuration is `signoff/malvern_dvc_c8b.toml`. Trial r16
 (`runs/r16_rev_b_trial.rst`) ran the ECO on run r15's database, which the
-clean rebuild equals layer for layer; revision B's steps in the clean build
-folder, and its record and release runs, have not run yet.
+clean rebuild equals layer for layer. Revision B's steps started in run
+r17's build folder (see the open items); their figures will replace the
+trial's below when its record and release runs have passed.
 
 | Item | Target | Revision B, trial r16 | Source |
 |---|---|---|---|
@@ -228,15 +241,12 @@ Closed:
 
 Open:
 
-- Release 1.1.1 (C8 from a clean checkout): run r17's `make signoff
-  VARIANT=c8` rebuilt the flow, and its GDS equals run r15's on all 42
-  layers; its sign-off runs, views and own checks had not all ended when
-  this session stopped (`runs/r17_c8_clean_rebuild.rst` gives where it got).
-  The graph resumes in the same build folder.
 - Release 1.2 (revision B): only trial r16 on run r15's database has been
-  made. Revision B's steps of the C8 graph (synthesis, bench test, the ECO on
-  r17's database, record and release runs, views, own checks) have not run,
-  so revision B has no full sign-off run yet: DRC, LVS, IR, power, routing,
+  checked. Revision B's steps of the C8 graph started in run r17's build
+  folder at ee700bc, with all 36 C8 steps up to date, but the session ended
+  before its record run; `check-gds-layers` and its test stopped in that
+  invocation on a missing `PYTHON_EXE` (mended in c8e3b0b) and run again when
+  the graph resumes. So revision B has no full sign-off run yet: DRC, LVS, IR, power, routing,
   antenna and the record comparison are unjudged on it. The graph's last run,
   with every C8 step up to date and only revision B's steps running, is still
   to be made.
