@@ -137,5 +137,10 @@ it and revision B's were added after it; they are now named in
 and started revision B's. In the invocation at ee700bc ``rev-b-synth`` and
 ``test-rev-b-bench`` passed, and ``check-gds-layers`` and its test stopped in
 their dry runs on a missing ``PYTHON_EXE`` (the clean environment has none);
-c8e3b0b lets them take ``python3``. The session ended during revision B's
-steps, which resume in the same build folder.
+c8e3b0b lets them take ``python3``. ``flow-rev-b`` passed in 1,246 s
+(peak 10,514 MiB): the ECO on r17's database chose the same groups, leaves
+and nets as trial r16, gave the same report before and after routing, and its
+``final.gds`` equals the trial's on all 42 layers. Revision B's own checks
+that call ``check-gds-layers`` stopped on the same missing ``PYTHON_EXE``.
+The session ended during revision B's record run; the steps resume in the
+same build folder.

@@ -243,8 +243,10 @@ Open:
 
 - Release 1.2 (revision B): only trial r16 on run r15's database has been
   checked. Revision B's steps of the C8 graph started in run r17's build
-  folder at ee700bc, with all 36 C8 steps up to date, but the session ended
-  before its record run; `check-gds-layers` and its test stopped in that
+  folder at ee700bc, with all 36 C8 steps up to date: `rev-b-synth`,
+  `test-rev-b-bench` and the ECO passed (`flow-rev-b`, 1,246 s, 10,514 MiB),
+  and the ECO's GDS there equals trial r16's on all 42 layers with the same
+  routed report, but the session ended before its record run; `check-gds-layers` and its test stopped in that
   invocation on a missing `PYTHON_EXE` (mended in c8e3b0b) and run again when
   the graph resumes. So revision B has no full sign-off run yet: DRC, LVS, IR, power, routing,
   antenna and the record comparison are unjudged on it. The graph's last run,
