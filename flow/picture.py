@@ -14,6 +14,23 @@ database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
 block = database.getChip().getBlock()
 die = block.getDieArea()
+
+# A close-up: PICTURE_WINDOW_UM gives the window, PICTURE_MARK a file of cells drawn red and
+# PICTURE_NETS a file of nets whose wires are drawn blue
+if os.environ.get("PICTURE_WINDOW_UM"):
+    x0, y0, x1, y1 = (int(float(value) * block.getDbUnitsPerMicron()) for value in os.environ["PICTURE_WINDOW_UM"].split())
+    die = odb.Rect(x0, y0, x1, y1)
+
+
+def names(variable):
+    if not os.environ.get(variable):
+        return set()
+    with open(os.environ[variable]) as stream:
+        return {line.strip() for line in stream if line.strip()}
+
+
+marked = names("PICTURE_MARK")
+drawn_nets = names("PICTURE_NETS")
 scale = width / (die.xMax() - die.xMin())
 height = int((die.yMax() - die.yMin()) * scale) + 1
 
@@ -34,7 +51,7 @@ pixels = bytearray([255] * (width * height * 3))
 
 
 def fill(box, colour):
-    x0 = int((box.xMin() - die.xMin()) * scale)
+    x0 = max(0, int((box.xMin() - die.xMin()) * scale))
     x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
     y0 = int((die.yMax() - box.yMax()) * scale)
     y1 = max(y0 + 1, int((die.yMax() - box.yMin()) * scale))
@@ -58,8 +75,22 @@ for instance in block.getInsts():
         continue
     if master.isBlock():
         fill(instance.getBBox(), macro_colour)
+    elif instance.getName() in marked:
+        fill(instance.getBBox(), (220, 0, 0))
     else:
         fill(instance.getBBox(), colour_of(instance.getName()))
+
+for name in sorted(drawn_nets):
+    net = block.findNet(name)
+    if net is None or net.getWire() is None:
+        raise SystemExit(f"net {name} has no wires in {database_path}")
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            fill(shape.shape.getBox(), (0, 60, 230))
 
 for terminal in block.getBTerms():
     if terminal.getSigType() in ("POWER", "GROUND"):

@@ -122,4 +122,11 @@ their own (``--only bench,coverage,mutants``): 16 of 16, 99.44% lines,
 98.97% branches, 27 of 30 and 19 of 20 mutants, the survivors those of
 release 1.1.
 
-.. image:: r16_rev_b_final.png
+The whole-block picture of the trial's database is byte-identical to run
+r15's (``runs/r15_c8_final.png``), since no cell moved and the picture shows
+cells only. The close-up below (``make VARIANT=c8 rev-b`` writes it as
+``eco.png``) shows the 21 spares taken in red and the wires of the new nets in
+blue, from 2300 to 2720 um across and 60 to 340 um up; the grey block at the
+lower left is the measurement SRAM.
+
+.. image:: r16_rev_b_eco.png

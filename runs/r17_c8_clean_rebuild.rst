@@ -24,7 +24,9 @@ the committed digests (``make VARIANT=c8 check-gds-layers``):
    PASS base layers: 12 equal, 0 differs, 0 missing, 0 extra
    PASS metal layers: 30 equal, 0 differs, 0 missing, 0 extra
 
-The GDS files differ as files (their headers hold the date). The synthesized
+The GDS files differ as files (their headers hold the date). The layout
+picture of the rebuilt database is byte-identical to run r15's
+(``runs/r15_c8_final.png``), so no new one is committed. The synthesized
 netlist is byte-identical to r15's, and ``final.def`` is identical apart from
 its date line. From the clock tree stage on, every ``.odb`` differs from
 r15's in exactly one byte, and the drt stage's SPEF is identical apart from

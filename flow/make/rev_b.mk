@@ -22,7 +22,7 @@ REV_B_ENV = BUILD_DIR=$(REV_B_DIR) REV_B_FILL_RULES=$(REV_B_DIR)/fill_rules.json
 REV_B_OPENROAD = $(REV_B_ENV) KIT_CORNERS="$(ECO_CORNERS)" $(OPENROAD) flow/rev_b_eco.tcl
 
 .PHONY: rev-b rev-b-report
-rev-b: $(REV_B_DIR)/final.gds $(REV_B_DIR)/final.png $(REV_B_DIR)/report.txt
+rev-b: $(REV_B_DIR)/final.gds $(REV_B_DIR)/final.png $(REV_B_DIR)/eco.png $(REV_B_DIR)/report.txt
 
 $(REV_B_DIR)/start.inputs $(REV_B_DIR)/final.inputs: override THREADS = $(ROUTE_THREADS)
 
@@ -61,6 +61,13 @@ $(REV_B_DIR)/final.gds: $(REV_B_DIR)/final.odb flow/gds.py
 
 $(REV_B_DIR)/final.png: $(REV_B_DIR)/final.odb flow/picture.py
 	PICTURE_DB=$< PICTURE_PNG=$@ openroad -python -no_init flow/picture.py
+
+# Close-up of the change around u_apb: the spares taken in red, the new nets' wires in blue
+REV_B_PICTURE_WINDOW_UM := 2300 60 2720 340
+$(REV_B_DIR)/eco.png: $(REV_B_DIR)/final.odb flow/picture.py
+	grep '^eco_' $(REV_B_DIR)/rev_b_nets.txt > $(REV_B_DIR)/eco_nets.txt
+	PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_WIDTH=1000 PICTURE_WINDOW_UM='$(REV_B_PICTURE_WINDOW_UM)' \
+		PICTURE_MARK=$(REV_B_DIR)/rev_b_used.txt PICTURE_NETS=$(REV_B_DIR)/eco_nets.txt openroad -python -no_init flow/picture.py
 
 # The new paths again on the routed wires' own extraction
 $(REV_B_DIR)/final.spef: $(REV_B_DIR)/final.odb

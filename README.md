@@ -142,10 +142,14 @@ Release 1.2 is revision B of C8: `ID` 0x4456_4302 and the bank masks
 register map). Its RTL and bench are `eco/rev_b.patch` on a copy, its ECO is
 `make VARIANT=c8 rev-b` (`flow/rev_b_eco.tcl`), and its sign-off
 configuration is `signoff/malvern_dvc_c8b.toml`. Trial r16
-(`runs/r16_rev_b_trial.rst`) ran the ECO on run r15's database, which the
-clean rebuild equals layer for layer. Revision B's steps started in run
+(`runs/r16_rev_b_trial.rst`) ran the ECO of commit bfc7306 on run r15's
+database, which the clean rebuild equals layer for layer; the table's
+figures are its own, from its stage reports, own checks and sign-off subsets
+run from the trees of bfc7306 to 46d7ccc. Revision B's steps started in run
 r17's build folder (see the open items); their figures will replace the
 trial's below when its record and release runs have passed.
+
+![Revision B, trial r16, around u_apb: the spares taken in red, the new nets' wires in blue, the measurement SRAM grey](runs/r16_rev_b_eco.png)
 
 | Item | Target | Revision B, trial r16 | Source |
 |---|---|---|---|
