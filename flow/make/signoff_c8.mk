@@ -59,4 +59,7 @@ $(call step_ok,check-views-c8b): $(call step_ok,views-c8b)
 	$(call make_step,check-views-c8b,$(CHECK_GB),-j1 -k check-views-liberty check-views-lef $(call views_vars,c8b))
 	@touch $@
 
-$(foreach name,$(REV_B_CHECKS),$(eval $(call check_step,$(name),$(REV_B_DONE),$(CHECK_GB))))
+# test-check-rev-b-targets makes check-rev-b-targets first and reads its log, so the two steps run one
+# after the other: side by side, two makes wrote that log at once and the comparison read it half written
+$(foreach name,$(filter-out test-check-rev-b-targets,$(REV_B_CHECKS)),$(eval $(call check_step,$(name),$(REV_B_DONE),$(CHECK_GB))))
+$(eval $(call check_step,test-check-rev-b-targets,$(call step_ok,check-rev-b-targets),$(CHECK_GB)))
