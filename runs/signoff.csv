@@ -33,6 +33,23 @@ malvern_dvc_c8,setup_slack_ns,0.85856
 malvern_dvc_c8,synth_cells,112394
 malvern_dvc_c8,timed_endpoints,101975
 malvern_dvc_c8,wire_length_um,7.43268e+06
+malvern_dvc_c8b,bench_combine_latency_cycles,6
+malvern_dvc_c8b,bench_cycles,30549
+malvern_dvc_c8b,bench_sample_latency_cycles,20
+malvern_dvc_c8b,bench_update_interval_cycles,32
+malvern_dvc_c8b,cell_area_um2,2.16567e+06
+malvern_dvc_c8b,core_area_um2,4.74368e+06
+malvern_dvc_c8b,die_area_um2,4.78715e+06
+malvern_dvc_c8b,excepted_endpoints,33908
+malvern_dvc_c8b,exceptions,13
+malvern_dvc_c8b,hold_slack_ns,0.065047
+malvern_dvc_c8b,max_delays_ns,49.775
+malvern_dvc_c8b,period_ns,9.775
+malvern_dvc_c8b,power_mw,133.928
+malvern_dvc_c8b,setup_slack_ns,0.492864
+malvern_dvc_c8b,synth_cells,112380
+malvern_dvc_c8b,timed_endpoints,101983
+malvern_dvc_c8b,wire_length_um,7.43669e+06
 malvern_dvc_eco,bench_combine_latency_cycles,6
 malvern_dvc_eco,bench_cycles,30064
 malvern_dvc_eco,bench_sample_latency_cycles,20
