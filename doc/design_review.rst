@@ -405,3 +405,12 @@ E5 and e1 to e3 come from a review of that plan before the work started.
        untested are listed.
      - The specification's section on revision B; ``make VARIANT=c8
        scan-sim-rev-b`` on the 8 released chains.
+
+Run r18 (release 1.2, commit 467d75f) ran every test and run named in the
+last column as steps of ``make signoff VARIANT=c8`` on release 1.1's rebuilt
+database, and each passed: the bench test with the copy without the mask
+term (e2), the ECO stage and its report (E2, E3, e1), the GDS layer checks
+and their bad copies (E4), ``check-rev-b-targets`` and its test (E5), the
+scan shift (e3), and revision B's record run (E1 to E3, E5; SIGNOFF PASS,
+30 passed) and release run (SIGNOFF PASS, 31 passed). The figures are in
+the run record of r18.

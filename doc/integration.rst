@@ -361,7 +361,7 @@ effect, and a pulse of any width is seen. The specification defines each
 reset alone, so the block needs no order between them. While the core is in reset the APB side answers every access but
 ``ID`` and ``GSTATUS`` with ``apb_pslverr``, and ``GSTATUS`` bit 0 shows the
 core-in-reset flag, which clears at the fourth ``apb_clk`` edge after the
-core's own reset ends. We therefore suggest this order at power-up:
+core's own reset ends. This order at power-up is therefore suggested:
 
 #. Hold both resets low while both clocks start.
 #. Release ``apb_rst_n`` and ``core_rst_n``, in either order.
@@ -726,8 +726,8 @@ check-views-liberty check-views-lef``) pass: every Liberty figure lies within
 0.7 ps of flat timing at slow, typical and fast (limit 10 ps), and the LEF's
 115 pins equal the database's.
 
-Revision B of C8 (release 1.2, in progress)
--------------------------------------------
+Revision B of C8 (release 1.2)
+------------------------------
 
 Revision B is C8 with two changes that software sees, made in the metal
 layers alone on release 1.1's database (specification, section on revision
@@ -759,12 +759,28 @@ specification.
 
 Revision B's hand-off views are made by the same targets as C8's from its own
 database (``make VARIANT=c8 views-set VIEWS_RUN=build/c8b/flow
-VIEWS_CONFIG=signoff/malvern_dvc_c8b.toml VIEWS_DIR=build/views/c8b``). On
-trial r16's database (revision B on run r15's database) they passed their
-checks: Liberty within 0.7 ps of flat timing at every corner and 115 LEF pins
-equal to the database's. Revision B's own build on the clean rebuild and its
-record and release sign-off runs have not been made yet, so this section
-gives the register change and the trial's views alone.
+VIEWS_CONFIG=signoff/malvern_dvc_c8b.toml VIEWS_DIR=build/views/c8b``), and
+``make signoff VARIANT=c8`` makes and checks them as its steps ``views-c8b``
+and ``check-views-c8b``. In run r18 (release 1.2) they passed their checks:
+every Liberty figure lies within 0.7 ps of flat timing at slow, typical and
+fast (limit 10 ps), and the LEF's 115 pins equal the database's.
+
+Against release 1.1's views made by the same graph (step ``views-c8``), the
+LEF's pins and outline are the same and only its obstructions differ, since
+the rerouted wires changed them. In the Liberty tables, compared arc by arc
+(``scripts/compare_liberty.py``, each corner's pair of views, with and without
+``apb_clk`` as the related clock, run for run r18's record and not a make
+target), the setup of APB inputs through the new decode and mask logic grows:
+by up to 0.949 ns at slow (``apb_pwrite``, to 2.384 ns), and the worst APB
+input setup from 3.052 to 3.542 ns at slow (``apb_paddr[11]``), 1.132 to
+1.251 ns at fast, against the 10.0 ns that the port budgets leave inside
+the block in a 20 ns cycle. The worst APB hold requirement (0.085 ns at
+slow, ``apb_pwdata[18]``) and the worst clock-to-output (3.041 ns at slow,
+``apb_prdata[24]``) move by less than 2 ps, and no clock-to-output arc moves
+by more than 30 ps. The whole block's slack at sign-off is +0.493 ns setup
+(func, slow, the measurement SRAM's read into ``apb_prdata[0]``) and
++0.065 ns hold (fast), and its power 133.9 mW on the workload at typical,
+as release 1.1's (run r18's record run).
 
 Open items
 ----------

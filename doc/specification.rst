@@ -131,7 +131,7 @@ register in cycle *t* + *D* + 17 and first counted in the accumulator value of
 cycle *t* + *D* + 20. The sample latency is 20 cycles beyond *D* (the limit is
 24). The 4 spare cycles are kept for a mid-span register on the sample bus.
 
-We call *u* - 17 the stream time of the sample in the channel input register in
+Call *u* - 17 the stream time of the sample in the channel input register in
 cycle *u*. Both paths share it, which is the point of the deskew.
 
 Deskew buffer
@@ -345,7 +345,7 @@ Slots
 
 After the core reset the loop processor clears all three context SRAMs (256
 cycles) and then runs a fixed round robin. Slot *n* starts in cycle
-*Q* = 256 + 32\ *n* and belongs to channel *n* mod ``NUM_CHANNELS``. We call the
+*Q* = 256 + 32\ *n* and belongs to channel *n* mod ``NUM_CHANNELS``. Call the
 cycles of a slot *j* = 0 to 31. In cycle *j* = 0 the sequencer samples the
 channel's flags and decides:
 
@@ -780,13 +780,13 @@ SRAMs, Metal5 stripes 2 um wide every 20 um cross the macros' Metal4 supply
 stripes and join the straps above.
 
 The chip feeds the block from its own TopMetal2 straps, which cross ours. Their
-positions are not given yet, so we assume horizontal straps, one a rail every
+positions are not given yet, so horizontal straps are assumed, one a rail every
 100 um, with VDD at y = 50 um plus multiples of 100 um and VSS at multiples of
 100 um. Sign-off's IR check feeds each rail at every crossing (401 VDD and 410
 VSS points, written by ``make ir-sources``) and holds the static drop of each
 rail to 3% of the supply.
 
-Before detailed routing we place ``sg13g2_decap_8`` cells (35.5 fF each at
+Before detailed routing the flow places ``sg13g2_decap_8`` cells (35.5 fF each at
 the typical corner, from the kit's transistor models) in every second free gap
 that takes one, and leave the other gaps for the ECO's buffers and plain fill.
 Run r10's routed database holds 46,888 of them, 1.665 nF. Decap placed after
@@ -797,7 +797,7 @@ typical corner) the block draws 88.7 mA, so a core cycle takes
 *Q* = *P* / (*V f*) = 106.4 mW / (1.2 V × 102.3 MHz) = 0.867 nC from the
 supply. Much of it is drawn in the first nanoseconds after the clock edge,
 when the clock tree, the registers and the logic behind them switch. For a
-worst case we let all of *Q* come from the capacitance on the block's own
+worst case all of *Q* is taken from the capacitance on the block's own
 rails, with no help from the supply within the cycle. That capacitance is the
 decap and the nets that do not switch in the cycle, since a quiet net holds
 its level through its driver and so sits between ``VDD`` and ``VSS`` like a
@@ -1024,8 +1024,8 @@ Outline and columns
 
 The outline follows from the same rule as release 1.0: 52% starting
 utilization of the cells (before scan) and the six macros in a 4:1 core. With
-two more channels of about 0.17 mm2 each we expect a core of about 4,340 x
-1,085 um. The macros keep their places relative to the north gap and the
+two more channels of about 0.17 mm2 each, a core of about 4,340 x 1,085 um
+is expected. The macros keep their places relative to the north gap and the
 south edge, the pins keep their edges, and the floorplan script finds the
 channels by query and gives four columns to the west of the hub
 (``g_ch[0]`` to ``g_ch[3]``) and four to the east (``g_ch[4]`` to
@@ -1063,7 +1063,7 @@ by 0.2 on the trunk and by 0.4 on the other nets, and keeps the estimate for
 the cell delays and the leaf nets, whose routed delays matched it. On release
 1.0's tree this put every branch within 0.04 ns of its routed offset, and the
 balancing aims at 0.08 ns so that the routed figure stays within 0.15 ns with
-that error. We tried it on release 1.0's tree (six channels) and routed the
+that error. It was tried on release 1.0's tree (six channels) and routed the
 result with the flow's stages. Offsets are the free mean less the branch mean
 at the slow corner, positive when the branch is early:
 
@@ -1264,7 +1264,7 @@ two ``sg13g2_inv_2``, one ``sg13g2_mux2_1``, one ``sg13g2_a21o_1``, one
 ``sg13g2_buf_4`` and one ``sg13g2_sdfrbpq_1`` (the scan flop of the design),
 enough for a small state machine fix or a gated term. One ``sg13g2_tielo``
 holds every input of the group low, the flop's clock and scan pins among them,
-and one ``sg13g2_tiehi`` holds the flop's ``RESET_B`` high. We keep the reset
+and one ``sg13g2_tiehi`` holds the flop's ``RESET_B`` high. The reset stays
 inactive so that a fix can take the flop by moving only ``D`` and ``CLK``, and
 the tie-high net gives a fix a constant one as well. Outputs are left open.
 
@@ -1454,8 +1454,8 @@ while the new terms, which come from registers and the address decode, may
 come from further off. The first trial put the bit 2 gate in the second group
 and lost 0.93 ns of setup on a 370 um detour. The ECO takes the two nearest
 spare groups with every member free for the read data and the masks, and the
-third for ``irq``, whose path has over 15 ns of slack. In trial r16 (on run
-r15's database) these were ``spare_g073``, ``spare_g078`` and
+third for ``irq``, whose path has over 15 ns of slack. In run r18 (release 1.2),
+as in trial r16 on run r15's database, these were ``spare_g073``, ``spare_g078`` and
 ``spare_g069``, with 9, 8 and 4 cells taken (21 in all).
 
 Each mask flop's clock is an ``apb_clk`` leaf and its ``RESET_B`` a leaf of
@@ -1463,7 +1463,7 @@ the synchronized APB reset tree, never the ``apb_rst_n`` pin net. Liberty's
 fanout limit of 8 holds clock and reset nets too and no buffer can be added,
 so a leaf may carry at most 7 loads before the flop joins it, and a reset leaf
 takes one flop. The reset leaves are paired with the flops for the least total
-distance. In trial r16 the flops took ``clknet_4_8__leaf_apb_clk_regs`` and
+distance. In run r18 (and trial r16) the flops took ``clknet_4_8__leaf_apb_clk_regs`` and
 ``clknet_4_12__leaf_apb_clk_regs`` (7 loads each) and the reset leaves
 ``reset_tree_apb_rst_sync_n_1_7_net`` and ``_1_3_net`` (7 loads each).
 
@@ -1476,7 +1476,7 @@ and gate delay against the flop's hold, the uncertainty and the stub's clock
 lateness, and a spare ``sg13g2_buf_4`` would be the only delay to hand. It
 was not needed:
 
-.. list-table:: New paths in trial r16, slow setup and fast hold (ns)
+.. list-table:: New paths in run r18 (equal to trial r16's), slow setup and fast hold (ns)
    :header-rows: 1
 
    * - Figure
@@ -1506,15 +1506,15 @@ trunks that carry a non-default rule, routes them again (as the SRAM clock
 lead stage does, since a trunk patched in place leaves minimum-area markers),
 and fills Metal1 to Metal5 again with rules that name no other layer. No
 antenna diode can be added, so an antenna violation stops the stage. TopMetal1,
-its fill and the power grid are not touched. In trial r16, 57 nets were
-routed again (16 of them trunks) with 0 violations and 0 antenna violations,
-and 185,951 fill shapes were taken out and 185,900 put back, in 1,128 s on 4
-threads.
+its fill and the power grid are not touched. In run r18, as in trial r16, 57
+nets were routed again (16 of them trunks) with 0 violations and 0 antenna
+violations, and 185,951 fill shapes were taken out and 185,900 put back. The
+whole ECO target took 1,246 s on 8 threads in run r18.
 
 What the chip's masks change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Against release 1.1's digests (run r15's ``final.gds``), trial r16 changes
+Against release 1.1's digests (run r15's ``final.gds``), run r18 changes
 Metal1 to Metal5 and Via1 to Via4, with the fill of Metal2 to Metal5. Every
 base layer, Metal1's fill, pins and text, TopVia1, TopMetal1 and its fill are
 equal. The clock items of ``check-targets`` moved by at most 1 ps from run
@@ -1525,7 +1525,7 @@ Scan
 
 The two mask flops stay outside the scan chains. Stitching them in would also
 be a metal-only change, but it would make one chain two flops longer than the
-rest, and we keep the eight chains as released. The shift neither loads nor
+rest, and the eight chains stay as released. The shift neither loads nor
 unloads them. A pattern can set a mask bit only by a capture into it (or by
 the APB reset, which the tester drives from ``apb_rst_n`` while ``test_mode``
 is set, and which clears it), and its effect shows only in a later capture.

@@ -59,9 +59,9 @@ MEN                0.75   0.50   0.34   0.60   0.40   0.27
 
 The macros' fast view is at -55 C and the cells' at -40 C, and the kit has no
 -40 C view of the macros, so at fast the macro is timed 15 C colder than its
-logic. We expect it slightly slower at -40 C, so the view understates its hold
+logic. It is expected slightly slower at -40 C, so the view understates its hold
 and clock to DOUT. The latter only makes read-register hold pessimistic, but
-the input hold is optimistic, so we add 5% of it at fast (an estimate, as the
+the input hold is optimistic, so 5% of it is added at fast (an estimate, as the
 kit gives no temperature sweep).
 
 Clock advance on core_clk
@@ -72,7 +72,7 @@ A register on the macro's own leaf fails hold by 0.87 ns at slow, so each
 difference between the macro clock pins and their registers is the clock
 advance *A*. It covers hold without delay cells and gives the read the same.
 
-We time with the sign-off settings: 5% early and late derates on cells and
+Timing uses the sign-off settings: 5% early and late derates on cells and
 nets, common path pessimism removed, and 0.05 ns hold uncertainty. Only the
 branches below the split are derated. The macro branch is taken as one buffer
 and its net (0.20, 0.14 and 0.10 ns at slow, typical and fast, est.) and the
@@ -152,7 +152,7 @@ inputs add a wait state and are still 0.22 ns short at slow. Falling-edge flops
 before a rising-edge B_CLK could load only at edge 0.5, as the address settles,
 or at edge 1.5, a cycle late.
 
-We clock port B on the falling edge, so the macro's own input registers become
+Port B is clocked on the falling edge, so the macro's own input registers become
 the falling-edge registers. The decode has 10 ns less 0.6 ns uncertainty and
 0.75 ns MEN setup. Each 1% of ``apb_clk`` duty-cycle error takes 0.2 ns from
 the 1.9 ns read slack and the inverter about 0.1 ns (est.), so about 0.8 ns
@@ -163,7 +163,7 @@ Estimates and checks
 --------------------
 
 Every macro has its own three views, so no SRAM figure rests on typical data
-alone. Figures marked (est.) rest on our assumptions instead. All numbers come
+alone. Figures marked (est.) rest on the assumptions instead. All numbers come
 from the Liberty tables and none has been checked on a built tree yet. That
 check is the hold slack at every SRAM input pin at slow, typical and fast after
 clock tree synthesis, with the advance at each macro clock pin in the window.

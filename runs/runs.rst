@@ -223,6 +223,19 @@ Malvern-DVC runs
      - as r15
      - 0
      - 1.17%
+   * - r18
+     - ee700bc to 467d75f (C8 revision B in r17's build folder; release 1.2 at 467d75f)
+     - signed off: record and release runs SIGNOFF PASS, own checks, views;
+       base layers and TopMetal1 equal to r15's
+     - +0.493 (sign-off, func, slow)
+     - 0
+     - +0.065 (sign-off, func, fast)
+     - 0
+     - 0 (sign-off ``drc``, main deck and extra rule sets)
+     - 2.166 (sign-off, as r15: no cell added or moved)
+     - as r15; 21 spares taken
+     - 0
+     - 1.17%
 
 Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
 hold at the fast corner; from r05 on the figures are the sign-off command's,

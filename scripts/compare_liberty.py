@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+"""Two Liberty views of one block side by side, arc by arc: compare_liberty.py OLD.lib NEW.lib [CLOCK]
+
+With CLOCK, only the arcs related to that clock pin are compared.
+
+For each timing type it prints the number of arcs, how many moved by more than 10 ps anywhere in their
+tables, and the largest change; for the constraint types, the ports that moved; and the worst value of
+each type in both views. It is a report for the integration notes, not a pass or fail check: it exits 2
+when a view cannot be read, has no arcs, or when the two views do not hold the same arcs."""
+
+import re
+import sys
+
+PIN = re.compile(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)')
+RELATED = re.compile(r'\s*related_pin\s*:\s*"?([^";]+)"?')
+TYPE = re.compile(r'\s*timing_type\s*:\s*"?([^";]+)"?')
+TABLE = re.compile(r'\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\s*\(')
+VALUES = re.compile(r'\s*values\s*\(\s*"([^"]*)"')
+MOVED_NS = 0.010
+
+
+def read(path):
+    arcs, pin, related, kind, table = {}, None, None, None, None
+    with open(path) as stream:
+        for line in stream:
+            for pattern in (PIN, RELATED, TYPE, TABLE):
+                match = pattern.match(line)
+                if match:
+                    if pattern is PIN:
+                        pin, related, kind, table = match.group(1), None, None, None
+                    elif pattern is RELATED:
+                        related = match.group(1)
+                    elif pattern is TYPE:
+                        kind = match.group(1)
+                    else:
+                        table = match.group(1)
+                    break
+            else:
+                match = VALUES.match(line)
+                if match and pin and table:
+                    arcs[(pin, related, kind, table)] = [float(value) for value in match.group(1).split(",")]
+    if not arcs:
+        raise ValueError(f"no timing arc in {path}")
+    return arcs
+
+
+def main():
+    if len(sys.argv) not in (3, 4):
+        print(__doc__, file=sys.stderr)
+        return 2
+    try:
+        old, new = read(sys.argv[1]), read(sys.argv[2])
+    except (OSError, ValueError) as error:
+        print(f"compare_liberty.py: {error}", file=sys.stderr)
+        return 2
+    if len(sys.argv) == 4:
+        old = {key: values for key, values in old.items() if key[1] == sys.argv[3]}
+        new = {key: values for key, values in new.items() if key[1] == sys.argv[3]}
+        if not old or not new:
+            print(f"compare_liberty.py: no arc related to {sys.argv[3]}", file=sys.stderr)
+            return 2
+    if set(old) != set(new):
+        print(f"compare_liberty.py: the views hold different arcs: {len(set(old) ^ set(new))} in one only",
+              file=sys.stderr)
+        return 2
+    kinds = {}
+    for key in sorted(old):
+        if len(old[key]) != len(new[key]):
+            print(f"compare_liberty.py: table sizes differ at {key}", file=sys.stderr)
+            return 2
+        changes = [b - a for a, b in zip(old[key], new[key])]
+        change = max(changes, key=abs)
+        kinds.setdefault(key[2], []).append((change, key))
+    for kind, items in sorted(kinds.items()):
+        items.sort(key=lambda item: -abs(item[0]))
+        moved = [item for item in items if abs(item[0]) > MOVED_NS]
+        change, (pin, related, _, table) = items[0]
+        worst_old = max((max(old[key]), key[0]) for _, key in items)
+        worst_new = max((max(new[key]), key[0]) for _, key in items)
+        print(f"{kind:22s} {len(items):4d} arcs, {len(moved):3d} moved over {MOVED_NS * 1000:.0f} ps, "
+              f"largest {change:+.3f} ns at {pin} ({related}, {table}); "
+              f"worst {worst_old[0]:.3f} ns ({worst_old[1]}) -> {worst_new[0]:.3f} ns ({worst_new[1]})")
+        if kind.startswith(("setup", "hold")) and moved:
+            print(f"{'':22s} ports moved: {' '.join(sorted({key[0] for _, key in moved}))}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -7,7 +7,7 @@ on its fore and aft antennas. It takes two 4-bit IF sample streams at
 both paths in 6 channels and combines them coherently in one shared loop
 processor that also closes each channel's carrier and code loops. Software
 reads it over APB. The block, `malvern_dvc`, is implemented flat on IHP SG13G2
-at 102.3 MHz with six kit SRAMs and our own Yosys and OpenROAD scripts.
+at 102.3 MHz with six kit SRAMs and the project's own Yosys and OpenROAD scripts.
 
 ![Finished layout, run r10: channels in blue shades, loop processor red, hub orange, measurement violet, APB black, macros grey](runs/r10_final.png)
 
@@ -134,37 +134,47 @@ ran the 6 whose keys had changed, all passing.
 - Own checks and views: all pass, and every item line of `check-targets` and
   `check-spares` is the same as run r15's.
 
-## Release 1.2: in progress
+## Release 1.2: revision B of C8, signed off
 
 Release 1.2 is revision B of C8: `ID` 0x4456_4302 and the bank masks
 `IRQ_ENABLE[2:1]`, made in the metal layers alone from C8's spare cells
 (specification, section on revision B of C8; interface specification,
 register map). Its RTL and bench are `eco/rev_b.patch` on a copy, its ECO is
 `make VARIANT=c8 rev-b` (`flow/rev_b_eco.tcl`), and its sign-off
-configuration is `signoff/malvern_dvc_c8b.toml`. Trial r16
-(`runs/r16_rev_b_trial.rst`) ran the ECO of commit bfc7306 on run r15's
-database, which the clean rebuild equals layer for layer; the table's
-figures are its own, from its stage reports, own checks and sign-off subsets
-run from the trees of bfc7306 to 46d7ccc. Revision B's steps started in run
-r17's build folder (see the open items); their figures will replace the
-trial's below when its record and release runs have passed.
+configuration is `signoff/malvern_dvc_c8b.toml`.
 
-![Revision B, trial r16, around u_apb: the spares taken in red, the new nets' wires in blue, the measurement SRAM grey](runs/r16_rev_b_eco.png)
+Release 1.2 is commit 467d75f. Run r18 (`runs/r18_rev_b.rst`, step table
+`runs/r18_steps.tsv`) ran revision B's 16 steps of `make signoff
+VARIANT=c8` in run r17's build folder, on release 1.1's rebuilt database,
+from the same clean clone with an empty HOME and only `PATH` in the
+environment. Its last invocation, at 467d75f, found all 36 of C8's steps
+and 14 of the 16 new ones up to date and ran the other two
+(`check-rev-b-targets`, which had failed on a log that two steps wrote at
+once, and `views-c8b`, a no-op; see the open items), and the graph ended
+with 52 of 52 steps passing. The table's figures are run r18's; trial r16
+(`runs/r16_rev_b_trial.rst`) on run r15's database gave the same ECO, layer
+for layer.
 
-| Item | Target | Revision B, trial r16 | Source |
+![Revision B, run r18 (byte-identical to trial r16's picture), around u_apb: the spares taken in red, the new nets' wires in blue, the measurement SRAM grey](runs/r16_rev_b_eco.png)
+
+| Item | Target | Revision B, run r18 | Source |
 |---|---|---|---|
-| Cells | none added, removed, moved or resized | 0 of each (55 nets rerouted by sign-off's count), 21 spares taken in 3 groups | sign-off `frozen` (7 of 7) and the four cell goals; `make VARIANT=c8 check-rev-b-spares` |
-| Base layers | equal to release 1.1's digests | 12 of 12 equal; Metal1 to Metal5 and Via1 to Via4 change | `make VARIANT=c8 check-rev-b-layers` |
-| TopMetal1 | unchanged | equal, with its fill | sign-off `frozen` subset; digests |
-| Equivalence | routed netlist equals the patched RTL's synthesis | pass, 6 of 6 items | sign-off `equiv` subset |
+| Sign-off | SIGNOFF PASS, record with the kit's extra DRC rule sets, and release | record: SIGNOFF PASS, 30 passed, 7,435 s; release: SIGNOFF PASS, 31 passed, `record` 19 of 19, 2,780 s | `make signoff VARIANT=c8` |
+| Cells | none added, removed, moved or resized | 0 of each; 21 spares taken in 3 groups (9, 8, 4), 1,319 left (1.039%) | sign-off `frozen` (7 of 7) and `goals` (9 of 9); `make VARIANT=c8 check-rev-b-spares` |
+| Base layers | equal to release 1.1's digests | 12 of 12 equal; Metal1 to Metal5 and Via1 to Via4 change (13 layers with their fill) | `make VARIANT=c8 check-rev-b-layers` |
+| TopMetal1 | unchanged | equal, with its fill | sign-off `frozen`; digests |
+| Equivalence | routed netlist equals the patched RTL's synthesis | 6 of 6 | sign-off `equiv` |
 | Fanout, clock-pin slew of the new nets | at most 8; 150 ps | 8; 0.057 ns | the ECO stage's report |
 | New paths at fast (hold) and slow (setup) | not negative | hold +0.220 ns; setup +0.594 ns (into `apb_prdata[0]`) | `make VARIANT=c8 rev-b-report` (own extraction) |
-| Slack, whole block | not negative in every mode at three corners | 39 of 39 items pass; setup +0.493 ns (func, slow, SRAM read into `apb_prdata[0]`), hold +0.065 ns (fast) | sign-off `slack` subset |
-| Electrical, clocks, structure, rtl, gatesim | as C8 | pass (19, 16, 7, 6 and 24 items) | sign-off subset |
-| Clock items against run r15 | targets met, within 20 ps | within 1 ps | `make VARIANT=c8 check-rev-b-targets` |
-| Scan | 8 chains as released | all 8 chains shift | `make VARIANT=c8 scan-sim-rev-b` |
-| Hand-off views | Liberty within 10 ps of flat timing; LEF pins equal the database's | within 0.7 ps at every corner; 115 pins equal | `views-set`, `check-views-liberty`, `check-views-lef` on the trial's database |
-| Bench | 12 runs, masks in `banks` | 16 of 16; copy without the mask term fails at a mask step | `make VARIANT=c8 test-rev-b-bench`; sign-off `bench` subset |
+| Slack, whole block | not negative in every mode at three corners | 39 of 39; setup +0.493 ns (func, slow, SRAM read into `apb_prdata[0]`; release 1.1 +0.859), hold +0.065 ns (fast, as release 1.1) | sign-off `slack` |
+| Routing, LVS, DRC, antenna | as C8 | 0 opens in 124,760 signal nets, 0 violations; LVS 12 of 12; the main deck and the extra rule sets find nothing; 0 antenna nets | sign-off `routing`, `lvs`, `drc`, `antenna` |
+| Static IR drop | at most 3% | VDD 0.335% (4.02 mV), VSS 0.190% (2.28 mV), as release 1.1 | sign-off `ir` |
+| Power | workload at typical | 133.9 mW, as release 1.1 | sign-off `power` |
+| Electrical, clocks, structure, rtl, gatesim | as C8 | pass (19, 16, 7, 6 and 24 items) | sign-off |
+| Clock items against run r15 | targets met, within 20 ps | 48 of 48 items meet their targets, within 1 ps of r15 | `make VARIANT=c8 check-rev-b-targets` |
+| Scan | 8 chains as released | all 8 chains shift at 0, 6 and 15 ns | `make VARIANT=c8 scan-sim-rev-b` |
+| Hand-off views | Liberty within 10 ps of flat timing; LEF pins equal the database's | within 0.7 ps at every corner; 115 pins equal | `views-c8b`, `check-views-c8b` steps |
+| Bench, coverage, mutants | 12 runs, masks in `banks`; 90% lines and branches; mutants per the limits | 16 of 16 items; 99.44% lines, 98.97% branches; 27 of 30 and 19 of 20 mutants caught (the survivors of release 1.1); copy without the mask term fails at a mask step | sign-off; `make VARIANT=c8 test-rev-b-bench` |
 
 ## RTL freeze
 
@@ -242,20 +252,29 @@ Closed:
   every layer for a rebuild and on the base layers for a metal-only revision,
   each seen to fail on a copy with one cell moved.
 - `make signoff` resumes by content across sessions (see its section).
+- Release 1.2 (revision B): run r18's record run with the kit's extra DRC
+  rule sets and its release run gave SIGNOFF PASS, and its own checks and
+  views passed, in run r17's build folder with every C8 step up to date.
+- Two steps of the C8 graph ran side by side on one log: the make target of
+  `test-check-rev-b-targets` makes `check-rev-b-targets` first, so with the
+  two steps started together two makes wrote
+  `build/c8b/flow/logs/check_targets.log` at once, and in run r18's
+  invocation at 891dd72 `check-rev-b-targets` failed on the mixed log
+  (`clock_insertion apb_clk only in the reference`) while the test step's
+  own comparison of the finished log passed. Since 5c9f57a the test step
+  waits for the check step. In make's database of both graphs at 467d75f no
+  other step's target has another step's target as a prerequisite; the two
+  revision B layer steps call the GDS layer targets in a sub-make with
+  revision B's own folder, so they write no file of C8's steps.
 
 Open:
 
-- Release 1.2 (revision B): only trial r16 on run r15's database has been
-  checked. Revision B's steps of the C8 graph started in run r17's build
-  folder at ee700bc, with all 36 C8 steps up to date: `rev-b-synth`,
-  `test-rev-b-bench` and the ECO passed (`flow-rev-b`, 1,246 s, 10,514 MiB),
-  and the ECO's GDS there equals trial r16's on all 42 layers with the same
-  routed report, but the session ended before its record run; `check-gds-layers` and its test stopped in that
-  invocation on a missing `PYTHON_EXE` (mended in c8e3b0b) and run again when
-  the graph resumes. So revision B has no full sign-off run yet: DRC, LVS, IR, power, routing,
-  antenna and the record comparison are unjudged on it. The graph's last run,
-  with every C8 step up to date and only revision B's steps running, is still
-  to be made.
+- A step's resume key holds its make target's dry-run recipe, which lists
+  only the recipes still to run. So the first invocation after a step has
+  built its files sees a changed recipe and runs the step again, as a no-op
+  make: `views-c8` in run r17's invocation at d9121ea and `views-c8b` in
+  run r18's at 467d75f (6 s each). The key should hold the recipe that make
+  would run from an empty folder; this is not mended.
 - Revision B's ECO reads the functions of release 1.1's nets from a table in
   `flow/rev_b_eco.tcl`, read by hand off the synthesized netlist; the stage
   checks each pin's old net but not the nets' functions, which only
@@ -263,7 +282,7 @@ Open:
 - Revision B's two mask flops are outside the scan chains; the faults they
   leave untested are listed by reasoning in the specification, not by fault
   simulation. Its worst setup is the SRAM read into `apb_prdata[0]`, +0.493 ns
-  in trial r16's sign-off subset, against release 1.1's +0.859 ns elsewhere.
+  in run r18's record run, against release 1.1's +0.859 ns elsewhere.
 - Release 1.0 has not been rebuilt since r13 (e21fbca). No stage input of it
   changed: the file hashes and settings of its 14 stages' `.inputs` files
   match a clean build of e21fbca, compared in r14 and again in r15. Its
@@ -407,6 +426,15 @@ and a flow stage that writes nothing count as up to date.
 So the four sign-off runs run one at a time, each with the smaller steps
 that fit beside it, and each step's make runs `-j1`.
 
+`make signoff VARIANT=c8` is C8's graph of 52 steps: release 1.1's flow,
+record and release runs, views and own checks (36 steps), release 1.1's GDS
+against the committed digests (2), and revision B's 14 steps (its
+synthesis, bench test, ECO, record and release runs, views and own checks).
+Its budgets (`flow/c8.mk`) follow run r17's peaks: 38 GB for a record run
+(35,866 MiB in r17, 35,356 in r18's revision B), 30 GB for a release run
+(28,586 MiB in r17), 14 GB for a flow stage or the revision B ECO, 12 GB for
+views and the lead test, and 4 GB for an own check.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -420,4 +448,4 @@ that fit beside it, and each step's make runs `-j1`.
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table, run records and the layout pictures |
 | `scripts/` | generators, the four-state simulation and the scan shift simulation |
-| `tests/` | bad inputs, or scripts that make them, for our own checks |
+| `tests/` | bad inputs, or scripts that make them, for the project's own checks |
