@@ -143,7 +143,8 @@ register map). Its RTL and bench are `eco/rev_b.patch` on a copy, its ECO is
 `make VARIANT=c8 rev-b` (`flow/rev_b_eco.tcl`), and its sign-off
 configuration is `signoff/malvern_dvc_c8b.toml`.
 
-Release 1.2 is commit 467d75f. Run r18 (`runs/r18_rev_b.rst`, step table
+Release 1.2 is commit 467d75f; the commits after it add only records,
+documents and a report script (`scripts/compare_liberty.py`). Run r18 (`runs/r18_rev_b.rst`, step table
 `runs/r18_steps.tsv`) ran revision B's 16 steps of `make signoff
 VARIANT=c8` in run r17's build folder, on release 1.1's rebuilt database,
 from the same clean clone with an empty HOME and only `PATH` in the
