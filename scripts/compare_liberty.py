@@ -12,33 +12,43 @@ import re
 import sys
 
 PIN = re.compile(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)')
+TIMING = re.compile(r'\s*timing\s*\(\s*\)')
 RELATED = re.compile(r'\s*related_pin\s*:\s*"?([^";]+)"?')
 TYPE = re.compile(r'\s*timing_type\s*:\s*"?([^";]+)"?')
+SENSE = re.compile(r'\s*timing_sense\s*:\s*"?([^";]+)"?')
 TABLE = re.compile(r'\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\s*\(')
-VALUES = re.compile(r'\s*values\s*\(\s*"([^"]*)"')
+VALUES = re.compile(r'\s*values\s*\(\s*"([^"]*)"\s*\)\s*;')
 MOVED_NS = 0.010
 
 
 def read(path):
-    arcs, pin, related, kind, table = {}, None, None, None, None
+    """Every table of every timing group, keyed by pin, related pin, timing type, sense and table. A
+    table written over several lines, a table outside a timing group or two tables with one key stop
+    the comparison, since either would leave values out."""
+    arcs, pin, group, table = {}, None, None, None
     with open(path) as stream:
-        for line in stream:
-            for pattern in (PIN, RELATED, TYPE, TABLE):
-                match = pattern.match(line)
-                if match:
-                    if pattern is PIN:
-                        pin, related, kind, table = match.group(1), None, None, None
-                    elif pattern is RELATED:
-                        related = match.group(1)
-                    elif pattern is TYPE:
-                        kind = match.group(1)
-                    else:
-                        table = match.group(1)
-                    break
-            else:
+        for number, line in enumerate(stream, 1):
+            if match := PIN.match(line):
+                pin, group, table = match.group(1), None, None
+            elif TIMING.match(line):
+                group, table = {"related": None, "type": None, "sense": None}, None
+            elif group is not None and (match := RELATED.match(line)):
+                group["related"] = match.group(1)
+            elif group is not None and (match := TYPE.match(line)):
+                group["type"] = match.group(1)
+            elif group is not None and (match := SENSE.match(line)):
+                group["sense"] = match.group(1)
+            elif match := TABLE.match(line):
+                table = match.group(1)
+            elif "values" in line and table:
                 match = VALUES.match(line)
-                if match and pin and table:
-                    arcs[(pin, related, kind, table)] = [float(value) for value in match.group(1).split(",")]
+                if not match or pin is None or group is None:
+                    raise ValueError(f"{path}:{number}: a table that this script cannot read: {line.strip()}")
+                key = (pin, group["related"], group["type"], group["sense"], table)
+                if key in arcs:
+                    raise ValueError(f"{path}:{number}: two tables for {key}")
+                arcs[key] = [float(value) for value in match.group(1).split(",")]
+                table = None
     if not arcs:
         raise ValueError(f"no timing arc in {path}")
     return arcs
@@ -74,7 +84,7 @@ def main():
     for kind, items in sorted(kinds.items()):
         items.sort(key=lambda item: -abs(item[0]))
         moved = [item for item in items if abs(item[0]) > MOVED_NS]
-        change, (pin, related, _, table) = items[0]
+        change, (pin, related, _, _, table) = items[0]
         worst_old = max((max(old[key]), key[0]) for _, key in items)
         worst_new = max((max(new[key]), key[0]) for _, key in items)
         print(f"{kind:22s} {len(items):4d} arcs, {len(moved):3d} moved over {MOVED_NS * 1000:.0f} ps, "
