@@ -31,6 +31,9 @@ def names(variable):
 
 marked = names("PICTURE_MARK")
 drawn_nets = names("PICTURE_NETS")
+missing = sorted(name for name in marked if block.findInst(name) is None)
+if missing:
+    raise SystemExit(f"{len(missing)} cells to mark are not in {database_path}: {' '.join(missing[:5])}")
 scale = width / (die.xMax() - die.xMin())
 height = int((die.yMax() - die.yMin()) * scale) + 1
 
@@ -51,11 +54,15 @@ pixels = bytearray([255] * (width * height * 3))
 
 
 def fill(box, colour):
-    x0 = max(0, int((box.xMin() - die.xMin()) * scale))
+    # A box outside a close-up's window draws nothing; one across its edge is cut there
+    if box.xMax() < die.xMin() or box.xMin() > die.xMax() or box.yMax() < die.yMin() or box.yMin() > die.yMax():
+        return
+    x0 = int((box.xMin() - die.xMin()) * scale)
     x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
     y0 = int((die.yMax() - box.yMax()) * scale)
     y1 = max(y0 + 1, int((die.yMax() - box.yMin()) * scale))
-    row = bytes(colour) * (min(x1, width) - x0)
+    x0, x1 = max(x0, 0), min(x1, width)
+    row = bytes(colour) * (x1 - x0)
     for y in range(max(y0, 0), min(y1, height)):
         start = (y * width + x0) * 3
         pixels[start:start + len(row)] = row
