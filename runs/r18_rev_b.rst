@@ -44,6 +44,13 @@ Invocations
      - ``check-rev-b-targets`` ran and passed, and ``views-c8b`` ran as a
        no-op (below); the other 50 steps were up to date; ``make signoff``
        ended with 52 of 52 steps passing, exit 0, after 256 s
+   * - 2026-12-25T12:27Z
+     - 569aabe
+     - the whole graph (52)
+     - after release 1.2, with ``flow/picture.py`` mended (below): the two
+       picture steps ran, ``flow-picture`` and ``flow-rev-b`` (which only drew
+       its pictures again), and the other 50 were up to date; 52 of 52
+       passing, exit 0, after 84 s (``runs/r18_steps_569aabe.tsv``)
 
 The invocation at 891dd72 started ``check-rev-b-targets`` and
 ``test-check-rev-b-targets`` side by side. The test's make target makes
@@ -260,9 +267,17 @@ Each passed in the graph (``runs/r18_steps.tsv``):
   of flat timing at slow, typical and fast (limit 10 ps), and the LEF's 115
   pins equal the database's 115.
 
-The layout picture of ``make VARIANT=c8 rev-b`` (``eco.png``) is
-byte-identical to trial r16's (``runs/r16_rev_b_eco.png``), so no new one is
-committed; the whole-block picture is byte-identical to run r15's.
+The layout picture of ``make VARIANT=c8 rev-b`` (``eco.png``), a close-up
+around ``u_apb`` with the spares taken in red and the new nets' wires in
+blue, is ``runs/r18_rev_b_eco.png``, drawn by the invocation at 569aabe. The
+one drawn at 891dd72 was byte-identical to trial r16's, with one flaw of the
+picture script: every cell left of the window left a pixel in the first
+column. Commit 569aabe skips boxes outside the window, and the new picture
+differs from the old one in that column only. The whole-block picture stayed
+byte-identical to run r15's (``runs/r15_c8_final.png``) before and after the
+mend.
+
+.. image:: r18_rev_b_eco.png
 
 What was not checked
 --------------------

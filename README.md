@@ -143,8 +143,10 @@ register map). Its RTL and bench are `eco/rev_b.patch` on a copy, its ECO is
 `make VARIANT=c8 rev-b` (`flow/rev_b_eco.tcl`), and its sign-off
 configuration is `signoff/malvern_dvc_c8b.toml`.
 
-Release 1.2 is commit 467d75f; the commits after it add only records,
-documents and a report script (`scripts/compare_liberty.py`). Run r18 (`runs/r18_rev_b.rst`, step table
+Release 1.2 is commit 467d75f. The commits after it add records, documents
+and a report script (`scripts/compare_liberty.py`), and mend the close-up
+picture's clipping (`flow/picture.py`); the graph at 569aabe reran only its
+two picture steps, and the whole-block picture stayed byte-identical. Run r18 (`runs/r18_rev_b.rst`, step table
 `runs/r18_steps.tsv`) ran revision B's 16 steps of `make signoff
 VARIANT=c8` in run r17's build folder, on release 1.1's rebuilt database,
 from the same clean clone with an empty HOME and only `PATH` in the
@@ -156,7 +158,7 @@ with 52 of 52 steps passing. The table's figures are run r18's; trial r16
 (`runs/r16_rev_b_trial.rst`) on run r15's database gave the same ECO, layer
 for layer.
 
-![Revision B, run r18 (byte-identical to trial r16's picture), around u_apb: the spares taken in red, the new nets' wires in blue, the measurement SRAM grey](runs/r16_rev_b_eco.png)
+![Revision B, run r18 (graph at 569aabe), around u_apb: the spares taken in red, the new nets' wires in blue, the measurement SRAM grey](runs/r18_rev_b_eco.png)
 
 | Item | Target | Revision B, run r18 | Source |
 |---|---|---|---|
@@ -358,7 +360,8 @@ Open:
 The project needs the machine's installed tools: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS counts), Yosys with `read_slang`,
 OpenROAD, Verilator, Icarus Verilog, KLayout (with `$PYTHON_EXE`, a Python that has its module), `strace`
-for `make signoff`, and the IHP SG13G2 kit in `$PDK_ROOT` with the
+for `make signoff`, GNU `patch` for revision B's source copy (`make VARIANT=c8
+rev-b-source`, a step of `make signoff VARIANT=c8`, not of CI), and the IHP SG13G2 kit in `$PDK_ROOT` with the
 flow platform in `$FLOW_HOME`. `.ci/run` installs the Debian packages it uses
 and checks that the rest is present.
 
