@@ -146,9 +146,10 @@ configuration is `signoff/malvern_dvc_c8b.toml`.
 Release 1.2 is commit 467d75f. The commits after it add records, documents
 and a report script (`scripts/compare_liberty.py`), and mend the close-up
 picture's clipping (`flow/picture.py`); the graph at 569aabe reran only its
-two picture steps, and the whole-block picture stayed byte-identical. Run r18 (`runs/r18_rev_b.rst`, step table
-`runs/r18_steps.tsv`) ran revision B's 16 steps of `make signoff
-VARIANT=c8` in run r17's build folder, on release 1.1's rebuilt database,
+two picture steps (C8's `flow-picture` and `flow-rev-b`), and the whole-block
+picture stayed byte-identical. Run r18 (`runs/r18_rev_b.rst`, step table
+`runs/r18_steps.tsv`) ran the 16 steps added to `make signoff
+VARIANT=c8` (revision B's 14 and the 2 GDS layer checks of release 1.1) in run r17's build folder, on release 1.1's rebuilt database,
 from the same clean clone with an empty HOME and only `PATH` in the
 environment. Its last invocation, at 467d75f, found all 36 of C8's steps
 and 14 of the 16 new ones up to date and ran the other two
@@ -361,7 +362,8 @@ The project needs the machine's installed tools: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS counts), Yosys with `read_slang`,
 OpenROAD, Verilator, Icarus Verilog, KLayout (with `$PYTHON_EXE`, a Python that has its module), `strace`
 for `make signoff`, GNU `patch` for revision B's source copy (`make VARIANT=c8
-rev-b-source`, a step of `make signoff VARIANT=c8`, not of CI), and the IHP SG13G2 kit in `$PDK_ROOT` with the
+rev-b-source`, which the `rev-b-synth` step of `make signoff VARIANT=c8` runs;
+CI does not), and the IHP SG13G2 kit in `$PDK_ROOT` with the
 flow platform in `$FLOW_HOME`. `.ci/run` installs the Debian packages it uses
 and checks that the rest is present.
 
@@ -436,7 +438,7 @@ against the committed digests (2), and revision B's 14 steps (its
 synthesis, bench test, ECO, record and release runs, views and own checks).
 Its budgets (`flow/c8.mk`) follow run r17's peaks: 38 GB for a record run
 (35,866 MiB in r17, 35,356 in r18's revision B), 30 GB for a release run
-(28,586 MiB in r17), 14 GB for a flow stage or the revision B ECO, 12 GB for
+(28,586 MiB in r17, 28,444 in r18), 14 GB for a flow stage or the revision B ECO, 12 GB for
 views and the lead test, and 4 GB for an own check.
 
 ## Layout of the repository
