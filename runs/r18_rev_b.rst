@@ -279,6 +279,17 @@ mend.
 
 .. image:: r18_rev_b_eco.png
 
+A stricter antenna deck
+-----------------------
+
+The kit's antenna deck passes a gate that a diode joins only through a
+higher metal. A copy of it that counts no diode (the deck's diode test
+replaced by 0, run with ``klayout -b -r`` on each ``final.gds``, not a make
+target) ran on revision B's GDS and on release 1.1's rebuilt GDS: 0 markers
+in its 31 rule categories on both, in 34 and 33 minutes with 6.8 GB each.
+This copy was not seen to fail on a bad input, so its zero shows only that
+no gate is over the ratio on these two layouts as the copy reads them.
+
 What was not checked
 --------------------
 
