@@ -13,12 +13,15 @@ include flow/settings.mk
 # A derivative's own settings: make VARIANT=c8
 ifeq ($(VARIANT),c8)
 include flow/c8.mk
+else ifeq ($(VARIANT),c8_compact)
+include flow/c8.mk flow/c8_compact.mk
 else ifneq ($(VARIANT),)
 $(error unknown VARIANT $(VARIANT))
 endif
 
 export DESIGN_JSON BUILD_DIR THREADS PLATFORM_DIR SRAM_DIR SRAM_MACROS STDCELL_LIB_SLOW SRAM_LIBS_SLOW
 export BANNED_CELLS DONT_USE_CELLS ABC_SCRIPT ABC_PERIOD_PS ADDER_MAP SYNTH_GENERIC_ABC
+export TARGET_START_UTILIZATION_PCT TARGET_PLACE_DENSITY
 export CORE_UTILIZATION CORE_ASPECT MACRO_HALO MACRO_SPACING NORTH_PIN_GAP PIN_SPACING_TRACKS
 export PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET PDN_SRAM_WIDTH PDN_SRAM_PITCH PDN_SRAM_OFFSET
 export SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_GUIDE_PENALTY
@@ -29,7 +32,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 OPENROAD := openroad -no_init -exit
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: synth floorplan scan pdn place picture ci ci-c8 ci-flow ci-scripts signoff-function signoff-early check-sdc check-floorplan test-check-floorplan clean-flow FORCE
+.PHONY: synth floorplan scan pdn place picture ci ci-c8 ci-flow ci-scripts signoff-function signoff-early check-sdc check-floorplan test-check-floorplan test-check-place-density clean-flow FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -46,12 +49,16 @@ define record_inputs
 		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
-$(BUILD_DIR)/synth.inputs: FORCE
-	$(call record_inputs,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc_delay.script flow/metrics.tcl \
-		$(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW),ABC_SCRIPT ABC_PERIOD_PS ADDER_MAP SYNTH_GENERIC_ABC DONT_USE_CELLS)
+# A variant that lays out a netlist synthesized elsewhere (SYNTH_NETLIST, made by the target
+# SYNTH_NETLIST_TARGET) takes a copy of it and of its synthesis figures
+$(BUILD_DIR)/synth.inputs: FORCE $(SYNTH_NETLIST_TARGET)
+	$(call record_inputs,$(if $(SYNTH_NETLIST),$(SYNTH_NETLIST) $(SYNTH_NETLIST_METRICS),$(DESIGN_JSON) $(RTL_FILES) \
+		flow/synth.tcl flow/abc_delay.script flow/metrics.tcl $(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW)),ABC_SCRIPT \
+		ABC_PERIOD_PS ADDER_MAP SYNTH_GENERIC_ABC DONT_USE_CELLS)
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
-	yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
+	$(if $(SYNTH_NETLIST),mkdir -p $(@D)/metrics && cp $(SYNTH_NETLIST_METRICS) $(@D)/metrics/synth.json && \
+		cp $(SYNTH_NETLIST) $@,yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl)
 
 $(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/synth.v FORCE
 	$(call record_inputs,$< flow/floorplan.tcl flow/kit.tcl flow/units.tcl flow/metrics.tcl $(KIT_VIEWS), \
@@ -106,6 +113,17 @@ test-check-floorplan:
 	else \
 		grep '^FAIL' $(LOGS)/check_floorplan_bad.log && echo "check_floorplan rejected the bad floorplan, as expected"; \
 	fi
+
+# The density check must fail C8's 0.60 on a placed design whose cells take more of the free rows
+# (design review F1), with the setting and its target alike so that only the share decides
+test-check-place-density: $(BUILD_DIR)/placed.odb
+	@mkdir -p $(LOGS)
+	@if PLACE_DENSITY=0.60 TARGET_PLACE_DENSITY=0.60 CHECK_FLOORPLAN=$(BUILD_DIR)/floorplan.odb CHECK_PLACED=$< \
+		$(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_place_density_bad.log 2>&1; then \
+		echo "check_floorplan passed a density of 0.60"; exit 1; \
+	fi
+	@grep -E '^FAIL place_density ' $(LOGS)/check_place_density_bad.log && \
+		echo "check_floorplan rejected a density of 0.60, as expected"
 
 # Layout picture of the placed design, cells coloured by unit
 picture: $(BUILD_DIR)/placed.png

@@ -414,3 +414,59 @@ and their bad copies (E4), ``check-rev-b-targets`` and its test (E5), the
 scan shift (e3), and revision B's record run (E1 to E3, E5; SIGNOFF PASS,
 30 passed) and release run (SIGNOFF PASS, 31 passed). The figures are in
 the run record of r18.
+
+C8 compact
+----------
+
+C8 compact (release 1.3) lays revision B out afresh in at most 85% of C8's
+die area. Its plan was read against the requirements and release 1.2's
+repository by recomputing the outline, the free rows, the density at each
+stage, the columns, the pin windows, the scan chains, the decap and the IR
+feed. F1 is a fault; f1 and f2 are minor points. The pin windows, the
+chains of 2,114, the static drop, the spare reach and a record run's memory
+were found within budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - At 61.5% starting utilization the rows left after the macros and halos
+       are about 3.055 mm2, and scan replacement before placement makes the
+       movable cells about 1.885 mm2 (61.7%). C8's placement density of 0.60
+       covers only 1.833 mm2, so global placement would stop (GPL-0302).
+     - serious
+     - The compact layout has its own density target of 0.70 in its own
+       settings, with its reason. C8 keeps 0.60, so release 1.1 rebuilds
+       unchanged.
+     - ``check_floorplan``'s ``place_density`` item (the setting equals the
+       design's own target and lies above the placed cells' share of the free
+       rows), in ``make VARIANT=c8_compact check-floorplan``; it fails C8's
+       0.60 on the compact's placed design (``test-check-place-density``).
+   * - f1
+     - The plan kept the hub at C8's 758 um and gave columns of about 405 um,
+       but the floorplan script gives the hub its share of the free area by
+       cell area (about 700 um here) and each column equal free area (about
+       326 to 527 um wide). The north macro row spans 2.74 mm, not 2.9.
+     - minor
+     - The plan's figures are the script's; the column rule stays.
+     - The floorplan stage's guide table and ``check_floorplan``'s
+       ``channel_columns`` item.
+   * - f2
+     - Decap in every second gap falls from 51,139 cells (1.815 nF) to about
+       29,500 (1.05 nF) in 1.0 mm2 of gaps, and the charge-sharing droop
+       rises from 278 to about 346 mV. The plan only said the figure would be
+       compared, so any result passed.
+     - minor
+     - A decap stage of the compact layout's own keeps three of every four
+       decap places, at least C8's 1.815 nF, and its droop estimate must not
+       exceed C8's 278 mV.
+     - The decap stage's figure; the ``droop`` step of ``make signoff
+       VARIANT=c8_compact`` on the record run, with ``DROOP_MAX_MV`` of 278,
+       seen to fail with each decap cell at half its capacitance
+       (``test-droop``).

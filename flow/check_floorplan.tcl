@@ -46,8 +46,10 @@ if {$floorplan_path eq $placed_path} {
     lassign [areas $block] start_stdcell start_macro start_core
 }
 set start_utilization [expr {100.0 * ($start_stdcell + $start_macro) / $start_core}]
-verdict starting_utilization [expr {abs($start_utilization - 52.0) <= 0.5 && $::env(CORE_UTILIZATION) == 0.52}] \
-    [format "%.2f%% (setting %s)" $start_utilization $::env(CORE_UTILIZATION)] "52% +-0.5"
+set start_target $::env(TARGET_START_UTILIZATION_PCT)
+verdict starting_utilization [expr {abs($start_utilization - $start_target) <= 0.5 &&
+    abs($::env(CORE_UTILIZATION) * 100.0 - $start_target) < 1e-6}] \
+    [format "%.2f%% (setting %s)" $start_utilization $::env(CORE_UTILIZATION)] "$start_target% +-0.5"
 
 # Growth through placement, printed only
 lassign [areas $block] stdcell macro core_area
@@ -141,6 +143,34 @@ foreach inst [concat $north_macros [list $measure]] {
     }
 }
 verdict halos [expr {$covered && $intruders == 0 && $halo >= 20}] "blockages [expr {$covered ? "all" : "missing"}], $intruders cells inside" "20 um, empty"
+
+# Placement density: the design's own setting, above the share of the free rows that the placed cells
+# take, since global placement stops below it
+set keepouts {}
+foreach inst [concat $north_macros [list $measure]] {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {max($core_lx, [um [$box xMin]] - $halo)}] [expr {max($core_ly, [um [$box yMin]] - $halo)}] \
+        [expr {min($core_ux, [um [$box xMax]] + $halo)}] [expr {min($core_uy, [um [$box yMax]] + $halo)}]]
+}
+set edges [lsort -real -unique [concat {*}[lmap box $keepouts {list [lindex $box 0] [lindex $box 2]}]]]
+set kept_out 0.0
+foreach x1 [lrange $edges 0 end-1] x2 [lrange $edges 1 end] {
+    set spans [lsort -real -index 0 [lmap box $keepouts {
+        if {[lindex $box 0] <= $x1 && [lindex $box 2] >= $x2} { list [lindex $box 1] [lindex $box 3] } else { continue }
+    }]]
+    set covered_to -1e9
+    foreach span $spans {
+        lassign $span y1 y2
+        set y1 [expr {max($y1, $covered_to)}]
+        if {$y2 > $y1} { set kept_out [expr {$kept_out + ($x2 - $x1) * ($y2 - $y1)}]; set covered_to $y2 }
+    }
+}
+set free_rows [expr {$core_area - $kept_out}]
+set row_share [expr {$stdcell / $free_rows}]
+set density $::env(PLACE_DENSITY)
+verdict place_density [expr {abs($density - $::env(TARGET_PLACE_DENSITY)) < 1e-6 && $density > $row_share}] \
+    [format "%s (placed cells %.1f%% of %.3f mm2 free)" $density [expr {100.0 * $row_share}] [expr {$free_rows / 1e6}]] \
+    "$::env(TARGET_PLACE_DENSITY), above the placed share"
 
 # Pins: north set in the gap of the strip, the rest in one window east of the measurement buffer
 set gap_lx [um [[[lindex $north_macros 2] getBBox] xMax]]

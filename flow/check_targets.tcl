@@ -46,7 +46,8 @@ proc physical_only {master} {
 }
 
 # Starting utilization, on the floorplan database before scan replacement
-set start_target "52% +-0.5, on the floorplan"
+set start_pct $::env(TARGET_START_UTILIZATION_PCT)
+set start_target "$start_pct% +-0.5, on the floorplan"
 if {[catch {
     set floorplan_db [odb::dbDatabase_create]
     odb::read_db $floorplan_db $::env(CHECK_FLOORPLAN)
@@ -59,7 +60,7 @@ if {[catch {
     set core [$floorplan getCoreArea]
     set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
     odb::dbDatabase_destroy $floorplan_db
-    verdict starting_utilization [expr {abs($utilization - 52.0) <= 0.5}] [format "%.2f%%" $utilization] $start_target
+    verdict starting_utilization [expr {abs($utilization - $start_pct) <= 0.5}] [format "%.2f%%" $utilization] $start_target
 } message]} {
     unknown starting_utilization $start_target $message
 }

@@ -44,6 +44,9 @@ MACRO_HALO := 20
 MACRO_SPACING := 20
 NORTH_PIN_GAP := 60
 PIN_SPACING_TRACKS := 4
+# The floorplan's own targets, held by check_floorplan and check_targets
+TARGET_START_UTILIZATION_PCT := 52
+TARGET_PLACE_DENSITY := 0.6
 
 # Power grid
 PDN_STRAP_WIDTH := 3.0

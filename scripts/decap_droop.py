@@ -24,11 +24,12 @@ if {$activity ne ""} {
     source $activity
 }
 
-set decaps 0
+foreach cell $decap_cells { set decaps($cell) 0 }
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $decap_cell} { incr decaps }
+    set cell [[$inst getMaster] getName]
+    if {[info exists decaps($cell)]} { incr decaps($cell) }
 }
-puts "DECAPS $decaps"
+foreach cell $decap_cells { puts "DECAPS $cell $decaps($cell)" }
 
 set scene [sta::cmd_scene]
 set table [open $out w]
@@ -68,14 +69,16 @@ def main():
     parser.add_argument("--power-mw", type=float, default=106.4)
     parser.add_argument("--mhz", type=float, default=102.3)
     parser.add_argument("--vdd", type=float, default=1.2)
-    parser.add_argument("--decap-cell", default="sg13g2_decap_8")
-    parser.add_argument("--decap-ff", type=float, default=35.5)
+    parser.add_argument("--decap-cell", nargs="+", default=["sg13g2_decap_8"])
+    parser.add_argument("--decap-ff", nargs="+", type=float, default=[35.5], help="capacitance of each decap cell, in order")
     parser.add_argument("--burst-ns", type=float, default=1.0)
     parser.add_argument("--budget-pct", type=float, default=5.0)
     parser.add_argument("--macros", nargs="*", default=["RM_IHPSG13_2P_1024x32_c2_bm_bist",
                         "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"])
     parser.add_argument("--work", type=Path, default=Path("build/decap"), help="folder for the Tcl, its log and the table of nets")
     args = parser.parse_args()
+    if len(args.decap_cell) != len(args.decap_ff):
+        sys.exit("error: give one --decap-ff for each --decap-cell")
 
     libs = [platform / "lib/sg13g2_stdcell_typ_1p20V_25C.lib", *(sram / f"{macro}_typ_1p20V_25C.lib" for macro in args.macros)]
     for path in [args.odb, *libs, *filter(None, [args.spef, args.activity])]:
@@ -89,7 +92,7 @@ def main():
     table, script, log = args.work / "nets.tsv", args.work / "dump.tcl", args.work / "dump.log"
     table.unlink(missing_ok=True)
     words = {"libs": " ".join(map(str, libs)), "odb": args.odb, "spef": args.spef or "", "estimate": int(args.estimate),
-             "platform": platform, "activity": args.activity or "", "decap_cell": args.decap_cell, "out": table}
+             "platform": platform, "activity": args.activity or "", "decap_cells": " ".join(args.decap_cell), "out": table}
     script.write_text("".join(f"set {key} {{{value}}}\n" for key, value in words.items()) + DUMP)
     run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], capture_output=True, text=True)
     log.write_text(run.stdout + run.stderr)
@@ -97,16 +100,16 @@ def main():
         sys.exit(f"{run.stdout[-3000:]}{run.stderr[-3000:]}error: openroad failed, see {log}")
     if "STA-1650" in run.stdout + run.stderr:
         sys.exit(f"error: nets of the SPEF are missing from the database, see {log}")
-    decaps = next((int(line.split()[1]) for line in run.stdout.splitlines() if line.startswith("DECAPS ")), None)
+    counts = {line.split()[1]: int(line.split()[2]) for line in run.stdout.splitlines() if line.startswith("DECAPS ")}
     rows = [line.split("\t") for line in table.read_text().splitlines()]
-    if decaps is None or not rows:
+    if sorted(counts) != sorted(args.decap_cell) or not rows:
         sys.exit("error: no decap count or no nets from openroad")
 
     # Charge of a cycle
     period = 1e-6 / args.mhz
     charge = args.power_mw * 1e-3 / (args.vdd * args.mhz * 1e6)
     switched = charge / args.vdd
-    decap = decaps * args.decap_ff * 1e-15
+    decap = sum(counts[cell] * ff for cell, ff in zip(args.decap_cell, args.decap_ff)) * 1e-15
 
     # Nets: all pins, the SRAMs' input pins, wires; quiet share from the activity
     pins = sum(float(row[1]) for row in rows) * 1e-15
@@ -141,7 +144,8 @@ def main():
 
     print(f"power {args.power_mw:g} mW at {args.vdd:g} V and {args.mhz:g} MHz: current {args.power_mw / args.vdd:.1f} mA, "
           f"Q = {charge * 1e9:.4f} nC a cycle, Q/V = {switched * 1e9:.4f} nF")
-    print(f"decap {decaps} x {args.decap_ff:g} fF = {decap * 1e9:.4f} nF")
+    cells = " + ".join(f"{counts[cell]} x {ff:g} fF" for cell, ff in zip(args.decap_cell, args.decap_ff))
+    print(f"decap {cells} = {decap * 1e9:.4f} nF")
     print(f"nets {len(rows)}: pins {pins * 1e9:.4f} nF (SRAM inputs {macro_pins * 1e12:.2f} pF), wires {wires * 1e9:.4f} nF, "
           f"total {total * 1e9:.4f} nF")
     print(f"changing state in a cycle {changing * 1e9:.4f} nF, quiet {quiet * 1e9:.4f} nF ({basis})")

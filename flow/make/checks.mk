@@ -55,7 +55,8 @@ SIM4_SOURCES := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
 # The design's defines, the channel count among them, as synthesis and the bench take them
 SIM4_DEFINES = $(shell python3 -c 'import json, sys; defines = json.load(open(sys.argv[1])).get("defines") or {}; \
 	print(" ".join(f"-D{name}={value}" for name, value in defines.items()))' $(DESIGN_JSON))
-SIM4_COMPILE = iverilog -g2012 -DFUNCTIONAL $(SIM4_DEFINES) -s malvern_dvc_sim4
+# A revision with its own ID names it (SIM4_ID)
+SIM4_COMPILE = iverilog -g2012 -DFUNCTIONAL $(SIM4_DEFINES) $(if $(SIM4_ID),-DSIM4_ID=$(SIM4_ID)) -s malvern_dvc_sim4
 SIM4_RUN = timeout 600 vvp -n
 
 sim4:
@@ -64,10 +65,11 @@ sim4:
 	$(SIM4_RUN) $(SIM4_DIR)/sim4.vvp 2>&1 | tee $(LOGS)/sim4.log
 
 # The same simulation must fail on an APB completer whose bridge_pending has lost its reset
+SIM4_APB = $(filter %/dvc_apb.v,$(RTL_FILES))
 test-sim4:
 	@mkdir -p $(SIM4_DIR)/fault $(LOGS)
-	sh tests/targets/remove_bridge_reset.sh rtl/dvc_apb.v $(SIM4_DIR)/fault/dvc_apb.v
-	$(SIM4_COMPILE) -o $(SIM4_DIR)/fault.vvp $(SIM4_SOURCES) $(filter-out rtl/dvc_apb.v,$(RTL_FILES)) \
+	sh tests/targets/remove_bridge_reset.sh $(SIM4_APB) $(SIM4_DIR)/fault/dvc_apb.v
+	$(SIM4_COMPILE) -o $(SIM4_DIR)/fault.vvp $(SIM4_SOURCES) $(filter-out $(SIM4_APB),$(RTL_FILES)) \
 		$(SIM4_DIR)/fault/dvc_apb.v
 	@if $(SIM4_RUN) $(SIM4_DIR)/fault.vvp > $(LOGS)/sim4_fault.log 2>&1; then \
 		echo "sim4 passed an RTL whose bridge_pending has no reset"; exit 1; \
@@ -89,13 +91,17 @@ ir-sources: $(BUILD_DIR)/pdn.odb
 # round left out (+skip_slot=5), which its coverage check must fail. The bench is built as the
 # sign-off bench builds it, with the kit's SRAM models and the design's defines.
 BENCH_TEST_DIR := $(BUILD_DIR)/bench_test
+# A patched revision names its own copy of the bench and model
+BENCH_TEST_ROOT ?=
+BENCH_TEST_INCLUDES = -I$(BENCH_TEST_ROOT)tb -I$(BENCH_TEST_ROOT)model -I$(BENCH_TEST_ROOT)rtl
+BENCH_TEST_BENCH = $(BENCH_TEST_ROOT)model/dvc_model.sv $(BENCH_TEST_ROOT)tb/malvern_dvc_tb.sv
 BENCH_TEST_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL $(SIM4_DEFINES) --Mdir $(BENCH_TEST_DIR)/obj \
-	--top-module malvern_dvc_tb -o bench -j 4 -Itb -Imodel -Irtl
+	--top-module malvern_dvc_tb -o bench -j 4 $(BENCH_TEST_INCLUDES)
 BENCH_TEST_SOURCES = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	scripts/sim4/sg13g2_slgcp_1.v $(RTL_FILES) model/dvc_model.sv tb/malvern_dvc_tb.sv
+	scripts/sim4/sg13g2_slgcp_1.v $(RTL_FILES) $(BENCH_TEST_BENCH)
 BENCH_TEST_RUN = timeout 600 $(BENCH_TEST_DIR)/obj/bench +test=strobe_pairs +seed=6 +period_ns=9.775
 
 .PHONY: test-strobe-pairs

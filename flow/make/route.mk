@@ -69,7 +69,8 @@ $(BUILD_DIR)/antenna.inputs: $(BUILD_DIR)/grt.odb FORCE
 $(BUILD_DIR)/antenna.odb: $(BUILD_DIR)/antenna.inputs
 	$(OPENROAD) flow/antenna.tcl 2>&1 | tee $(LOGS)/antenna.log
 
-$(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/antenna.odb FORCE
+# A design with a decap stage of its own routes that stage's database (DRT_INPUT)
+$(BUILD_DIR)/drt.inputs: $(or $(DRT_INPUT),$(BUILD_DIR)/antenna.odb) FORCE
 	$(call record_inputs,$< flow/drt.tcl flow/kit.tcl flow/metrics.tcl $(KIT_VIEWS), \
 		DRT_END_ITER DRT_ANTENNA_ROUNDS ANTENNA_DIODE ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER THREADS \
 		DECAP_CELLS DECAP_FF DECAP_KEEP_EVERY)

@@ -1,9 +1,13 @@
 // Reset-and-run stimulus of the four-state simulation
 `timescale 1ns/1ps
 
+`ifndef SIM4_ID
+`define SIM4_ID 32'h4456_4301
+`endif
+
 module malvern_dvc_sim4;
 
-    localparam [31:0] ID_VALUE = 32'h4456_4301;
+    localparam [31:0] ID_VALUE = `SIM4_ID;
     localparam [31:0] LOOP_GAINS = {7'd0, 5'd31, 5'd23, 5'd11, 5'd16, 5'd12};
     localparam [31:0] CODE_RATE = 32'hF000_0000;
     localparam integer APB_WAIT_LIMIT = 64;
@@ -270,7 +274,7 @@ module malvern_dvc_sim4;
         // Identity, channel count and set-up
         apb_read(12'h000);
         if (read_data !== ID_VALUE) begin
-            fail("ID does not read 0x44564301");
+            fail("ID does not read the design's own value");
         end
         wait_core_running;
         channels = `DVC_NUM_CHANNELS;

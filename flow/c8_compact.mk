@@ -1,0 +1,93 @@
+# Malvern-DVC C8 compact: revision B's function laid out afresh in at most 85% of C8's die area
+# (specification, C8 compact). Read after flow/c8.mk when make runs with VARIANT=c8_compact, so that
+# every C8 setting holds unless it is named here.
+
+# Revision B's patched sources (design_c8b.json) and their synthesis with C8's settings, which
+# make VARIANT=c8 rev-b-synth writes; the first stage copies that netlist byte for byte
+override DESIGN_JSON := design_c8b.json
+BUILD_DIR := build/c8_compact/flow
+override SIGNOFF_CONFIG := signoff/malvern_dvc_c8_compact.toml
+SIGNOFF_OUT := build/c8_compact/signoff
+SYNTH_NETLIST := build/c8b/synth/synth.v
+SYNTH_NETLIST_METRICS := build/c8b/synth/raw/metrics/synth.json
+SYNTH_NETLIST_TARGET := compact-netlist
+
+$(addprefix $(BUILD_DIR)/,$(addsuffix .inputs,synth floorplan scan pdn place stitch reset spares cts grt antenna \
+	drt eco eco2 lead finish gds)): | $(C8_KIT_STAMP)
+
+# C8's settings in a make of their own, so that C8's synthesis, which the register names of
+# revision B's netlist follow, is built in C8's folder and nowhere else. The build folder is named
+# on its command line, since a folder given to this make would reach it through MAKEFLAGS.
+.PHONY: compact-netlist
+compact-netlist: | $(C8_KIT_STAMP)
+	$(MAKE) --no-print-directory VARIANT=c8 BUILD_DIR=build/c8/flow rev-b-synth
+
+# Outline: the floorplan script of C8 at the starting utilization that puts the die about 0.4% under
+# the limit of 4,069,000 um2 (cells and macros of about 2.467 mm2 at C8's 52%)
+CORE_UTILIZATION := 0.615
+
+# Placement density (design review F1): scan replacement before placement makes the movable cells
+# about 61.7% of the free rows, so C8's 0.60 would stop global placement. 0.70 leaves the placer
+# room to spread the cells out of the columns under u_deskew_a (about 70% after the clock tree).
+PLACE_DENSITY := 0.70
+
+# IR feed points where the chip's straps cross the new outline
+IR_SOURCES_TOML := signoff/malvern_dvc_c8_compact.sources.toml
+TARGET_START_UTILIZATION_PCT := 61.5
+TARGET_PLACE_DENSITY := 0.70
+
+# Decap (design review f2): at least C8's 1.815 nF in the smaller gaps. A stage of its own takes
+# sg13g2_decap_8 and sg13g2_decap_4 (17.9 fF, scripts/decap_cap.sh) before routing and leaves one
+# place in 16 free, since C8's ECO rounds and lead stage added 160 cells. Detailed routing then adds
+# no decap of its own (its list is empty).
+override FLOW_STAGES := synth floorplan scan pdn place stitch reset spares cts grt antenna decap drt eco eco2 lead \
+	finish gds
+DECAP_LEAVE_EVERY := 16
+DECAP_MIN_NF := 1.815
+COMPACT_DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4
+override DECAP_FF := sg13g2_decap_8 35.5 sg13g2_decap_4 17.9
+export DECAP_LEAVE_EVERY DECAP_MIN_NF
+override DRT_INPUT := $(BUILD_DIR)/decap.odb
+export DRT_INPUT
+$(BUILD_DIR)/drt.inputs $(BUILD_DIR)/drt.odb: override DECAP_CELLS :=
+
+.PHONY: decap
+decap: $(BUILD_DIR)/decap.odb
+
+$(BUILD_DIR)/decap.inputs $(BUILD_DIR)/decap.odb: override DECAP_CELLS := $(COMPACT_DECAP_CELLS)
+$(BUILD_DIR)/decap.inputs: $(BUILD_DIR)/antenna.odb FORCE | $(C8_KIT_STAMP)
+	$(call record_inputs,$< flow/decap.tcl flow/kit.tcl flow/metrics.tcl $(KIT_VIEWS), \
+		DECAP_LEAVE_EVERY DECAP_MIN_NF DECAP_CELLS DECAP_FF)
+
+$(BUILD_DIR)/decap.odb: $(BUILD_DIR)/decap.inputs
+	$(OPENROAD) flow/decap.tcl 2>&1 | tee $(LOGS)/decap.log
+
+# Hand-off views of the compact database
+override VIEWS_SETS := c8_compact
+VIEWS_RUN := build/c8_compact/flow
+VIEWS_CONFIG := $(SIGNOFF_CONFIG)
+VIEWS_DIR := build/views/c8_compact
+
+# Integration notes: its pin table and clock arrivals, on its record run's SPEF
+INTEGRATION_DIR := build/c8_compact/integration
+INTEGRATION_PINS_RST := doc/integration_pins_c8_compact.rst
+INTEGRATION_SPEF_DIR := build/c8_compact/signoff/full/parasitics
+
+# make signoff VARIANT=c8_compact (flow/make/signoff_c8_compact.mk)
+STEPS_DIR := build/c8_compact/steps
+override SIGNOFF_FULL := build/c8_compact/signoff/full
+override FROZEN_CHECKS := check-targets test-check-targets check-spares test-check-spares test-reset-tree scan-sim \
+	scan-sim-routed check-floorplan test-check-floorplan test-check-place-density check-sdc
+override RTL_CHECKS := sim4 test-sim4
+SIGNOFF_STEPS := $(addprefix flow-,$(FLOW_STAGES)) flow-picture signoff-compact-record signoff-compact-release \
+	views-c8-compact check-views-c8-compact $(FROZEN_CHECKS) test-sram-lead droop test-droop $(RTL_CHECKS) test-strobe-pairs
+
+# Charge-sharing droop with the decap alone: at most C8's 278 mV (run r15, design review f2)
+DROOP_MAX_MV := 278
+DROOP_DECAP_CELLS := $(COMPACT_DECAP_CELLS)
+DROOP_DECAP_FF := 35.5 17.9
+
+# Revision B's ID for the four-state simulation
+SIM4_ID := "32'h4456_4302"
+# and its copy of the bench and model for the strobe_pairs test
+BENCH_TEST_ROOT := build/c8b/src/
