@@ -56,7 +56,7 @@ SIM4_SOURCES := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
 SIM4_DEFINES = $(shell python3 -c 'import json, sys; defines = json.load(open(sys.argv[1])).get("defines") or {}; \
 	print(" ".join(f"-D{name}={value}" for name, value in defines.items()))' $(DESIGN_JSON))
 # A revision with its own ID names it (SIM4_ID)
-SIM4_COMPILE = iverilog -g2012 -DFUNCTIONAL $(SIM4_DEFINES) $(if $(SIM4_ID),-DSIM4_ID=$(SIM4_ID)) -s malvern_dvc_sim4
+SIM4_COMPILE = iverilog -g2012 -DFUNCTIONAL $(SIM4_DEFINES)$(if $(SIM4_ID), -DSIM4_ID=$(SIM4_ID)) -s malvern_dvc_sim4
 SIM4_RUN = timeout 600 vvp -n
 
 sim4:
