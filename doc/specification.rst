@@ -1413,7 +1413,7 @@ new names, and equivalence pairs registers by name. Each register of the new
 netlist that drives a net of the same name as one of release 1.1's therefore
 takes release 1.1's instance name (``scripts/align_registers.py``), and the
 other cells of those modules get a prefix. The result is the reference for
-equivalence. It is never laid out.
+equivalence. Revision B's ECO never lays it out; C8 compact does.
 
 The change in gates
 ~~~~~~~~~~~~~~~~~~~
@@ -1542,6 +1542,65 @@ simulation, these stuck-at faults are left untested:
 
 Faults that a mask bit at 0 lets through, such as the rest of the ``irq``
 term and the ``ID`` terms of the read data, are tested as before.
+
+C8 compact
+----------
+
+C8 compact (release 1.3) is revision B laid out afresh in a smaller strip, as
+an area recovery. Its die is at most 4,069,000 um2, 85% of C8's. Ports, pin
+edges and order, clocks, modes, port budgets, latencies, the update interval
+and ``ID`` (0x4456_4302) are revision B's, so neither software nor the chip's
+pins can tell it from release 1.2. It has its own design variant (``make
+VARIANT=c8_compact``, build folder ``build/c8_compact``) and sign-off
+configuration, which includes the specification's limits for it.
+
+Netlist
+~~~~~~~
+
+No RTL is written for it. The first stage copies revision B's synthesis
+(``make VARIANT=c8 rev-b-synth``, C8's script and settings on the patched
+copy) byte for byte, so equivalence compares the routed netlist with exactly
+the netlist that revision B's sign-off used as its reference. Scan
+replacement then takes every flop, the two mask flops included, and
+stitching makes 8 chains of 2,114.
+
+Outline and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script is C8's, at a starting utilization of 61.5% in place of
+52%. The cells and macros come to 2.467 mm2, so the core is 4004.16 x
+1001.70 um (265 rows) and the die 4013.76 x 1009.26 um, 4,050,927 um2,
+0.44% under the limit. The sign-off configuration holds that figure as a
+window. The macros keep their places relative to the north gap and the south
+edge, with their 20 um halos, and the band between the context macros and
+the measurement buffer is 661 um deep (C8 748 um). The column rule is
+unchanged, so the hub's column is 700.8 um wide and the channel columns run
+from 326 um in the open to 527 um under a deskew macro.
+
+Scan replacement before placement brings the movable cells to about 65% of
+the free rows (3.064 mm2), above C8's placement density of 0.60, at which
+global placement stops. The compact layout's own density target is 0.70, and
+``check_floorplan`` holds each design to its own figure and to a figure above
+the placed cells' share of the free rows.
+
+Decap
+~~~~~
+
+The free gaps are about half of C8's, so one decap cell in every two places
+(C8's rule) would give only about 1 nF. A stage of the compact layout's own
+fills every gap with ``sg13g2_decap_8`` and ``sg13g2_decap_4`` (35.5 and
+17.9 fF at typical, ``scripts/decap_cap.sh``) before routing and takes out
+one place in 16, so that the ECO rounds, which added 160 cells in C8, find
+room everywhere. The stage stops if less than C8's 1.815 nF remains. The
+charge-sharing droop of a core cycle is estimated in the same way as for C8
+on the record run and must not exceed C8's 278 mV.
+
+Supply
+~~~~~~
+
+The grid's pitches are C8's. The IR check's feed points are the chip's
+assumed TopMetal2 crossings every 100 um over the new outline, 401 for VDD and
+402 for VSS (``make VARIANT=c8_compact ir-sources``).
 
 Signal generator of the testbench
 ---------------------------------

@@ -1,0 +1,126 @@
+Malvern-DVC make signoff
+========================
+
+``make signoff`` runs every step of a release as one make graph at ``-j 4``.
+Each step goes through ``scripts/run_step.sh``, which starts it only when its
+memory budget fits, together with the budgets of the steps already running,
+within 40 GB of the machine's 47 GiB. The script samples the step's resident
+size and writes its wall time, peak, exit status and verdict to
+``build/steps/steps.tsv``. A sign-off step passes only on its verdict line
+SIGNOFF PASS, because the ``signoff`` command also exits 0 on OPEN and
+PARTIAL. ``make signoff`` prints the step table and fails when a step failed
+or never ran.
+
+``make test-signoff-steps`` (in CI) shows the graph failing on a sign-off run
+whose database is missing, on a PARTIAL verdict that exits 0, on a killed
+step, and on a step that never runs after a failure.
+
+Steps and budgets
+-----------------
+
+Release 1.0's graph holds the frozen flow stage by stage, the kit update ECO,
+both databases' record and release runs, the views of both and the own checks
+of both. Its budgets were set after run r12, which the OOM killer stopped,
+and the peaks below are run r13's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Budget (GB)
+     - Peak in run r13 (MiB)
+     - Runs after
+   * - flow stages, synthesis to GDS, one at a time
+     - 12
+     - 10,415
+     - the stage before
+   * - four-state simulation, kit update script, ``test-signoff-steps``
+     - 2
+     - 33
+     - nothing, beside the flow
+   * - kit update ECO (8 threads)
+     - 14
+     - 11,431
+     - the flow
+   * - record and release runs of both databases (``-j 6``)
+     - 32
+     - 29,427
+     - the kit update ECO; a release after its record
+   * - views of each database, their sign-off extraction included
+     - 8
+     - 7,766
+     - the flow or the ECO
+   * - own checks and view checks
+     - 4
+     - 2,557
+     - the flow or the ECO
+
+The four sign-off runs therefore run one at a time, each with the smaller
+steps that fit beside it, and each step's make runs ``-j1``. Two makes must
+never build one file at once. Where a step's make target builds another
+step's target first, as ``test-check-rev-b-targets`` does, the step waits for
+the other step in the graph.
+
+Resuming by content
+-------------------
+
+The graph resumes by content, so a release can run over several sessions. A
+step that passed is done while nothing it read has changed. ``run_step.sh``
+runs it under ``strace``, and ``scripts/step_manifest.py`` keeps the hash of
+every file it opened, the absence of every file it looked for, and its make
+target's dry-run recipe. Folders and makefiles are left out, so adding a step
+or a file elsewhere reruns nothing, and a sign-off run's key takes only its
+own configuration's rows of ``runs/signoff.csv``. A flow stage's own make
+decides by its input hashes, and the stage counts as run only when it writes
+into its build folder. Each row of the step table names the session and the
+commit that ran the step, and whether it ran then or was up to date.
+
+``make test-signoff-steps`` also shows a failed step run again, a changed
+input rerun only its own step, a change to another step's row of a shared
+file rerun nothing, and a flow stage that writes nothing count as up to date.
+
+C8's graph
+----------
+
+``make signoff VARIANT=c8`` is C8's graph of 52 steps: release 1.1's flow,
+record and release runs, views and own checks (36 steps), release 1.1's GDS
+against the committed digests (2), and revision B's 14 steps (its synthesis,
+bench test, ECO, record and release runs, views and own checks). Its budgets
+in ``flow/c8.mk`` follow run r17's peaks, and views scale from release 1.0's
+by the cell count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Budget (GB)
+     - Measured peak (MiB)
+   * - record run
+     - 38
+     - 35,866 in r17, 35,356 in r18's revision B
+   * - release run
+     - 30
+     - 28,586 in r17, 28,444 in r18
+   * - flow stage, revision B ECO
+     - 14
+     - 11,869 in r17 (``eco2``), 10,514 in r18 (``flow-rev-b``)
+   * - views, SRAM lead test
+     - 12
+     - 10,066 in r17 (the lead stage, which the lead test repeats)
+
+An own check has 4 GB. Revision B's ``rev-b-synth`` step makes the patched source copy with GNU
+``patch`` (``make VARIANT=c8 rev-b-source``), which CI does not run.
+
+Limits
+------
+
+* A step's resume key holds its make target's dry-run recipe, which lists
+  only the recipes still to run. So the first invocation after a step has
+  built its files sees a changed recipe and runs the step again, as a no-op
+  make. This happened to ``views-c8`` in run r17's invocation at d9121ea and
+  to ``views-c8b`` in run r18's at 467d75f (6 s each). The key should hold the
+  recipe that make would run from an empty folder, and this is not mended.
+* In release 1.0's graph the frozen record run waits on the kit update ECO
+  only to fix the order, because the two do not fit in memory together. A
+  failed kit update ECO therefore leaves the frozen database's sign-off runs
+  unrun, and ``make signoff`` fails and lists them as not run.
