@@ -80,13 +80,16 @@ $(BUILD_DIR)/pdn.inputs: $(BUILD_DIR)/scan.odb FORCE
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.inputs
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log
 
+# A design that places some channels again inside their columns names them in PLACE_COLUMNS
 $(BUILD_DIR)/place.inputs: $(BUILD_DIR)/pdn.odb FORCE
-	$(call record_inputs,$< flow/place.tcl flow/kit.tcl flow/units.tcl flow/metrics.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(KIT_VIEWS), \
+	$(call record_inputs,$< flow/place.tcl$(if $(PLACE_COLUMNS), flow/place_columns.tcl) flow/kit.tcl flow/units.tcl \
+		flow/metrics.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(KIT_VIEWS), \
 		MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_GUIDE_PENALTY PLACE_TIMING_DRIVEN \
-		PLACE_ROUTABILITY_DRIVEN BANNED_CELLS DONT_USE_CELLS)
+		PLACE_ROUTABILITY_DRIVEN BANNED_CELLS DONT_USE_CELLS $(if $(PLACE_COLUMNS),PLACE_COLUMNS))
 
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.inputs
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+	$(if $(PLACE_COLUMNS),PLACE_COLUMNS='$(PLACE_COLUMNS)' $(OPENROAD) flow/place_columns.tcl 2>&1 | tee $(LOGS)/place_columns.log)
 
 STAGES := synth floorplan scan pdn place
 $(BUILD_DIR)/metrics.json: $(foreach stage,$(STAGES),$(BUILD_DIR)/metrics/$(stage).json)

@@ -31,6 +31,10 @@ CORE_UTILIZATION := 0.615
 # room to spread the cells out of the columns under u_deskew_a (about 70% after the clock tree).
 PLACE_DENSITY := 0.70
 
+# The two outermost channels placed again inside their columns after the placement (flow/place_columns.tcl):
+# the placer laid u_ch_7 under u_ch_5 and u_ch_6 at every density and mode tried
+PLACE_COLUMNS := u_ch_6 u_ch_7
+
 # IR feed points where the chip's straps cross the new outline
 IR_SOURCES_TOML := signoff/malvern_dvc_c8_compact.sources.toml
 TARGET_START_UTILIZATION_PCT := 61.5
@@ -38,8 +42,8 @@ TARGET_PLACE_DENSITY := 0.70
 
 # Decap (design review f2): at least C8's 1.815 nF in the smaller gaps. A stage of its own takes
 # sg13g2_decap_8 and sg13g2_decap_4 (17.9 fF, scripts/decap_cap.sh) before routing and leaves one
-# place in 16 free, since C8's ECO rounds and lead stage added 160 cells. Detailed routing then adds
-# no decap of its own (its list is empty).
+# place in 16 free, in abutting pairs, since C8's ECO rounds and lead stage added 160 cells and the
+# compact's first ECO round 300. Detailed routing then adds no decap of its own (its list is empty).
 override FLOW_STAGES := synth floorplan scan pdn place stitch reset spares cts grt antenna decap drt eco eco2 lead \
 	finish gds
 DECAP_LEAVE_EVERY := 16
