@@ -463,10 +463,11 @@ were found within budget.
        rises from 278 to about 346 mV. The plan only said the figure would be
        compared, so any result passed.
      - minor
-     - A decap stage of the compact layout's own keeps three of every four
-       decap places, at least C8's 1.815 nF, and its droop estimate must not
-       exceed C8's 278 mV.
-     - The decap stage's figure; the ``droop`` step of ``make signoff
+     - A decap stage of the compact layout's own fills every gap with
+       ``sg13g2_decap_8`` and ``sg13g2_decap_4`` and leaves two abutting
+       places in 32 free for the ECO, which keeps at least C8's 1.815 nF, and
+       its droop estimate must not exceed C8's 278 mV.
+     - The decap stage, which stops under 1.815 nF; the ``droop`` step of ``make signoff
        VARIANT=c8_compact`` on the record run, with ``DROOP_MAX_MV`` of 278,
        seen to fail with each decap cell at half its capacitance
        (``test-droop``).

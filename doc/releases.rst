@@ -622,7 +622,9 @@ Release 1.0:
 
 * Release 1.0 has not been rebuilt since r13 (e21fbca). No stage input of it
   has changed: the file hashes and settings of its 14 stages' ``.inputs``
-  files match a clean build of e21fbca, compared in r14 and again in r15. Its
+  files match a clean build of e21fbca, compared in r14, in r15 and in run r20
+  at cc091aa (in 3 of the 14 the first file is written with its full path in
+  r13's files, with the same hash). Its
   ``make signoff`` graph gained one step, ``test-strobe-pairs``, which passes
   on its own at 6 channels, but the graph as a whole was not run again.
 * The ECO's share goal divides by the start's count as a number in

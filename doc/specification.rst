@@ -1583,6 +1583,19 @@ global placement stops. The compact layout's own density target is 0.70, and
 ``check_floorplan`` holds each design to its own figure and to a figure above
 the placed cells' share of the free rows.
 
+The register address and write data from ``u_apb``, and ``scan_en``, reach
+every east channel through buffer trees from the APB window on the south
+edge. In the compact strip the placer found it cheaper to lay ``g_ch[7]``
+along the south edge under ``g_ch[5]`` and ``g_ch[6]`` than in its own
+column, whatever its density or mode (run r19). After the placement,
+``g_ch[6]`` and ``g_ch[7]`` are therefore placed again from a start
+stretched over their own guides, east of ``g_ch[6]``'s column edge with a
+blockage west of it and every other cell fixed, and repaired and legalized
+again (``flow/place_columns.tcl``). This keeps ``g_ch[7]`` out of
+``g_ch[5]``'s column, but in run r20 the two channels still lay one above
+the other across both columns, so the column rule is met by their centres
+only.
+
 Decap
 ~~~~~
 
@@ -1590,8 +1603,8 @@ The free gaps are about half of C8's, so one decap cell in every two places
 (C8's rule) would give only about 1 nF. A stage of the compact layout's own
 fills every gap with ``sg13g2_decap_8`` and ``sg13g2_decap_4`` (35.5 and
 17.9 fF at typical, ``scripts/decap_cap.sh``) before routing and takes out
-one place in 16, so that the ECO rounds, which added 160 cells in C8, find
-room everywhere. The stage stops if less than C8's 1.815 nF remains. The
+two abutting places in every 32, so that the ECO rounds' ``sg13g2_buf_8``
+(13 sites, against a decap place's 7) finds room everywhere. The stage stops if less than C8's 1.815 nF remains. The
 charge-sharing droop of a core cycle is estimated in the same way as for C8
 on the record run and must not exceed C8's 278 mV.
 

@@ -31,8 +31,9 @@ CORE_UTILIZATION := 0.615
 # room to spread the cells out of the columns under u_deskew_a (about 70% after the clock tree).
 PLACE_DENSITY := 0.70
 
-# The two outermost channels placed again inside their columns after the placement (flow/place_columns.tcl):
-# the placer laid u_ch_7 under u_ch_5 and u_ch_6 at every density and mode tried
+# The two outermost channels placed again east of u_ch_6's column edge after the placement
+# (flow/place_columns.tcl): the placer laid u_ch_7 under u_ch_5 and u_ch_6 at every density and mode
+# tried. In run r20 they then lay one above the other across both columns (specification, C8 compact).
 PLACE_COLUMNS := u_ch_6 u_ch_7
 
 # IR feed points where the chip's straps cross the new outline
@@ -95,3 +96,7 @@ DROOP_DECAP_FF := 35.5 17.9
 SIM4_ID := "32'h4456_4302"
 # and its copy of the bench and model for the strobe_pairs test
 BENCH_TEST_ROOT := build/c8b/src/
+
+# A third antenna round in detailed routing: run r20's second round left 2 violations (ratios 256 and
+# 214 against 200 on Via4) on the denser routing
+override DRT_ANTENNA_ROUNDS := 3

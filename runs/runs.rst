@@ -236,6 +236,18 @@ Malvern-DVC runs
      - as r15; 21 spares taken
      - 0
      - 1.17%
+   * - r19
+     - 7aea8b2 to 9c13130 (C8 compact trial)
+     - detailed route, 0 violations; the first ECO round stopped (271 buffers found no place)
+     - +0.228 (global route, slow)
+     - 0
+     - +0.100 (global route, fast)
+     - 0
+     - 0 (detailed route)
+     - 1.988 (placement)
+     - 115,167 (placement)
+     - 0
+     - 1.29% (tree stage)
 
 Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
 hold at the fast corner; from r05 on the figures are the sign-off command's,

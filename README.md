@@ -39,8 +39,8 @@ are in the releases document.
 | Hold, slow, typ, fast (ns) | met at every corner; C8 without delay cells | +0.129, +0.086, +0.052 | +0.107, +0.071, +0.046 | +0.246, +0.135, +0.065 | +0.246, +0.135, +0.065 | open | sign-off `slack` |
 | Update interval, sample latency beyond D, combining latency | at most 32, 24, 7 cycles | 32, 20, 6 | 32, 20, 6 | 32, 20, 6 | 32, 20, 6 | open | sign-off `goals` |
 | Size, buffers and ties aside | 1.0 about 32,000 cells, C8 about 103,000 (1.5 times the locked 64,000 and 206,000 allowed) | 82,412 | same netlist | 103,150 | kept | open | sign-off `size`; `frozen`, `goals` |
-| Outline (die_area_um2) | 1.0 4,124,000 to 4,125,500; C8 4,786,400 to 4,787,900 | 4,124,710 | kept | 4,787,149 | kept | open | sign-off `goals`, `frozen` |
-| Start utilization, core aspect | 52%, 4:1 | 52.00%, 4.010:1 | kept | 52.00%, 4.003:1 | kept | open | `check-targets` |
+| Outline (die_area_um2) | 1.0 4,124,000 to 4,125,500; C8 4,786,400 to 4,787,900; compact at most 4,069,000 | 4,124,710 | kept | 4,787,149 | kept | 4,050,927 (r20 floorplan) | sign-off `goals`, `frozen` |
+| Start utilization, core aspect | 52% (compact 61.5%), 4:1 | 52.00%, 4.010:1 | kept | 52.00%, 4.003:1 | kept | 61.50%, 3.997:1 (r20 floorplan) | `check-targets` |
 | Pin edges | north: clock, samples, strobe; south: the rest | 10 north, 103 south | kept | 10 north, 103 south | kept | open | `check-targets` |
 | Banned cells | 0 (C8 and the ECO: the update's list) | 0 | 0 | 0 | 0 | open | `check-targets`, `check-kit-eco` |
 | Hold buffers | under 8% of cell area | 1,381, 0.60% | 2 cells added | 2,803, 1.17% | 1.17% | open | `check-targets` |
@@ -48,7 +48,7 @@ are in the releases document.
 | `apb_clk` insertion, spread | 2.0, 0.20 ns | 0.691, 0.012 ns | tree kept | 0.744, 0.029 ns | as above | open | as above |
 | Branch against free mean; launch to capture | C8: 0.15 ns; 0.48 ns | not a target | not a target | 0.020 to 0.113; 0.255 to 0.375 ns | as above | open | as above |
 | SRAM clock lead | 1.00 to 1.30 ns at slow | 1.078 to 1.191 ns | tree kept | 1.046 to 1.150 ns | as above | open | as above |
-| Spare cells | C8: about 1%, every column and the hub, at most 250 um away | not a target | not a target | 134 groups, 1,340 (1.055%), farthest 201.9 um | 21 taken, 1,319 left (1.039%) | open | `check-spares`, `check-rev-b-spares` |
+| Spare cells | C8: about 1%, every column and the hub, at most 250 um away | not a target | not a target | 134 groups, 1,340 (1.055%), farthest 201.9 um | 21 taken, 1,319 left (1.039%) | 125 groups, 1,250 (1.045%), farthest 199.5 um (r20 spares stage) | `check-spares`, `check-rev-b-spares` |
 | Cells changed by an ECO | kit update ECO at most 5%, power grid kept; revision B none | not applicable | 2 of 102,080 (0.002%), 0 grid shapes | not applicable | 0 added, removed, moved or resized | open | `check-kit-eco`; sign-off `goals`, `frozen` |
 | Layers changed | revision B: metal only, TopMetal1 kept | not applicable | not applicable | not applicable | Metal1 to Metal5, Via1 to Via4; base layers equal | open | `check-rev-b-layers`; sign-off `frozen` |
 | Electrical limits | Liberty's slew, capacitance and fanout | pass | pass | 19 of 19 | 19 of 19 | open | sign-off `electrical` |
@@ -56,7 +56,7 @@ are in the releases document.
 | Power | workload at typical | 106.4 mW | 107.4 mW | 133.9 mW | 133.9 mW | open | sign-off `power` |
 | Routing, LVS | no open, short or marker; layout equals netlist | 0 opens in 99,271 nets | 0 opens in 99,273 nets | 0 opens in 124,739 nets | 0 opens in 124,760 nets | open | sign-off `routing`, `lvs` |
 | DRC | the kit's main deck and extra rule sets | clean (plain full run after release 1.0; r13) | clean (r12, r13) | clean, 862 rules | clean | open | sign-off `drc` |
-| Scan | 8 equal chains, shift at 25 MHz | 8 of 1,653; shift with `apb_clk` 0, 6, 15 ns late | same | 8 of 2,113 to 2,114; same | same | open | `scan-sim-routed`, `scan-sim-eco`, `scan-sim-rev-b` |
+| Scan | 8 equal chains, shift at 25 MHz | 8 of 1,653; shift with `apb_clk` 0, 6, 15 ns late | same | 8 of 2,113 to 2,114; same | same | 8 of 2,114 (r20 stitching) | `scan-sim-routed`, `scan-sim-eco`, `scan-sim-rev-b` |
 | Hand-off views | Liberty within 10 ps of flat timing; LEF pins equal | 0.8 ps; 115 | 0.9 ps; 115 | 0.7 ps; 115 | 0.7 ps; 115 | open | `check-views` (C8: `check-views-liberty`, `-lef`) |
 | Coverage, mutants caught | 90% lines and branches; mutants per the limits | 99.4%, 99.0%; 27 of 30, 20 of 20 | same | 99.44%, 98.97%; 27 of 30, 19 of 20 | as r15 | open | sign-off `coverage`, `mutants` |
 | Bench, gate-level simulation | every bench run passes; gate-level runs on both netlists, four starts | 16 pass; 24 of 24 | same | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 | open | sign-off `bench`, `gatesim` |
@@ -70,10 +70,13 @@ The repository carries no tags, so a release is named by its commit.
 - 1.1: 4a2eeaa with run r15's database, C8.
 - 1.1.1: d9121ea, release 1.1 rebuilt from a clean checkout in run r17, GDS equal to r15's on all 42 layers.
 - 1.2: 467d75f, revision B of C8, signed off in run r18.
-- 1.3: C8 compact, open.
+- 1.3: C8 compact, open: run r20's database is routed by the flow of cc091aa, not yet signed off.
 
 ## Open
 
+- Release 1.3 (C8 compact) is not signed off: its record and release runs, views, own checks on the routed database and `make signoff VARIANT=c8_compact` from a clean checkout are still to run (run record r20).
+- C8 compact's `g_ch[7]` does not keep its column: placed again after the placement, it lies under `g_ch[6]` across both their columns, and `check_floorplan`'s `channel_columns`, which compares centres, passes it by 18 um; the item's weakness and six tries are in run records r19 and r20.
+- C8 compact's hub, the hub's west edge and the measurement buffer's north-west corner are fuller at global route than C8's, with no overflow (run records r19 and r20).
 - Revision B's mask flops are outside the scan chains, and their untested faults are listed by reasoning, not fault simulation (specification, section Revision B of C8, Scan).
 - Revision B's ECO reads release 1.1's net functions from a table written by hand, which only `equiv` proves (run record r18, section What was not checked).
 - Release 1.0 has not been rebuilt since run r13, and its graph gained a step (Releases, section What is open).
@@ -114,6 +117,7 @@ that the rest is present.
 | Views, integration | `make views` (hand-off views in `build/views/SET`), `check-views`, `test-check-views`; `make integration-pins`, `integration-clocks`; `make ir-sources` (the IR check's feed points at the chip's assumed TopMetal2 crossings) |
 | Sign-off subset | `make signoff-function` (lock, design, bench, coverage, mutants) |
 | C8 | `make VARIANT=c8 TARGET` into `build/c8/`: `gds` (with the `reset`, `spares` and `lead` stages), `check-targets`, `check-spares`, `test-check-spares`, `test-reset-tree`, `test-sram-lead`, `scan-sim-routed`, `views-set`, `integration-pins`, `integration-clocks`, `signoff-function`, `ir-sources`, `signoff` |
+| C8 compact | `make VARIANT=c8_compact TARGET` into `build/c8_compact/`: the C8 targets above, with the `decap` stage and the channel columns placed again, `test-check-place-density`, `droop`, `test-droop`, `signoff` (its own graph); `make congestion-map` (the global router's map of a stage) |
 | Revision B | `make VARIANT=c8 rev-b-source`, `rev-b`, `rev-b-report`, `test-rev-b-bench`, `check-rev-b-targets`, `check-rev-b-spares`, `check-rev-b-layers`, `scan-sim-rev-b` |
 
 A stage reruns only when the content of its inputs changes, and `build/` may
