@@ -464,8 +464,9 @@ were found within budget.
        compared, so any result passed.
      - minor
      - A decap stage of the compact layout's own fills every gap with
-       ``sg13g2_decap_8`` and ``sg13g2_decap_4`` and leaves two abutting
-       places in 32 free for the ECO, which keeps at least C8's 1.815 nF, and
+       ``sg13g2_decap_8`` and ``sg13g2_decap_4`` and opens a hole as wide as
+       the ECO's ``sg13g2_buf_8`` in every 32 places, which keeps at least
+       C8's 1.815 nF, and
        its droop estimate must not exceed C8's 278 mV.
      - The decap stage, which stops under 1.815 nF; the ``droop`` step of ``make signoff
        VARIANT=c8_compact`` on the record run, with ``DROOP_MAX_MV`` of 278,

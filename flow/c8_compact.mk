@@ -42,16 +42,18 @@ TARGET_START_UTILIZATION_PCT := 61.5
 TARGET_PLACE_DENSITY := 0.70
 
 # Decap (design review f2): at least C8's 1.815 nF in the smaller gaps. A stage of its own takes
-# sg13g2_decap_8 and sg13g2_decap_4 (17.9 fF, scripts/decap_cap.sh) before routing and leaves one
-# place in 16 free, in abutting pairs, since C8's ECO rounds and lead stage added 160 cells and the
-# compact's first ECO round 300. Detailed routing then adds no decap of its own (its list is empty).
+# sg13g2_decap_8 and sg13g2_decap_4 (17.9 fF, scripts/decap_cap.sh) before routing and leaves a hole
+# as wide as the ECO's sg13g2_buf_8 in every 32 places, since C8's ECO rounds and lead stage added
+# 160 cells and the compact's first ECO round about 300. Detailed routing then adds no decap of its
+# own (its list is empty).
 override FLOW_STAGES := synth floorplan scan pdn place stitch reset spares cts grt antenna decap drt eco eco2 lead \
 	finish gds
-DECAP_LEAVE_EVERY := 16
+DECAP_HOLE_EVERY := 32
+DECAP_HOLE_UM := 6.24
 DECAP_MIN_NF := 1.815
 COMPACT_DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4
 override DECAP_FF := sg13g2_decap_8 35.5 sg13g2_decap_4 17.9
-export DECAP_LEAVE_EVERY DECAP_MIN_NF
+export DECAP_HOLE_EVERY DECAP_HOLE_UM DECAP_MIN_NF
 override DRT_INPUT := $(BUILD_DIR)/decap.odb
 export DRT_INPUT
 $(BUILD_DIR)/drt.inputs $(BUILD_DIR)/drt.odb: override DECAP_CELLS :=
@@ -62,7 +64,7 @@ decap: $(BUILD_DIR)/decap.odb
 $(BUILD_DIR)/decap.inputs $(BUILD_DIR)/decap.odb: override DECAP_CELLS := $(COMPACT_DECAP_CELLS)
 $(BUILD_DIR)/decap.inputs: $(BUILD_DIR)/antenna.odb FORCE | $(C8_KIT_STAMP)
 	$(call record_inputs,$< flow/decap.tcl flow/kit.tcl flow/metrics.tcl $(KIT_VIEWS), \
-		DECAP_LEAVE_EVERY DECAP_MIN_NF DECAP_CELLS DECAP_FF)
+		DECAP_HOLE_EVERY DECAP_HOLE_UM DECAP_MIN_NF DECAP_CELLS DECAP_FF)
 
 $(BUILD_DIR)/decap.odb: $(BUILD_DIR)/decap.inputs
 	$(OPENROAD) flow/decap.tcl 2>&1 | tee $(LOGS)/decap.log

@@ -91,13 +91,48 @@ Decap
 
    decap: 61592 cells, 1.907 nF, 3048 places left free
 
-The stage's own stop was seen to fail on r19's database with the limit set
-above the figure:
+Detailed route and the first ECO round
+--------------------------------------
+
+Detailed routing ended with 0 violations, but its second antenna round left
+2 violations on Via4 (cumulative ratios 255.84 and 214.13 against 200), and
+the stage stopped. With a third round (``DRT_ANTENNA_ROUNDS`` of 3 for the
+compact layout) it ended clean: 0 violations, 0 antenna violations, 32
+diodes, in 3,415 s.
+
+The first ECO round then stopped as r19's had, but on 7 buffers in place of
+271:
 
 .. code-block:: text
 
-   decap: 62577 cells, 1.921 nF, 3057 places left free
-   Error: decap.tcl, 48 decap of 1.921 nF is under 2.5 nF
+   [INFO DPL-0034] Detailed placement failed on the following 7 instances:
+   [INFO DPL-0035]  eco_electrical_101
+   [ERROR DPL-0036] Detailed placement failed.
+
+A free pair is wide enough for ``sg13g2_buf_8`` only when both places are
+``sg13g2_decap_8``, and a pair that starts at the last place of a gap frees
+one place alone, since the next place lies in another gap. The stage now
+makes holes by width: every 32 places a hole is due, and it starts at the
+next place whose gap has at least 6.24 um (the buffer's width) from there to
+its end. On r19's antenna database that gives 2,051 holes of two places, and
+61,532 cells and 1.870 nF are kept. The rule was not run through detailed
+routing and the ECO in this session.
+
+The stage's own stop was seen to fail on r19's antenna database with the
+floor set above the figure:
+
+.. code-block:: text
+
+   decap: 61532 cells, 1.870 nF, 4102 places left free in 2051 holes
+   Error: decap.tcl, 77 decap of 1.870 nF is under 2.5 nF
+
+Not checked in r20
+------------------
+
+The ECO rounds, the SRAM lead stage, fill, GDS, sign-off, the views, the
+droop estimate and the own checks on the routed database did not run. The
+clock targets (spread at most 0.48 ns) are therefore not yet judged on a
+routed compact tree.
 
 C8's and release 1.0's steps at cc091aa
 ---------------------------------------

@@ -248,6 +248,18 @@ Malvern-DVC runs
      - 115,167 (placement)
      - 0
      - 1.29% (tree stage)
+   * - r20
+     - cc091aa (C8 compact, g_ch[6] and g_ch[7] placed again)
+     - detailed route, 0 violations and 0 antenna violations with a third antenna round; the first ECO round stopped (7 buffers found no place)
+     - +0.217 (global route, slow)
+     - 0
+     - +0.054 (global route, fast)
+     - 0
+     - 0 (detailed route)
+     - as r19 (placement, before the columns stage)
+     - as r19 (placement, before the columns stage)
+     - 0
+     - 1.55% (tree stage)
 
 Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
 hold at the fast corner; from r05 on the figures are the sign-off command's,

@@ -70,11 +70,11 @@ The repository carries no tags, so a release is named by its commit.
 - 1.1: 4a2eeaa with run r15's database, C8.
 - 1.1.1: d9121ea, release 1.1 rebuilt from a clean checkout in run r17, GDS equal to r15's on all 42 layers.
 - 1.2: 467d75f, revision B of C8, signed off in run r18.
-- 1.3: C8 compact, open: run r20's database is routed by the flow of cc091aa, not yet signed off.
+- 1.3: C8 compact, open: run r20 routed it (0 violations) and its first ECO round stopped on 7 buffers; not signed off.
 
 ## Open
 
-- Release 1.3 (C8 compact) is not signed off: its record and release runs, views, own checks on the routed database and `make signoff VARIANT=c8_compact` from a clean checkout are still to run (run record r20).
+- Release 1.3 (C8 compact) is not signed off: run r20's first ECO round stopped on 7 buffers that found no decap hole; the hole rule was changed after it, and the ECO rounds, lead stage, GDS, record and release runs, views, own checks and `make signoff VARIANT=c8_compact` from a clean checkout are still to run (run record r20).
 - C8 compact's `g_ch[7]` does not keep its column: placed again after the placement, it lies under `g_ch[6]` across both their columns, and `check_floorplan`'s `channel_columns`, which compares centres, passes it by 18 um; the item's weakness and six tries are in run records r19 and r20.
 - C8 compact's hub, the hub's west edge and the measurement buffer's north-west corner are fuller at global route than C8's, with no overflow (run records r19 and r20).
 - Revision B's mask flops are outside the scan chains, and their untested faults are listed by reasoning, not fault simulation (specification, section Revision B of C8, Scan).
@@ -83,7 +83,7 @@ The repository carries no tags, so a release is named by its commit.
 - C8 leaves control mutant `g_ch[6].reset_clocking` uncaught, 19 of 20 (Releases, section What is open).
 - Three mutants survive that no port sees at zero delay (Releases, section What is open).
 - C8's branch balancing reached 0.113 ns against its 0.08 ns aim (Releases, section What is open).
-- C8's stage scripts repeat code of release 1.0's stages (Releases, section What is open).
+- C8's stage scripts repeat code of release 1.0's stages, and C8 compact's `flow/place_columns.tcl` repeats `flow/place.tcl`'s stretch of the guides, which cannot change without rebuilding release 1.1 (Releases, section What is open).
 - The SRAM clock lead stage does not stop on negative slack (Releases, section What is open).
 - The bench runs at 6 and 8 channels only, and the define and `-chparam` give different netlists at 8 (Releases, section What is open).
 - The workload's sample latency is measured with the code loop open (Releases, section What is open).
