@@ -471,4 +471,5 @@ were found within budget.
      - The decap stage, which stops under 1.815 nF; the ``droop`` step of ``make signoff
        VARIANT=c8_compact`` on the record run, with ``DROOP_MAX_MV`` of 278,
        seen to fail with each decap cell at half its capacitance
-       (``test-droop``).
+       (``test-droop``); both run on C8's record export of run r17 (278 mV,
+       and 362 mV at half capacitance).

@@ -89,7 +89,7 @@ override RTL_CHECKS := sim4 test-sim4
 SIGNOFF_STEPS := $(addprefix flow-,$(FLOW_STAGES)) flow-picture signoff-compact-record signoff-compact-release \
 	views-c8-compact check-views-c8-compact $(FROZEN_CHECKS) test-sram-lead droop test-droop $(RTL_CHECKS) test-strobe-pairs
 
-# Charge-sharing droop with the decap alone: at most C8's 278 mV (run r15, design review f2)
+# Charge-sharing droop with the decap and the quiet nets: at most C8's 278 mV (run r15, design review f2)
 DROOP_MAX_MV := 278
 DROOP_DECAP_CELLS := $(COMPACT_DECAP_CELLS)
 DROOP_DECAP_FF := 35.5 17.9

@@ -1,12 +1,16 @@
 Run r20: C8 compact, first full pass with the channels in their columns
 =======================================================================
 
-Run r20 built C8 compact again from its placement with the flow of commit
-cc091aa (``make VARIANT=c8_compact``, 8 threads up to global route, 12 for
-the routing stages), taking run r19's two changes: ``g_ch[6]`` and
-``g_ch[7]`` placed again inside their columns, and the decap stage's free
-places in abutting pairs. The stages before placement were r19's, and the
-placement itself came out byte-identical to r19's.
+Run r20 built C8 compact again from its placement (``make VARIANT=c8_compact``,
+8 threads up to global route, 12 for the routing stages), taking run r19's
+two changes: ``g_ch[6]`` and ``g_ch[7]`` placed again at the east end, and
+the decap stage's free places in abutting pairs. Placement to the first
+detailed route ran with the flow of commit cc091aa; the second detailed
+route and the first ECO round with that of a736f0f, which adds only the third
+antenna round. The stages before placement were r19's, and the placement
+itself came out byte-identical to r19's. The placement picture is
+``runs/r20_placed.png`` and the congestion map at global route
+``runs/r20_congestion_grt.png``.
 
 Placement and columns
 ---------------------
@@ -125,6 +129,24 @@ floor set above the figure:
 
    decap: 61532 cells, 1.870 nF, 4102 places left free in 2051 holes
    Error: decap.tcl, 77 decap of 1.870 nF is under 2.5 nF
+
+Droop limit
+-----------
+
+The compact's ``droop`` step compares the figure for the decap and the quiet
+nets with C8's 278 mV. Run on C8's record export of run r17 (``make
+VARIANT=c8 droop test-droop DROOP_MAX_MV=278 DROOP_RUN=...``), it gave C8's
+figure again and failed with half the capacitance, as it must:
+
+.. code-block:: text
+
+   droop with the decap and the quiet nets 278 mV, at most 278 mV
+   droop with the decap and the quiet nets 362 mV, over 278 mV
+   the droop limit failed the decap at half its capacitance, as expected
+
+Its first form did not run at all (an unbalanced parenthesis in a make
+function) and read the decap-alone line (601 mV for C8), which is not the
+figure the specification compares; both were mended before this run.
 
 Not checked in r20
 ------------------
