@@ -6,7 +6,10 @@ global route with the flow of commit 7aea8b2, then through antenna repair,
 decap and detailed route, and stopped in its first ECO round. It decided
 three changes, which run r20 takes: the outermost channels placed again in
 their columns, free decap places in abutting pairs, and nothing else.
-Threads were 8 up to global route and 12 for the routing stages.
+Threads were 8 up to global route and 12 for the routing stages. The
+placement picture is ``runs/r19_placed.png`` (channels in blue shades) and
+the congestion map at global route ``runs/r19_congestion_grt.png`` (blue
+under 50%, green to 70%, yellow to 90%, orange below 100%, red at 100%, macros grey).
 
 Floorplan and netlist
 ---------------------

@@ -28,9 +28,12 @@ orange, measurement violet, APB black, macros grey.*
 ## Targets
 
 A figure comes from the run in its column heading unless the cell names
-another. Column 1.2 is revision B's ECO on release 1.1's database, so what it
-does not change is given as kept. The tables of each release, with more items,
-are in the releases document.
+another. The runs' commits: r10 ab9faa2 (flow; RTL of 8046650), r11 3f0bab3
+(ECO; configuration of 41a6e55), r15 4a2eeaa, r18 467d75f (revision B in
+r17's rebuild of d9121ea), r19 7aea8b2 to 9c13130, r20 cc091aa and a736f0f.
+Column 1.2 is revision B's ECO on release 1.1's database, so what it does not
+change is given as kept. The tables of each release, with more items, are in
+the releases document, and every run's row is in the run table.
 
 | Target | Specification | 1.0 frozen (r10) | 1.0 kit update ECO (r11) | 1.1 C8 (r15) | 1.2 revision B (r18) | 1.3 C8 compact | Checked by |
 |---|---|---|---|---|---|---|---|
@@ -72,7 +75,14 @@ The repository carries no tags, so a release is named by its commit.
 - 1.2: 467d75f, revision B of C8, signed off in run r18.
 - 1.3: C8 compact, open: run r20 routed it (0 violations) and its first ECO round stopped on 7 buffers; not signed off.
 
+## Closed
+
+- Releases 1.0, 1.1 and 1.2 are signed off: record and release runs SIGNOFF PASS, own checks and views pass, each built by `make signoff` in a clean clone (r13, r17, and r18 in r17's build folder); every closed item is in the releases document, section What is closed.
+- C8's graph at cc091aa still gives 52 of 52 with every flow stage and sign-off run up to date, and release 1.0's stage inputs are unchanged (run record r20).
+
 ## Open
+
+The project's own misses stand in `signoff/pending`.
 
 - Release 1.3 (C8 compact) is not signed off: run r20's first ECO round stopped on 7 buffers that found no decap hole; the hole rule was changed after it, and the ECO rounds, lead stage, GDS, record and release runs, views, own checks and `make signoff VARIANT=c8_compact` from a clean checkout are still to run (run record r20).
 - C8 compact's `g_ch[7]` does not keep its column: placed again after the placement, it lies under `g_ch[6]` across both their columns, and `check_floorplan`'s `channel_columns`, which compares centres, passes it by 18 um; the item's weakness and six tries are in run records r19 and r20.
