@@ -1,11 +1,11 @@
-# The outermost channels placed again inside their own columns
+# The outermost channels placed again east of their first column's edge
 #
 # In the compact outline the placer laid u_ch_7 along the south edge under u_ch_5 and u_ch_6, drawn by
 # the register bus and scan enable trees that reach every east channel from u_apb's window, whatever
 # its density, timing or routability settings. The channels named in PLACE_COLUMNS, with the
 # unit-less buffers among their columns, go back to a start stretched over their guides and are placed
 # again east of the first column's edge, with every other cell fixed. A blockage west of that edge
-# keeps them there while they spread.
+# keeps them there while they spread. Within that area they may still lie one above the other.
 set start [clock seconds]
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/units.tcl
