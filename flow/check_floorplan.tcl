@@ -222,6 +222,7 @@ verdict routing_layers [expr {$setting_ok && $layers_ok}] "$::env(MIN_ROUTING_LA
 # Channel columns: the channels keep the order of their guides, each centred near its own column
 set columns {}
 set centres {}
+set column_boxes {}
 set strays {}
 foreach region [$block getRegions] {
     set units [odb::dbStringProperty_find $region units]
@@ -249,12 +250,63 @@ foreach region [$block getRegions] {
     if {$centre < $x1 - $margin || $centre > $x2 + $margin} { lappend strays $unit }
     lappend columns [list $unit [expr {($x1 + $x2) / 2.0}]]
     lappend centres [list $unit $centre]
+    lappend column_boxes [list $unit $x1 $x2]
 }
 set planned_order [lmap item [lsort -real -index 1 $columns] {lindex $item 0}]
 set placed_order [lmap item [lsort -real -index 1 $centres] {lindex $item 0}]
 verdict channel_columns [expr {[llength $columns] >= 6 && $planned_order eq $placed_order && ![llength $strays]}] \
     "[llength $columns] guides, order [expr {$planned_order eq $placed_order ? "kept" : "changed"}], [llength $strays] astray" \
     "column order, centres within a quarter column"
+
+# Channel bands: a centre alone passes two channels laid one above the other across their two columns
+# (run r20). Each channel's column is cut into bands of 100 um from the core's south edge; in every
+# band whose rows hold cells over at least 20% of its area, the channel's own cells must be at least
+# 40% of that cell area. Under C8's and release 1.0's placements the least share in such a band is
+# 52% and 54%.
+set band_um 100.0
+set band_fill 0.20
+set band_share 0.40
+set core_y0 [um [$core yMin]]
+set core_y1 [um [$core yMax]]
+set band_count [expr {int(ceil(($core_y1 - $core_y0) / $band_um))}]
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set cell_box [$inst getBBox]
+    lappend cells [list [unit_of [$inst getName]] [um [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]] \
+        [um [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]] [expr {[um [$cell_box getDX]] * [um [$cell_box getDY]]}]]
+}
+set short_bands {}
+set least_share 1.0
+set least_band ""
+foreach item [lsort -index 1 -real $column_boxes] {
+    lassign $item unit x1 x2
+    for {set i 0} {$i < $band_count} {incr i} { set all_area($i) 0.0; set own_area($i) 0.0 }
+    foreach cell $cells {
+        lassign $cell cell_unit x y area
+        if {$x < $x1 || $x > $x2} continue
+        set i [expr {min($band_count - 1, max(0, int(($y - $core_y0) / $band_um)))}]
+        set all_area($i) [expr {$all_area($i) + $area}]
+        if {$cell_unit eq $unit} { set own_area($i) [expr {$own_area($i) + $area}] }
+    }
+    set low {}
+    for {set i 0} {$i < $band_count} {incr i} {
+        if {$all_area($i) < $band_fill * $band_um * ($x2 - $x1)} continue
+        set share [expr {$own_area($i) / $all_area($i)}]
+        if {$share < $least_share} {
+            set least_share $share
+            set least_band [format "%s at %.0f um" $unit [expr {$i * $band_um}]]
+        }
+        if {$share < $band_share} { lappend low [format "%.0f:%.0f%%" [expr {$i * $band_um}] [expr {100.0 * $share}]] }
+    }
+    if {[llength $low]} {
+        lappend short_bands $unit
+        puts [format "     %-24s bands under %.0f%% (south edge of band, um: share) %s" $unit [expr {100 * $band_share}] $low]
+    }
+}
+verdict channel_bands [expr {[llength $column_boxes] >= 6 && ![llength $short_bands]}] \
+    [format "%d short, least %.0f%% (%s)" [llength $short_bands] [expr {100.0 * $least_share}] $least_band] \
+    "own cells 40% in each band of 100 um"
 
 puts "check_floorplan: $failures failed"
 if {$failures} { exit 1 }

@@ -82,10 +82,8 @@ The repository carries no tags, so a release is named by its commit.
 
 ## Open
 
-The project's own misses stand in `signoff/pending`.
-
 - Release 1.3 (C8 compact) is not signed off: run r20's first ECO round stopped on 7 buffers that found no decap hole; the hole rule was changed after it, and the ECO rounds, lead stage, GDS, record and release runs, views, own checks and `make signoff VARIANT=c8_compact` from a clean checkout are still to run (run record r20).
-- C8 compact's `g_ch[7]` does not keep its column: placed again after the placement, it lies under `g_ch[6]` across both their columns, and `check_floorplan`'s `channel_columns`, which compares centres, passes it by 18 um; the item's weakness and six tries are in run records r19 and r20.
+- C8 compact's channels do not keep their columns: in run r20's placement `check_floorplan`'s `channel_bands` finds 5 channels short of 40% of the cell area in some 100 um band of their own column (`g_ch[7]` lies under `g_ch[6]`, the loop logic fills `g_ch[0]`'s south 400 um), while the centres pass `channel_columns`; the cause and the attempts that missed are in run records r19 and r20.
 - C8 compact's hub, the hub's west edge and the measurement buffer's north-west corner are fuller at global route than C8's, with no overflow (run records r19 and r20).
 - Revision B's mask flops are outside the scan chains, and their untested faults are listed by reasoning, not fault simulation (specification, section Revision B of C8, Scan).
 - Revision B's ECO reads release 1.1's net functions from a table written by hand, which only `equiv` proves (run record r18, section What was not checked).
