@@ -456,7 +456,9 @@ were found within budget.
      - minor
      - The plan's figures are the script's; the column rule stays.
      - The floorplan stage's guide table and ``check_floorplan``'s
-       ``channel_columns`` item.
+       ``channel_columns`` and ``channel_bands`` items; the compact
+       placement of runs r20 and r21 fails ``channel_bands`` in five
+       channels, which stays open.
    * - f2
      - Decap in every second gap falls from 51,139 cells (1.815 nF) to about
        29,500 (1.05 nF) in 1.0 mm2 of gaps, and the charge-sharing droop
@@ -472,4 +474,5 @@ were found within budget.
        VARIANT=c8_compact`` on the record run, with ``DROOP_MAX_MV`` of 278,
        seen to fail with each decap cell at half its capacitance
        (``test-droop``); both run on C8's record export of run r17 (278 mV,
-       and 362 mV at half capacitance).
+       and 362 mV at half capacitance). Run r21: 1.859 nF kept and 269 mV
+       on its record run.

@@ -782,6 +782,203 @@ by more than 30 ps. The whole block's slack at sign-off is +0.493 ns setup
 +0.065 ns hold (fast), and its power 133.9 mW on the workload at typical,
 as release 1.1's (run r18's record run).
 
+C8 compact (release 1.3)
+------------------------
+
+C8 compact is revision B laid out afresh in a smaller strip (specification,
+section C8 compact), by ``make VARIANT=c8_compact`` into
+``build/c8_compact`` with ``signoff/malvern_dvc_c8_compact.toml``. Its
+ports, pin edges and order, clocks, modes, port budgets, resets, scan
+interface, SRAM tie-offs and registers are revision B's, so the sections
+above hold for it except where this section gives its own figures. Unless a
+figure names another source, it comes from run r21
+(``runs/r21_compact_clean.rst``), its build by ``make signoff
+VARIANT=c8_compact`` from a clean checkout, and that run's record run.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 4013.76 x 1009.26 um (4,050,927 um2, 85% of C8's) and the core
+4004.16 x 1001.70 um, again 4.80 um inside the die on the short edges and
+3.78 um on the long ones. Every pin keeps its edge, order, direction, layer
+and shape, and lies 176.64 um west of its place in C8: the 10 north pins
+between x = 1998.72 and 2035.20 um in the gap between the ``u_ctx_carrier``
+and ``u_ctx_power`` macros (now on the edge at y = 1009.26 um), and the 103
+south pins between x = 2350.08 and 2545.92 um. The tables are generated
+from run r21's routed database by ``make VARIANT=c8_compact
+integration-pins INTEGRATION_RUN=r21``.
+
+.. include:: integration_pins_c8_compact.rst
+
+Routing over the block is as for release 1.0: signals on Metal1 to Metal5,
+supply straps and fill on TopMetal1, nothing on TopMetal2. The sign-off
+routing check of run r21's record run passes (6 of 6 items: 0 of 126,619
+signal nets open, no short, no rule marker).
+
+Supply
+~~~~~~
+
+``VDD`` has 40 TopMetal1 straps every 100 um from x = 74.8 um and ``VSS`` 40
+from x = 24.8 um, each with a short piece in the north pin gap (x = 2010.14
+and 2003.30 um) that is a pin too. With the chip's TopMetal2 straps assumed
+as before (one a rail every 100 um), the block is fed at 401 ``VDD`` and 402
+``VSS`` crossings (``signoff/malvern_dvc_c8_compact.sources.toml``).
+The sign-off ``power`` check of the record run gives 136.8 mW at the typical
+corner for the functional workload, and its ``ir`` check passes:
+
+.. list-table:: Static IR drop, run r21 record run
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop (mV)
+     - Worst drop (% of 1.2 V)
+     - Limit
+   * - ``VDD``
+     - 2.44
+     - 0.20
+     - 3%
+   * - ``VSS``
+     - 2.32
+     - 0.19
+     - 3%
+
+The routed database holds 43,977 ``sg13g2_decap_8`` and 16,627
+``sg13g2_decap_4``, 1.859 nF at the typical corner (35.5 and 17.9 fF each),
+about C8's 1.815 nF in 85% of its area. At 136.8 mW the block takes
+1.114 nC from the supply in a core cycle. Drawn from the block's own decap
+and quiet nets alone, that charge would drop the rails by about 269 mV
+(C8 278 mV), by the same charge-sharing estimate on run r21's record run
+(the ``droop`` step), so the chip's grid, decap and package must supply most
+of it within the cycle. Only static drop was analysed.
+
+Clocks
+~~~~~~
+
+The clock pins keep their periods, modes and uncertainties, and each drives
+the inputs of two ``sg13g2_buf_8`` and nothing else. The loads and arrivals
+below were measured by ``make VARIANT=c8_compact integration-clocks`` on run
+r21's routed database with the record run's extraction of each corner, one
+corner a session, nominal (OCV derates off). The ``apb_clk`` pin's wire is
+longer than C8's, so its load is about three times C8's 72.4 fF at slow.
+
+.. list-table:: Load on the clock pins, run r21 (fF)
+   :header-rows: 1
+
+   * - Pin
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``
+     - 93.4 (wire 77.0)
+     - 86.1 (wire 68.7)
+     - 79.3 (wire 60.5)
+   * - ``apb_clk``
+     - 254.1 (wire 237.7)
+     - 229.6 (wire 212.2)
+     - 205.6 (wire 186.8)
+
+.. list-table:: Clock arrival at the block's registers, run r21 (ns)
+   :header-rows: 1
+
+   * - Clock, corner
+     - Registers
+     - Earliest
+     - Mean
+     - Latest
+   * - ``core_clk``, slow
+     - 16,802
+     - 2.268
+     - 2.497
+     - 2.805
+   * - ``core_clk``, typical
+     - 16,802
+     - 1.389
+     - 1.541
+     - 1.734
+   * - ``core_clk``, fast
+     - 16,802
+     - 0.876
+     - 0.994
+     - 1.118
+   * - ``apb_clk``, slow
+     - 110
+     - 0.986
+     - 0.994
+     - 1.004
+   * - ``apb_clk``, typical
+     - 110
+     - 0.587
+     - 0.593
+     - 0.600
+   * - ``apb_clk``, fast
+     - 110
+     - 0.365
+     - 0.369
+     - 0.374
+
+The ``core_clk`` mean lies 0.143 ns later than C8's at slow, and its
+registers spread over 0.536 ns against C8's 0.480 ns, so the compact layout
+misses the specification's clock tree targets (run record r21); the port
+budgets count from the mean arrivals above, as for release 1.0. The
+falling-edge retiming flop of chain 4 sees the falling edge of ``core_clk``
+2.783, 1.723 and 1.127 ns late at slow, typical and fast. ``apb_clk`` now
+reaches 110 registers, the two mask flops of revision B included.
+
+.. list-table:: Clock arrival at the SRAM clock pins, run r21 (ns)
+   :header-rows: 1
+
+   * - Macro, pins
+     - Clock edge
+     - Slow
+     - Typical
+     - Fast
+   * - ``u_deskew_a``, A_CLK and B_CLK
+     - ``core_clk`` rising
+     - 1.389
+     - 0.880 to 0.881
+     - 0.589
+   * - ``u_deskew_b``, A_CLK and B_CLK
+     - ``core_clk`` rising
+     - 1.576
+     - 0.955
+     - 0.606
+   * - ``u_loop/u_ctx_carrier``, A_CLK
+     - ``core_clk`` rising
+     - 1.341
+     - 0.815
+     - 0.518
+   * - ``u_loop/u_ctx_code``, A_CLK
+     - ``core_clk`` rising
+     - 1.360
+     - 0.848
+     - 0.559
+   * - ``u_loop/u_ctx_power``, A_CLK
+     - ``core_clk`` rising
+     - 1.514
+     - 0.949
+     - 0.632
+   * - ``u_measure``, A_CLK
+     - ``core_clk`` rising
+     - 1.353
+     - 0.823
+     - 0.523
+   * - ``u_measure``, B_CLK
+     - ``apb_clk`` falling
+     - 0.717
+     - 0.439
+     - 0.292
+
+Spare cells
+~~~~~~~~~~~
+
+C8 compact carries 125 groups of ten spare cells of C8's kinds and names
+(1,250 cells, 0.970% of the 128,844 cells of the finished database), at
+least 12 groups in every channel column, 20 in the hub and 4 under each
+deskew macro; no register lies more than 200.5 um from a group (``make
+VARIANT=c8_compact check-spares`` on run r21's database).
+
+@@VIEWS@@
+
 Open items
 ----------
 

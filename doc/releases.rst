@@ -513,6 +513,28 @@ that counts no diode. It found no marker on revision B's GDS or on release
 1.1's rebuilt GDS. It is not a make target and was not seen to fail on a bad
 input.
 
+Release 1.3: C8 compact (not signed off)
+----------------------------------------
+
+C8 compact is revision B laid out afresh in a die of at most 4,069,000 um2,
+85% of C8's (specification, section C8 compact). It is built by ``make
+VARIANT=c8_compact`` into ``build/c8_compact`` and signed off with
+``signoff/malvern_dvc_c8_compact.toml``; ``make signoff VARIANT=c8_compact``
+is its own graph of 40 steps beside C8's.
+
+Runs r19 (trial to global route) and r20 (first pass to the first ECO round)
+set up the variant, its density target of 0.70, the columns stage for
+``g_ch[6]`` and ``g_ch[7]`` and the decap stage. Run r21 built it from a
+clean checkout through every stage. Its record run with the kit's extra
+DRC rule sets passed (SIGNOFF PASS, 28 passed: setup +0.254 ns, hold
++0.052 ns, die 4,050,927 um2, IR 0.203%, 136.8 mW), with decap of 1.859 nF
+and a droop estimate of 269 mV, and the scan shift of the routed netlist,
+``check-sdc``, ``check-spares`` and ``sim4`` passed (run record r21).
+
+Release 1.3 is not named: its clock tree misses five of the
+specification's clock items and its placement the column rule, listed
+under What is open.
+
 What is closed
 --------------
 
@@ -618,13 +640,37 @@ Revision B:
   ``apb_prdata[0]``, +0.493 ns in run r18's record run, against release 1.1's
   +0.859 ns elsewhere.
 
+C8 compact (release 1.3):
+
+* The routed clock tree misses five items of ``check-targets`` (run r21,
+  flow's extraction at slow): ``core_clk`` insertion 2.672 ns against 2.6,
+  spread 0.497 ns against 0.48, ``g_ch[0]``'s and ``g_ch[4]``'s branch
+  spreads 0.292 and 0.266 ns against 0.25, and launch to capture into
+  ``g_ch[1]`` 0.481 ns against 0.48. The free registers east of the hub
+  arrive late, the latest under ``u_deskew_b`` (run record r21). No attempt
+  at them has run.
+* The channels do not keep their columns: ``check_floorplan``'s
+  ``channel_bands`` finds five channels under 40% of the cell area in some
+  100 um band of their own column. Three attempts missed (runs r19 and r20);
+  the cause is the register bus and ``scan_en`` trees from the APB window
+  and the loop logic beside the measurement buffer (run record r21).
+* The hub, its west edge and the measurement buffer's north-west corner are
+  fuller at global route than in C8, with no overflow (runs r19 and r20).
+* ``check_floorplan``'s ``channel_columns`` compares centres only; the
+  ``channel_bands`` item was added for what it misses.
+* ``test-check-place-density`` requires the ``place_density`` failure but
+  accepts others, since the compact placement also fails ``channel_bands``.
+* Detailed routing's own decap figures read 0 in the compact layout (its
+  decap list is empty); the decap stage's metrics hold the figure.
+* The release run, the views and their checks of run r21 had not ended when
+  its figures were committed.
 Release 1.0:
 
 * Release 1.0 has not been rebuilt since r13 (e21fbca). No stage input of it
   has changed: the file hashes and settings of its 14 stages' ``.inputs``
-  files match a clean build of e21fbca, compared in r14, in r15 and in run r20
-  at cc091aa (in 3 of the 14 the first file is written with its full path in
-  r13's files, with the same hash). Its
+  files match a clean build of e21fbca, compared in r14, in r15, in run r20
+  at cc091aa and in run r21 at 8570e19 (in 3 of the 14 the first file is
+  written with its full path in r13's files, with the same hash). Its
   ``make signoff`` graph gained one step, ``test-strobe-pairs``, which passes
   on its own at 6 channels, but the graph as a whole was not run again.
 * The ECO's share goal divides by the start's count as a number in

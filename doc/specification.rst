@@ -1594,7 +1594,15 @@ blockage west of it and every other cell fixed, and repaired and legalized
 again (``flow/place_columns.tcl``). This keeps ``g_ch[7]`` out of
 ``g_ch[5]``'s column, but in run r20 the two channels still lay one above
 the other across both columns, so the column rule is met by their centres
-only.
+only. ``check_floorplan`` therefore also cuts each column into bands of
+100 um and asks that the channel hold at least 40% of the cell area in every
+band whose rows are at least 20% filled (``channel_bands``). C8's placement
+passes it (least share 52%) and release 1.0's too (54%); the compact
+placement of runs r20 and r21 fails it in five channels: ``g_ch[7]`` is
+missing from the north half of its column and ``g_ch[6]`` from the south
+half, the loop logic fills the south 400 um of ``g_ch[0]``'s column beside
+the measurement buffer, and ``g_ch[2]`` and ``g_ch[4]`` are short in their
+southmost band. The column rule is open for the compact layout.
 
 Decap
 ~~~~~

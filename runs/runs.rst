@@ -260,6 +260,18 @@ Malvern-DVC runs
      - as r19 (placement, before the columns stage)
      - 0
      - 1.55% (tree stage)
+   * - r21
+     - 657629c, then 8570e19 from placement (C8 compact, ``make signoff VARIANT=c8_compact`` from a clean checkout)
+     - GDS; record run SIGNOFF PASS (28 passed); ``check-targets`` fails 5 clock items and ``check-floorplan`` its ``channel_bands`` item
+     - +0.254 (sign-off, func, slow)
+     - 0
+     - +0.052 (sign-off, shift, fast)
+     - 0 (global route)
+     - 0 (sign-off ``drc``, main deck and extra rule sets)
+     - 2.190 (sign-off)
+     - 128,844 at the spare check
+     - 0
+     - 1.80%
 
 Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
 hold at the fast corner; from r05 on the figures are the sign-off command's,
