@@ -977,7 +977,33 @@ least 12 groups in every channel column, 20 in the hub and 4 under each
 deskew macro; no register lies more than 200.5 um from a group (``make
 VARIANT=c8_compact check-spares`` on run r21's database).
 
-@@VIEWS@@
+Views
+~~~~~
+
+``make signoff VARIANT=c8_compact`` builds the same views as for C8 into
+``build/views/c8_compact`` (step ``views-c8-compact``), from run r21's
+``final.odb`` and ``final.gds`` with sign-off's extraction on the updated
+rules, and checks them (step ``check-views-c8-compact``): every Liberty
+figure lies within 0.9 ps of flat timing at slow, typical and fast (limit
+10 ps), and the LEF's 115 pins equal the database's.
+
+Against revision B's views (release 1.2, step ``views-c8b`` of run r18), the
+LEF keeps its pins and names with the new outline. In the Liberty tables,
+compared arc by arc (``scripts/compare_liberty.py``, each corner's pair of
+views, with and without ``apb_clk`` as the related clock, run for run r21's
+record and not a make target), the ``core_clk`` tree path grows from 2.281 to
+2.624 ns at slow (0.975 to 1.069 ns at fast), since the tree is later. The
+inputs timed by ``core_clk`` need their data held longer: the worst hold
+requirement rises from 1.400 to 1.577 ns at slow (``scan_in[7]``) and from
+0.612 to 0.686 ns at fast, and the samples' by up to 0.559 ns at slow
+(``smp_a[1]``). The worst clock-to-output moves from 5.475 to 5.489 ns at
+slow (``scan_out[0]``), by up to 0.619 ns on one port (``scan_out[2]``). The
+APB side is faster: the worst input setup falls from 3.542 ns
+(``apb_paddr[11]``) to 2.777 ns (``apb_paddr[2]``) at slow and from 1.251 to
+1.051 ns at fast, the worst clock-to-output from 3.041 to 2.619 ns at slow,
+and the worst hold requirement moves from 0.085 to 0.070 ns at slow and
+0.041 to 0.049 ns at fast. The port budgets inside the block are met at
+sign-off (run r21's record run, ``slack`` 39 of 39).
 
 Open items
 ----------

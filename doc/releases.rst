@@ -662,8 +662,8 @@ C8 compact (release 1.3):
   accepts others, since the compact placement also fails ``channel_bands``.
 * Detailed routing's own decap figures read 0 in the compact layout (its
   decap list is empty); the decap stage's metrics hold the figure.
-* The release run, the views and their checks of run r21 had not ended when
-  its figures were committed.
+* The release run of run r21 had not ended when its figures were
+  committed.
 Release 1.0:
 
 * Release 1.0 has not been rebuilt since r13 (e21fbca). No stage input of it

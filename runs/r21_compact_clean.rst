@@ -108,6 +108,8 @@ compact database, with their step results:
    test-reset-tree pass
    scan-sim-routed pass: 8 chains of 2,114, shift with apb_clk 0, 6 and 15 ns late
    droop pass (269 mV)
+   scan-sim pass (stitched netlist)
+   views-c8-compact pass, check-views-c8-compact pass
 
 ``check-targets``, ``check-spares``, ``check-floorplan``, ``check-sdc`` and
 ``scan-sim-routed`` were also run by their make targets in the same clone,
@@ -174,7 +176,24 @@ record run's extraction, one corner a session, nominal:
    typ               1.389   1.541   1.734   0.345             0.587   0.593   0.600
    fast              0.876   0.994   1.118   0.242             0.365   0.369   0.374
 
-@@VIEWS@@
+Views
+-----
+
+The graph's ``views-c8-compact`` (468 s) and ``check-views-c8-compact``
+(212 s) passed: every Liberty figure within 0.9 ps of flat timing at the
+three corners (limit 10 ps), and the LEF's 115 pins equal the database's.
+``scripts/compare_liberty.py`` against revision B's views of run r18 (each
+corner, with and without ``apb_clk`` as the related clock):
+
+.. code-block:: text
+
+   slow  max_clock_tree_path  worst 2.281 ns (core_clk) -> 2.624 ns
+   slow  hold_rising          worst 1.400 ns (scan_in[6]) -> 1.577 ns (scan_in[7]); largest +0.559 ns at smp_a[1]
+   slow  rising_edge          worst 5.475 ns (scan_out[0]) -> 5.489 ns (scan_out[0]); largest +0.619 ns at scan_out[2]
+   slow  setup_rising         worst 3.542 ns (apb_paddr[11]) -> 2.777 ns (apb_paddr[2])
+   slow  apb_clk hold_rising  worst 0.085 ns (apb_pwdata[18]) -> 0.070 ns (apb_pwdata[30])
+   slow  apb_clk rising_edge  worst 3.041 ns (apb_prdata[24]) -> 2.619 ns (apb_prdata[8])
+   fast  hold_rising          worst 0.612 ns (scan_in[7]) -> 0.686 ns (scan_in[7])
 
 Other releases
 --------------

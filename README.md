@@ -58,7 +58,7 @@ run table hold more.
 | Routing, LVS | no open, short or marker; layout equals netlist | 0 opens | 0 opens | 0 opens | 0 opens | 0 opens, 0 shorts | sign-off `routing`, `lvs` |
 | DRC | the kit's main deck and extra rule sets | clean (r13) | clean (r12, r13) | clean, 862 rules | clean | clean, 862 rules | sign-off `drc` |
 | Scan | 8 equal chains, shift at 25 MHz | 8 of 1,653 | same | 8 of 2,113 to 2,114 | same | 8 of 2,114; shift at 0, 6, 15 ns | `scan-sim-routed` |
-| Hand-off views | Liberty within 10 ps of flat timing; LEF pins equal | 0.8 ps; 115 | 0.9 ps; 115 | 0.7 ps; 115 | 0.7 ps; 115 | open | `check-views-liberty`, `-lef` |
+| Hand-off views | Liberty within 10 ps of flat timing; LEF pins equal | 0.8 ps; 115 | 0.9 ps; 115 | 0.7 ps; 115 | 0.7 ps; 115 | 0.9 ps; 115 | `check-views-liberty`, `-lef` |
 | Coverage, mutants caught | 90% lines and branches; mutants per the limits | 99.4%, 99.0%; 27 of 30, 20 of 20 | same | 99.44%, 98.97%; 27 of 30, 19 of 20 | as r15 | 99.44%, 98.97%; 27 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
 | Bench, gate-level simulation | every run passes; both netlists, four starts | 16 pass; 24 of 24 | same | 16 of 16; 24 of 24 | same | 16 of 16; 24 of 24 | sign-off `bench`, `gatesim` |
 
@@ -77,11 +77,11 @@ The repository carries no tags, so a release is named by its commit.
 
 - Releases 1.0, 1.1 and 1.2 are signed off: record and release runs SIGNOFF PASS, own checks and views pass, each built by `make signoff` in a clean clone (r13, r17, r18); the releases document, section What is closed, lists every item.
 - C8's graph at 8570e19 gives 52 of 52, every flow stage and sign-off run up to date, and release 1.0's 14 stage input records equal those of e21fbca (run record r21).
-- C8 compact, run r21 at 8570e19 from a clean checkout: record run SIGNOFF PASS with the extra rule sets (28 passed, rows in `runs/signoff.csv`), decap 1.859 nF and droop 269 mV, scan shift of 8 chains of 2,114 on the routed netlist, `check-sdc`, `check-spares`, `sim4` and the bad-input tests run so far pass (run record r21).
+- C8 compact, run r21 at 8570e19 from a clean checkout: record run SIGNOFF PASS with the extra rule sets (28 passed, rows in `runs/signoff.csv`), decap 1.859 nF and droop 269 mV, scan shift of 8 chains of 2,114 on the routed netlist, views and their checks (0.9 ps; 115 pins), `check-sdc`, `check-spares`, `sim4` and the bad-input tests run so far pass (run record r21).
 
 ## Open
 
-- Release 1.3 (C8 compact) is not signed off and not named: its release run, views and view checks had not ended when run r21's figures were committed (run record r21).
+- Release 1.3 (C8 compact) is not signed off and not named: its release run had not ended when run r21's figures were committed (run record r21).
 - C8 compact's routed clock tree misses five `check-targets` items: `core_clk` insertion 2.672 ns and spread 0.497 ns, `g_ch[0]` and `g_ch[4]` branch spreads 0.292 and 0.266 ns, launch to capture into `g_ch[1]` 0.481 ns; no attempt has run (releases, What is open).
 - C8 compact's channels miss their columns (`channel_bands`: 5 channels); three attempts missed (releases, What is open).
 - C8 compact's hub and the measurement buffer's north-west corner are fuller at global route than C8's, and `check_floorplan`'s `channel_columns` compares centres only (releases, What is open).
