@@ -663,7 +663,9 @@ C8 compact (release 1.3):
 * Detailed routing's own decap figures read 0 in the compact layout (its
   decap list is empty); the decap stage's metrics hold the figure.
 * The release run of run r21 had not ended when its figures were
-  committed.
+  committed, and its ``test-droop`` step failed on a recipe that a dry run
+  could not take; the target was mended and run by hand, not yet in the
+  graph (run record r21).
 Release 1.0:
 
 * Release 1.0 has not been rebuilt since r13 (e21fbca). No stage input of it

@@ -108,6 +108,7 @@ compact database, with their step results:
    test-reset-tree pass
    scan-sim-routed pass: 8 chains of 2,114, shift with apb_clk 0, 6 and 15 ns late
    droop pass (269 mV)
+   test-droop FAIL: its recipe's dry run failed
    scan-sim pass (stitched netlist)
    views-c8-compact pass, check-views-c8-compact pass
 
@@ -118,6 +119,15 @@ figures early. The graph's ``scan-sim-routed`` step then found that
 simulation's result files up to date and passed in 20 s without simulating
 again; its figures are those of the run by hand, at the same commit on the
 same database.
+
+``test-droop`` failed before it ran: the graph keys a step by its make
+target's dry run, and the target ran ``droop`` through a sub-make, which a
+dry run executes (with ``-n``) and which then "passed", so the dry run
+stopped. The target now runs the same estimate as one shell command from a
+make function shared with ``droop``, with no sub-make. Run by hand on this
+run's record export after that change, ``droop`` gives 269 mV (at most 278)
+and fails with a limit of 250 mV, and ``test-droop`` sees 347 mV at half the
+capacitance fail, as it must; the step is still to run in the graph.
 
 ``check-targets`` passes the starting utilization (61.50%), outline
 (3.997:1), banned cells (0), hold buffers (4,335, 1.80%), pin edges (10 N,
