@@ -114,6 +114,11 @@ An own check has 4 GB. Revision B's ``rev-b-synth`` step makes the patched sourc
 Limits
 ------
 
+* A step's key holds its make target's dry run, and make executes every
+  recipe line that names ``$(MAKE)`` even then. A target that expects a
+  sub-make to fail therefore cannot be a step: the sub-make "passes" under
+  ``-n`` and the dry run stops. ``test-droop`` was such a target in run r21
+  and now runs its estimate without a sub-make.
 * A step's resume key holds its make target's dry-run recipe, which lists
   only the recipes still to run. So the first invocation after a step has
   built its files sees a changed recipe and runs the step again, as a no-op
