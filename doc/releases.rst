@@ -662,9 +662,11 @@ C8 compact (release 1.3):
   accepts others, since the compact placement also fails ``channel_bands``.
 * Detailed routing's own decap figures read 0 in the compact layout (its
   decap list is empty); the decap stage's metrics hold the figure.
-* The release run of run r21 had not ended when its figures were
-  committed, and its ``test-droop`` step failed on a recipe that a dry run
-  could not take; the target was mended and run by hand, not yet in the
+* Run r21's graph was stopped at the session's end with three of its 40
+  steps not done: the release run (never started), ``test-sram-lead``
+  (stopped in its first bad case, which on the compact went on to route
+  where C8's stopped early) and ``test-droop``, whose recipe a dry run
+  could not take; that target was mended and run by hand, not yet in the
   graph (run record r21).
 Release 1.0:
 

@@ -7,7 +7,11 @@ compact layout's first pass through every stage. It started at 657629c and
 was stopped during placement to take 8570e19, which adds ``check_floorplan``'s
 ``channel_bands`` item and removes ``signoff/pending``. The seven steps before placement ran at 657629c and
 were up to date at 8570e19; every later step ran at 8570e19
-(``runs/r21_steps.tsv``). The stages ran at C8's
+(``runs/r21_steps.tsv``, 37 of the graph's 40 steps). The graph was stopped
+at the session's end with three steps not done: ``test-droop`` (below),
+``test-sram-lead``, stopped after 33 minutes in its first bad case, and the
+release run, which had waited for that step's memory budget and never
+started. The stages ran at C8's
 thread counts (8 up to global route, 12 for the routing stages). The layout
 picture is ``runs/r21_c8_compact_final.png``.
 
@@ -128,6 +132,13 @@ make function shared with ``droop``, with no sub-make. Run by hand on this
 run's record export after that change, ``droop`` gives 269 mV (at most 278)
 and fails with a limit of 250 mV, and ``test-droop`` sees 347 mV at half the
 capacitance fail, as it must; the step is still to run in the graph.
+
+``test-sram-lead`` repeats the lead stage with a window of 1.10 to 1.30 ns,
+which must stop with "below the window: it needs an earlier tap". On C8 it
+stopped before routing (379 s for both cases); on the compact, whose lead
+stage had added two stages to ``u_deskew_b`` (lead 1.058 ns), it went on to
+detailed routing, so this case may no longer be a bad input here. The step
+was stopped there, and its result is open.
 
 ``check-targets`` passes the starting utilization (61.50%), outline
 (3.997:1), banned cells (0), hold buffers (4,335, 1.80%), pin edges (10 N,

@@ -33,7 +33,7 @@ run table hold more.
 
 | Target | Specification | 1.0 frozen (r10) | 1.0 kit update ECO (r11) | 1.1 C8 (r15) | 1.2 revision B (r18) | 1.3 C8 compact (r21) | Checked by |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, record and release | release 30 passed | release 31 passed | record 29, release 30 passed | record 30, release 31 passed | record 28 passed; release open | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS, record and release | release 30 passed | release 31 passed | record 29, release 30 passed | record 30, release 31 passed | record 28 passed; release not run | `signoff run` |
 | Setup, worst | 9.775 ns at slow, 5% OCV; 39 items, two modes, three corners | +0.643 ns | +0.091 ns (updated rules) | +0.859 ns | +0.493 ns | +0.254 ns | sign-off `slack` |
 | Hold, slow, typ, fast (ns) | met at every corner; C8 without delay cells | +0.129, +0.086, +0.052 | +0.107, +0.071, +0.046 | +0.246, +0.135, +0.065 | as r15 | +0.150, +0.089, +0.052 | sign-off `slack` |
 | Update interval, sample latency beyond D, combining latency | at most 32, 24, 7 cycles | 32, 20, 6 | 32, 20, 6 | 32, 20, 6 | 32, 20, 6 | 32, 20, 6 | sign-off `goals` |
@@ -81,7 +81,7 @@ The repository carries no tags, so a release is named by its commit.
 
 ## Open
 
-- Release 1.3 (C8 compact) is not signed off and not named: its release run had not ended when run r21's figures were committed, and its `test-droop` step, mended since, is to run again (run record r21).
+- Release 1.3 (C8 compact) is not signed off and not named: run r21's graph stopped at the session's end before its release run, `test-sram-lead` and `test-droop` (mended since) had run (run record r21).
 - C8 compact's routed clock tree misses five `check-targets` items: `core_clk` insertion 2.672 ns and spread 0.497 ns, `g_ch[0]` and `g_ch[4]` branch spreads 0.292 and 0.266 ns, launch to capture into `g_ch[1]` 0.481 ns; no attempt has run (releases, What is open).
 - C8 compact's channels miss their columns (`channel_bands`: 5 channels); three attempts missed (releases, What is open).
 - C8 compact's hub and the measurement buffer's north-west corner are fuller at global route than C8's, and `check_floorplan`'s `channel_columns` compares centres only (releases, What is open).
