@@ -662,7 +662,7 @@ C8 compact (release 1.3):
   accepts others, since the compact placement also fails ``channel_bands``.
 * Detailed routing's own decap figures read 0 in the compact layout (its
   decap list is empty); the decap stage's metrics hold the figure.
-* Run r21's graph was stopped at the session's end with three of its 40
+* Run r21's graph was stopped by hand near the session's end with three of its 40
   steps not done: the release run (never started), ``test-sram-lead``
   (stopped in its first bad case, which on the compact went on to route
   where C8's stopped early) and ``test-droop``, whose recipe a dry run

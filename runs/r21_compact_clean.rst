@@ -8,10 +8,10 @@ was stopped during placement to take 8570e19, which adds ``check_floorplan``'s
 ``channel_bands`` item and removes ``signoff/pending``. The seven steps before placement ran at 657629c and
 were up to date at 8570e19; every later step ran at 8570e19
 (``runs/r21_steps.tsv``, 37 of the graph's 40 steps). The graph was stopped
-at the session's end with three steps not done: ``test-droop`` (below),
-``test-sram-lead``, stopped after 33 minutes in its first bad case, and the
-release run, which had waited for that step's memory budget and never
-started. The stages ran at C8's
+by hand near the session's end, with three steps not done: ``test-droop``
+(below), ``test-sram-lead``, stopped after about 30 minutes in its first bad
+case, and the release run, which had waited for that step's memory budget
+and never started. The stages ran at C8's
 thread counts (8 up to global route, 12 for the routing stages). The layout
 picture is ``runs/r21_c8_compact_final.png``.
 
