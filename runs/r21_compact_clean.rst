@@ -238,3 +238,9 @@ share 54%).
 
 CI (``.ci/run`` in a fresh clone at 8570e19, ``env -i``, empty HOME): "5
 passed, 0 failed", exit 0.
+
+After the run, ``signoff/pending`` was written again with three rows of the
+project's own, each with its figure and cause: the clock tree items, the
+channel columns and the graph's three steps not run. The file is read by
+every sign-off run, so the next ``make signoff`` of C8 and of C8 compact
+runs their sign-off runs again although no stage changes.

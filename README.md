@@ -81,6 +81,8 @@ The repository carries no tags, so a release is named by its commit.
 
 ## Open
 
+The compact layout's misses also stand in `signoff/pending`, each with its figure and cause.
+
 - Release 1.3 (C8 compact) is not signed off and not named: run r21's graph was stopped near the session's end before its release run, `test-sram-lead` and `test-droop` (mended since) had run (run record r21).
 - C8 compact's routed clock tree misses five `check-targets` items: `core_clk` insertion 2.672 ns and spread 0.497 ns, `g_ch[0]` and `g_ch[4]` branch spreads 0.292 and 0.266 ns, launch to capture into `g_ch[1]` 0.481 ns; no attempt has run (releases, What is open).
 - C8 compact's channels miss their columns (`channel_bands`: 5 channels); three attempts missed (releases, What is open).
