@@ -263,7 +263,7 @@ marked "next" fetch words of the channel of the following slot.
      -
      - tags out
      -
-     - R *G*
+     - R *G*\ :sub:`c`
      -
      - step 4
      - status 8
@@ -281,7 +281,7 @@ marked "next" fetch words of the channel of the following slot.
      - record 15
      -
      -
-     - *G*'
+     - *G*\ :sub:`c`'
      -
      -
      -
@@ -291,12 +291,12 @@ marked "next" fetch words of the channel of the following slot.
      -
      -
      -
-     - *φ*' out
+     - *G*
      -
-     - W *G*'
+     - W *G*\ :sub:`c`'
      -
      - step 7
-     - *G*
+     -
    * - 25
      -
      -
@@ -306,7 +306,7 @@ marked "next" fetch words of the channel of the following slot.
      -
      -
      - step 8
-     - status 14
+     - *G*
    * - 26
      -
      -
@@ -331,12 +331,22 @@ marked "next" fetch words of the channel of the following slot.
      -
      -
      -
-     -
+     - *φ*' out
      -
      -
      -
      -
      - ``tag_nco``, *h*'
+   * - 29
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - status 14
    * - 30
      -
      -
@@ -396,9 +406,18 @@ all values scaled to 18 bits):
      - *p*\ :sub:`0` + *p*\ :sub:`1`
 
 The loop filter adder computes *F*\ :sub:`c`', *F*\ :sub:`A`, *φ*',
-*f*\ :sub:`d`', *F*\ :sub:`B` and *G*' in the cycles shown, each with one term
-from the shifter in front of it. Entries marked "out" pass a word to the NCO
-bus register with a zero term, in the cycle before that word is on the bus.
+*f*\ :sub:`d`', *F*\ :sub:`B`, *G*\ :sub:`c`' and *G* in the cycles shown,
+each with one term from the shifter in front of it. Entries marked "out" pass a
+word to the NCO bus register with a zero term, in the cycle before that word is
+on the bus.
+
+The code filter takes the adder twice in a row. In cycle 23 it adds the
+integral term (``kk2``) to *G*\ :sub:`c` from the macro register. The sum goes
+to the code port and also into the *F*\ :sub:`A` register, which is free once
+*F*\ :sub:`B` has been formed in cycle 19. In cycle 24 the adder adds the
+proportional term (``kk1``) to that register to give *G*. With ``kk1`` = 31
+the second term is 0 and *G* = *G*\ :sub:`c`'.
+
 The averages *S*' and *N*' are formed from the macro register and the power sum
 in cycles 8, 9, 15 and 16, and go to the power port and to the dividers at once.
 
@@ -437,7 +456,7 @@ cycle 3. Nothing else is used.
    * - 2
      -
      - W *F*\ :sub:`c` = ``CARRIER_SEED``
-     - W *G* = ``CODE_RATE_SEED``
+     - W *G*\ :sub:`c` = ``CODE_RATE_SEED``
      - W *S*\ :sub:`A` = 0
    * - 3
      -
@@ -505,14 +524,20 @@ The rest follows from a few rules.
   cycles 18 to 25, and the weights are written back at the fixed cycle 27.
   They are next read in cycle 0 of the channel's next slot, at least six
   slots later.
-* Nothing of a slot runs past cycle 28 except the read for the next slot in
+* Nothing of a slot runs past cycle 29 except the read for the next slot in
   cycle 30, so updates of adjacent channels in one round never meet.
-* The NCO bus carries ten transfers in cycles 19 to 28: the three words, six
+* The NCO bus carries ten transfers in cycles 19 to 29: the three words, six
   status words and the commit. The commit in cycle 27 puts the new words in use
   from cycle 29. The channel writes a status word two cycles after its bus
   cycle, so every status word changes after the record reads of the same slot
   (cycles 8 to 23). A record read in an update slot therefore shows the channel
   as it was before that update.
+* Bus cycle 24 has no transfer, because the adder forms *G*\ :sub:`c`' in
+  cycle 23 and *G* only in cycle 24. Status 14 (*φ*') goes out in
+  cycle 29 instead. Status words are not committed, and the channel's next
+  record read comes in a later slot, so the late write changes nothing a
+  record can show.
 
 Assertions in ``dvc_loop`` check in simulation that no multiplier pair,
-divider, context port, dump bus or NCO bus cycle is requested twice.
+divider, context port, dump bus, NCO bus or filter adder cycle is requested
+twice.

@@ -10,7 +10,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
      localparam [3:0] CHANNEL_COUNT = NUM_CHANNELS[3:0];
      localparam [6:0] CHANNEL_FIRST = 7'd8;
      localparam [6:0] CHANNEL_END = 7'd8 + NUM_CHANNELS[6:0];
-@@ -107,6 +107,7 @@
+@@ -108,6 +108,7 @@
      reg bridge_pending;
      reg request;
      reg irq_enable;
@@ -18,7 +18,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
  
      wire [1:0] owned = ready_seen & ~bank_ack & {2{core_running}};
      wire start = apb_psel && !local_pending && !bridge_pending && !apb_pready;
-@@ -129,7 +130,7 @@
+@@ -130,7 +131,7 @@
          end else if (is_status) begin
              local_data = status;
          end else if (is_irq_enable) begin
@@ -27,7 +27,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
          end else if (is_bank) begin
              local_data = meas_rd_data & {32{meas_rd_en}};
          end
-@@ -239,8 +240,10 @@
+@@ -240,8 +241,10 @@
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              irq_enable <= 1'b0;
@@ -38,7 +38,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
          end
      end
  
-@@ -268,7 +271,7 @@
+@@ -269,7 +272,7 @@
          if (!rst_n) begin
              irq <= 1'b0;
          end else begin

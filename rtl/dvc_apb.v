@@ -41,9 +41,10 @@ module dvc_apb #(
 
     // Core-in-reset flag. u_core_flag is cleared asynchronously by the core reset and
     // released two edges after it ends, so a short core reset is still held across an
-    // edge. That level is read only by u_core_flag_sync, and only its output reaches
-    // the logic, so every register sees a core reset at the same edge. The second
-    // synchronizer has no reset and carries the core's state through an APB reset.
+    // edge. That level is read by u_core_flag_sync and, as a reset, by request_core, and
+    // only the synchronized flag reaches the logic, so every register sees a core reset at
+    // the same edge. The second synchronizer has no reset and carries the core's state
+    // through an APB reset.
     wire core_running_async;
     wire core_running;
 

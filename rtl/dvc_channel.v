@@ -97,6 +97,7 @@ module dvc_channel #(
 
     // NCOs, gated clock
     reg [31:0] phase_a;
+    reg [4:0]  prn_use;
     reg [31:0] phase_b;
     reg [31:0] freq_a;
     reg [31:0] freq_b;
@@ -210,7 +211,7 @@ module dvc_channel #(
     wire late = code_phase[31] ? chip_current : chip_previous;
 
     // Record words
-    wire [31:0] record_control = {running, dump_retime, status_hold, 8'd0, prn, update_count};
+    wire [31:0] record_control = {running, dump_retime, status_hold, 8'd0, prn_use, update_count};
     wire [31:0] record_counters = {snap_epoch_count, 6'd0, snap_chip_count};
     wire [31:0] record_nco_tag = {update_count, tag_nco};
     wire [95:0] dump_prompt = dumps[287:192];
@@ -433,6 +434,7 @@ module dvc_channel #(
             code_rate <= 32'd0;
             chip_count <= 10'd0;
             epoch_count <= 16'd0;
+            prn_use <= 5'd0;
         end else if (start_hit) begin
             phase_a <= 32'd0;
             phase_b <= 32'd0;
@@ -442,6 +444,7 @@ module dvc_channel #(
             code_rate <= code_rate_seed;
             chip_count <= 10'd0;
             epoch_count <= 16'd0;
+            prn_use <= prn;
         end else begin
             phase_a <= phase_a_next;
             phase_b <= phase_b_next;
@@ -461,10 +464,12 @@ module dvc_channel #(
     end
 
     // C/A generator
+    // The generator starts from a fixed state, so the PRN register is needed only from the cycle
+    // after the start, and a running channel keeps the code it was started with.
     dvc_ca_generator u_ca_generator (
         .clk(gclk),
         .rst_n(rst_n),
-        .prn(prn),
+        .prn(prn_use),
         .load(start_hit),
         .advance(chip_edge),
         .chip_previous(chip_previous),

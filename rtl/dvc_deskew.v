@@ -38,7 +38,7 @@ module dvc_deskew (
     // Deskew change
     reg [12:0] deskew_use;
     reg [12:0] deskew_next;
-    reg        strobe_s3;
+    reg        change_s3;
     reg        pending;
     reg [4:0]  hold_count;
     reg [2:0]  retime_delay;
@@ -52,6 +52,12 @@ module dvc_deskew (
     wire        switch_now = pending & (hold_count == 5'd0) & (switch_lane == 3'd7);
     wire [14:0] pointer_step = switch_now ? delta : 15'd0;
     wire [14:0] read_pointer_next = read_pointer + 15'd1 - pointer_step;
+
+    // deskew_next is the D that a pending switch goes to, and equals deskew_use otherwise, so a
+    // strobe that finds the same value again neither announces it nor restarts the wait. A new
+    // value in the switch cycle is measured from the D that the switch puts in use.
+    wire        change_s2 = strobe_s2 & (deskew != deskew_next);
+    wire [12:0] deskew_settled = switch_now ? deskew_next : deskew_use;
 
     // Packer, write counter and fill flag
     // write_count is (S - 9) mod 2^14, so bits 12:3 address word k in cycle 8k + 9. Bit 13 first
@@ -119,21 +125,21 @@ module dvc_deskew (
             deskew_use <= 13'd0;
             deskew_next <= 13'd0;
             delta <= 15'd0;
-            strobe_s3 <= 1'b0;
+            change_s3 <= 1'b0;
             delta_valid <= 1'b0;
             pending <= 1'b0;
             hold_count <= 5'd0;
             retime_delay <= 3'd0;
             out_retime <= 1'b0;
         end else begin
-            if (strobe_s2) begin
+            if (change_s2) begin
                 deskew_next <= deskew;
-                delta <= {2'b00, deskew} - {2'b00, deskew_use};
+                delta <= {2'b00, deskew} - {2'b00, deskew_settled};
             end
-            strobe_s3 <= strobe_s2;
-            delta_valid <= strobe_s3 & (delta != 15'd0);
+            change_s3 <= change_s2;
+            delta_valid <= change_s3 & (delta != 15'd0);
 
-            if (strobe_s2) begin
+            if (change_s2) begin
                 pending <= 1'b0;
             end else if (delta_valid) begin
                 pending <= 1'b1;

@@ -26,7 +26,7 @@ module dvc_hub (
     output reg  [12:0] deskew_a,
     output reg  [12:0] deskew_b,
     output reg  [2:0]  dump_shift,
-    output reg  [24:0] loop_gain,
+    output reg  [29:0] loop_gain,
 
     // deskew outputs
     input  wire [3:0]  out_smp_a,
@@ -86,7 +86,7 @@ module dvc_hub (
             deskew_a <= 13'd0;
             deskew_b <= 13'd0;
             dump_shift <= 3'd0;
-            loop_gain <= 25'd0;
+            loop_gain <= 30'd0;
         end else begin
             if (write_deskew) begin
                 deskew_a <= (request_a > DESKEW_MAX) ? DESKEW_MAX : request_a;
@@ -96,7 +96,7 @@ module dvc_hub (
                 dump_shift <= reg_wdata[2:0];
             end
             if (write_loop_gain) begin
-                loop_gain <= reg_wdata[24:0];
+                loop_gain <= reg_wdata[29:0];
             end
         end
     end
@@ -109,7 +109,7 @@ module dvc_hub (
             case (reg_addr)
                 ADDR_DESKEW: reg_rdata <= {3'd0, deskew_b, 3'd0, deskew_a};
                 ADDR_DSP_CONFIG: reg_rdata <= {29'd0, dump_shift};
-                ADDR_LOOP_GAIN: reg_rdata <= {7'd0, loop_gain};
+                ADDR_LOOP_GAIN: reg_rdata <= {2'd0, loop_gain};
                 ADDR_SAMPLE_COUNT: reg_rdata <= sample_count;
                 default: reg_rdata <= 32'd0;
             endcase

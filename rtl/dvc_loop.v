@@ -12,7 +12,7 @@ module dvc_loop #(
     input  wire                    rst_n,
     input  wire [15:0]             sample_count,
     input  wire [2:0]              dump_shift,
-    input  wire [24:0]             loop_gain,
+    input  wire [29:0]             loop_gain,
 
     input  wire [NUM_CHANNELS-1:0] ch_running,
     input  wire [NUM_CHANNELS-1:0] ch_dump_pending,
@@ -129,7 +129,8 @@ localparam [4:0] FILTER_FREQUENCY_A = 5'd9;
 localparam [4:0] FILTER_PHASE = 5'd10;
 localparam [4:0] FILTER_DIFFERENCE = 5'd11;
 localparam [4:0] FILTER_FREQUENCY_B = 5'd19;
-localparam [4:0] FILTER_CODE = 5'd23;
+localparam [4:0] FILTER_CODE_INTEGRATOR = 5'd23;
+localparam [4:0] FILTER_CODE_RATE = 5'd24;
 
 // Phasor table lookups, update slot and init slot
 localparam [4:0] LOOKUP_COSINE = 5'd11;
@@ -170,16 +171,19 @@ localparam POWER_INIT_NOISE_B = 5;
 localparam POWER_INIT_WEIGHTS = 6;
 
 // NCO bus cycles. The commit in cycle 27 puts the new words in use from cycle 29.
+// Bus cycle 24 stays empty, since the adder spends cycles 23 and 24 on the code
+// filter. The phase status word goes out after the commit instead, which is
+// safe because the record reads of the slot are over by then.
 localparam [4:0] NCO_CYCLE_FREQUENCY_A = 5'd19;
 localparam [4:0] NCO_CYCLE_FREQUENCY_B = 5'd20;
 localparam [4:0] NCO_CYCLE_PROMPT = 5'd21;
 localparam [4:0] NCO_CYCLE_TAGS = 5'd22;
 localparam [4:0] NCO_CYCLE_WEIGHTS = 5'd23;
-localparam [4:0] NCO_CYCLE_CODE_RATE = 5'd24;
-localparam [4:0] NCO_CYCLE_PHASE = 5'd25;
+localparam [4:0] NCO_CYCLE_CODE_RATE = 5'd25;
 localparam [4:0] NCO_CYCLE_DIFFERENCE = 5'd26;
 localparam [4:0] NCO_CYCLE_COMMIT = 5'd27;
 localparam [4:0] NCO_CYCLE_TAG_NCO = 5'd28;
+localparam [4:0] NCO_CYCLE_PHASE = 5'd29;
 
 // Record words are on the bus in cycles 8 to 23
 localparam RECORD_FIRST = 8;
@@ -771,8 +775,11 @@ always @(posedge clk or negedge rst_n) begin
                 FILTER_DIFFERENCE: begin
                     gain_shift <= hold_selected ? 5'd31 : loop_gain[19:15];
                 end
-                FILTER_CODE: begin
+                FILTER_CODE_INTEGRATOR: begin
                     gain_shift <= loop_gain[24:20];
+                end
+                FILTER_CODE_RATE: begin
+                    gain_shift <= loop_gain[29:25];
                 end
                 default: begin
                 end
@@ -803,8 +810,11 @@ always @* begin
                 filter_a = frequency_a;
                 filter_b = difference_frequency;
             end
-            FILTER_CODE: begin
+            FILTER_CODE_INTEGRATOR: begin
                 filter_a = code_read_data;
+            end
+            FILTER_CODE_RATE: begin
+                filter_a = frequency_a;
             end
             NCO_CYCLE_FREQUENCY_A - 5'd1: begin
                 filter_a = frequency_a;
@@ -836,7 +846,9 @@ end
 
 wire [31:0] filter_sum = filter_a + filter_b;
 
-// carrier_result holds F_c' in cycle 9 and phi' from cycle 11 on
+// carrier_result holds F_c' in cycle 9 and phi' from cycle 11 on. frequency_a
+// holds F_A until F_B is formed in cycle 19 and then takes G_c' in cycle 23,
+// so the code word add of cycle 24 needs no register of its own.
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         carrier_result <= 32'd0;
@@ -847,7 +859,7 @@ always @(posedge clk or negedge rst_n) begin
             FILTER_CARRIER, FILTER_PHASE: begin
                 carrier_result <= filter_sum;
             end
-            FILTER_FREQUENCY_A: begin
+            FILTER_FREQUENCY_A, FILTER_CODE_INTEGRATOR: begin
                 frequency_a <= filter_sum;
             end
             FILTER_DIFFERENCE: begin
@@ -1109,6 +1121,23 @@ wire [3:0] divider_b_uses = {
     divide_step
 };
 wire [3:0] dump_bus_uses = {read_prompt, read_early, read_late, read_record};
+wire [14:0] filter_uses = {
+    update_slot & (slot_cycle == FILTER_CARRIER),
+    update_slot & (slot_cycle == FILTER_FREQUENCY_A),
+    update_slot & (slot_cycle == FILTER_PHASE),
+    update_slot & (slot_cycle == FILTER_DIFFERENCE),
+    update_slot & (slot_cycle == FILTER_FREQUENCY_B),
+    update_slot & (slot_cycle == FILTER_CODE_INTEGRATOR),
+    update_slot & (slot_cycle == FILTER_CODE_RATE),
+    update_slot & (slot_cycle == NCO_CYCLE_FREQUENCY_A - 5'd1),
+    update_slot & (slot_cycle == NCO_CYCLE_PROMPT - 5'd1),
+    update_slot & (slot_cycle == NCO_CYCLE_TAGS - 5'd1),
+    update_slot & (slot_cycle == NCO_CYCLE_WEIGHTS - 5'd1),
+    update_slot & (slot_cycle == NCO_CYCLE_DIFFERENCE - 5'd1),
+    update_slot & (slot_cycle == NCO_CYCLE_COMMIT - 5'd1),
+    update_slot & (slot_cycle == NCO_CYCLE_TAG_NCO - 5'd1),
+    update_slot & (slot_cycle == NCO_CYCLE_PHASE - 5'd1)
+};
 
 // The checks start with the first clock edge after reset, so that a four-state
 // simulation does not test the registers before they are reset
@@ -1132,6 +1161,7 @@ always @(posedge clk) begin
         assert ((power_uses & (power_uses - 16'd1)) == 16'd0);
         assert ((dump_bus_uses & (dump_bus_uses - 4'd1)) == 4'd0);
         assert ((nco_uses & (nco_uses - 10'd1)) == 10'd0);
+        assert ((filter_uses & (filter_uses - 15'd1)) == 15'd0);
     end
 end
 

@@ -70,7 +70,7 @@ module malvern_dvc #(
     wire [12:0] deskew_a;
     wire [12:0] deskew_b;
     wire [2:0]  dump_shift;
-    wire [24:0] loop_gain;
+    wire [29:0] loop_gain;
     wire [3:0]  out_smp_a;
     wire [3:0]  out_smp_b;
     wire        out_retime_a;

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size 32,000 cells; ceiling at twice that
-cells = 64000
+# planned size, from the requirements: about 32,000 cells (the size check
+# allows 1.5 times it)
+cells = 32000
 
 [limits]
 ir_drop_pct = 3.0

@@ -4,10 +4,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size about 103,000 cells, C8's netlist with revision B's
-# register change, entered at twice that, since synthesis settings alone
-# move the count by half
-cells = 206000
+# planned size, from the requirements: about 32,000 cells at the planned
+# eight channels (the size check allows 1.5 times it)
+cells = 32000
 
 [limits]
 ir_drop_pct = 3.0
