@@ -87,7 +87,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
    // one apb_pready a transfer: it never stays high into a second cycle
 --- a/tb/scoreboard.svh
 +++ b/tb/scoreboard.svh
-@@ -391,15 +391,15 @@
+@@ -476,15 +476,15 @@
      bench_fail($sformatf("GSTATUS gives %0d channels, DVC_NUM_CHANNELS %0d", status[19:16], channels));
  endtask
  
@@ -107,7 +107,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
    end
  endtask
  
-@@ -429,7 +429,7 @@
+@@ -514,7 +514,7 @@
        bench_fail($sformatf("bank %0d left software without a release", b));
      sw_owned[b] = status[8 + b];
    end
@@ -118,7 +118,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
    if (sw_owned[0] && !bank_checked[0] && sw_owned[1] && !bank_checked[1]) begin
 --- a/tb/tests.svh
 +++ b/tb/tests.svh
-@@ -201,6 +201,7 @@
+@@ -208,6 +208,7 @@
        bank_checked[b] = 1'b0;
      end
      irq_enable_shadow = 1'b0;
@@ -126,7 +126,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
      irq_enable_changed = $realtime;
      apb_rst_n = 1'b0;
    endtask
-@@ -1287,11 +1288,73 @@
+@@ -1465,11 +1466,73 @@
  
    // Bank hand-over, drops, ignored strobes and strobe spacing
  
@@ -200,7 +200,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
  
      watchdog_us = 900.0;
      noise_amplitude = 1.5;
-@@ -1299,6 +1362,10 @@
+@@ -1477,6 +1540,10 @@
      path_delay[1] = 0;
      four_satellites(2.0, 1.8);
      release_resets();
@@ -208,10 +208,10 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
 +    reg_read(ADDR_IRQ_ENABLE, data);
 +    if (data !== 32'h0)
 +      bench_fail($sformatf("IRQ_ENABLE reads 0x%08h after the APB reset", data));
-     common_setup(2, loop_gain(12, 16, 11, 23, 24), 0, 5, 1'b0);
+     common_setup(2, loop_gain(12, 16, 11, 23, 24, 31), 0, 5, 1'b0);
      for (int c = 0; c < 4; c++)
        start_channel(c, c, 0, 0, 0.0);
-@@ -1321,6 +1388,7 @@
+@@ -1499,6 +1566,7 @@
      if (irq !== 1'b1)
        bench_fail("irq low with both banks owned and IRQ_ENABLE set");
      reg_write(ADDR_IRQ_ENABLE, 32'h0);
@@ -219,7 +219,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
  
      // release bank 1 alone: the next epoch must go there
      release_banks(2'b10);
-@@ -1328,12 +1396,21 @@
+@@ -1506,12 +1574,21 @@
      read_gstatus(status);
      if (status[9:8] != 2'b01)
        bench_fail($sformatf("GSTATUS banks 0b%02b after releasing bank 1", status[9:8]));
@@ -241,7 +241,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
      reg_write(ADDR_IRQ_ENABLE, 32'h1);
      hold_banks = 1'b0;
      service_banks();
-@@ -1341,6 +1418,7 @@
+@@ -1519,6 +1596,7 @@
      read_gstatus(status);
      if (status[9:8] == 2'b00 && irq !== 1'b0)
        bench_fail("irq high after every bank was released");
@@ -249,7 +249,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
      reg_read_error(12'h800, 1'b1);
      reg_read(ADDR_BANK_RELEASE, data);
      if (data !== 32'h0)
-@@ -1358,6 +1436,69 @@
+@@ -1536,6 +1614,69 @@
      // three strobes in consecutive cycles
      plan_strobes(s_now() + 100, 3, 1, 1, strobes);
      finish_test();

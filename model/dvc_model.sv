@@ -67,7 +67,7 @@ module dvc_model #(parameter int NUM_CHANNELS = 8) (
   longint    cycle;
   bit [12:0] deskew_reg [2];
   bit [2:0]  dump_shift;
-  bit [24:0] loop_gain;
+  bit [29:0] loop_gain;
   bit [15:0] strobes_ignored;
   bit [15:0] epochs_dropped;
 
@@ -86,6 +86,9 @@ module dvc_model #(parameter int NUM_CHANNELS = 8) (
   longint    change_switch [2];
   longint    change_capture [2];
   longint    change_delta [2];
+  bit        landing [2];
+  longint    landing_switch [2];
+  longint    landing_delta [2];
 
   // Channel registers
   bit [4:0]  prn_field [NUM_CHANNELS];
@@ -102,6 +105,7 @@ module dvc_model #(parameter int NUM_CHANNELS = 8) (
   bit [31:0] carrier_phase [NUM_CHANNELS][2];
   bit [31:0] carrier_freq [NUM_CHANNELS][2];
   bit [31:0] phase_step [NUM_CHANNELS][2];
+  bit        step_missed [NUM_CHANNELS][2];
   bit [31:0] code_phase [NUM_CHANNELS];
   bit [31:0] code_rate [NUM_CHANNELS];
   bit signed [14:0] code_shift [NUM_CHANNELS];
@@ -240,6 +244,9 @@ module dvc_model #(parameter int NUM_CHANNELS = 8) (
       change_switch[path] = 0;
       change_capture[path] = 0;
       change_delta[path] = 0;
+      landing[path] = 0;
+      landing_switch[path] = 0;
+      landing_delta[path] = 0;
     end
 
     for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
@@ -290,6 +297,7 @@ module dvc_model #(parameter int NUM_CHANNELS = 8) (
         carrier_phase[ch][path] = '0;
         carrier_freq[ch][path] = '0;
         phase_step[ch][path] = '0;
+        step_missed[ch][path] = 0;
         snap_carrier[ch][path] = '0;
         ctx_signal[ch][path] = '0;
         ctx_noise[ch][path] = '0;
@@ -324,7 +332,7 @@ module dvc_model #(parameter int NUM_CHANNELS = 8) (
   // Record words as seen in the current cycle
   function automatic bit [31:0] record_word(input int ch, input int word);
     case (word)
-      0:  return {running[ch], dump_retime[ch], status_hold[ch], 8'd0, prn_field[ch], update_count[ch]};
+      0:  return {running[ch], dump_retime[ch], status_hold[ch], 8'd0, prn_used[ch], update_count[ch]};
       1:  return snap_code[ch];
       2:  return {snap_epoch[ch], 6'd0, snap_chip[ch]};
       3:  return snap_carrier[ch][0];
@@ -349,8 +357,12 @@ module dvc_model #(parameter int NUM_CHANNELS = 8) (
     int base;
     bit [8:0] running_mask;
 
+    // A value that a pending switch already goes to changes nothing, another one cancels the
+    // switch and is measured from the D in use.
     for (int path = 0; path < 2; path++)
-      if (!change_pending[path] && deskew_reg[path] != deskew_used[path]) begin
+      if (deskew_reg[path] != (change_pending[path] ? deskew_new[path] : deskew_used[path])) begin
+        change_pending[path] = 0;
+        if (deskew_reg[path] == deskew_used[path]) continue;
         change_pending[path] = 1;
         deskew_new[path]     = deskew_reg[path];
         change_delta[path]   = longint'(deskew_reg[path]) - longint'(deskew_used[path]);
@@ -425,7 +437,7 @@ module dvc_model #(parameter int NUM_CHANNELS = 8) (
     longint cosine, sine, weight_a, weight_b, weight_min;
     longint error_phase, error_carrier, error_code;
     longint diff_i, diff_q;
-    bit [31:0] carrier, phase, diff_freq, signal [2], noise [2];
+    bit [31:0] carrier, phase, diff_freq, code_integral, signal [2], noise [2];
     bit [7:0] index;
     bit [15:0] weight_next [2];
 
@@ -456,7 +468,8 @@ module dvc_model #(parameter int NUM_CHANNELS = 8) (
     phase     = ctx_phase[ch] + loop_term(error_phase, loop_gain[14:10]);
     diff_freq = ctx_diff_freq[ch] + loop_term(error_phase, loop_gain[19:15]);
     next_freq[0]   = carrier + loop_term(error_carrier, loop_gain[4:0]);
-    next_code_rate = ctx_code_rate[ch] + loop_term(error_code, loop_gain[24:20]);
+    code_integral  = ctx_code_rate[ch] + loop_term(error_code, loop_gain[24:20]);
+    next_code_rate = code_integral + loop_term(error_code, loop_gain[29:25]);
 
     // Differential loop hold, hysteresis on the weaker path
     weight_min = (weight_a < weight_b) ? weight_a : weight_b;
@@ -491,7 +504,7 @@ module dvc_model #(parameter int NUM_CHANNELS = 8) (
     ctx_phase[ch]        = phase;
     ctx_diff_freq[ch]    = diff_freq;
     ctx_phasor[ch]       = {phasor_cos[index], phasor_sin[index]};
-    ctx_code_rate[ch]    = next_code_rate;
+    ctx_code_rate[ch]    = code_integral;
     ctx_signal[ch][0]    = signal[0];
     ctx_noise[ch][0]     = noise[0];
     ctx_signal[ch][1]    = signal[1];
@@ -567,8 +580,10 @@ module dvc_model #(parameter int NUM_CHANNELS = 8) (
 
     // Phase step operand, F of cycle s + 8
     for (int path = 0; path < 2; path++)
-      if (change_pending[path] && now == change_capture[path])
-        phase_step[ch][path] = 32'(-(change_delta[path] * longint'(carrier_freq[ch][path])));
+      if (change_pending[path] && now == change_capture[path]) begin
+        phase_step[ch][path]  = 32'(-(change_delta[path] * longint'(carrier_freq[ch][path])));
+        step_missed[ch][path] = 0;
+      end
 
     // Snapshot in cycle s + 3
     if (snapshot_due && now == snapshot_cycle && running[ch]) begin
@@ -617,7 +632,7 @@ module dvc_model #(parameter int NUM_CHANNELS = 8) (
       // Carrier NCOs, the deskew step lands in the retimed sample's phase
       for (int path = 0; path < 2; path++) begin
         carrier_phase[ch][path] = carrier_phase[ch][path] + carrier_freq[ch][path];
-        if (change_pending[path] && now == change_switch[path] + 1)
+        if (landing[path] && now == landing_switch[path] + 1 && !step_missed[ch][path])
           carrier_phase[ch][path] = carrier_phase[ch][path] + phase_step[ch][path];
       end
 
@@ -661,13 +676,16 @@ module dvc_model #(parameter int NUM_CHANNELS = 8) (
       end
 
       // Path A's new D reaches K of every channel still running in cycle c + 2, one starting then keeps K = 0
-      if (running[ch] && change_pending[0] && now == change_switch[0] + 1)
-        code_shift[ch] = code_shift[ch] + 15'(change_delta[0]);
+      if (running[ch] && landing[0] && now == landing_switch[0] + 1)
+        code_shift[ch] = code_shift[ch] + 15'(landing_delta[0]);
     end else if (armed[ch] && 32'(now + 1) == start_count[ch] + 32'd17) begin
       // Start, the state below is that of cycle START_COUNT + 17
       armed[ch]               = 0;
       running[ch]             = 1;
       prn_used[ch]            = prn_field[ch];
+      // a channel that starts after cycle s + 8 takes no carrier step
+      for (int path = 0; path < 2; path++)
+        if ((change_pending[path] && now >= change_capture[path]) || landing[path]) step_missed[ch][path] = 1;
       carrier_phase[ch][0]    = '0;
       carrier_phase[ch][1]    = '0;
       carrier_freq[ch][0]     = carrier_seed[ch];
@@ -695,9 +713,15 @@ module dvc_model #(parameter int NUM_CHANNELS = 8) (
       input_retime[path]  = broadcast_retime[path];
       sample_index = now - 15 - longint'(deskew_used[path]);
       broadcast[path] = (sample_index < 0) ? 4'd0 : pin_history[path][sample_index[HISTORY_BITS-1:0]];
-      broadcast_retime[path] = change_pending[path] && now == change_switch[path];
-      if (change_pending[path] && now + 1 == change_switch[path]) deskew_used[path] = deskew_new[path];
-      if (change_pending[path] && now == change_switch[path] + 1) change_pending[path] = 0;
+      broadcast_retime[path] = landing[path] && now == landing_switch[path];
+      if (landing[path] && now == landing_switch[path] + 1) landing[path] = 0;
+      if (change_pending[path] && now + 1 == change_switch[path]) begin
+        deskew_used[path]    = deskew_new[path];
+        change_pending[path] = 0;
+        landing[path]        = 1;
+        landing_switch[path] = change_switch[path];
+        landing_delta[path]  = change_delta[path];
+      end
     end
   endtask
 
@@ -713,7 +737,7 @@ module dvc_model #(parameter int NUM_CHANNELS = 8) (
         deskew_reg[1] = deskew_b;
       end
       12'h044: dump_shift = data[2:0];
-      12'h048: loop_gain = data[24:0];
+      12'h048: loop_gain = data[29:0];
       default: begin
         if (addr >= 12'h100 && addr < 12'h100 + 12'(32 * NUM_CHANNELS)) begin
           ch = (int'(addr) - 'h100) / 32;

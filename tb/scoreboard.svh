@@ -50,6 +50,25 @@ longint shift_cycle [$];
 int     shift_step [$];
 int     lock_count [MAX_CHANNELS][4];
 int     retime_count [MAX_CHANNELS][4];
+int     window_count [MAX_CHANNELS][4];
+
+// header D expected at one strobe
+longint deskew_check_strobe = -1;
+int     deskew_check_value [2];
+bit     deskew_check_seen = 1'b0;
+
+// channels whose record must show the PRN latched at their start
+bit     prn_watch [MAX_CHANNELS];
+int     prn_started [MAX_CHANNELS];
+int     prn_magnitude_min [MAX_CHANNELS];
+int     prn_records [MAX_CHANNELS];
+
+// code loop pull-in: channel, update count and code error of every snapshot. They are kept in
+// flat lists, because a queue inside an array kept only its last entry under Verilator 5.046.
+bit     track_check = 1'b0;
+int     track_channel [$];
+int     track_updates [$];
+real    track_error [$];
 
 // differential loop hold, from consecutive records of each channel
 bit     fade_check = 1'b0;
@@ -101,6 +120,7 @@ function automatic void forget_records();
   for (int c = 0; c < MAX_CHANNELS; c++) begin
     record_seen[c] = 1'b0;
     aligned[c] = 1'b0;
+    prn_watch[c] = 1'b0;
     prompt_magnitude_last[c] = 0;
   end
 endfunction
@@ -157,16 +177,22 @@ function automatic int deskew_a_at(longint u);
   return deskew;
 endfunction
 
-// step e whose replica motion covers cycle u, with a margin; -1 if none
-function automatic int shift_near(longint u, longint margin);
-  foreach (shift_cycle[e]) begin
-    longint length;
+// D that the replica follows in cycle u: it stands still (or runs at twice its rate) for |step|
+// cycles from the shift cycle on, one sample of D a cycle
+function automatic int replica_deskew_at(longint u);
+  longint deskew;
+  longint length;
 
+  deskew = lock_deskew_first;
+  foreach (shift_cycle[e]) begin
     length = shift_step[e] < 0 ? -shift_step[e] : shift_step[e];
-    if (u >= shift_cycle[e] - margin && u < shift_cycle[e] + length + margin)
-      return e;
+    if (u > shift_cycle[e])
+      length = u - shift_cycle[e] < length ? u - shift_cycle[e] : length;
+    else
+      length = 0;
+    deskew = deskew + (shift_step[e] < 0 ? -length : length);
   end
-  return -1;
+  return int'(deskew);
 endfunction
 
 // generator code state (chips * 2^32 + phase) of path A's pin sample of satellite i
@@ -194,30 +220,32 @@ task automatic check_code_lock(int channel, logic [31:0] word [16], longint stro
 
   i = aligned_satellite[channel];
   u = strobe + 3;
-  if (shift_near(u, 8) >= 0)
-    return;
   snapshot_state = ((aligned_epoch_base[channel] + longint'(word[2][31:16])) * 1023 + longint'(word[2][9:0])) *
                    TWO_32 + longint'(word[1]);
-  expected = path_a_code(i, u - 17 - deskew_a_at(u));
+  expected = path_a_code(i, u - 17 - replica_deskew_at(u));
   error = real'(snapshot_state - expected) / real'(TWO_32);
   if (error < 0.0)
     error = -error;
   if (error > lock_error_max)
     lock_error_max = error;
   if (error > lock_tolerance) begin
-    bench_fail($sformatf("channel %0d replica %0.2f chips off path A at the strobe of cycle %0d (D_A %0d)",
-                         channel, error, strobe, deskew_a_at(u)));
+    bench_fail($sformatf("channel %0d replica %0.2f chips off path A at the strobe of cycle %0d (D_A %0d, replica at %0d)",
+                         channel, error, strobe, deskew_a_at(u), replica_deskew_at(u)));
     return;
   end
-  foreach (shift_cycle[e])
+  foreach (shift_cycle[e]) begin
     if (u > shift_cycle[e] + (shift_step[e] < 0 ? -shift_step[e] : shift_step[e]))
       lock_count[channel][e]++;
+    else if (u > shift_cycle[e])
+      window_count[channel][e]++;
+  end
 
   cycles_left = ((1023 - longint'(word[2][9:0])) * TWO_32 - longint'(word[1])) / longint'(word[7]);
   if (word[2][31:16] == 16'h0 || word[2][9:0] < 3 || cycles_left < 32 * channels + 80)
     return;
   foreach (shift_cycle[e])
-    if (shift_cycle[e] < u + 32 * channels + 80 && shift_cycle[e] + 400 > u)
+    if (shift_cycle[e] < u + 32 * channels + 80 &&
+        shift_cycle[e] + (shift_step[e] < 0 ? -shift_step[e] : shift_step[e]) + 400 > u)
       return;
   dump_epoch = longint'(word[2][31:16]) - 1;
   certain = 1'b0;
@@ -250,6 +278,53 @@ task automatic check_code_lock(int channel, logic [31:0] word [16], longint stro
                          channel, dump_epoch));
 endtask
 
+// code error of a closed code loop, from the snapshot against path A's stream
+task automatic check_code_track(int channel, logic [31:0] word [16], longint strobe);
+  longint u;
+  longint snapshot_state;
+  longint expected;
+  real    error;
+
+  u = strobe + 3;
+  snapshot_state = ((aligned_epoch_base[channel] + longint'(word[2][31:16])) * 1023 + longint'(word[2][9:0])) *
+                   TWO_32 + longint'(word[1]);
+  expected = path_a_code(aligned_satellite[channel], u - 17 - lock_deskew_first);
+  error = real'(snapshot_state - expected) / real'(TWO_32);
+  track_channel.push_back(channel);
+  track_updates.push_back(int'(word[0][15:0]));
+  track_error.push_back(error);
+  if (trace_records)
+    $display("track: channel %0d strobe %0d update %0d code error %0.4f chips G 0x%08h", channel, strobe,
+             word[0][15:0], error, word[7]);
+endtask
+
+// |I| + |Q| of a prompt dump word of the record
+function automatic int dump_size(logic [31:0] word);
+  int in_phase;
+  int quadrature;
+
+  in_phase = signed_16(word[31:16]);
+  quadrature = signed_16(word[15:0]);
+  return (in_phase < 0 ? -in_phase : in_phase) + (quadrature < 0 ? -quadrature : quadrature);
+endfunction
+
+// prompt dumps of both paths against the PRN latched at the start
+task automatic check_prn_record(int channel, logic [31:0] word [16]);
+  int magnitude [2];
+
+  magnitude[0] = dump_size(word[12]);
+  magnitude[1] = dump_size(word[13]);
+  $display("channel %0d record with PRN field %0d: prompt dump |I| + |Q| %0d on path A, %0d on path B", channel,
+           word[0][20:16], magnitude[0], magnitude[1]);
+  if (magnitude[0] < prn_magnitude_min[channel] || magnitude[1] < prn_magnitude_min[channel])
+    bench_fail($sformatf("channel %0d prompt dumps %0d and %0d after a PRN write, at least %0d with the started PRN",
+                         channel, magnitude[0], magnitude[1], prn_magnitude_min[channel]));
+  if (word[0][20:16] != 5'(prn_started[channel]))
+    bench_fail($sformatf("channel %0d record shows PRN field %0d, started with %0d", channel, word[0][20:16],
+                         prn_started[channel]));
+  prn_records[channel]++;
+endtask
+
 task automatic analyse_bank(logic [31:0] words [MAX_RECORD_WORDS]);
   logic [31:0] word [16];
   logic [15:0] tag_dump [MAX_CHANNELS];
@@ -271,6 +346,12 @@ task automatic analyse_bank(logic [31:0] words [MAX_RECORD_WORDS]);
   if (trace_records)
     $display("epoch %0d: strobe cycle %0d, running channels 0x%03h, D 0x%08h, STROBE_COUNT 0x%08h", words[0],
              words[1], words[4][24:16], words[3], words[2]);
+  if (longint'(words[1]) == deskew_check_strobe) begin
+    deskew_check_seen = 1'b1;
+    if (words[3][12:0] != 13'(deskew_check_value[0]) || words[3][28:16] != 13'(deskew_check_value[1]))
+      bench_fail($sformatf("epoch %0d header D 0x%08h at the strobe of cycle %0d, expected D_A %0d and D_B %0d",
+                           words[0], words[3], words[1], deskew_check_value[0], deskew_check_value[1]));
+  end
   for (int c = 0; c < channels; c++) begin
     for (int w = 0; w < 16; w++)
       word[w] = words[16 * (c + 1) + w];
@@ -311,6 +392,10 @@ task automatic analyse_bank(logic [31:0] words [MAX_RECORD_WORDS]);
       // the snapshot belongs to this run only if the channel was running at the strobe
       if (lock_check && words[4][16 + c] && longint'(words[1]) - aligned_start[c] > 8)
         check_code_lock(c, word, longint'(words[1]));
+      if (track_check && words[4][16 + c] && longint'(words[1]) - aligned_start[c] > 8)
+        check_code_track(c, word, longint'(words[1]));
+      if (prn_watch[c])
+        check_prn_record(c, word);
       if (aligned[c] && words[4][16 + c] && longint'(words[1]) - aligned_start[c] > 8) begin
         measure_sample_latency(c, word, 0);
         measure_sample_latency(c, word, 1);

@@ -3,6 +3,12 @@
 localparam int PATTERN_REGISTERS = 8;
 localparam real FADE_TOLERANCE_HZ = 100.0;
 localparam longint FADE_STROBE_GAP = 2100;
+localparam int CODE_KK1 = 12;
+localparam int CODE_KK2 = 20;
+localparam int PULL_IN_UPDATES = 100;
+localparam int TRACK_UPDATES = 150;
+localparam real TRACK_RMS_LIMIT = 0.03;
+localparam real TRACK_ERROR_LIMIT = 0.1;
 
 int reset_errors = 0;
 int reset_served = 0;
@@ -148,8 +154,9 @@ class bench_tests;
     reg_write(channel_address(channel, REG_CTRL), 32'h2);
   endtask
 
-  static function logic [31:0] loop_gain(int kc1, int kc2, int kd1, int kd2, int kk);
-    return {7'h0, 5'(kk), 5'(kd2), 5'(kd1), 5'(kc2), 5'(kc1)};
+  // kk1 = 31 leaves the code loop its integral path alone
+  static function logic [31:0] loop_gain(int kc1, int kc2, int kd1, int kd2, int kk2, int kk1);
+    return {2'b00, 5'(kk1), 5'(kk2), 5'(kd2), 5'(kd1), 5'(kc2), 5'(kc1)};
   endfunction
 
   // Resets
@@ -231,7 +238,7 @@ class bench_tests;
     poll_gstatus = !irq_on;
     reg_write(ADDR_DSP_CONFIG, 32'(dump_shift));
     reg_write(ADDR_LOOP_GAIN, gains);
-    code_loop_open = gains[24:20] == 5'd31;
+    code_loop_open = gains[24:20] == 5'd31 && gains[29:25] == 5'd31;
     write_deskew(deskew_a, deskew_b);
 
     s = s_now() + 40;
@@ -358,13 +365,13 @@ class bench_tests;
     longint dump;
     logic [31:0] start_count;
 
-    watchdog_us = 700.0;
+    watchdog_us = 5000.0;
     noise_amplitude = 1.5;
     path_delay[0] = 0;
     path_delay[1] = 23 + seed % 17;
     four_satellites(2.0, 1.7);
     release_resets();
-    common_setup(0, loop_gain(12, 16, 11, 23, 31), int'(path_delay[1]), 0, 1'b1);
+    common_setup(0, loop_gain(12, 16, 11, 23, 31, 31), int'(path_delay[1]), 0, 1'b1);
 
     for (int c = 0; c < channels; c++)
       start_channel(c, (c / 2) % 4, 0, 0, 0.0);
@@ -386,6 +393,105 @@ class bench_tests;
 
     finish_test();
     print_figures();
+    code_loop_pull_in();
+  endtask
+
+  // Code loop closed on one clean satellite, with the carrier loop open on an exact seed. Every
+  // channel starts 0.2 chip early or late, must pull in and must then hold its code error well
+  // within 0.05 chip rms. The code rate 0x7FF0_0000 (2,047-cycle epochs) lets the samples slip
+  // through half a chip in every epoch. Nearer 2^31 they stay at one place in the chip, and the
+  // code error was seen to wander by about 0.15 chip at every gain pair tried. The noise is
+  // triangular, and 3.7 LSB gives 1.5 LSB rms.
+  static task code_loop_pull_in();
+    longint s;
+    longint rate;
+    int     fewest;
+    int     pulled_in;
+    int     count;
+    real    error;
+    real    largest;
+    real    sum;
+    real    rms;
+    real    worst_rms;
+    int     slowest;
+    string  problem;
+    bit [31:0] phase;
+
+    pulse_core_reset(40.0);
+    wait (s_valid);
+    clear_satellites();
+    noise_amplitude = 3.7;
+    path_delay[0] = 0;
+    path_delay[1] = 37;
+    rate = 64'h7FF0_0000;
+    // path B is path A's signal 37 samples later, carrier included
+    phase = random_word();
+    add_satellite(0, satellite_prn(0), 2.5, 2.0, -longint'(random_range(0, 200000)), longint'(random_word()), rate,
+                  1700.0, 0.0, phase, phase - 32'd37 * carrier_word(1700.0));
+    common_setup(2, loop_gain(31, 31, 11, 26, CODE_KK2, CODE_KK1), 37, 0, 1'b1);
+    lock_deskew_first = 37;
+    track_channel.delete();
+    track_updates.delete();
+    track_error.delete();
+    for (int c = 0; c < channels; c++) begin
+      // a late start needs one sample more, so that its phase seed stays positive
+      if (c % 2 == 0)
+        start_channel(c, 0, 64'sd858993459, 0, 0.0);
+      else
+        start_channel(c, 0, rate - 64'sd858993459, 1, 0.0);
+    end
+    track_check = 1'b1;
+
+    fewest = 0;
+    while (!failed && fewest < TRACK_UPDATES) begin
+      s = s_now() + 100;
+      if (s < last_strobe() + 3900)
+        s = last_strobe() + longint'(random_range(3900, 4300));
+      plan_strobe(s);
+      run_until(s + WRITER_BUSY + 300);
+      fewest = 1 << 30;
+      for (int c = 0; c < channels; c++)
+        if (!record_seen[c] || int'(record_word[c][0][15:0]) < fewest)
+          fewest = record_seen[c] ? int'(record_word[c][0][15:0]) : 0;
+    end
+    finish_test();
+    track_check = 1'b0;
+
+    worst_rms = 0.0;
+    slowest = 0;
+    problem = "";
+    for (int c = 0; c < channels; c++) begin
+      pulled_in = -1;
+      foreach (track_error[k])
+        if (track_channel[k] == c && pulled_in < 0 && track_error[k] < 0.05 && track_error[k] > -0.05)
+          pulled_in = track_updates[k];
+      count = 0;
+      sum = 0.0;
+      largest = 0.0;
+      foreach (track_error[k])
+        if (track_channel[k] == c && track_updates[k] >= PULL_IN_UPDATES) begin
+          error = track_error[k] < 0.0 ? -track_error[k] : track_error[k];
+          sum = sum + error * error;
+          largest = error > largest ? error : largest;
+          count++;
+        end
+      rms = count > 0 ? $sqrt(sum / real'(count)) : 1.0;
+      $display("channel %0d code loop: started 0.2 chip %s, within 0.05 chip at update %0d, then %0.4f chip rms and %0.4f at most over %0d snapshots",
+               c, c % 2 == 0 ? "early" : "late", pulled_in, rms, largest, count);
+      if (pulled_in < 0 || pulled_in > PULL_IN_UPDATES)
+        problem = $sformatf("channel %0d code error not within 0.05 chip by update %0d", c, PULL_IN_UPDATES);
+      else if (count < 15)
+        problem = $sformatf("only %0d snapshots of channel %0d after its pull-in", count, c);
+      else if (rms > TRACK_RMS_LIMIT || largest > TRACK_ERROR_LIMIT)
+        problem = $sformatf("channel %0d code error %0.4f chip rms, %0.4f at most, after update %0d", c, rms, largest,
+                            PULL_IN_UPDATES);
+      worst_rms = rms > worst_rms ? rms : worst_rms;
+      slowest = pulled_in > slowest ? pulled_in : slowest;
+    end
+    if (problem != "")
+      bench_fail(problem);
+    $display("code loop kk1 %0d kk2 %0d: pulled in by update %0d, code error at most %0.4f chip rms", CODE_KK1,
+             CODE_KK2, slowest, worst_rms);
   endtask
 
   // Deskew at both ends of its range, on either path
@@ -397,7 +503,7 @@ class bench_tests;
 
     path_delay[0] = 8184 - longint'(deskew_a);
     path_delay[1] = 8184 - longint'(deskew_b);
-    common_setup(0, loop_gain(12, 16, 11, 23, 31), deskew_a == 8184 ? 8191 : deskew_a,
+    common_setup(0, loop_gain(12, 16, 11, 23, 31, 31), deskew_a == 8184 ? 8191 : deskew_a,
                  deskew_b == 8184 ? 8191 : deskew_b, 1'b1);
     reg_read(ADDR_DESKEW, data);
     if (data[12:0] != 13'(deskew_a) || data[28:16] != 13'(deskew_b))
@@ -474,7 +580,7 @@ class bench_tests;
                     longint'(random_word()), 64'hE000_0000 + 64'h0200_0000 * i, 900.0 * (i - 1), 8.0,
                     random_word(), random_word());
     release_resets();
-    common_setup(0, loop_gain(12, 16, 11, 23, 23), 100, 0, 1'b1);
+    common_setup(0, loop_gain(12, 16, 11, 23, 23, 31), 100, 0, 1'b1);
     for (int c = 0; c < channels; c++)
       start_channel(c, (c / 2) % 3, 0, 0, 0.0);
     plan_strobes(s_now() + 600, 15, 1300, 1600, strobes);
@@ -494,39 +600,76 @@ class bench_tests;
     finish_test();
   endtask
 
-  // Path A's D grows by 200 and returns to 0 while every channel tracks with its code loop closed.
-  // Path B arrives 200 samples after path A, so it lines up with path A only while D_A is 200.
+  // Path A's D grows by 400 and returns to 0 while every channel tracks with its code loop closed.
+  // Path B arrives 400 samples after path A, so it lines up with path A only while D_A is 400.
 
-  static task shift_path_a(longint s, int new_a);
+  static task shift_path_a(longint s, int new_a, output longint switch_cycle);
     write_deskew(new_a, deskew_in_use[1]);
-    shift_cycle.push_back(deskew_switch_cycle(s, new_a) + 2);
+    switch_cycle = deskew_switch_cycle(s, new_a);
+    shift_cycle.push_back(switch_cycle + 2);
     shift_step.push_back(new_a - deskew_in_use[0]);
     deskew_in_use[0] = new_a;
   endtask
 
+  // A strobe that takes the D already pending must leave the switch in cycle c. The first strobe
+  // after the writer is free snapshots every replica while it still stands still (or runs at
+  // twice its rate), which places the start of its motion to the cycle. A third strobe is
+  // optional (0 for none).
+  static task second_strobe(longint s, longint second, longint third, longint switch_cycle);
+    longint moving_strobe;
+    int     step;
+
+    step = shift_step[shift_step.size() - 1];
+    plan_strobe(second);
+    if (third > 0)
+      plan_strobe(third);
+    moving_strobe = s + 60 + 32 * longint'(channels - 1);
+    if (moving_strobe + 3 > switch_cycle + 2 + (step < 0 ? -step : step) - 20)
+      bench_fail($sformatf("no strobe fits the replica's motion after the switch in cycle %0d", switch_cycle));
+    plan_strobe(moving_strobe);
+    deskew_check_strobe = moving_strobe;
+    deskew_check_value[0] = deskew_in_use[0];
+    deskew_check_value[1] = deskew_in_use[1];
+    deskew_check_seen = 1'b0;
+    $display("D_A to %0d at the strobe of cycle %0d, switch in cycle %0d, same D again at %0d%s, snapshot at %0d",
+             deskew_in_use[0], s, switch_cycle, second, third > 0 ? $sformatf(" and %0d", third) : "",
+             moving_strobe + 3);
+    run_until(moving_strobe + WRITER_BUSY + 600);
+    if (!deskew_check_seen)
+      bench_fail($sformatf("no record of the strobe of cycle %0d", moving_strobe));
+  endtask
+
   static task test_code_shift();
     longint strobes [$];
+    longint switch_cycle;
 
     watchdog_us = 900.0;
     noise_amplitude = 1.2;
     path_delay[0] = 0;
-    path_delay[1] = 200;
+    path_delay[1] = 400;
     // code rates below half a chip a cycle, as a decrease of D_A requires
     for (int i = 0; i < 3; i++)
       add_satellite(i, satellite_prn(i), 2.4, 2.0, -longint'(random_range(0, 50000)), longint'(random_word()),
                     64'h6000_0000 + 64'h0800_0000 * i, 1100.0 * (i - 1), 6.0, random_word(), random_word());
     release_resets();
-    common_setup(0, loop_gain(12, 16, 11, 23, 23), 0, 0, 1'b1);
+    common_setup(0, loop_gain(12, 16, 11, 23, 23, 31), 0, 0, 1'b1);
     for (int c = 0; c < channels; c++)
       start_channel(c, c % 3, 0, 0, 0.0);
     lock_check = 1'b1;
     lock_deskew_first = 0;
-    plan_strobes(s_now() + 600, 14, 1300, 1600, strobes);
+    plan_strobes(s_now() + 600, 4, 1300, 1600, strobes);
 
+    // up, the same D again 6 cycles before the switch
     run_until(strobes[2] + 60);
-    shift_path_a(strobes[3], 200);
-    run_until(strobes[8] + 60);
-    shift_path_a(strobes[9], 0);
+    shift_path_a(strobes[3], 400, switch_cycle);
+    second_strobe(strobes[3], switch_cycle - 6, 0, switch_cycle);
+    plan_strobes(s_now() + 400, 5, 1300, 1600, strobes);
+
+    // down, the same D again 8 cycles after the first strobe and in the switch cycle itself
+    run_until(strobes[7] + 60);
+    shift_path_a(strobes[8], 0, switch_cycle);
+    second_strobe(strobes[8], strobes[8] + 8, switch_cycle - 2, switch_cycle);
+    plan_strobes(s_now() + 400, 4, 1300, 1600, strobes);
     finish_test();
 
     for (int c = 0; c < channels; c++)
@@ -534,10 +677,12 @@ class bench_tests;
         if (lock_count[c][e] < 3)
           bench_fail($sformatf("channel %0d has %0d snapshots judged after code shift %0d, expected 3 or more",
                                c, lock_count[c][e], e));
+        if (window_count[c][e] == 0)
+          bench_fail($sformatf("channel %0d has no snapshot judged while code shift %0d moves its replica", c, e));
         if (retime_count[c][e] == 0)
           bench_fail($sformatf("no record of channel %0d shows the dump of code shift %0d", c, e));
       end
-    $display("code lock within %0.3f chips of path A over both shifts", lock_error_max);
+    $display("code lock within %0.3f chips of path A over both shifts, during and after each", lock_error_max);
   endtask
 
   // One path fades to noise and returns, first path A, then path B
@@ -619,7 +764,7 @@ class bench_tests;
                   phase, phase - 32'h0800_0000);
     release_resets();
     // carrier integrator open and a small proportional gain, so that F_A stays near its exact seed
-    common_setup(0, loop_gain(14, 31, 8, 29, 31), 31, 0, 1'b1);
+    common_setup(0, loop_gain(14, 31, 8, 29, 31, 31), 31, 0, 1'b1);
     for (int c = 0; c < channels; c++)
       start_channel(c, c % 2, 0, 0, 0.0);
     fade_check = 1'b1;
@@ -633,6 +778,38 @@ class bench_tests;
     finish_test();
     $display("F_B within %0.1f Hz of path B's carrier after settling", real'(carrier_error_max) *
              SAMPLE_RATE_HZ / 4294967296.0);
+  endtask
+
+  // PRN written while a channel runs: the next two records still correlate against the PRN of
+  // its start, and show that PRN, while the register reads the new value
+  static task prn_written_while_running(int channel, ref longint strobes [$]);
+    logic [31:0] data;
+    int          written;
+
+    if (!record_seen[channel])
+      bench_fail($sformatf("no record of channel %0d before its PRN write", channel));
+    prn_started[channel] = int'(record_word[channel][0][20:16]);
+    written = prn_started[channel] == 17 ? 18 : 17;
+    prn_magnitude_min[channel] = dump_size(record_word[channel][12]) / 2;
+    if (dump_size(record_word[channel][13]) / 2 < prn_magnitude_min[channel])
+      prn_magnitude_min[channel] = dump_size(record_word[channel][13]) / 2;
+    if (prn_magnitude_min[channel] < 4)
+      bench_fail($sformatf("channel %0d prompt dumps too small to judge a PRN write", channel));
+
+    write_channel(channel, REG_PRN, 32'(written));
+    reg_read(channel_address(channel, REG_PRN), data);
+    if (data !== 32'(written))
+      bench_fail($sformatf("channel %0d PRN reads 0x%08h after writing %0d", channel, data, written));
+    prn_records[channel] = 0;
+    prn_watch[channel] = 1'b1;
+    // two code epochs first, so that both records hold dumps taken after the write
+    plan_strobes(s_now() + 2 * 1023 * TWO_32 / sat_code_rate[aligned_satellite[channel]] + 200, 2, 1500, 1700,
+                 strobes);
+    run_until(strobes[strobes.size() - 1] + WRITER_BUSY + 900);
+    prn_watch[channel] = 1'b0;
+    if (prn_records[channel] != 2)
+      bench_fail($sformatf("%0d records of channel %0d judged after its PRN write, expected 2", prn_records[channel],
+                           channel));
   endtask
 
   // Channel starts with Doppler and a code offset while other channels dump
@@ -660,12 +837,13 @@ class bench_tests;
     add_satellite(3, satellite_prn(3), 1.6, 1.8, -2000, longint'(random_word()), 64'hF400_0000, -5000.0,
                   0.0, random_word(), random_word());
     release_resets();
-    common_setup(1, loop_gain(12, 16, 11, 23, 22), 61, 0, 1'b1);
+    common_setup(1, loop_gain(12, 16, 11, 23, 22, 31), 61, 0, 1'b1);
     // the last four channels start while the others track one satellite
     for (int c = 0; c < channels - 4; c++)
       start_channel(c, 0, 0, 0, 0.0);
     plan_strobes(s_now() + 500, 3, 1500, 1700, strobes);
     run_until(strobes[2] + WRITER_BUSY + 900);
+    prn_written_while_running(0, strobes);
 
     for (int j = 0; j < 4; j++) begin
       // the started channel's init slot comes in the round that updates the tracking channels
@@ -756,7 +934,7 @@ class bench_tests;
       add_satellite(i, satellite_prn(i), 1.6, 1.5, -20000 + offsets[i], phase,
                     64'hE000_0000 + 64'h0040_0000 * i, 700.0 * i - 1000.0, -4.0, random_word(), random_word());
     release_resets();
-    common_setup(1, loop_gain(12, 16, 11, 23, 23), 7, 0, 1'b1);
+    common_setup(1, loop_gain(12, 16, 11, 23, 23, 31), 7, 0, 1'b1);
     for (int c = 0; c < channels; c++)
       start_channel(c, map[c % 8], 0, 0, 0.0);
     plan_strobes(s_now() + 400, 14, 1200, 1500, strobes);
@@ -833,7 +1011,7 @@ class bench_tests;
     path_delay[1] = 3;
     four_satellites(2.0, 1.7);
     release_resets();
-    common_setup(0, loop_gain(12, 16, 11, 23, 24), 3, 0, 1'b1);
+    common_setup(0, loop_gain(12, 16, 11, 23, 24, 31), 3, 0, 1'b1);
     for (int c = 0; c < channels; c++)
       start_channel(c, (c / 2) % 4, 0, 0, 0.0);
     run_until(s_now() + 1500);
@@ -931,7 +1109,7 @@ class bench_tests;
     path_delay[1] = 12;
     four_satellites(2.0, 1.7);
     release_resets();
-    common_setup(0, loop_gain(12, 16, 11, 23, 24), 12, 0, 1'b1);
+    common_setup(0, loop_gain(12, 16, 11, 23, 24, 31), 12, 0, 1'b1);
     for (int c = 0; c < 4; c++)
       start_channel(c, c, 0, 0, 0.0);
     plan_strobes(s_now() + 400, 3, 1300, 1500, strobes);
@@ -980,7 +1158,7 @@ class bench_tests;
 
     // traffic again, then the APB reset while a bank is held
     hold_banks = 1'b0;
-    common_setup(0, loop_gain(12, 16, 11, 23, 24), 12, 0, 1'b1);
+    common_setup(0, loop_gain(12, 16, 11, 23, 24, 31), 12, 0, 1'b1);
     for (int c = 0; c < 4; c++)
       start_channel(c, c, 0, 0, 0.0);
     strobes.delete();
@@ -1001,7 +1179,7 @@ class bench_tests;
     @(posedge apb_clk);
     apb_done_time = $realtime;
     apb_transfer(1'b0, ADDR_LOOP_GAIN, '0, data, slverr, aborted);
-    if (slverr || aborted || data !== loop_gain(12, 16, 11, 23, 24))
+    if (slverr || aborted || data !== loop_gain(12, 16, 11, 23, 24, 31))
       bench_fail($sformatf("access after the APB reset: apb_pslverr %0d, data 0x%08h", slverr, data));
     if (apb_last_waits > BRIDGE_WAIT_MAX + 3)
       bench_fail($sformatf("access after the APB reset waits %0d cycles", apb_last_waits));
@@ -1040,7 +1218,7 @@ class bench_tests;
     pattern_address[7] = channel_address(channels - 1, REG_START_COUNT);
     pattern_mask[0] = 32'h1FFF_1FFF;
     pattern_mask[1] = 32'h0000_0007;
-    pattern_mask[2] = 32'h01FF_FFFF;
+    pattern_mask[2] = 32'h3FFF_FFFF;
     pattern_mask[3] = 32'h0000_001F;
     for (int r = 4; r < PATTERN_REGISTERS; r++)
       pattern_mask[r] = 32'hFFFF_FFFF;
@@ -1299,7 +1477,7 @@ class bench_tests;
     path_delay[1] = 0;
     four_satellites(2.0, 1.8);
     release_resets();
-    common_setup(2, loop_gain(12, 16, 11, 23, 24), 0, 5, 1'b0);
+    common_setup(2, loop_gain(12, 16, 11, 23, 24, 31), 0, 5, 1'b0);
     for (int c = 0; c < 4; c++)
       start_channel(c, c, 0, 0, 0.0);
     run_until(s_now() + 800);
@@ -1455,8 +1633,8 @@ class bench_tests;
       bench_fail($sformatf("DSP_CONFIG reads 0x%08h", data));
     reg_write(ADDR_LOOP_GAIN, 32'hFFFF_FFFF);
     reg_read(ADDR_LOOP_GAIN, data);
-    if (data[24:0] != 25'h1FF_FFFF)
-      bench_fail($sformatf("LOOP_GAIN reads 0x%08h", data));
+    if (data !== 32'h3FFF_FFFF)
+      bench_fail($sformatf("LOOP_GAIN reads 0x%08h after writing all ones", data));
 
     for (int c = 0; c < channels; c++) begin
       reg_write(channel_address(c, REG_PRN), 32'hFFFF_FFE0 | 32'(c * 3));
@@ -1507,7 +1685,7 @@ class bench_tests;
       bench_fail($sformatf("SAMPLE_COUNT reads %0d between cycles %0d and %0d", data, sample_before, s_now()));
 
     // a stopped channel with a start count already passed stays armed
-    common_setup(0, loop_gain(12, 16, 11, 23, 31), 9, 0, 1'b1);
+    common_setup(0, loop_gain(12, 16, 11, 23, 31, 31), 9, 0, 1'b1);
     write_channel(3, REG_START_COUNT, 32'(s_now() - 100));
     write_channel(3, REG_CTRL, 32'h1);
     expect_channel_status(3, 4'b0011, "with a start count already passed");
