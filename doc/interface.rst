@@ -88,10 +88,10 @@ The APB side is an APB3 completer with wait states. Byte addresses are word
 aligned; ``apb_paddr[1:0]`` are ignored. Registers marked APB are held in the
 ``apb_clk`` domain and answer with one wait state. Registers marked core are
 reached through the four-phase bridge and answer after the bridge's round trip
-(up to 12 ``apb_clk`` cycles). Measurement buffer reads answer with one wait
-state and ``apb_prdata`` from a flop. An access to an unmapped address ends
-with ``apb_pslverr``, reads 0 and has no effect. A write to a read-only
-register is ignored without an error.
+(up to 12 ``apb_clk`` cycles from the setup phase to the completing edge).
+Measurement buffer reads answer with one wait state and ``apb_prdata`` from a
+flop. An access to an unmapped address ends with ``apb_pslverr``, reads 0 and
+has no effect. A write to a read-only register is ignored without an error.
 
 Register map
 ------------
@@ -155,14 +155,15 @@ Register map
      - core
      - RW
      -
-     - [2:0] ``DUMP_SHIFT``
+     - [2:0] ``DUMP_SHIFT`` (largest usable shift: specification, section
+       "Update arithmetic", step 5)
    * - 0x048
      - ``LOOP_GAIN``
      - core
      - RW
      -
      - [4:0] ``kc1``, [9:5] ``kc2``, [14:10] ``kd1``, [19:15] ``kd2``,
-       [24:20] ``kk``
+       [24:20] ``kk2``, [29:25] ``kk1``
    * - 0x04C
      - ``STROBE_COUNT``
      - core
@@ -180,14 +181,14 @@ Register map
      - core
      - RW
      -
-     - write: [0] start, [1] stop; read: [0] clock on, [1] armed, [2] running,
-       [3] stop pending
+     - write: [0] start, [1] stop; read: [0] clock on, [1] armed (waiting for
+       ``START_COUNT``, 0 once the channel runs), [2] running, [3] stop pending
    * - 0x104 + 0x20·c
      - ``PRN``
      - core
      - RW
      -
-     - [4:0] PRN minus one
+     - [4:0] PRN minus one, latched by the channel at its start
    * - 0x108 + 0x20·c
      - ``CARRIER_SEED``
      - core
@@ -243,10 +244,12 @@ only its share of ``irq`` is removed. As an example, with ``IRQ_ENABLE`` = 0x3
 hands over bank 1 as well. With ``IRQ_ENABLE`` = 0x7 it stays low whatever
 software owns.
 
-The mask bits are written, reset and read back together with bit 0, by the same
-access and under the same rules, and the bits above them read 0. ``irq`` is taken from a flop, and after a write
-to ``IRQ_ENABLE`` it shows the new bits from the ``apb_clk`` edge that completes
-the write.
+The mask bits are written, reset and read back together with bit 0, by the
+same access and under the same rules, and the bits above them read 0. ``irq``
+is taken from a flop, and after a write to ``IRQ_ENABLE`` it shows the new bits
+from the ``apb_clk`` edge that completes the write. For a bank returned by
+``BANK_RELEASE``, ``irq`` falls at the edge that raises ``apb_pready`` for that
+write.
 
 Measurement record
 ------------------
@@ -271,7 +274,7 @@ Header:
      - ``DESKEW`` as this strobe takes it: *D* of path A [12:0] and of path B
        [28:16]
    * - 4
-     - [3:0] ``NUM_CHANNELS``, [24:16] running channels at the strobe
+     - [3:0] ``NUM_CHANNELS``, [24:16] channels running in cycle *s* + 2
    * - 5 to 15
      - 0
 
@@ -286,8 +289,8 @@ Channel record. Word *w* is taken from the channel in slot cycle 7 + *w*, so
      - Source
    * - 0
      - [31] running, [30] retime flag of the current dump, [29] differential
-       loop held by the last update (*h*'), [20:16] PRN field, [15:0] update
-       count
+       loop held by the last update (*h*'), [20:16] PRN field in use (latched
+       at the start), which identifies the record's dumps, [15:0] update count
      - live
    * - 1
      - code phase *C*
@@ -350,8 +353,9 @@ Where requests meet
      - Outcome
    * - Bridge write to a seed, ``CTRL`` or ``DESKEW`` in the cycle the loop
      - Seeds are read only by a start and by the init slot, and software must
-       write them before ``CTRL.start``. Software and the loop processor never
-       write one register.
+       write them before ``CTRL.start``. A seed written while the channel runs,
+       ``PRN`` included, takes effect at its next start. Software and the loop
+       processor never write one register.
    * - Bridge write to ``DESKEW`` near an epoch strobe
      - The value in the register in cycle *s* + 2 is taken; a write landing in
        that cycle may be taken at this strobe or the next. Writes are kept at
@@ -367,18 +371,24 @@ Where requests meet
      - the bank is free for a strobe whose cycle *s* + 2 comes 8 or more core
        cycles after the write completes; nearer strobes may find either state
    * - ``BANK_RELEASE`` of a bank software does not own
-     - ignored
+     - ignored. A write acts on the banks owned in its setup cycle, so a bank
+       handed over in that cycle is returned unread. Software writes 1 only for
+       banks that ``GSTATUS`` has shown owned.
    * - strobe while the writer reads channels
      - ignored and counted; snapshots stay frozen
    * - strobe with no free bank
      - dropped and counted; no snapshot
    * - APB read of an unowned bank
-     - ``apb_pslverr``, data 0
+     - ``apb_pslverr``, data 0. A bank access that overlaps that bank's
+       hand-over or return is answered as owned or as not owned.
    * - APB write to a bank window
      - ignored while software owns the bank, ``apb_pslverr`` otherwise
    * - core reset
      - ``IRQ_ENABLE`` keeps every bit, the mask bits included. Both banks
        return to the core, so ``irq`` falls.
+   * - access to ``IRQ_ENABLE``, ``BANK_RELEASE`` or a bank in progress when
+       ``core_rst_n`` falls
+     - ends either normally or with ``apb_pslverr`` and no effect
    * - APB reset
      - every bit of ``IRQ_ENABLE`` is cleared, the mask bits included, and
        ``irq`` falls

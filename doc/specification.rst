@@ -178,20 +178,27 @@ strobe is accepted, ignored or dropped. Software changes ``DESKEW`` again only
 after the switch of the previous change, that is 48 cycles or more after its
 strobe; the outcome of an earlier second change is not specified. For the strobe
 of cycle *s*, the deskew reads the register in cycle *s* + 2. If the value
-differs from the *D* in use, the unpacker switches at the first cycle *c* ≥
-*s* + 40 with (*c* - 15 - *D*\ :sub:`new`) mod 8 = 0. From cycle *c* on it
-outputs pin sample *c* - 15 - *D*\ :sub:`new`, and the word for that sample is
-read in cycle *c* - 3 in place of any read for the old *D*. The sample of
-cycle *c* carries a retime flag to the channels.
+differs from the *D* in use, or from the *D* that a pending switch goes to, the
+unpacker switches at the first cycle *c* ≥ *s* + 40 with
+(*c* - 15 - *D*\ :sub:`new`) mod 8 = 0. From cycle *c* on it outputs pin sample
+*c* - 15 - *D*\ :sub:`new`, and the word for that sample is read in cycle
+*c* - 3 in place of any read for the old *D*. The sample of cycle *c* carries a
+retime flag to the channels.
+
+A strobe that finds the value that a pending switch already goes to (or the
+*D* in use when no switch is pending) changes nothing, even when its cycle
+*s* + 2 is the switch cycle itself. The switch stays in cycle *c*, it is
+announced to the channels once, and *K* and the carrier step below are taken
+once.
 
 Delaying a real IF stream by ΔD = *D*\ :sub:`new` - *D*\ :sub:`old` samples turns
 its carrier phase back by ΔD times the carrier phase step. Every running channel
 therefore steps that path's carrier NCO phase by -ΔD · *F* (mod 2\ :sup:`32`),
-where *F* is the path's carrier frequency word in effect in cycle *s* + 8. The
-step is added in the cycle the retimed sample is in the channel input register
-(cycle *c* + 2), so the phase used for that sample already includes it. The
-product is formed by a serial multiplier in each channel between cycle *s* + 8
-and the step. The next dump of every channel carries the retime flag.
+where *F* is the path's carrier frequency word in effect in cycle *s* + 8. A
+channel that starts after cycle *s* + 8 takes no step. The step is added in the
+cycle the retimed sample is in the channel input register (cycle *c* + 2), so
+the phase used for that sample already includes it. The product is formed by a
+serial multiplier in each channel between cycle *s* + 8 and the step. The next dump of every channel carries the retime flag.
 
 The code replica follows path A. After path A's *D* grows by ΔD\ :sub:`A`, each
 of its samples reaches the channels ΔD\ :sub:`A` cycles later than before, so
@@ -200,8 +207,8 @@ the replica must lose ΔD\ :sub:`A` cycles of code phase, or it would sit
 code loop would lose it. Each channel keeps a signed code shift count *K*
 (15 bits). Every channel that is running in cycle *c* + 1 adds ΔD\ :sub:`A` to
 *K* in that cycle, on top of that cycle's step toward 0 below, so that
-*K*\ (*c* + 2) = ΔD\ :sub:`A` when *K*\ (*c* + 1) = 0; a start that falls in
-those cycles wins and leaves *K* = 0. In every cycle *u* with *K*\ (*u*) ≠ 0:
+*K*\ (*c* + 2) = ΔD\ :sub:`A` when *K*\ (*c* + 1) = 0. A channel that starts in
+cycle *c* + 2 or later has *K* = 0. In every cycle *u* with *K*\ (*u*) ≠ 0:
 
 * if *K*\ (*u*) > 0, the code NCO stands still: *C*\ (*u* + 1) = *C*\ (*u*), and no
   chip boundary is taken; *K*\ (*u* + 1) = *K*\ (*u*) - 1;
@@ -323,19 +330,27 @@ its clock gate, clears its status registers and is armed. When the stream time
 of its input register equals ``START_COUNT`` (cycle *u* = ``START_COUNT`` + 17)
 it starts: *P*\ :sub:`A` = *P*\ :sub:`B` = 0, *F*\ :sub:`A` = *F*\ :sub:`B` =
 ``CARRIER_SEED``, *C* = ``CODE_PHASE_SEED``, *G* = ``CODE_RATE_SEED``, the
-generator at chip 0 with the previous chip taken as value 0 (+1), chip and
-epoch counters at 0, and the accumulators count from the sample of that cycle.
-The start command also sets the init-pending flag, so that the loop processor
-writes the channel's initial contexts in its next slot, and clears the
-dump-pending flag and the status words. A start on a running channel re-arms
-it. ``START_COUNT`` must lie at least 64 cycles
-ahead of the command; a count already passed is reached only after *S* wraps.
+generator on a copy of ``PRN`` latched at the start, at chip 0 with the previous
+chip taken as value 0 (+1), chip and epoch counters at 0, and the accumulators
+count from the sample of that cycle. The start command also sets the
+init-pending flag, so that the loop processor writes the channel's initial
+contexts in its next slot, and clears the dump-pending flag and the status
+words. A start command that lands in the channel's own update slot leaves
+*F*\ :sub:`A`, *F*\ :sub:`B` and *G* undefined until the channel starts.
+
+A start on a running channel re-arms it. The seeds are read only by a start
+and by the init slot, so software prepares a running channel's next start by
+writing them, and a ``PRN`` written while the channel runs takes effect at its
+next start. ``START_COUNT`` must lie at least 64 cycles ahead of the command.
+A count already passed is reached only after *S* wraps.
 
 ``CTRL.stop`` lets the channel finish its code epoch. It closes the clock gate
 in the cycle after that epoch's dump, and the dump is left unprocessed. A
 stopped channel keeps its registers; its record shows it inactive. A stop on
 an armed channel that has not started yet disarms it at once, and a stop on an
-idle channel is ignored.
+idle channel is ignored. A stop that lands in the cycle in which an armed
+channel starts also disarms it, and *F*\ :sub:`A`, *F*\ :sub:`B` and *G* may
+then hold the seeds.
 
 Loop processor
 --------------
@@ -375,8 +390,9 @@ Observable cycles of a slot:
    * - 8 to 23
      - record word *w* on the dump bus in cycle 8 + *w*, with the value it had
        in cycle 7 + *w*
-   * - 19 to 28
-     - NCO bus writes of the new words and status; commit in cycle 27
+   * - 19 to 29
+     - NCO bus writes of the new words and status; commit in cycle 27, and
+       the phase status word after it in cycle 29
    * - 29
      - first cycle in which the NCOs use the new words; ``tag_nco`` = *S* of
        cycle 29
@@ -423,9 +439,23 @@ results wrap.
    * differential frequency *f*\ :sub:`d`' = *f*\ :sub:`d` + term(*e*\ :sub:`d`, ``kd2``),
    * path B word *F*\ :sub:`B` = *F*\ :sub:`A` + *f*\ :sub:`d`',
    * differential phase *φ*' = *φ* + term(*e*\ :sub:`d`, ``kd1``),
-   * code word *G*' = *G* + term(*e*\ :sub:`k`, ``kk``).
+   * code integrator *G*\ :sub:`c`' = *G*\ :sub:`c` + term(*e*\ :sub:`k`, ``kk2``),
+   * code word *G* = *G*\ :sub:`c`' + term(*e*\ :sub:`k`, ``kk1``).
 
    A shift of 31 opens that path of the loop: its term is 0.
+
+   The code NCO integrates *G* into the code phase, so an integral path alone
+   (``kk1`` = 31) gives an undamped loop that swings until the discriminator's
+   range limits it. The proportional term through ``kk1`` damps it, as ``kc1``
+   does in the carrier loop. With ``DUMP_SHIFT`` 2 and one dump per
+   2,047-cycle epoch, ``kk1`` = 12 and ``kk2`` = 20 pull a 0.2 chip error in
+   within about 80 updates on a clean two-path signal (amplitudes 2.5 and
+   2.0 LSB in 1.5 LSB of noise). The testbench's workload run then sees
+   0.007 to 0.012 chip rms at its own seed, and over 16 seeds about a third of
+   the channels settle at 0.03 to 0.04 chip rms and 2 of 96 lose the code.
+   *e*\ :sub:`k` is not normalized, so the loop gain grows with the square of
+   the weighted prompt amplitude, and a stronger or weaker signal needs other
+   shifts.
 
    While either path is faded, the differential loop is held: *f*\ :sub:`d`' =
    *f*\ :sub:`d` and *φ*' = *φ*, whatever *e*\ :sub:`d`. Its discriminator
@@ -442,8 +472,11 @@ results wrap.
    centred code loop it is about 512 (1 + *ρ*) with *ρ* the coherent
    signal-to-noise ratio of one dump, so noise alone gives about 512, and the
    loop is held below *ρ* = 1 (about 30 dB-Hz at 1 ms dumps) and released
-   above *ρ* = 2. After an init slot both weights are 256, so the differential
-   loop starts once both paths have shown signal. *h*' is the record's hold bit.
+   above *ρ* = 2. This needs a noise-only prompt dump of at least about 250 rms
+   after ``DUMP_SHIFT`` (at 1 ms dumps with 2 LSB of noise, ``DUMP_SHIFT`` 0 to
+   2). Below that the powers truncate to 0, and a faded path is not held. After
+   an init slot both weights are 256, so the differential loop starts once both
+   paths have shown signal. *h*' is the record's hold bit.
 
 6. Next phasor: *rc*' = round(32767 · cos(2π(*i* + 0.5)/256)) and
    *rs*' = round(32767 · sin(2π(*i* + 0.5)/256)) with *i* = *φ*'[31:24]. No entry
@@ -458,15 +491,16 @@ results wrap.
    floor(*S*\ :sub:`X`' · 256 / max(*N*\ :sub:`X`', 1))), from two radix-4
    dividers.
 
-The NCO bus then writes *F*\ :sub:`A`, *F*\ :sub:`B`, *G*' and the status words
-(interface specification, channel status) to the channel. The three NCO words
-take effect together in cycle *j* = 29.
+The NCO bus then writes *F*\ :sub:`A`, *F*\ :sub:`B`, the code word *G* (not the
+integrator *G*\ :sub:`c`') and the status words (interface specification,
+measurement record) to the channel. The three NCO words take effect together
+in cycle *j* = 29.
 
 Initial contexts
 ~~~~~~~~~~~~~~~~
 
 In an init slot the contexts become *F*\ :sub:`c` = ``CARRIER_SEED``, *φ* = 0,
-*f*\ :sub:`d` = 0, (*rc*, *rs*) = the table entry for *i* = 0, *G* =
+*f*\ :sub:`d` = 0, (*rc*, *rs*) = the table entry for *i* = 0, *G*\ :sub:`c` =
 ``CODE_RATE_SEED``, *S* = *N* = 0 for both paths and *w*\ :sub:`A` =
 *w*\ :sub:`B` = 256. The channel already runs on its seeds, so no NCO word is
 written.
@@ -487,7 +521,7 @@ Channel *c* uses words 16\ *c* to 16\ *c* + 15 of each context SRAM.
      - *F*\ :sub:`c`, *φ*, *f*\ :sub:`d`, {*rc*, *rs*}
    * - ``u_ctx_code``
      - 0
-     - *G*
+     - *G*\ :sub:`c`
    * - ``u_ctx_power``
      - 0, 1, 2, 3, 4
      - *S*\ :sub:`A`, *N*\ :sub:`A`, *S*\ :sub:`B`, *N*\ :sub:`B`,
@@ -516,11 +550,12 @@ its input register, and the writer claims the lower-numbered free bank.
 
 The snapshots stay frozen until the writer has read every channel. Each channel's
 record is read in the channel's first slot that starts in cycle *s* + 4 or
-later, one word per cycle (on the bus in slot cycles 8 to 23), and written
-to the bank. The
-header is written with the first record. After the last record the bank is
-handed to software and ``irq`` rises if it is enabled. The bank holds the
-records as the interface specification lays them out.
+later, one word per cycle (on the bus in slot cycles 8 to 23), and written to
+the bank. The header is written with the first record. The writer is busy from
+cycle *s* + 2 until slot cycle 23 of the last record's slot. The bank is then
+handed to software: ``GSTATUS`` shows the bank, and ``irq`` rises if it is
+enabled, within 24 core cycles after slot cycle 23 of the last record's slot.
+The bank holds the records as the interface specification lays them out.
 
 Because the snapshot holds the code state of the sample in the input register
 three cycles before it reaches the accumulator, the bench finds the sample
@@ -566,7 +601,8 @@ output low across at least one edge of its clock after the pin rises.
      - reset
    * - banks
      - both returned to the core, records lost
-     - both returned to the core
+     - both returned to the core. A record completed while the core sees the
+       APB reset is lost, and one completed after it is handed over.
    * - ``irq``
      - cleared
      - cleared
@@ -585,14 +621,16 @@ own reset (the output of its reset synchronizer, which falls with
 ``core_rst_n`` and rises on the second ``core_clk`` edge after it) and
 released on the second ``apb_clk`` edge after that, so even a core
 reset shorter than an ``apb_clk`` period leaves it low across at least one
-edge. That asynchronous level is read only by ``u_core_flag_sync``, a
-two-stage ``dvc_sync`` on ``apb_clk`` without a reset, so that it carries the
-core's state through an APB reset (which lasts at least two edges); the
-core-in-reset flag is its output,
-and only the flag reaches the transfer state, ``apb_pready``,
-``apb_pslverr``, the bank ownership and ``GSTATUS``, so every register that
-acts on a core reset sees it at the same edge and none can go metastable on
-it. While the flag is set, every pending or new APB access except ``ID`` and
+edge. That asynchronous level is read in two places only: by
+``u_core_flag_sync``, a two-stage ``dvc_sync`` on ``apb_clk`` without a reset,
+so that it carries the core's state through an APB reset (which lasts at least
+two edges), and as the asynchronous reset of the request copy to the core
+(below). The core-in-reset flag is the output of ``u_core_flag_sync``. Only
+the flag reaches the transfer state, ``apb_pready``, ``apb_pslverr``, the bank
+ownership and ``GSTATUS``, so every register that acts on a core reset sees it
+at the same edge and none can go metastable on it.
+
+While the flag is set, every pending or new APB access except ``ID`` and
 ``GSTATUS`` ends with ``apb_pslverr`` and has no effect. An access whose
 acknowledge has been seen before the flag is set has been served by the core
 and completes normally; a pending access that has not been acknowledged when
@@ -603,11 +641,12 @@ edges after a core reset starts, and a short core reset can be over by then,
 so the request that goes to the core is a copy that the unsynchronized flag
 holds low from the start of the core reset until that flag releases. By then
 the synchronized flag has ended the transfer and dropped the request, so a
-request launched in those two edges never reaches the core. The APB-in-reset indication on the
-core side (``u_measure.u_apb_flag``, which returns both banks to the core)
-passes through ``u_measure.u_apb_flag_sync`` on ``core_clk`` the same way.
-An access in the first ``apb_clk`` cycle after the flag clears completes
-normally; one that starts while it is set ends with ``apb_pslverr``. During the APB side's own reset ``apb_pready`` is low, so an
+request launched in those two edges never reaches the core. The APB-in-reset
+indication on the core side (``u_measure.u_apb_flag``, which returns both
+banks to the core) is read only by ``u_measure.u_apb_flag_sync`` on
+``core_clk``. An access in the first ``apb_clk`` cycle after the flag clears
+completes normally; one that starts while it is set ends with
+``apb_pslverr``. During the APB side's own reset ``apb_pready`` is low, so an
 access that starts in the first cycle after ``apb_rst_n`` rises waits until
 the APB logic leaves reset and then completes normally.
 

@@ -76,7 +76,7 @@ reason = "the bank hand-over levels and the bridge's request and acknowledge, ea
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n", "u_core_reset.second_stage", "u_apb_reset.second_stage"]
 modes = ["func"]
-reason = "each reset pin reaches only its own reset synchronizer, and each domain's reset only the other side's reset flag (dvc_reset_sync), whose output passes a dvc_sync before any logic"
+reason = "each reset pin reaches only its own reset synchronizer, and each domain's reset only the other side's reset flag (dvc_reset_sync), whose output passes a dvc_sync before any logic; the core-in-reset flag's level also resets the request copy to the core asynchronously, which only holds that copy low"
 
 [[crossing]]
 scheme = "qualified"
