@@ -18,10 +18,11 @@ step, and on a step that never runs after a failure.
 Steps and budgets
 -----------------
 
-Release 1.0's graph holds the frozen flow stage by stage, the kit update ECO,
-both databases' record and release runs, the views of both and the own checks
-of both. Its budgets were set after run r12, which the OOM killer stopped,
-and the peaks below are run r13's.
+Release 1.0's graph of 32 steps holds the frozen flow stage by stage, its
+record and release runs, its views and the own checks. Its budgets were set
+after run r12, which the OOM killer stopped, and the peaks below are run
+r13's. Release 1.0's kit update ECO and revision B's metal-only ECO are steps
+of no graph, and their makefiles in ``eco/make/`` are not part of the build.
 
 .. list-table::
    :header-rows: 1
@@ -38,28 +39,23 @@ and the peaks below are run r13's.
      - 2
      - 33
      - nothing, beside the flow
-   * - kit update ECO (8 threads)
-     - 14
-     - 11,431
-     - the flow
-   * - record and release runs of both databases (``-j 6``)
+   * - record and release runs (``-j 6``)
      - 32
      - 29,427
-     - the kit update ECO; a release after its record
-   * - views of each database, their sign-off extraction included
+     - the flow; the release after the record
+   * - views, their sign-off extraction included
      - 8
-     - 7,766
-     - the flow or the ECO
+     - 7,746
+     - the flow
    * - own checks and view checks
      - 4
-     - 2,557
-     - the flow or the ECO
+     - 2,521
+     - the flow
 
-The four sign-off runs therefore run one at a time, each with the smaller
-steps that fit beside it, and each step's make runs ``-j1``. Two makes must
-never build one file at once. Where a step's make target builds another
-step's target first, as ``test-check-rev-b-targets`` does, the step waits for
-the other step in the graph.
+The sign-off runs therefore run one at a time, each with the smaller steps
+that fit beside it, and each step's make runs ``-j1``. Two makes must never
+build one file at once. Where a step's make target builds another step's
+target first, the step must wait for the other step in the graph.
 
 Resuming by content
 -------------------
@@ -79,15 +75,14 @@ commit that ran the step, and whether it ran then or was up to date.
 input rerun only its own step, a change to another step's row of a shared
 file rerun nothing, and a flow stage that writes nothing count as up to date.
 
-C8's graph
-----------
+C8's and C8 compact's graphs
+----------------------------
 
-``make signoff VARIANT=c8`` is C8's graph of 52 steps: release 1.1's flow,
-record and release runs, views and own checks (36 steps), release 1.1's GDS
-against the committed digests (2), and revision B's 14 steps (its synthesis,
-bench test, ECO, record and release runs, views and own checks). Its budgets
-in ``flow/c8.mk`` follow run r17's peaks, and views scale from release 1.0's
-by the cell count.
+``make signoff VARIANT=c8`` is C8's graph of 38 steps: C8's flow, record and
+release runs, views and own checks (36 steps), and revision B's synthesis and
+bench test (2). Its
+budgets in ``flow/c8.mk`` follow run r17's peaks, and views scale from
+release 1.0's by the cell count.
 
 .. list-table::
    :header-rows: 1
@@ -97,19 +92,26 @@ by the cell count.
      - Measured peak (MiB)
    * - record run
      - 38
-     - 35,866 in r17, 35,356 in r18's revision B
+     - 35,866 in r17
    * - release run
      - 30
-     - 28,586 in r17, 28,444 in r18
-   * - flow stage, revision B ECO
+     - 28,586 in r17
+   * - flow stage
      - 14
-     - 11,869 in r17 (``eco2``), 10,514 in r18 (``flow-rev-b``)
+     - 11,869 in r17 (``eco2``)
    * - views, SRAM lead test
      - 12
      - 10,066 in r17 (the lead stage, which the lead test repeats)
 
-An own check has 4 GB. Revision B's ``rev-b-synth`` step makes the patched source copy with GNU
-``patch`` (``make VARIANT=c8 rev-b-source``), which CI does not run.
+An own check has 4 GB. Revision B's ``rev-b-synth`` step makes the patched
+source copy with GNU ``patch`` (``make VARIANT=c8 rev-b-source``), which CI
+does not run.
+
+``make signoff VARIANT=c8_compact`` is C8 compact's graph of 40 steps, with
+C8's budgets: its flow with the decap stage, record and release runs, views
+and own checks (38 steps), and the droop estimate and its test (2). Its first
+stage copies revision B's netlist, which ``make VARIANT=c8 rev-b-synth``
+writes.
 
 Limits
 ------
@@ -122,10 +124,6 @@ Limits
 * A step's resume key holds its make target's dry-run recipe, which lists
   only the recipes still to run. So the first invocation after a step has
   built its files sees a changed recipe and runs the step again, as a no-op
-  make. This happened to ``views-c8`` in run r17's invocation at d9121ea and
-  to ``views-c8b`` in run r18's at 467d75f (6 s each). The key should hold the
-  recipe that make would run from an empty folder, and this is not mended.
-* In release 1.0's graph the frozen record run waits on the kit update ECO
-  only to fix the order, because the two do not fit in memory together. A
-  failed kit update ECO therefore leaves the frozen database's sign-off runs
-  unrun, and ``make signoff`` fails and lists them as not run.
+  make. This happened to ``views-c8`` in run r17's invocation at d9121ea
+  (6 s). The key should hold the recipe that make would run from an empty
+  folder, and this is not mended.

@@ -45,15 +45,9 @@ override SIGNOFF_FULL := build/c8/signoff/full
 override FROZEN_CHECKS := check-targets test-check-targets check-spares test-check-spares test-reset-tree scan-sim scan-sim-routed \
 	check-floorplan test-check-floorplan check-sdc
 override RTL_CHECKS := sim4 test-sim4
-# Revision B's steps (flow/make/signoff_c8.mk), named here because make expands the graph's list
-# where signoff.mk reads it
-REV_B_CHECKS := check-rev-b-layers test-check-rev-b-layers check-rev-b-spares test-check-rev-b-spares scan-sim-rev-b \
-	check-rev-b-targets test-check-rev-b-targets
-REV_B_STEPS := rev-b-synth test-rev-b-bench flow-rev-b signoff-rev-b-record signoff-rev-b-release views-c8b check-views-c8b \
-	$(REV_B_CHECKS)
 SIGNOFF_STEPS := $(addprefix flow-,$(FLOW_STAGES)) flow-picture signoff-record signoff-release \
 	views-c8 check-views-c8 $(FROZEN_CHECKS) test-sram-lead $(RTL_CHECKS) test-strobe-pairs \
-	check-gds-layers test-check-gds-layers $(REV_B_STEPS)
+	rev-b-synth test-rev-b-bench
 
 $(addprefix $(BUILD_DIR)/,$(addsuffix .inputs,synth floorplan scan pdn place stitch reset spares cts grt antenna \
 	drt eco eco2 lead finish gds)): | $(C8_KIT_STAMP)

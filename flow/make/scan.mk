@@ -44,19 +44,12 @@ scan-sim: $(SCAN_SIM_DIR)/stitched.v $(SCAN_SIM_DIR)/skip.v $(SCAN_SIM_DIR)/reti
 	@test "$$(grep -c '^FAIL' $(SCAN_SIM_DIR)/retime/shift_apb_6ns.log)" = 1
 	@echo "the shift simulation rejected both faulty netlists, as expected"
 
-# Shift on the routed netlists, the frozen database's and the ECO's, with their clock trees, hold
-# buffers and ECO cells, at the same three clock offsets
+# Shift on the routed netlist, with its clock tree, hold buffers and ECO cells, at the same three clock
+# offsets
 $(SCAN_SIM_DIR)/routed.v: $(BUILD_DIR)/final.odb scripts/scan_sim/netlist.tcl
 	@mkdir -p $(@D) $(LOGS)
 	SCAN_SIM_DB=$< SCAN_SIM_NETLIST=$@ $(OPENROAD) scripts/scan_sim/netlist.tcl > $(LOGS)/scan_netlist_routed.log 2>&1
 
-$(SCAN_SIM_DIR)/eco.v: $(KIT_ECO_DIR)/final.odb scripts/scan_sim/netlist.tcl
-	@mkdir -p $(@D) $(LOGS)
-	SCAN_SIM_DB=$< SCAN_SIM_NETLIST=$@ $(OPENROAD) scripts/scan_sim/netlist.tcl > $(LOGS)/scan_netlist_eco.log 2>&1
-
-.PHONY: scan-sim-routed scan-sim-eco
+.PHONY: scan-sim-routed
 scan-sim-routed: $(SCAN_SIM_DIR)/routed.v
 	scripts/scan_sim/simulate.sh $< $(SCAN_CHAINS) $(SCAN_SIM_DIR)/routed 0 6 15
-
-scan-sim-eco: $(SCAN_SIM_DIR)/eco.v
-	scripts/scan_sim/simulate.sh $< $(SCAN_CHAINS) $(SCAN_SIM_DIR)/eco 0 6 15

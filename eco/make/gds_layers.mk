@@ -1,3 +1,6 @@
+# Not part of the build: runs at commit 0e37678 with its original commands, kept as release 1.1's and 1.2's record
+# There this file is flow/make/gds_layers.mk, and release 1.1's rebuild and revision B's layer check used it.
+
 # Per-layer GDS digests: release 1.1's reference and the comparison of another GDS with it
 
 # Any Python with the klayout module; the script fails without it
