@@ -102,10 +102,12 @@ check-sdc: $(BUILD_DIR)/placed.odb
 			$(OPENROAD) flow/check_sdc.tcl 2>&1 | tee $(LOGS)/check_sdc_$$mode.log || exit 1; \
 	done
 
-# Floorplan targets, held on the floorplan and the placed design
+# Floorplan targets, held on the floorplan and the placed design. An item listed in signoff/pending
+# under the sign-off configuration's name (NAME.check-floorplan.ITEM) is reported open.
+CHECK_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 check-floorplan: $(BUILD_DIR)/placed.odb
-	CHECK_FLOORPLAN=$(BUILD_DIR)/floorplan.odb CHECK_PLACED=$(BUILD_DIR)/placed.odb \
-		$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	CHECK_NAME=$(CHECK_NAME) CHECK_PENDING=signoff/pending CHECK_FLOORPLAN=$(BUILD_DIR)/floorplan.odb \
+		CHECK_PLACED=$(BUILD_DIR)/placed.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # The same check must fail on a floorplan that breaks its targets
 test-check-floorplan:
@@ -116,6 +118,22 @@ test-check-floorplan:
 	else \
 		grep '^FAIL' $(LOGS)/check_floorplan_bad.log && echo "check_floorplan rejected the bad floorplan, as expected"; \
 	fi
+	@grep '^FAIL' $(LOGS)/check_floorplan_bad.log | awk '{print "bad.check-floorplan." $$2 "  listed miss"}' \
+		> $(LOGS)/check_floorplan_listed.pending
+	@if ! CHECK_NAME=bad CHECK_PENDING=$(LOGS)/check_floorplan_listed.pending CHECK_FLOORPLAN=tests/cases/floorplan_bad.def \
+		CHECK_PLACED=tests/cases/floorplan_bad.def $(OPENROAD) flow/check_floorplan.tcl \
+		> $(LOGS)/check_floorplan_listed.log 2>&1 || grep -q '^FAIL' $(LOGS)/check_floorplan_listed.log || \
+		test $$(grep -c '^OPEN' $(LOGS)/check_floorplan_listed.log) != $$(wc -l < $(LOGS)/check_floorplan_listed.pending); then \
+		echo "check_floorplan did not report every listed miss as open"; exit 1; \
+	fi
+	@echo "check_floorplan reported the $$(grep -c '^OPEN' $(LOGS)/check_floorplan_listed.log) listed misses open and passed"
+	@printf 'bad.check-floorplan.band_depth  listed, but it passes\n' > $(LOGS)/check_floorplan_stale.pending
+	@if CHECK_NAME=bad CHECK_PENDING=$(LOGS)/check_floorplan_stale.pending CHECK_FLOORPLAN=tests/cases/floorplan_bad.def \
+		CHECK_PLACED=tests/cases/floorplan_bad.def $(OPENROAD) flow/check_floorplan.tcl \
+		> $(LOGS)/check_floorplan_stale.log 2>&1 || ! grep -q '^FAIL band_depth .*passes but listed' $(LOGS)/check_floorplan_stale.log; then \
+		echo "check_floorplan accepted a pending row for an item that passes"; exit 1; \
+	fi
+	@echo "check_floorplan rejected a pending row for an item that passes, as expected"
 
 # The density check must fail C8's 0.60 on a placed design whose cells take more of the free rows
 # (design review F1), with the setting and its target alike so that only the share decides

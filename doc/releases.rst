@@ -81,9 +81,8 @@ commit 69ed4bc, which adds only records and documents to those. The release
      - 6
      - sign-off ``goals``
    * - Size
-     - about 32,000 cells (locked figure 64,000; the size check allows 1.5
-       times it)
-     - 82,412 cells, buffers and ties aside
+     - about 32,000 cells (the size check allows 1.5 times it, 48,000)
+     - **miss**: 82,412 cells, buffers and ties aside
      - same netlist
      - sign-off ``size``
    * - Outline
@@ -264,9 +263,8 @@ r15's database, and the commits after 4a2eeaa add only records and documents.
      - 32, 20, 6
      - sign-off ``goals``
    * - Size
-     - about 103,000 cells (locked figure 206,000; the size check allows 1.5
-       times it)
-     - 103,150 logic cells (112,394 synthesized)
+     - about 32,000 cells (the size check allows 1.5 times it, 48,000)
+     - **miss**: 103,150 logic cells (112,394 synthesized)
      - sign-off ``size``
    * - Outline
      - die_area_um2 4,786,400 to 4,787,900 (fixed at r14)

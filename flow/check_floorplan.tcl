@@ -2,11 +2,38 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/units.tcl
 
+# Listed misses
+# An item that fails and stands in the project's pending list under NAME.check-floorplan.ITEM is
+# reported OPEN and does not fail the check. A listed item that passes fails it, because its row is
+# then stale and must be removed.
 set failures 0
+set open_items 0
+set listed {}
+if {[info exists ::env(CHECK_NAME)] && $::env(CHECK_NAME) ne ""} {
+    set handle [open $::env(CHECK_PENDING)]
+    foreach line [split [read $handle] \n] {
+        set prefix "$::env(CHECK_NAME).check-floorplan."
+        set key [lindex [regexp -inline {^\S+} $line] 0]
+        if {[string first $prefix $key] == 0} { lappend listed [string range $key [string length $prefix] end] }
+    }
+    close $handle
+}
+
+set checked_items {}
 proc verdict {name passed measured target} {
-    global failures
-    if {!$passed} { incr failures }
-    puts [format "%-4s %-24s %-34s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $measured $target]
+    global failures open_items listed checked_items
+    lappend checked_items $name
+    if {$name ni $listed} {
+        set label [expr {$passed ? "PASS" : "FAIL"}]
+    } elseif {$passed} {
+        set label FAIL
+        set measured "$measured, passes but listed as pending"
+    } else {
+        set label OPEN
+        incr open_items
+    }
+    if {$label eq "FAIL"} { incr failures }
+    puts [format "%-4s %-24s %-34s %s" $label $name $measured $target]
 }
 
 proc um {dbu} { ord::dbu_to_microns $dbu }
@@ -308,5 +335,11 @@ verdict channel_bands [expr {[llength $column_boxes] >= 6 && ![llength $short_ba
     [format "%d short, least %.0f%% (%s)" [llength $short_bands] [expr {100.0 * $least_share}] $least_band] \
     "own cells 40% in each band of 100 um"
 
-puts "check_floorplan: $failures failed"
+foreach name $listed {
+    if {$name ni $checked_items} {
+        puts [format "FAIL %-24s %-34s %s" $name "listed as pending, no such item" "a row for each item that fails"]
+        incr failures
+    }
+}
+puts "check_floorplan: $failures failed, $open_items open (listed as pending)"
 if {$failures} { exit 1 }
