@@ -413,7 +413,10 @@ term (e2), the ECO stage and its report (E2, E3, e1), the GDS layer checks
 and their bad copies (E4), ``check-rev-b-targets`` and its test (E5), the
 scan shift (e3), and revision B's record run (E1 to E3, E5; SIGNOFF PASS,
 30 passed) and release run (SIGNOFF PASS, 31 passed). The figures are in
-the run record of r18.
+the run record of r18. Those ECO steps left the build with the repaired RTL
+of 136fded, since they read release 1.1's database; their make fragments in
+``eco/make/`` run at commit 0e37678, and ``test-rev-b-bench`` stays in C8's
+graph.
 
 C8 compact
 ----------

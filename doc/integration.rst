@@ -759,9 +759,10 @@ specification.
 
 Revision B's hand-off views are made by the same targets as C8's from its own
 database (``make VARIANT=c8 views-set VIEWS_RUN=build/c8b/flow
-VIEWS_CONFIG=signoff/malvern_dvc_c8b.toml VIEWS_DIR=build/views/c8b``), and
-``make signoff VARIANT=c8`` makes and checks them as its steps ``views-c8b``
-and ``check-views-c8b``. In run r18 (release 1.2) they passed their checks:
+VIEWS_CONFIG=signoff/malvern_dvc_c8b.toml VIEWS_DIR=build/views/c8b``). At
+0e37678, the last commit whose graph holds revision B's ECO, ``make signoff
+VARIANT=c8`` made and checked them as its steps ``views-c8b`` and
+``check-views-c8b``. In run r18 (release 1.2) they passed their checks:
 every Liberty figure lies within 0.7 ps of flat timing at slow, typical and
 fast (limit 10 ps), and the LEF's 115 pins equal the database's.
 

@@ -1013,7 +1013,9 @@ Kit update ECO
 
 The kit's late update is taken by a scripted ECO on the frozen routed
 database, in a build folder of its own, so that the frozen RTL and flow still
-rebuild that database. The ECO times the block on sign-off's extraction with
+rebuild that database. That database is release 1.0's, so the ECO's make
+fragment (``eco/make/kit_eco.mk``) is outside the build and runs at commit
+0e37678. The ECO times the block on sign-off's extraction with
 the updated rules at the slow, typical and fast corners and repairs setup,
 hold, slew and capacitance with new buffers and larger sizes only. It never
 uses a banned cell, so hold is mended with buffers. Only new and resized cells
@@ -1438,7 +1440,10 @@ Revision B (release 1.2) gives software two bank masks in ``IRQ_ENABLE``
 map). It is made on release 1.1's routed database in the metal layers alone,
 from C8's spare cells, so the chip's base masks stay those of release 1.1.
 With the masks at their reset value it behaves as release 1.1 apart from
-``ID``.
+``ID``. The metal-only ECO reads release 1.1's database and netlist, so it
+cannot run on a C8 rebuilt from later RTL. Its make fragment
+(``eco/make/rev_b.mk``) is outside the build and runs at commit 0e37678, and
+C8 compact lays out revision B's patched RTL afresh instead.
 
 Source and reference netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
