@@ -199,7 +199,10 @@ if {[llength $late]} {
     dict set figures ${stage}_setup_after_ns [worst_slack_of slow max]
     dict set figures ${stage}_hold_after_ns [worst_of_corners min]
 } else {
+    # The copy keeps its source's date, which would leave it older than the stage's input record and
+    # make every later make run the stage again
     file copy -force $out/$::env(LEAD_INPUT).odb $out/$stage.odb
+    file mtime $out/$stage.odb [clock seconds]
     set routed_after $routed_before
 }
 dict set figures ${stage}_buffers $added
