@@ -23,8 +23,12 @@ compact-netlist: | $(C8_KIT_STAMP)
 	$(MAKE) --no-print-directory VARIANT=c8 BUILD_DIR=build/c8/flow rev-b-synth
 
 # Outline: the floorplan script of C8 at the starting utilization that puts the die about 0.4% under
-# the limit of 4,069,000 um2 (cells and macros of about 2.467 mm2 at C8's 52%)
+# the limit of 4,069,000 um2 (cells and macros of about 2.467 mm2 at C8's 52%). The core found so in
+# run r21 is frozen, so that the die and pins handed to the chip hold for a later netlist: run r22's
+# repaired netlist at 0.615 grew the die to 4,061,600 um2 and moved the power grid off the chip's
+# feed points.
 CORE_UTILIZATION := 0.615
+CORE_SIZE_UM := 4004.16 1001.70
 
 # Placement density (design review F1): scan replacement before placement makes the movable cells
 # about 61.7% of the free rows, so C8's 0.60 would stop global placement. 0.70 leaves the placer

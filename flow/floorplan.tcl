@@ -49,6 +49,16 @@ set aspect $::env(CORE_ASPECT)
 set core_area [expr {($stdcell_area + $macro_area) / $utilization}]
 set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
+
+# A frozen outline (CORE_SIZE_UM, width and height of the core) holds whatever the netlist's area,
+# so that a later netlist keeps the die and pins handed to the chip
+if {[info exists ::env(CORE_SIZE_UM)] && $::env(CORE_SIZE_UM) ne ""} {
+    lassign $::env(CORE_SIZE_UM) core_width core_height
+    if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+        abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+        error "CORE_SIZE_UM $::env(CORE_SIZE_UM) is not a whole number of sites and rows"
+    }
+}
 set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
 set core_lx $margin_x
