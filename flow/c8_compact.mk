@@ -14,6 +14,7 @@ SYNTH_NETLIST_TARGET := compact-netlist
 
 $(addprefix $(BUILD_DIR)/,$(addsuffix .inputs,synth floorplan scan pdn place stitch reset spares cts grt antenna \
 	drt eco eco2 lead finish gds)): | $(C8_KIT_STAMP)
+$(BUILD_DIR)/trim.inputs: | $(C8_KIT_STAMP)
 
 # C8's settings in a make of their own, so that C8's synthesis, which the register names of
 # revision B's netlist follow, is built in C8's folder and nowhere else. The build folder is named
@@ -50,8 +51,8 @@ TARGET_PLACE_DENSITY := 0.70
 # as wide as the ECO's sg13g2_buf_8 in every 32 places, since C8's ECO rounds and lead stage added
 # 160 cells and the compact's first ECO round about 300. Detailed routing then adds no decap of its
 # own (its list is empty).
-override FLOW_STAGES := synth floorplan scan pdn place stitch reset spares cts grt antenna decap drt eco eco2 lead \
-	finish gds
+override FLOW_STAGES := synth floorplan scan pdn place stitch reset spares cts grt antenna decap drt eco eco2 trim \
+	lead finish gds
 DECAP_HOLE_EVERY := 32
 DECAP_HOLE_UM := 6.24
 DECAP_MIN_NF := 1.815
@@ -106,3 +107,9 @@ BENCH_TEST_ROOT := build/c8b/src/
 # A third antenna round in detailed routing: run r20's second round left 2 violations (ratios 256 and
 # 214 against 200 on Via4) on the denser routing
 override DRT_ANTENNA_ROUNDS := 3
+
+# Clock tree trim between the last ECO round and the SRAM lead stage (flow/make/clock_trim.mk). The
+# routed tree missed five clock items in run r21 (free registers 2.672 ns latest and 0.497 ns apart,
+# g_ch[0] and g_ch[4] spread over 0.292 and 0.266 ns, launch into g_ch[1] 0.481 ns) and g_ch[3]'s
+# spread in run r22 (0.259 ns), each against the specification's C8 clock tree figures.
+LEAD_INPUT := trim

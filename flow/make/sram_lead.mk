@@ -1,6 +1,9 @@
 # SRAM clock lead ECO on the routed database, a stage of the derivatives whose FLOW_STAGES name it
 # (flow/c8.mk): between the last ECO round and the filler cells
 
+# The stage's input database: the last ECO round's, or a later stage's that FLOW_STAGES puts before it
+LEAD_INPUT ?= eco2
+
 # Buffer of each added stage, and the most stages a macro may get
 SRAM_LEAD_BUFFER := sg13g2_buf_2
 SRAM_LEAD_MAX_STAGES := 3
@@ -11,16 +14,16 @@ lead: $(BUILD_DIR)/lead.odb
 
 $(BUILD_DIR)/lead.inputs $(BUILD_DIR)/lead.odb: override THREADS := $(ROUTE_THREADS)
 
-$(BUILD_DIR)/lead.inputs: $(BUILD_DIR)/eco2.odb FORCE
+$(BUILD_DIR)/lead.inputs: $(BUILD_DIR)/$(LEAD_INPUT).odb FORCE
 	$(call record_inputs,$< flow/sram_lead.tcl flow/sram_leads.tcl flow/eco_repair.tcl flow/kit.tcl flow/rc.tcl \
 		flow/metrics.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(KIT_VIEWS) $(TYP_VIEWS), \
 		SRAM_LEAD_BUFFER SRAM_LEAD_MAX_STAGES TARGET_SRAM_LEAD_NS ECO_ANTENNA_ROUNDS DRT_END_ITER \
 		ANTENNA_DIODE ANTENNA_MARGIN BANNED_CELLS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER THREADS)
 
 $(BUILD_DIR)/lead.odb: $(BUILD_DIR)/lead.inputs
-	LEAD_PHASE=extract LEAD_INPUT=eco2 KIT_CORNERS=slow $(OPENROAD) flow/sram_lead.tcl > $(LOGS)/lead_extract.log 2>&1 || \
+	LEAD_PHASE=extract LEAD_INPUT=$(LEAD_INPUT) KIT_CORNERS=slow $(OPENROAD) flow/sram_lead.tcl > $(LOGS)/lead_extract.log 2>&1 || \
 		{ tail -5 $(LOGS)/lead_extract.log; exit 1; }
-	LEAD_PHASE=eco LEAD_INPUT=eco2 ECO_REROUTE_TRUNKS=1 KIT_CORNERS="$(ECO_CORNERS)" TARGET_SRAM_LEAD_NS='$(TARGET_SRAM_LEAD_NS)' \
+	LEAD_PHASE=eco LEAD_INPUT=$(LEAD_INPUT) ECO_REROUTE_TRUNKS=1 KIT_CORNERS="$(ECO_CORNERS)" TARGET_SRAM_LEAD_NS='$(TARGET_SRAM_LEAD_NS)' \
 		$(OPENROAD) flow/sram_lead.tcl 2>&1 | tee $(LOGS)/lead.log
 
 # The stage must stop on a macro that leads by less than the window, and on a macro that no stage
