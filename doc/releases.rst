@@ -533,6 +533,31 @@ Release 1.3 is not named: its clock tree misses five of the
 specification's clock items and its placement the column rule, listed
 under What is open.
 
+Repairs after release 1.2
+-------------------------
+
+Three faults seen at the ports in both the six-channel build and revision B
+are mended in the RTL (136fded), the reference model and the bench (0c4097c)
+and the specification and interface (86c947d): a later epoch strobe no longer
+moves or repeats a pending deskew switch, a channel keeps the PRN that it was
+started with, and the code loop has a proportional path (``LOOP_GAIN``
+``kk1``). Each has a check in the bench that failed on the RTL of 0e37678.
+No named release carries them: releases 1.0 to 1.2 and run r21's compact
+layout keep the faults. Run r22 lays out C8 compact on the repaired RTL from a
+clean checkout and is the layout that release 1.3 is to be.
+
+The two ECOs of the earlier releases read those releases' databases, so they
+cannot run on a rebuild from the repaired RTL. Their make fragments moved to
+``eco/make/`` (release 1.0's kit update ECO, revision B's metal-only ECO and
+the GDS layer comparison of release 1.1's rebuild), outside the build and CI,
+and they run at commit 0e37678. ``make signoff`` now has 32 steps for the six
+channels and 38 for C8, and C8 compact's graph has 41 with its clock trim stage.
+
+The size bar of every limits file became the planned 32,000 cells (ceiling
+48,000) after release 1.2. The releases' SIGNOFF PASS verdicts were recorded
+against 64,000 (release 1.0) and 206,000 (C8) cells, and every level misses
+the new bar (under What is open).
+
 What is closed
 --------------
 
@@ -638,20 +663,64 @@ Revision B:
   ``apb_prdata[0]``, +0.493 ns in run r18's record run, against release 1.1's
   +0.859 ns elsewhere.
 
+Size:
+
+* Every level misses the size bar of 48,000 cells (1.5 times the planned
+  32,000): ``signoff run --only size`` on the repaired RTL gives 82,563 logic
+  cells at 6 channels, 104,054 for C8 and 104,063 for run r22's compact, and
+  releases 1.0 and 1.2 had 82,412 and 103,127. A channel holds about 1,690
+  flops and the kit has no enable flop or full adder cell, so every loaded
+  register costs a multiplexer (specification, Size). No design change has
+  been made for it.
+
+Repairs:
+
+* The damped code loop was shown on 2,047-cycle epochs (code rate
+  0x7FF0_0000) at ``kk1`` = 12 and ``kk2`` = 20. At 2,046-cycle epochs, two
+  samples a chip, the samples keep one place in the chip and the error
+  wandered by about 0.15 chip at every pair tried in the bench's exploration.
+  Over 16 seeds of the workload run about a third of the channels settle at
+  0.03 to 0.04 chip rms and 2 of 96 lose the code, since the DLL
+  discriminator is not normalized. The bench's noise is triangular, scaled to
+  1.5 LSB rms.
+* The workload run now closes the code loop after its throughput figures,
+  behind a core reset, so it is about 11 times longer (bench_cycles 341,820)
+  and its activity for power includes the closed-loop phase.
+* The rule for a third ``DESKEW`` value while a switch is pending, which
+  software must not write, is built and modelled but has no test, and the
+  late-starter carrier step rule is modelled but not exercised by a run.
+* The phase status word is stored in slot cycle 30, after the commit, so a
+  channel stopped in slot cycles 28 or 29 of its own update would lose it;
+  the model applies every status word in cycle 28. No run reaches that case.
+* The four-state simulation writes ``LOOP_GAIN`` with ``kk1`` = 0; it checks
+  only for unknown outputs.
+* The six-channel placement from the repaired RTL misses ``channel_bands``
+  (4 channels under 40% in some band, least 0%) where release 1.0's RTL passed
+  at 54%. Its cause has not been read. ``check-floorplan`` reports it as a
+  listed miss (``signoff/pending``).
+
 C8 compact (release 1.3):
 
-* The routed clock tree misses five items of ``check-targets`` (run r21,
-  flow's extraction at slow): ``core_clk`` insertion 2.672 ns against 2.6,
-  spread 0.497 ns against 0.48, ``g_ch[0]``'s and ``g_ch[4]``'s branch
-  spreads 0.292 and 0.266 ns against 0.25, and launch to capture into
-  ``g_ch[1]`` 0.481 ns against 0.48. The free registers east of the hub
-  arrive late, the latest under ``u_deskew_b`` (run record r21). No attempt
-  at them has run.
+* Run r22 laid out the repaired RTL from a clean checkout. Its record run
+  failed ``goals`` and ``ir``: the floorplan sized the core from the larger
+  netlist, so the die grew to 4,061,590 um2, out of the window fixed at the
+  first full pass, and two of the chip's assumed feed points lay on no strap.
+  406b5c4 freezes run r21's core in the flow, and run r23 starts from the
+  floorplan with it (run record r22).
+* In r22 one net of the loop processor (``u_loop/net31084``) has partial
+  parasitics at every corner, while LVS and the routing check find it
+  connected; it came from detailed routing, and its cause has not been read.
+* The routed clock tree of r22 meets every ``check-targets`` clock item but
+  ``g_ch[3]``'s branch spread, 0.259 ns against 0.25 (free registers 2.214 ns
+  latest, 0.332 ns apart). Run r21 missed five items on the same clock
+  settings (insertion 2.672 ns, spread 0.497 ns, two branch spreads and one
+  launch-to-capture skew), so the placement decides them.
 * The channels do not keep their columns: ``check_floorplan``'s
-  ``channel_bands`` finds five channels under 40% of the cell area in some
-  100 um band of their own column. Three attempts missed (runs r19 and r20);
-  the cause is the register bus and ``scan_en`` trees from the APB window
-  and the loop logic beside the measurement buffer (run record r21).
+  ``channel_bands`` finds two channels under 40% of the cell area in some
+  100 um band of their own column in r22 (least 12%), five in r21. Three
+  attempts missed (runs r19 and r20); the cause is the register bus and
+  ``scan_en`` trees from the APB window and the loop logic beside the
+  measurement buffer (run record r21).
 * The hub, its west edge and the measurement buffer's north-west corner are
   fuller at global route than in C8, with no overflow (runs r19 and r20).
 * ``check_floorplan``'s ``channel_columns`` compares centres only; the
@@ -660,12 +729,10 @@ C8 compact (release 1.3):
   accepts others, since the compact placement also fails ``channel_bands``.
 * Detailed routing's own decap figures read 0 in the compact layout (its
   decap list is empty); the decap stage's metrics hold the figure.
-* Run r21's graph was stopped by hand near the session's end with three of its 40
-  steps not done: the release run (never started), ``test-sram-lead``
-  (stopped in its first bad case, which on the compact went on to route
-  where C8's stopped early) and ``test-droop``, whose recipe a dry run
-  could not take; that target was mended and run by hand, not yet in the
-  graph (run record r21).
+* The graph's views, their checks and ``test-sram-lead`` have not run on a
+  compact layout of the repaired RTL, and ``test-droop`` has not yet passed
+  as a graph step.
+
 Release 1.0:
 
 * Release 1.0 has not been rebuilt since r13 (e21fbca). No stage input of it

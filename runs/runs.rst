@@ -272,6 +272,18 @@ Malvern-DVC runs
      - 128,844 at the spare check
      - 0
      - 1.80%
+   * - r22
+     - 136fded, graph steps at 5a7aca3 (C8 compact on the repaired RTL, a clean checkout)
+     - GDS; record run SIGNOFF FAIL (24 passed; ``goals`` and ``ir``: the outline grew with the netlist; ``parasitics``: one net); ``check-targets`` fails 1 clock item
+     - +0.425 (sign-off, slow)
+     - 0
+     - +0.051 (sign-off)
+     - 0 (global route)
+     - 0 (sign-off ``drc``, main deck and extra rule sets)
+     - 2.176 (sign-off)
+     - 128,193 at the spare check
+     - 0
+     - 1.32%
 
 Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
 hold at the fast corner; from r05 on the figures are the sign-off command's,
