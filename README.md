@@ -88,10 +88,11 @@ fragments (`eco/make/`) are outside the build and CI and run at commit
 ## Closed
 
 - Releases 1.0, 1.1 and 1.2 were signed off: record and release runs SIGNOFF PASS (against the former size bars), own checks and views pass, each built by `make signoff` in a clean clone (r13, r17, r18); the releases document, section What is closed, lists every item.
-- The three RTL repairs, each with a check in the bench that failed on the RTL of 0e37678 and passes now (`code_shift`, `channel_start`, `workload`), the reference model and the documents; function sign-off (bench 16 of 16, coverage, mutants) passes at 6 and 8 channels, and the revision B copy passes `test-rev-b-bench` (CI, and the release 1.3 record run below).
+- The three RTL repairs, each with a check in the bench that failed on the RTL of 0e37678 and passes now (`code_shift`, `channel_start`, `workload`), the reference model and the documents; function sign-off (bench 16 of 16, coverage, mutants) passes at 6 and 8 channels in CI, and revision B's patched copy passes `test-rev-b-bench` (run by hand) and the bench, coverage and mutants of run r22's record run.
 - The documents' twelve corrections at the ports (specification and interface).
 - Size: `signoff run --only size` on the repaired RTL gives 82,563 logic cells at 6 channels, 104,054 for C8 and 104,063 for C8 compact against 48,000; each level's miss stands in `signoff/pending`.
-- Run r22 built C8 compact from the repaired RTL in a clean clone with every stage: 0 routing violations, setup +0.425 ns and hold +0.051 ns in its record run, DRC clean on the extra rule sets, LVS 12 of 12, gatesim 24 of 24, decap 1.898 nF, and every `check-targets` clock item but one (run record r22).
+- Run r22 built C8 compact from the repaired RTL in a clean clone with every stage: 0 routing violations, setup +0.425 ns and hold +0.051 ns in its record run, DRC clean on the extra rule sets, LVS 12 of 12, gatesim 24 of 24, decap 1.898 nF, scan shift of the routed netlist, and the own checks but `check-targets` (run record r22).
+- CI (`.ci/run` in a fresh clone, empty HOME): "5 passed, 0 failed" at daa8f81 and 23f89af (the last commit that changes a file CI reads).
 
 ## Open
 
