@@ -26,7 +26,7 @@ trim: $(BUILD_DIR)/trim.odb
 $(BUILD_DIR)/trim.inputs $(BUILD_DIR)/trim.odb: override THREADS = $(ROUTE_THREADS)
 
 $(BUILD_DIR)/trim.inputs: $(BUILD_DIR)/$(TRIM_INPUT).odb FORCE
-	$(call record_inputs,$< flow/clock_trim.tcl flow/eco_repair.tcl flow/kit.tcl flow/rc.tcl \
+	$(call record_inputs,$< flow/clock_trim.tcl flow/clock_branch.tcl flow/eco_repair.tcl flow/kit.tcl flow/rc.tcl \
 		flow/metrics.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(KIT_VIEWS) $(TYP_VIEWS), \
 		$(TRIM_SETTINGS) CTS_MAX_FANOUT ECO_ANTENNA_ROUNDS DRT_END_ITER ANTENNA_DIODE ANTENNA_MARGIN BANNED_CELLS \
 		DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER THREADS)
