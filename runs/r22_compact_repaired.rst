@@ -138,6 +138,38 @@ listed misses open):
 Two channels miss the column rule, where r21 had five. No attempt at it was
 made in this run, and the row in ``signoff/pending`` carries the figure.
 
+Clock trim trial
+----------------
+
+The clock trim stage (a8dd1af) was run on copies of this run's ``drt.odb`` and
+``eco2.odb``, outside make and at 4 threads, before it became a stage. On
+``eco2.odb`` it kept 2 of 10 edits, a split of ``g_ch[3]``'s late leaf net and
+one in ``g_ch[6]``, with 0 routing and antenna violations, in 35.7 min and
+8.95 GB. ``check_targets`` on its result:
+
+.. code-block:: text
+
+   item                      eco2 copy   after the trim
+   clock_skew g_ch[3]        0.259 FAIL  0.223
+   g_ch[3] latest            2.187       2.152
+   g_ch[6] latest / skew     2.323/0.232 2.289/0.235
+   other items               pass        unchanged, pass
+   setup / hold (worst)      0.968/0.049 0.986/0.049
+
+On stricter made-up targets (insertion 2.15 ns, spread 0.28 ns) it stopped,
+as it must, on four items that its trunk edits made worse; it predicts trunk
+edits with the tree's wire factor, which is the cause.
+
+Run r23
+-------
+
+Run r23 is ``make VARIANT=c8_compact THREADS=8 gds`` in another clean clone
+at 406b5c4, started at about 12:03 UTC. When the session landed it had placed
+and stitched the design in run r21's core (4004.2 x 1001.7 um, starting
+utilization 61.66%), and ``check_floorplan`` on that placement found four
+channels short of their columns (least 0%, ``u_ch_7`` at 600 um). The
+session's end stops it, and its stages stay in its build folder.
+
 Not done
 --------
 
@@ -149,9 +181,3 @@ the views, their checks and ``test-sram-lead`` were not in this part. ``sim4``,
 and SDC checks with their bad inputs, and the scan shift of the stitched and
 the routed netlist (8 chains of 2,119 to 2,120 bits, ``apb_clk`` 0, 6 and 15 ns
 after ``core_clk``) passed.
-
-Run r23 starts in another clean clone at 406b5c4 with the frozen outline. It
-had not finished its flow when this record was written; its stages stay in its
-build folder for the next session. The clock trim stage (a8dd1af) was tried on
-a copy of this run's ``eco2.odb`` outside make, and it is a stage of the flow
-from r23's next invocation on.

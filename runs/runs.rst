@@ -284,6 +284,18 @@ Malvern-DVC runs
      - 128,193 at the spare check
      - 0
      - 1.32%
+   * - r23
+     - 406b5c4 (C8 compact with r21's core frozen, a clean checkout)
+     - placement and stitching when the session landed; ``channel_bands`` 4 short (least 0%, ``u_ch_7`` at 600 um); stages kept for the next session
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - not counted
+     - not checked
+     - not checked
 
 Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
 hold at the fast corner; from r05 on the figures are the sign-off command's,
