@@ -90,7 +90,7 @@ fragments (`eco/make/`) are outside the build and CI and run at commit
 - Releases 1.0, 1.1 and 1.2 were signed off: record and release runs SIGNOFF PASS (against the former size bars), own checks and views pass, each built by `make signoff` in a clean clone (r13, r17, r18); the releases document, section What is closed, lists every item.
 - The three RTL repairs, each with a check in the bench that failed on the RTL of 0e37678 and passes now (`code_shift`, `channel_start`, `workload`), the reference model and the documents; function sign-off (bench 16 of 16, coverage, mutants) passes at 6 and 8 channels in CI, and revision B's patched copy passes `test-rev-b-bench` (run by hand) and the bench, coverage and mutants of run r22's record run.
 - The documents' twelve corrections at the ports (specification and interface).
-- Size: `signoff run --only size` on the repaired RTL gives 82,563 logic cells at 6 channels, 104,054 for C8 and 104,063 for C8 compact against 48,000; each level's miss stands in `signoff/pending`.
+- Size: `signoff run --only size` on the repaired RTL (136fded) gives 82,563 logic cells at 6 channels, 104,054 for C8 and 104,063 for C8 compact against 48,000; each level's miss stands in `signoff/pending`.
 - Run r22 built C8 compact from the repaired RTL in a clean clone with every stage: 0 routing violations, setup +0.425 ns and hold +0.051 ns in its record run, DRC clean on the extra rule sets, LVS 12 of 12, gatesim 24 of 24, decap 1.898 nF, scan shift of the routed netlist, and the own checks but `check-targets` (run record r22).
 - CI (`.ci/run` in a fresh clone, empty HOME): "5 passed, 0 failed" at daa8f81 and 23f89af (the last commit that changes a file CI reads).
 
@@ -102,8 +102,8 @@ Each miss of a level also stands in `signoff/pending` with its figure and cause.
 - One net of r22 (`u_loop/net31084`) has partial parasitics at every corner, while LVS and the routing check find it connected; its cause has not been read.
 - C8 compact's clock tree: r22 misses one item, `g_ch[3]`'s branch spread 0.259 ns against 0.25; r21 missed five on the same settings, so the placement decides them. The clock trim stage (a8dd1af, the first attempt) brought `g_ch[3]` to 0.223 ns with every item passing on a copy of r22's `eco2.odb`, outside make; it runs in the flow from r23 on.
 - Size misses its bar at every level by about twice: a channel holds about 1,690 flops, and the kit has no enable flop or full adder cell (specification, Size).
-- C8 compact's channels miss their columns (`channel_bands`: 2 channels in r22, 5 in r21); three attempts missed (releases, What is open). The six-channel placement from the repaired RTL also misses it (4 channels), where release 1.0's passed; its cause has not been read. `check-floorplan` reports both as listed misses.
-- The damped code loop was shown on 2,047-cycle epochs. At 2,046 (2 samples a chip, the case of the repair's request) the samples keep one place in the chip and the error wandered by about 0.15 chip at every gain pair tried; over 16 seeds about a third of the channels settle at 0.03 to 0.04 chip rms and 2 of 96 lose the code, since the DLL discriminator is not normalized (specification, Update arithmetic).
+- C8 compact's channels miss their columns (`channel_bands`: 4 channels in r23's placement, 2 in r22, 5 in r21); three attempts missed (releases, What is open). The six-channel placement from the repaired RTL also misses it (4 channels), where release 1.0's passed; its cause has not been read. `check-floorplan` reports both as listed misses.
+- The damped code loop was shown on 2,047-cycle epochs (the bench at 0c4097c). At 2,046 (2 samples a chip, the case of the repair's request) the samples keep one place in the chip and the error wandered by about 0.15 chip at every gain pair tried; over 16 seeds about a third of the channels settle at 0.03 to 0.04 chip rms and 2 of 96 lose the code, since the DLL discriminator is not normalized (specification, Update arithmetic).
 - The workload's sample latency is measured with the code loop open; the closed loop runs after a core reset in the same run, which is now about 11 times longer (bench_cycles 341,820).
 - Revision B's mask flops are unscanned; their untested faults are listed by reasoning (specification, Revision B of C8).
 - C8 leaves control mutant `g_ch[6].reset_clocking` uncaught, 19 of 20, and three mutants survive that no port sees at zero delay (releases, What is open).
