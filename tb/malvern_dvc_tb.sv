@@ -357,6 +357,7 @@ module malvern_dvc_tb;
 
     case (test_name)
       "workload":       bench_tests::test_workload();
+      "code_loop":      bench_tests::test_code_loop();
       "deskew_ends":    bench_tests::test_deskew_ends();
       "deskew_step":    bench_tests::test_deskew_step();
       "channel_start":  bench_tests::test_channel_start();

@@ -396,12 +396,23 @@ class bench_tests;
     code_loop_pull_in();
   endtask
 
+  // Code loop alone, with its rate word and shifts from plusargs
+
+  static task test_code_loop();
+    watchdog_us = 5000.0;
+    release_resets();
+    code_loop_pull_in();
+  endtask
+
   // Code loop closed on one clean satellite, with the carrier loop open on an exact seed. Every
   // channel starts 0.2 chip early or late, must pull in and must then hold its code error well
-  // within 0.05 chip rms. The code rate 0x7FF0_0000 (2,047-cycle epochs) lets the samples slip
-  // through half a chip in every epoch. Nearer 2^31 they stay at one place in the chip, and the
-  // code error was seen to wander by about 0.15 chip at every gain pair tried. The noise is
-  // triangular, and 3.7 LSB gives 1.5 LSB rms.
+  // within 0.05 chip rms. The workload run takes the code rate 0x7FF0_0000 (2,047-cycle epochs),
+  // at which the samples slip through half a chip in every epoch.
+  // Rate words just below 2^31 (0x7FFF_F000 to 0x7FFC_0000, 2,046-cycle epochs) fail today. The
+  // samples then stay at one place in the chip, and some channel misses the pull-in or the
+  // tracking limits at every seed and gain pair tried (kk1/kk2 from 9/14 to 12/20). make
+  // test-code-loop-rates runs 0x7FFF_0000 as a listed miss beside 0x7FF0_0000 (+test=code_loop),
+  // outside the sign-off runs. The noise is triangular, and 3.7 LSB gives 1.5 LSB rms.
   static task code_loop_pull_in();
     longint s;
     longint rate;
@@ -416,6 +427,8 @@ class bench_tests;
     int     slowest;
     string  problem;
     bit [31:0] phase;
+    int     kk1;
+    int     kk2;
 
     pulse_core_reset(40.0);
     wait (s_valid);
@@ -424,11 +437,20 @@ class bench_tests;
     path_delay[0] = 0;
     path_delay[1] = 37;
     rate = 64'h7FF0_0000;
+    kk1 = CODE_KK1;
+    kk2 = CODE_KK2;
+    void'($value$plusargs("code_rate=%h", rate));
+    void'($value$plusargs("kk1=%d", kk1));
+    void'($value$plusargs("kk2=%d", kk2));
+    if (kk1 < 0 || kk1 > 31 || kk2 < 0 || kk2 > 31)
+      bench_fail($sformatf("code loop shifts kk1 %0d kk2 %0d outside 0 to 31", kk1, kk2));
+    if (test_name == "code_loop")
+      $display("code loop rate word 0x%08h, kk1 %0d kk2 %0d", rate, kk1, kk2);
     // path B is path A's signal 37 samples later, carrier included
     phase = random_word();
     add_satellite(0, satellite_prn(0), 2.5, 2.0, -longint'(random_range(0, 200000)), longint'(random_word()), rate,
                   1700.0, 0.0, phase, phase - 32'd37 * carrier_word(1700.0));
-    common_setup(2, loop_gain(31, 31, 11, 26, CODE_KK2, CODE_KK1), 37, 0, 1'b1);
+    common_setup(2, loop_gain(31, 31, 11, 26, kk2, kk1), 37, 0, 1'b1);
     lock_deskew_first = 37;
     track_channel.delete();
     track_updates.delete();
@@ -490,8 +512,8 @@ class bench_tests;
     end
     if (problem != "")
       bench_fail(problem);
-    $display("code loop kk1 %0d kk2 %0d: pulled in by update %0d, code error at most %0.4f chip rms", CODE_KK1,
-             CODE_KK2, slowest, worst_rms);
+    $display("code loop kk1 %0d kk2 %0d: pulled in by update %0d, code error at most %0.4f chip rms", kk1, kk2,
+             slowest, worst_rms);
   endtask
 
   // Deskew at both ends of its range, on either path
