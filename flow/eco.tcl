@@ -51,6 +51,30 @@ dict set figures ${stage}_hold_before_ns $hold_before
 set needs_setup [expr {$setup_before < $::env(ECO_SETUP_MARGIN)}]
 set needs_hold [expr {$hold_before < $::env(ECO_HOLD_MARGIN)}]
 
+# Nets that sign-off's extraction finds open or partial get a new route
+# In run r22 the extraction cut one branch of u_loop/net31084 off its driver at every corner, where
+# a via stack, four Metal2 ends and a patch met, while LVS and the routing check found the net whole.
+set partial_nets {}
+if {$::env(ECO_SPEF_DIR) ne ""} {
+    package require json
+    set channel [open [file dirname $::env(ECO_SPEF_DIR)]/report.json]
+    set report [json::json2dict [read $channel]]
+    close $channel
+    foreach item [dict get $report checks parasitics items] {
+        if {[dict get $item status] eq "pass"} continue
+        if {![regexp {^\d+ of \d+ loaded nets have no or partial parasitics \(unrouted or open\?\): (.+)$} \
+                [dict get $item text] -> names]} {
+            error "unread parasitics item of sign-off: [dict get $item text]"
+        }
+        foreach name [split [string map {", " " "} $names]] {
+            if {[$block findNet $name] eq "NULL"} { error "sign-off names a partial net $name that is not in $input" }
+            dict set partial_nets $name 1
+        }
+    }
+}
+puts "[dict size $partial_nets] nets with partial parasitics: [dict keys $partial_nets]"
+dict set figures ${stage}_partial_nets [dict size $partial_nets]
+
 # Weak drivers on sign-off's parasitics
 # A driver whose load reaches (100 - ECO_DRIVER_MARGIN)% of its own capacitance limit, on a net that
 # is not taken for a buffer, is sized up within its family, which at least doubles that limit. In
@@ -111,7 +135,7 @@ without_scan_case {
 puts "[dict size $weak] drivers within $::env(ECO_DRIVER_MARGIN)% of their capacitance limit"
 set needs_electrical [expr {[dict size $repair_nets] > 0 || [dict size $weak] > 0}]
 
-if {$needs_setup || $needs_hold || $needs_electrical} {
+if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets] > 0} {
     set masters {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -201,6 +225,10 @@ if {$needs_setup || $needs_hold || $needs_electrical} {
     # Each round routes the trunk again (ECO_REROUTE_TRUNKS): left alone in run r08, the second
     # round's route opened a trunk net.
     lassign [reroute_nets $touched $::env(ECO_REROUTE_TRUNKS)] touched_nets trunk_nets
+    foreach name [dict keys $partial_nets] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
     puts "$trunk_nets trunk nets with the double-width rule to be routed again"
     dict set figures ${stage}_trunk_nets_rerouted $trunk_nets
     global_route -end_incremental
