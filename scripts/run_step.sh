@@ -119,13 +119,17 @@ if [ "$status" -gt 128 ]; then
 elif [ "$status" -ne 0 ]; then
     result=FAIL reason="exit $status"
 fi
-if [ "$verdict_needed" = 1 ] && [ "$verdict" != "SIGNOFF PASS" ]; then
+# SIGNOFF OPEN (every failure on the pending list) is not signed off, but the steps that read the
+# run's files still run: size misses at every level, so no record run of this design passes today
+if [ "$verdict_needed" = 1 ] && [ "$result" = pass ] && [ "$verdict" = "SIGNOFF OPEN" ]; then
+    result=open reason="verdict 'SIGNOFF OPEN', failures listed in signoff/pending"
+elif [ "$verdict_needed" = 1 ] && [ "$verdict" != "SIGNOFF PASS" ]; then
     result=FAIL reason="${reason:+$reason, }verdict '${verdict:-none}'"
 fi
 
 # What the step read, for the next make signoff to compare
 ran=ran
-if [ "$result" = pass ] && [ "$inputs" = traced ]; then
+if [ "$result" != FAIL ] && [ "$inputs" = traced ]; then
     if ! python3 scripts/step_manifest.py record --trace "$trace" --start "$started" --command "$command_text" \
             --recipe "$recipe" --exclude "$steps_dir" --exclude "$log" "${rows[@]}" --output "$manifest" >> "$log" 2>&1; then
         result=FAIL reason="${reason:+$reason, }its inputs could not be recorded"
@@ -148,7 +152,7 @@ elif [ "$ran" = "up to date" ]; then
     printf '%s\n' "$row" | awk -F '\t' -v OFS='\t' '{$9 = "-"; $10 = "-"; print}' >> "$table"
 else
     echo "$row" >> "$table"
-    if [ "$result" = pass ]; then echo "$row" > "$stored_row"; else rm -f "$stored_row"; fi
+    if [ "$result" != FAIL ]; then echo "$row" > "$stored_row"; else rm -f "$stored_row"; fi
 fi
 echo "step $name: $result${reason:+ ($reason)}, $ran, ${wall} s, peak ${peak_mib} MiB of a ${budget} GB budget${verdict:+, $verdict}"
-[ "$result" = pass ]
+[ "$result" != FAIL ]

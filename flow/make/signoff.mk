@@ -53,7 +53,8 @@ SIGNOFF_STEPS ?= $(addprefix flow-,$(FLOW_STAGES)) flow-picture signoff-frozen-r
 .PHONY: signoff signoff-steps stage-times test-signoff-steps
 
 # The table lists every step that ran. A step that failed, or that never ran because an earlier one
-# failed, fails make signoff.
+# failed, fails make signoff, and so does a sign-off run that ended SIGNOFF OPEN, though the steps
+# after it run.
 signoff:
 	@mkdir -p $(STEPS_DIR) && rm -rf $(STEPS_DIR)/running $(STEPS_DIR)/*.ok
 	@printf 'step\tbudget_gb\tpeak_mib\twall_s\twaited_s\texit\tverdict\tresult\tsession\tcommit\tthis_run\n' > $(STEP_TABLE)
@@ -63,10 +64,11 @@ signoff:
 			$$8, $$9, $$10, $$11}' $(STEP_TABLE); \
 		rows=$$(( $$(wc -l < $(STEP_TABLE)) - 1 )); \
 		ran=$$(awk -F '\t' 'NR > 1 && $$11 == "ran"' $(STEP_TABLE) | wc -l); \
-		failed=$$(awk -F '\t' 'NR > 1 && $$8 != "pass"' $(STEP_TABLE) | wc -l); \
+		failed=$$(awk -F '\t' 'NR > 1 && $$8 != "pass" && $$8 !~ /^open /' $(STEP_TABLE) | wc -l); \
+		open=$$(awk -F '\t' 'NR > 1 && $$8 ~ /^open /' $(STEP_TABLE) | wc -l); \
 		echo "make signoff: $$rows of $(words $(SIGNOFF_STEPS)) steps done or tried, $$ran ran in this session and" \
-			"$$(( rows - ran )) were up to date, $$failed failed"; \
-		test $$status = 0 && test $$failed = 0 && test $$rows = $(words $(SIGNOFF_STEPS))
+			"$$(( rows - ran )) were up to date, $$failed failed, $$open open"; \
+		test $$status = 0 && test $$failed = 0 && test $$open = 0 && test $$rows = $(words $(SIGNOFF_STEPS))
 
 signoff-steps: $(foreach name,$(SIGNOFF_STEPS),$(call step_ok,$(name)))
 
@@ -120,9 +122,11 @@ $(foreach name,$(FROZEN_CHECKS),$(eval $(call check_step,$(name),$(FLOW_DONE),$(
 $(foreach name,$(RTL_CHECKS),$(eval $(call check_step,$(name),,$(SMALL_GB))))
 
 # make signoff must fail on a failed step: here a sign-off run whose database is missing, a run whose
-# verdict is PARTIAL though it exits 0, a killed step, and a step that never runs after a failure
+# verdict is PARTIAL though it exits 0, a killed step, a step that never runs after a failure, and a
+# verdict of OPEN, after which the next step runs
 STEPS_TEST_DIR := build/steps_test
-STEPS_TEST := step-test-pass step-test-partial step-test-killed step-test-no-database step-test-after-failure
+STEPS_TEST := step-test-pass step-test-partial step-test-killed step-test-no-database step-test-after-failure \
+	step-test-open step-test-after-open
 
 $(call step_ok,step-test-pass):
 	$(call step,step-test-pass,$(SMALL_GB)) true
@@ -144,6 +148,14 @@ $(call step_ok,step-test-no-database):
 
 $(call step_ok,step-test-after-failure): $(call step_ok,step-test-no-database)
 	$(call step,step-test-after-failure,$(SMALL_GB)) true
+	@touch $@
+
+$(call step_ok,step-test-open):
+	$(call step,step-test-open,$(SMALL_GB),verdict) sh -c 'echo "SIGNOFF OPEN malvern_dvc (not signed off)"'
+	@touch $@
+
+$(call step_ok,step-test-after-open): $(call step_ok,step-test-open)
+	$(call step,step-test-after-open,$(SMALL_GB)) true
 	@touch $@
 
 # Resuming: a step that passed is not run again until a file it read changes, a failed one always
@@ -178,7 +190,8 @@ test-signoff-steps:
 	@cat $(STEPS_TEST_DIR)/signoff.log
 	@for expected in 'step-test-pass .* pass .* ran$$' "step-test-partial.*FAIL (verdict 'SIGNOFF PARTIAL')" \
 		'step-test-killed.*FAIL (killed by signal 9)' "step-test-no-database.*FAIL (exit 1, verdict 'SIGNOFF FAIL')" \
-		'^make signoff: 4 of 5 steps done or tried, 4 ran in this session and 0 were up to date, 3 failed$$'; do \
+		"step-test-open.*open (verdict 'SIGNOFF OPEN', failures listed in signoff/pending)" 'step-test-after-open .* pass .* ran$$' \
+		'^make signoff: 6 of 7 steps done or tried, 6 ran in this session and 0 were up to date, 3 failed, 1 open$$'; do \
 		grep -q -- "$$expected" $(STEPS_TEST_DIR)/signoff.log || { echo "make signoff did not report: $$expected"; exit 1; }; \
 	done
 	@echo "make signoff failed on every failed step, as expected"
@@ -201,9 +214,9 @@ test-signoff-steps:
 		'second:^step-test-flaky .* pass .* second .* ran$$' 'second:^step-test-stage .* first .* up to date$$' \
 		'third:^step-test-input .* pass .* third .* ran$$' 'third:^step-test-flaky .* second .* up to date$$' 'third:^step-test-stage .* third .* ran$$' \
 		'third:^step-test-rows .* first .* up to date$$' \
-		'third:^make signoff: 5 of 5 steps done or tried, 2 ran in this session and 3 were up to date, 0 failed$$' \
+		'third:^make signoff: 5 of 5 steps done or tried, 2 ran in this session and 3 were up to date, 0 failed, 0 open$$' \
 		'fourth:^step-test-rows .* fourth .* ran$$' \
-		'fourth:^make signoff: 5 of 5 steps done or tried, 1 ran in this session and 4 were up to date, 0 failed$$'; do \
+		'fourth:^make signoff: 5 of 5 steps done or tried, 1 ran in this session and 4 were up to date, 0 failed, 0 open$$'; do \
 		grep -q -- "$${expected#*:}" $(STEPS_TEST_DIR)/resume_$${expected%%:*}.log || \
 			{ echo "make signoff did not report in its $${expected%%:*} session: $${expected#*:}"; exit 1; }; \
 	done
