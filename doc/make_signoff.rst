@@ -8,12 +8,16 @@ within 40 GB of the machine's 47 GiB. The script samples the step's resident
 size and writes its wall time, peak, exit status and verdict to
 ``build/steps/steps.tsv``. A sign-off step passes only on its verdict line
 SIGNOFF PASS, because the ``signoff`` command also exits 0 on OPEN and
-PARTIAL. ``make signoff`` prints the step table and fails when a step failed
-or never ran.
+PARTIAL. A run that ends SIGNOFF OPEN, where every failure is listed in
+``signoff/pending``, is an open step: it is not signed off, but the steps that
+read its files (the release run, ``droop``) still run. Size misses its bar at
+every level, so today every record run ends OPEN at best. ``make signoff``
+prints the step table and fails when a step failed, ended open or never ran.
 
 ``make test-signoff-steps`` (in CI) shows the graph failing on a sign-off run
 whose database is missing, on a PARTIAL verdict that exits 0, on a killed
-step, and on a step that never runs after a failure.
+step, on a step that never runs after a failure, and on an OPEN verdict,
+after which the next step runs.
 
 Steps and budgets
 -----------------
