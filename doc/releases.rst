@@ -675,14 +675,21 @@ Size:
 
 Repairs:
 
-* The damped code loop was shown on 2,047-cycle epochs (code rate
-  0x7FF0_0000) at ``kk1`` = 12 and ``kk2`` = 20. At 2,046-cycle epochs, two
-  samples a chip, the samples keep one place in the chip and the error
-  wandered by about 0.15 chip at every pair tried in the bench's exploration.
-  Over 16 seeds of the workload run about a third of the channels settle at
-  0.03 to 0.04 chip rms and 2 of 96 lose the code, since the DLL
-  discriminator is not normalized. The bench's noise is triangular, scaled to
-  1.5 LSB rms.
+* The damped code loop holds the code within 0.05 chip rms on 2,047-cycle
+  epochs (code rate 0x7FF0_0000) at ``kk1`` = 12 and ``kk2`` = 20, and fails
+  at the 2,046-cycle epochs of the repair's request. ``make
+  test-code-loop-rates`` keeps that case as a listed miss: at 0x7FFF_0000,
+  seeds 1 to 3, channel 5 is not within 0.05 chip by update 100, while
+  0x7FF0_0000 passes at 0.016 to 0.028 chip rms. A trial of 0x7FFF_F000 to
+  0x7FF8_0000 at seeds 1 to 5 and four gain pairs (``kk1``/``kk2`` 12/20 to
+  9/14) passed none of the 2,046-cycle words. The bench's chips are
+  rectangular and sampled on whole ticks, so at two samples a chip every code
+  phase within a half chip gives the same samples; with a slow drift of the
+  sample grid the averaged discriminator is weak and the path weights are 2
+  to 5 times lower, since the DLL discriminator is not normalized. Over 16
+  seeds of the workload run about a third of the channels settle at 0.03 to
+  0.04 chip rms and 2 of 96 lose the code, for the same reason. The bench's
+  noise is triangular, scaled to 1.5 LSB rms.
 * The workload run now closes the code loop after its throughput figures,
   behind a core reset, so it is about 11 times longer (bench_cycles 341,820)
   and its activity for power includes the closed-loop phase.
