@@ -455,7 +455,10 @@ results wrap.
    the channels settle at 0.03 to 0.04 chip rms and 2 of 96 lose the code.
    *e*\ :sub:`k` is not normalized, so the loop gain grows with the square of
    the weighted prompt amplitude, and a stronger or weaker signal needs other
-   shifts.
+   shifts. At 2,046-cycle epochs (code rate 0x7FFF_0000, two samples a chip)
+   the same shifts do not hold 0.05 chip, because the samples of a
+   rectangular chip then tell nothing of the code phase within half a chip
+   and the drift of the sample grid is too slow to average it out.
 
    While either path is faded, the differential loop is held: *f*\ :sub:`d`' =
    *f*\ :sub:`d` and *φ*' = *φ*, whatever *e*\ :sub:`d`. Its discriminator
