@@ -20,6 +20,10 @@ $(call step_ok,signoff-compact-release): $(call step_ok,signoff-compact-record)
 # Charge-sharing droop on the record run's export, against C8's figure
 $(foreach name,droop test-droop,$(eval $(call check_step,$(name),$(call step_ok,signoff-compact-record),$(CHECK_GB))))
 
+# The wires of the nets that the record run's extraction cut (flow/make/net_wires.mk)
+$(eval $(call check_step,check-net-wires,$(call step_ok,signoff-compact-record),$(CHECK_GB)))
+$(eval $(call check_step,test-check-net-wires,$(call step_ok,check-net-wires),$(CHECK_GB)))
+
 $(call step_ok,views-c8-compact): $(FLOW_DONE)
 	$(call make_step,views-c8-compact,$(VIEWS_GB),-j1 views-set $(call views_vars,c8_compact))
 	@touch $@
