@@ -35,9 +35,28 @@ foreach name [regexp -all -inline -line {^ \S+$} $listed] {
     }
 }
 puts "[expr {$unannotated - [llength $loaded]}] unannotated drivers have no load"
-if {[llength $loaded] || $partial} {
-    error "[llength $loaded] loaded drivers and $partial partly have no parasitics in $::env(MODEL_SPEF),\
-        first [lindex $loaded 0]"
+
+# A tie cell's net is let through with partial parasitics, since it carries a constant. Sign-off's
+# extraction cuts one spare group's tie net that its wire joins (signoff/pending, parasitics).
+regexp {Found \d+ partially unannotated drivers\.\n(.*)$} $annotation -> partial_listed
+set partial_names [regexp -all -inline -line {^ \S+$} $partial_listed]
+if {[llength $partial_names] != $partial} {
+    error "report_parasitic_annotation lists [llength $partial_names] partly unannotated drivers, not $partial"
+}
+set timed_partial {}
+foreach name $partial_names {
+    set name [string trim $name]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { error "partly unannotated driver $name not found" }
+    if {[llength [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input"]] == 0} {
+        puts "partial parasitics on a tie net, which carries no timing: $name"
+    } else {
+        lappend timed_partial $name
+    }
+}
+if {[llength $loaded] || [llength $timed_partial]} {
+    error "[llength $loaded] loaded drivers and [llength $timed_partial] partly have no parasitics in\
+        $::env(MODEL_SPEF), first [lindex [concat $loaded $timed_partial] 0]"
 }
 
 write_timing_model -scene $corner -library_name $::env(MODEL_LIBRARY) -cell_name malvern_dvc $::env(MODEL_LIB)
