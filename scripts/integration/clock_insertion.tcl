@@ -23,7 +23,18 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unann
           unannotated listed partial]} {
     error "unparsed annotation report: [string range $annotation 0 200]"
 }
-if {$partial} { error "$partial drivers partially annotated by $::env(CLOCK_SPEF)" }
+# A tie cell's net carries a constant, so its partial parasitics are let through (signoff/pending,
+# parasitics: sign-off's extraction cuts one spare group's tie net that its wire joins)
+regexp {Found \d+ partially unannotated drivers\.\n(.*)$} $annotation -> partial_listed
+set partial_names [regexp -all -inline -line {^ \S+$} $partial_listed]
+if {[llength $partial_names] != $partial} { error "$partial partly annotated drivers counted, [llength $partial_names] listed" }
+foreach name $partial_names {
+    set pin [get_pins -quiet [string trim $name]]
+    if {$pin eq "" || [llength [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input"]]} {
+        error "[string trim $name] partially annotated by $::env(CLOCK_SPEF)"
+    }
+    puts "partial parasitics on a tie net, which carries no clock: [string trim $name]"
+}
 set names [lmap line [split [string trim $listed] \n] {string trim $line}]
 if {[llength $names] != $unannotated} { error "$unannotated unannotated drivers counted, [llength $names] listed" }
 set loaded {}
