@@ -285,17 +285,17 @@ Malvern-DVC runs
      - 0
      - 1.32%
    * - r23
-     - 406b5c4 (C8 compact with r21's core frozen, a clean checkout)
-     - placement and stitching when the session landed; ``channel_bands`` 4 short (least 0%, ``u_ch_7`` at 600 um); stages kept for the next session
-     - not timed
-     - not timed
-     - not timed
-     - not routed
-     - not routed
-     - not measured
-     - not counted
-     - not checked
-     - not checked
+     - 406b5c4 to placement, 1535566 to 8ec1e14 from detailed routing, graph at c0bd0ef (C8 compact on the repaired RTL in r21's core, a clean checkout)
+     - GDS; record run SIGNOFF OPEN (26 passed; ``size`` and ``parasitics`` listed); ``check-targets`` fails 2 clock items
+     - +0.251 (sign-off, slow)
+     - 0
+     - +0.027 (sign-off)
+     - 0 (global route)
+     - 0 (sign-off ``drc``, main deck and extra rule sets)
+     - 2.193 (sign-off)
+     - 131,473 placed (sign-off)
+     - 0
+     - 1.59%
 
 Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
 hold at the fast corner; from r05 on the figures are the sign-off command's,
