@@ -794,7 +794,14 @@ interface, SRAM tie-offs and registers are revision B's, so the sections
 above hold for it except where this section gives its own figures. Unless a
 figure names another source, it comes from run r21
 (``runs/r21_compact_clean.rst``), its build by ``make signoff
-VARIANT=c8_compact`` from a clean checkout, and that run's record run.
+VARIANT=c8_compact`` from a clean checkout, and that run's record run, on
+the RTL before the three repairs. Run r23 lays out the repaired RTL in the
+same core, so its die and pins are r21's (the pin table below is r23's);
+the clock loads and arrivals below are r23's, made by ``make
+VARIANT=c8_compact integration-clocks`` on its record run's extraction, and
+its supply, power and droop figures are in its run record. The one tie net
+whose parasitics sign-off's extraction leaves partial (``signoff/pending``)
+is let through by the clock script, since it carries a constant.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -806,8 +813,9 @@ and shape, and lies 176.64 um west of its place in C8: the 10 north pins
 between x = 1998.72 and 2035.20 um in the gap between the ``u_ctx_carrier``
 and ``u_ctx_power`` macros (now on the edge at y = 1009.26 um), and the 103
 south pins between x = 2350.08 and 2545.92 um. The tables are generated
-from run r21's routed database by ``make VARIANT=c8_compact
-integration-pins INTEGRATION_RUN=r21``.
+from run r23's routed database by ``make VARIANT=c8_compact
+integration-pins INTEGRATION_RUN=r23``; against r21's, only the counts of
+routing shapes on Metal2 to Metal5 differ.
 
 .. include:: integration_pins_c8_compact.rst
 
@@ -858,11 +866,11 @@ Clocks
 The clock pins keep their periods, modes and uncertainties, and each drives
 the inputs of two ``sg13g2_buf_8`` and nothing else. The loads and arrivals
 below were measured by ``make VARIANT=c8_compact integration-clocks`` on run
-r21's routed database with the record run's extraction of each corner, one
-corner a session, nominal (OCV derates off). The ``apb_clk`` pin's wire is
-longer than C8's, so its load is about three times C8's 72.4 fF at slow.
+r23's routed database with the record run's extraction of each corner, one
+corner a session, nominal (OCV derates off). The ``apb_clk`` pin load is
+86.2 fF at slow against C8's 72.4 fF (run r21's longer wire gave 254.1 fF).
 
-.. list-table:: Load on the clock pins, run r21 (fF)
+.. list-table:: Load on the clock pins, run r23 (fF)
    :header-rows: 1
 
    * - Pin
@@ -870,15 +878,15 @@ longer than C8's, so its load is about three times C8's 72.4 fF at slow.
      - Typical
      - Fast
    * - ``core_clk``
-     - 93.4 (wire 77.0)
-     - 86.1 (wire 68.7)
-     - 79.3 (wire 60.5)
+     - 119.0 (wire 102.6)
+     - 109.0 (wire 91.6)
+     - 99.4 (wire 80.6)
    * - ``apb_clk``
-     - 254.1 (wire 237.7)
-     - 229.6 (wire 212.2)
-     - 205.6 (wire 186.8)
+     - 86.2 (wire 69.8)
+     - 79.7 (wire 62.3)
+     - 73.6 (wire 54.8)
 
-.. list-table:: Clock arrival at the block's registers, run r21 (ns)
+.. list-table:: Clock arrival at the block's registers, run r23 (ns)
    :header-rows: 1
 
    * - Clock, corner
@@ -887,45 +895,46 @@ longer than C8's, so its load is about three times C8's 72.4 fF at slow.
      - Mean
      - Latest
    * - ``core_clk``, slow
-     - 16,802
-     - 2.268
-     - 2.497
-     - 2.805
+     - 16,847
+     - 2.027
+     - 2.308
+     - 2.511
    * - ``core_clk``, typical
-     - 16,802
-     - 1.389
-     - 1.541
-     - 1.734
+     - 16,847
+     - 1.254
+     - 1.430
+     - 1.565
    * - ``core_clk``, fast
-     - 16,802
-     - 0.876
-     - 0.994
-     - 1.118
+     - 16,847
+     - 0.807
+     - 0.928
+     - 1.032
    * - ``apb_clk``, slow
      - 110
-     - 0.986
-     - 0.994
-     - 1.004
+     - 0.747
+     - 0.763
+     - 0.777
    * - ``apb_clk``, typical
      - 110
-     - 0.587
-     - 0.593
-     - 0.600
+     - 0.461
+     - 0.471
+     - 0.480
    * - ``apb_clk``, fast
      - 110
-     - 0.365
-     - 0.369
-     - 0.374
+     - 0.296
+     - 0.303
+     - 0.309
 
-The ``core_clk`` mean lies 0.143 ns later than C8's at slow, and its
-registers spread over 0.536 ns against C8's 0.480 ns, so the compact layout
-misses the specification's clock tree targets (run record r21); the port
-budgets count from the mean arrivals above, as for release 1.0. The
-falling-edge retiming flop of chain 4 sees the falling edge of ``core_clk``
-2.783, 1.723 and 1.127 ns late at slow, typical and fast. ``apb_clk`` now
-reaches 110 registers, the two mask flops of revision B included.
+The ``core_clk`` mean lies 0.046 ns earlier than C8's at slow (r21: 0.143 ns
+later), and its registers spread over 0.484 ns against C8's 0.480 ns; by
+``check-targets``' own extraction two channel branches miss the
+specification's clock tree targets (run record r23). The port budgets count
+from the mean arrivals above, as for release 1.0. The falling-edge retiming
+flop of chain 4 sees the falling edge of ``core_clk`` 2.366, 1.470 and
+0.966 ns late at slow, typical and fast. ``apb_clk`` now reaches 110
+registers, the two mask flops of revision B included.
 
-.. list-table:: Clock arrival at the SRAM clock pins, run r21 (ns)
+.. list-table:: Clock arrival at the SRAM clock pins, run r23 (ns)
    :header-rows: 1
 
    * - Macro, pins
@@ -935,39 +944,39 @@ reaches 110 registers, the two mask flops of revision B included.
      - Fast
    * - ``u_deskew_a``, A_CLK and B_CLK
      - ``core_clk`` rising
-     - 1.389
-     - 0.880 to 0.881
-     - 0.589
+     - 0.925 to 0.926
+     - 0.594 to 0.596
+     - 0.407 to 0.409
    * - ``u_deskew_b``, A_CLK and B_CLK
      - ``core_clk`` rising
-     - 1.576
-     - 0.955
-     - 0.606
+     - 1.085 to 1.086
+     - 0.676
+     - 0.442
    * - ``u_loop/u_ctx_carrier``, A_CLK
      - ``core_clk`` rising
-     - 1.341
-     - 0.815
-     - 0.518
+     - 1.243
+     - 0.767
+     - 0.497
    * - ``u_loop/u_ctx_code``, A_CLK
      - ``core_clk`` rising
-     - 1.360
-     - 0.848
-     - 0.559
+     - 1.155
+     - 0.714
+     - 0.463
    * - ``u_loop/u_ctx_power``, A_CLK
      - ``core_clk`` rising
-     - 1.514
-     - 0.949
-     - 0.632
+     - 1.026
+     - 0.634
+     - 0.410
    * - ``u_measure``, A_CLK
      - ``core_clk`` rising
-     - 1.353
-     - 0.823
-     - 0.523
+     - 1.111
+     - 0.680
+     - 0.436
    * - ``u_measure``, B_CLK
      - ``apb_clk`` falling
-     - 0.717
-     - 0.439
-     - 0.292
+     - 0.732
+     - 0.456
+     - 0.301
 
 Spare cells
 ~~~~~~~~~~~
@@ -982,11 +991,13 @@ Views
 ~~~~~
 
 ``make signoff VARIANT=c8_compact`` builds the same views as for C8 into
-``build/views/c8_compact`` (step ``views-c8-compact``), from run r21's
+``build/views/c8_compact`` (step ``views-c8-compact``), from the routed
 ``final.odb`` and ``final.gds`` with sign-off's extraction on the updated
-rules, and checks them (step ``check-views-c8-compact``): every Liberty
-figure lies within 0.9 ps of flat timing at slow, typical and fast (limit
-10 ps), and the LEF's 115 pins equal the database's.
+rules, and checks them (step ``check-views-c8-compact``). For run r23 every
+Liberty figure lies within 0.9 ps of flat timing at slow, typical and fast
+(limit 10 ps), as it did for r21, and the LEF's 115 pins equal the
+database's. The comparison with revision B's views below was made for
+run r21.
 
 Against revision B's views (release 1.2, step ``views-c8b`` of run r18), the
 LEF keeps its pins and names with the new outline. In the Liberty tables,
