@@ -518,7 +518,7 @@ C8 compact is revision B laid out afresh in a die of at most 4,069,000 um2,
 85% of C8's (specification, section C8 compact). It is built by ``make
 VARIANT=c8_compact`` into ``build/c8_compact`` and signed off with
 ``signoff/malvern_dvc_c8_compact.toml``; ``make signoff VARIANT=c8_compact``
-is its own graph of 40 steps beside C8's.
+is its own graph of 43 steps beside C8's.
 
 Runs r19 (trial to global route) and r20 (first pass to the first ECO round)
 set up the variant, its density target of 0.70, the columns stage for
@@ -529,9 +529,14 @@ DRC rule sets passed (SIGNOFF PASS, 28 passed: setup +0.254 ns, hold
 and a droop estimate of 269 mV, and the scan shift of the routed netlist,
 ``check-sdc``, ``check-spares`` and ``sim4`` passed (run record r21).
 
-Release 1.3 is not named: its clock tree misses five of the
-specification's clock items and its placement the column rule, listed
-under What is open.
+Run r22 laid out the repaired RTL, and its record run failed ``goals`` and
+``ir`` because the floorplan sized the core from the larger netlist. Run r23
+keeps run r21's core (``CORE_SIZE_UM``) and lays out the repaired RTL in it
+from a clean checkout (run record r23). Its record run ends SIGNOFF OPEN with
+only ``size`` and ``parasitics`` open, both listed, and its release run
+failed those two at the release bar. Release 1.3 is not named: size misses
+its bar at every level, so no record run can end SIGNOFF PASS, and the clock
+tree and the column rule miss, listed under What is open.
 
 Repairs after release 1.2
 -------------------------
@@ -543,15 +548,16 @@ moves or repeats a pending deskew switch, a channel keeps the PRN that it was
 started with, and the code loop has a proportional path (``LOOP_GAIN``
 ``kk1``). Each has a check in the bench that failed on the RTL of 0e37678.
 No named release carries them: releases 1.0 to 1.2 and run r21's compact
-layout keep the faults. Run r22 lays out C8 compact on the repaired RTL from a
-clean checkout and is the layout that release 1.3 is to be.
+layout keep the faults. Runs r22 and r23 lay out C8 compact on the repaired
+RTL from clean checkouts, and r23 is the layout that release 1.3 is to be.
 
 The two ECOs of the earlier releases read those releases' databases, so they
 cannot run on a rebuild from the repaired RTL. Their make fragments moved to
 ``eco/make/`` (release 1.0's kit update ECO, revision B's metal-only ECO and
 the GDS layer comparison of release 1.1's rebuild), outside the build and CI,
 and they run at commit 0e37678. ``make signoff`` now has 32 steps for the six
-channels and 38 for C8, and C8 compact's graph has 41 with its clock trim stage.
+channels and 38 for C8, and C8 compact's graph has 43 with its clock trim
+stage and the wire check of partial nets.
 
 The size bar of every limits file became the planned 32,000 cells (ceiling
 48,000) after release 1.2. The releases' SIGNOFF PASS verdicts were recorded
@@ -708,25 +714,29 @@ Repairs:
 
 C8 compact (release 1.3):
 
-* Run r22 laid out the repaired RTL from a clean checkout. Its record run
-  failed ``goals`` and ``ir``: the floorplan sized the core from the larger
-  netlist, so the die grew to 4,061,590 um2, out of the window fixed at the
-  first full pass, and two of the chip's assumed feed points lay on no strap.
-  406b5c4 freezes run r21's core in the flow, and run r23 starts from the
-  floorplan with it (run record r22).
-* In r22 one net of the loop processor (``u_loop/net31084``) has partial
-  parasitics at every corner, while LVS and the routing check find it
-  connected; it came from detailed routing, and its cause has not been read.
-* The routed clock tree of r22 meets every ``check-targets`` clock item but
-  ``g_ch[3]``'s branch spread, 0.259 ns against 0.25 (free registers 2.214 ns
-  latest, 0.332 ns apart). Run r21 missed five items on the same clock
-  settings (insertion 2.672 ns, spread 0.497 ns, two branch spreads and one
-  launch-to-capture skew), so the placement decides them.
+* Run r23's record run ends SIGNOFF OPEN, 26 passed with ``size`` and
+  ``parasitics`` open (run record r23), and its release run, where nothing
+  may be open, failed both and was stopped after 704 s. Run r22's failed
+  ``goals`` and ``ir`` on an outline that had grown with the netlist; r23
+  keeps r21's core, and its die (4,050,927 um2) and grid pass.
+* Sign-off's extraction cuts one net that its routed wire joins, in r22
+  ``u_loop/net31084`` and in r23 ``spare_g078_lo``, at a point where three or
+  four Metal2 path ends and a Via1 meet, so ``parasitics`` stays open on a
+  tool row. Routing the net again in the ECO round gave the same shape.
+  ``make check-net-wires`` stands in and finds every pin of the named nets
+  joined.
+* The routed clock tree of r23 misses two ``check-targets`` items, the branch
+  spreads of ``g_ch[0]`` and ``g_ch[3]`` (0.262 and 0.359 ns against 0.25).
+  r22 missed one (``g_ch[3]``, 0.259 ns) and r21 five on the same clock
+  settings, so the placement decides them. The clock trim stage, the first
+  attempt, kept four edits in r23 and mended neither, since it keeps only an
+  edit that lowers the summed shortfall and its two ``g_ch[3]`` trials did
+  not.
 * The channels do not keep their columns: ``check_floorplan``'s
-  ``channel_bands`` finds two channels under 40% of the cell area in some
-  100 um band of their own column in r22 (least 12%), five in r21. Three
-  attempts missed (runs r19 and r20); the cause is the register bus and
-  ``scan_en`` trees from the APB window and the loop logic beside the
+  ``channel_bands`` finds four channels under 40% of the cell area in some
+  100 um band of their own column in r23 (least 0%), two in r22, five in
+  r21. Three attempts missed (runs r19 and r20); the cause is the register
+  bus and ``scan_en`` trees from the APB window and the loop logic beside the
   measurement buffer (run record r21).
 * The hub, its west edge and the measurement buffer's north-west corner are
   fuller at global route than in C8, with no overflow (runs r19 and r20).
@@ -736,9 +746,15 @@ C8 compact (release 1.3):
   accepts others, since the compact placement also fails ``channel_bands``.
 * Detailed routing's own decap figures read 0 in the compact layout (its
   decap list is empty); the decap stage's metrics hold the figure.
-* The graph's views, their checks and ``test-sram-lead`` have not run on a
-  compact layout of the repaired RTL, and ``test-droop`` has not yet passed
-  as a graph step.
+* In run r23's graph ``check-targets`` (two clock items), ``droop`` (287 mV
+  against 278 mV, at 141.1 mW and 1.822 nF of decap) and ``test-sram-lead``
+  fail. The second bad case of ``test-sram-lead`` asks for no stages where
+  one is needed, and no macro of r23 needs one (leads 1.021 to 1.282 ns), so
+  the case is not a bad input on this layout.
+* ``views-c8-compact`` failed in r23's graph at the tie net with partial
+  parasitics; eaaa801 lets a tie cell's net through. In a graph of its own at 507597c the views
+  passed and ``check-views-c8-compact`` found the Liberty within 0.9 ps of
+  flat timing and the LEF's 115 pins equal to the database's.
 
 Release 1.0:
 
