@@ -752,9 +752,10 @@ C8 compact (release 1.3):
   one is needed, and no macro of r23 needs one (leads 1.021 to 1.282 ns), so
   the case is not a bad input on this layout.
 * ``views-c8-compact`` failed in r23's graph at the tie net with partial
-  parasitics; eaaa801 lets a tie cell's net through. In a graph of its own at 507597c the views
-  passed and ``check-views-c8-compact`` found the Liberty within 0.9 ps of
-  flat timing and the LEF's 115 pins equal to the database's.
+  parasitics; eaaa801 lets a tie cell's net through. In a graph of its own
+  at 507597c the views passed and ``check-views-c8-compact`` found the
+  Liberty within 0.9 ps of flat timing and the LEF's 115 pins equal to the
+  database's.
 
 Release 1.0:
 
