@@ -302,3 +302,6 @@ hold at the fast corner; from r05 on the figures are the sign-off command's,
 on extracted parasitics at every corner. The records r01 to r13 give the
 causes and the fixes. Runs r10 and r11 are timed on
 their own extraction rules: r11 on the kit update's.
+
+Bench trials that decided something have records of their own beside the
+runs: ``runs/code_loop_rates.rst`` (the code loop at 2,046-cycle epochs).
