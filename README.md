@@ -91,7 +91,7 @@ and run at commit 0e37678.
 - The three RTL repairs, each with a check in the bench that failed on the RTL of 0e37678 and passes now (`code_shift`, `channel_start`, `workload`), the reference model and the documents. Function sign-off (bench 16 of 16, coverage, mutants) passes at 6 and 8 channels in CI, and revision B's patched copy passes `test-rev-b-bench` (run by hand at 741c9b1, in a scratch copy) and the bench, coverage and mutants of run r23's record run.
 - The documents' twelve corrections at the ports (specification and interface).
 - Run r23 laid out C8 compact from the repaired RTL in run r21's core, in a clean clone: its record run passes every check but the two listed (`size`, and `parasitics` on a tool row), with setup +0.251 ns, hold +0.027 ns, die 4,050,927 um2, IR 0.188%, DRC clean on the extra rule sets, LVS 12 of 12, gatesim 24 of 24 and 141.1 mW, and the scan shift of the routed netlist, `check-spares`, `check-sdc` and `check-net-wires` pass (run record r23).
-- CI (`.ci/run` in a fresh clone, empty HOME): "5 passed, 0 failed" at 56e21be, eaaa801 and 7c46a87; the commits after 7c46a87 change documents only.
+- CI (`.ci/run` in a fresh clone, empty HOME): "5 passed, 0 failed" at 56e21be, eaaa801, 7c46a87 and fd9c382; the commits after fd9c382 change documents only.
 
 ## Open
 
