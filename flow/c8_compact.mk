@@ -48,12 +48,14 @@ TARGET_PLACE_DENSITY := 0.70
 
 # Decap (design review f2): at least C8's 1.815 nF in the smaller gaps. A stage of its own takes
 # sg13g2_decap_8 and sg13g2_decap_4 (17.9 fF, scripts/decap_cap.sh) before routing and leaves a hole
-# as wide as the ECO's sg13g2_buf_8 in every 32 places, since C8's ECO rounds and lead stage added
-# 160 cells and the compact's first ECO round about 300. Detailed routing then adds no decap of its
-# own (its list is empty).
+# as wide as the ECO's sg13g2_buf_8 in every 64 places. C8's ECO rounds and lead stage added 160
+# cells, and run r23's first ECO round 230 buffers and 87 diodes, against its 2,009 holes at one in
+# 32 places; one in 64 leaves about 1,000 holes and gives the charge-sharing droop, which r23 missed
+# at 1.822 nF, about 3% more decap. Detailed routing then adds no decap of its own (its list is
+# empty).
 override FLOW_STAGES := synth floorplan scan pdn place stitch reset spares cts grt antenna decap drt eco eco2 trim \
 	lead finish gds
-DECAP_HOLE_EVERY := 32
+DECAP_HOLE_EVERY := 64
 DECAP_HOLE_UM := 6.24
 DECAP_MIN_NF := 1.815
 COMPACT_DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4

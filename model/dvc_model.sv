@@ -204,6 +204,25 @@ module dvc_model #(parameter int NUM_CHANNELS = 8) (
     return wide[31:0];
   endfunction
 
+  // Normalized DLL discriminator: the early-minus-late dot product with the
+  // prompt scaled by the reciprocal of the prompt power's mantissa, shifted by
+  // its exponent and limited to -2^15 to 2^15
+  function automatic longint code_error(input longint i_c [3], input longint q_c [3]);
+    longint power, mantissa, reciprocal, error;
+    int exponent;
+    power = i_c[1] * i_c[1] + q_c[1] * q_c[1];
+    exponent = 0;
+    for (int k = 1; k < 36; k++) if (power[k]) exponent = k;
+    mantissa = (exponent >= 15) ? (power >> (exponent - 15)) : (power << (15 - exponent));
+    reciprocal = (mantissa == 0) ? 65535 : (longint'(1) << 30) / mantissa;
+    error = ((i_c[0] - i_c[2]) >>> 1) * ((i_c[1] * reciprocal) >>> 15)
+          + ((q_c[0] - q_c[2]) >>> 1) * ((q_c[1] * reciprocal) >>> 15);
+    error = (error <<< 15) >>> exponent;
+    if (error > 32768) error = 32768;
+    if (error < -32768) error = -32768;
+    return error;
+  endfunction
+
   function automatic longint dump_value(input bit [23:0] raw);
     longint value;
     value = longint'($signed(raw));
@@ -461,7 +480,7 @@ module dvc_model #(parameter int NUM_CHANNELS = 8) (
     // Discriminators
     error_phase   = i_a[1] * q_b[1] - q_a[1] * i_b[1];
     error_carrier = (i_c[1] >= 0) ? q_c[1] : -q_c[1];
-    error_code    = ((i_c[0] - i_c[2]) >>> 1) * i_c[1] + ((q_c[0] - q_c[2]) >>> 1) * q_c[1];
+    error_code    = code_error(i_c, q_c);
 
     // Loop filters
     carrier   = ctx_carrier_freq[ch] + loop_term(error_carrier, loop_gain[9:5]);

@@ -89,6 +89,7 @@ localparam [4:0] LOAD_ROTATE_I_LATE = 5'd14;
 localparam [4:0] LOAD_ROTATE_Q_LATE = 5'd15;
 localparam [4:0] LOAD_WEIGHT_I_LATE = 5'd16;
 localparam [4:0] LOAD_WEIGHT_Q_LATE = 5'd17;
+localparam [4:0] LOAD_PROMPT_SCALE = 5'd18;
 localparam [4:0] LOAD_CODE_ERROR = 5'd20;
 
 localparam [4:0] SUM_ROTATE_I_PROMPT = LOAD_ROTATE_I_PROMPT + 5'd2;
@@ -108,6 +109,19 @@ localparam [4:0] SUM_CODE_ERROR = LOAD_CODE_ERROR + 5'd2;
 // error loads.
 localparam [4:0] LOAD_COSTAS_ERROR = SUM_WEIGHT_Q_PROMPT + 5'd1;
 localparam [4:0] DIFFERENCE_I_COMBINED = LOAD_CODE_ERROR - 5'd1;
+
+// Code discriminator normalizer. The prompt squarers load the combined prompt
+// as it leaves the product adder; the prompt power is summed, its leading one
+// found and its 16-bit mantissa divided into 2^30 while the shared multipliers
+// work on the early and late taps. The shared pair then scales the prompt by
+// the reciprocal, and the code error is shifted by the power's exponent.
+localparam [4:0] LOAD_PROMPT_POWER = SUM_WEIGHT_Q_PROMPT;
+localparam [4:0] NORMALIZE_DIVIDEND = LOAD_PROMPT_POWER + 5'd1;
+localparam [4:0] NORMALIZE_DIVISOR = LOAD_PROMPT_POWER + 5'd2;
+localparam [4:0] NORMALIZE_FIRST = NORMALIZE_DIVISOR + 5'd2;
+localparam [4:0] NORMALIZE_LAST = NORMALIZE_FIRST + 5'd7;
+localparam [23:0] RECIPROCAL_DIVIDEND = 24'h400000;
+localparam signed [51:0] CODE_ERROR_LIMIT = 52'sd32768;
 
 // The tap register moves on to the early tap, then to the late tap
 localparam [4:0] ADVANCE_TO_EARLY = LOAD_PHASE_ERROR;
@@ -510,6 +524,76 @@ reg  [17:0] operand_b0_next;
 reg  [17:0] operand_a1_next;
 reg  [17:0] operand_b1_next;
 
+// Prompt power q = I_CP^2 + Q_CP^2 on the two prompt squarers, its exponent
+// L = floor(log2 q) and mantissa m = floor(q * 2^(15 - L)), 2^15 <= m < 2^16
+// (both 0 for q = 0), and the reciprocal r = floor(2^30 / m) from the
+// normalizer's divider. The squarers' operands are 0 outside their load cycle.
+wire [35:0] square_i;
+wire [35:0] square_q;
+wire        load_prompt_power = update_slot & (slot_cycle == LOAD_PROMPT_POWER);
+wire [17:0] square_i_next = load_prompt_power ? last_result : 18'd0;
+wire [17:0] square_q_next = load_prompt_power ? post_saturated : 18'd0;
+wire [35:0] prompt_power = square_i + square_q;
+wire [15:0] reciprocal;
+reg  [5:0]  power_exponent;
+reg  [5:0]  code_error_shift;
+reg  [15:0] power_mantissa;
+integer     bit_index;
+
+always @* begin
+    power_exponent = 6'd0;
+    for (bit_index = 1; bit_index < 36; bit_index = bit_index + 1) begin
+        if (prompt_power[bit_index]) begin
+            power_exponent = 6'(bit_index);
+        end
+    end
+    if (power_exponent >= 6'd15) begin
+        power_mantissa = 16'(prompt_power >> (power_exponent - 6'd15));
+    end else begin
+        power_mantissa = 16'(prompt_power << (6'd15 - power_exponent));
+    end
+end
+
+dvc_loop_multiplier u_square_i (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .operand_a_next (square_i_next),
+    .operand_b_next (square_i_next),
+    .product        (square_i)
+);
+
+dvc_loop_multiplier u_square_q (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .operand_a_next (square_q_next),
+    .operand_b_next (square_q_next),
+    .product        (square_q)
+);
+
+dvc_divider u_divider_code (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .load_dividend (update_slot & (slot_cycle == NORMALIZE_DIVIDEND)),
+    .load_divisor  (update_slot & (slot_cycle == NORMALIZE_DIVISOR)),
+    .value         ((slot_cycle == NORMALIZE_DIVIDEND) ? RECIPROCAL_DIVIDEND : {8'd0, power_mantissa}),
+    .step          (update_slot & (slot_cycle >= NORMALIZE_FIRST) & (slot_cycle <= NORMALIZE_LAST)),
+    .quotient      (reciprocal)
+);
+
+// The exponent is kept from the divisor load to the code error sum
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        code_error_shift <= 6'd0;
+    end else if (update_slot & (slot_cycle == NORMALIZE_DIVISOR)) begin
+        code_error_shift <= power_exponent;
+    end
+end
+
+// The scaled prompt P * r >>> 15, of magnitude at most |P|, is in the product
+// registers in the code error's load cycle. For q = 0 the prompt is 0.
+wire [17:0] scaled_prompt_i = product_0[32:15];
+wire [17:0] scaled_prompt_q = product_1[32:15];
+
 wire [17:0] half_difference_i = half_difference(minuend_i, subtrahend_i);
 wire [17:0] half_difference_q = half_difference(minuend_q, subtrahend_q);
 
@@ -607,11 +691,17 @@ always @* begin
                 operand_a1_next = half_difference_q;
                 operand_b1_next = half_difference_q;
             end
+            LOAD_PROMPT_SCALE: begin
+                operand_a0_next = combined_i;
+                operand_b0_next = {2'b00, reciprocal};
+                operand_a1_next = combined_q;
+                operand_b1_next = {2'b00, reciprocal};
+            end
             LOAD_CODE_ERROR: begin
                 operand_a0_next = held_i;
-                operand_b0_next = combined_i;
+                operand_b0_next = scaled_prompt_i;
                 operand_a1_next = half_difference_q;
-                operand_b1_next = combined_q;
+                operand_b1_next = scaled_prompt_q;
             end
             default: begin
             end
@@ -682,6 +772,12 @@ wire [21:0] post_shifted = shift_by_16 ? {post_sum[36], post_sum[36:16]} : post_
 
 assign post_saturated = saturate_18(post_shifted);
 
+// Normalized code error: (e * 2^15) >>> L, limited to -2^15 to 2^15
+wire signed [51:0] code_error_shifted = $signed({post_sum, 15'd0}) >>> code_error_shift;
+wire signed [51:0] code_error_limited =
+    (code_error_shifted > CODE_ERROR_LIMIT) ? CODE_ERROR_LIMIT :
+    (code_error_shifted < -CODE_ERROR_LIMIT) ? -CODE_ERROR_LIMIT : code_error_shifted;
+
 // Results of the product sums. The loop error register holds the Costas error
 // for the two carrier filter steps, then the phase error and the code error.
 wire [18:0] costas_error = combined_i[17] ? -{combined_q[17], combined_q} : {combined_q[17], combined_q};
@@ -723,8 +819,11 @@ always @(posedge clk or negedge rst_n) begin
                     combined_i <= last_result;
                     combined_q <= post_saturated;
                 end
-                SUM_PHASE_ERROR, SUM_CODE_ERROR: begin
+                SUM_PHASE_ERROR: begin
                     loop_error <= post_sum;
+                end
+                SUM_CODE_ERROR: begin
+                    loop_error <= code_error_limited[36:0];
                 end
                 LOAD_COSTAS_ERROR: begin
                     loop_error <= {{18{costas_error[18]}}, costas_error};
@@ -1088,7 +1187,7 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // Each resource serves at most one request per cycle
-wire [17:0] multiplier_uses = {
+wire [18:0] multiplier_uses = {
     update_slot & (slot_cycle == LOAD_ROTATE_I_PROMPT),
     update_slot & (slot_cycle == LOAD_ROTATE_Q_PROMPT),
     update_slot & (slot_cycle == LOAD_WEIGHT_I_PROMPT),
@@ -1106,6 +1205,7 @@ wire [17:0] multiplier_uses = {
     update_slot & (slot_cycle == LOAD_ROTATE_Q_LATE),
     update_slot & (slot_cycle == LOAD_WEIGHT_I_LATE),
     update_slot & (slot_cycle == LOAD_WEIGHT_Q_LATE),
+    update_slot & (slot_cycle == LOAD_PROMPT_SCALE),
     update_slot & (slot_cycle == LOAD_CODE_ERROR)
 };
 wire [3:0] divider_a_uses = {
@@ -1153,7 +1253,7 @@ end
 
 always @(posedge clk) begin
     if (checking) begin
-        assert ((multiplier_uses & (multiplier_uses - 18'd1)) == 18'd0);
+        assert ((multiplier_uses & (multiplier_uses - 19'd1)) == 19'd0);
         assert ((divider_a_uses & (divider_a_uses - 4'd1)) == 4'd0);
         assert ((divider_b_uses & (divider_b_uses - 4'd1)) == 4'd0);
         assert ((carrier_uses & (carrier_uses - 13'd1)) == 13'd0);

@@ -3,7 +3,7 @@
 localparam int PATTERN_REGISTERS = 8;
 localparam real FADE_TOLERANCE_HZ = 100.0;
 localparam longint FADE_STROBE_GAP = 2100;
-localparam int CODE_KK1 = 12;
+localparam int CODE_KK1 = 13;
 localparam int CODE_KK2 = 20;
 localparam int PULL_IN_UPDATES = 100;
 localparam int TRACK_UPDATES = 150;
