@@ -72,7 +72,8 @@
       "+test=banks +seed=9",
       "+test=registers +seed=10",
       "+test=code_shift +seed=21",
-      "+test=fade +seed=12"
+      "+test=fade +seed=12",
+      "+test=code_loop_levels +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

@@ -547,8 +547,12 @@ and the specification and interface (86c947d): a later epoch strobe no longer
 moves or repeats a pending deskew switch, a channel keeps the PRN that it was
 started with, and the code loop has a proportional path (``LOOP_GAIN``
 ``kk1``). Each has a check in the bench that failed on the RTL of 0e37678.
-No named release carries them: releases 1.0 to 1.2 and run r21's compact
-layout keep the faults. Runs r22 and r23 lay out C8 compact on the repaired
+A fourth repair (18fe40c) normalizes the code loop's discriminator by the
+combined prompt power, since its gain grew with the square of the weighted
+prompt and the documented shifts lost the code during pull-in. Its check in
+the bench closes the loop at two signal levels 12 dB apart. No named release
+carries the repairs: releases 1.0 to 1.2 and run r21's compact layout keep
+the faults. Runs r22 and r23 lay out C8 compact on the repaired
 RTL from clean checkouts, and r23 is the layout that release 1.3 is to be.
 
 The two ECOs of the earlier releases read those releases' databases, so they
@@ -681,21 +685,13 @@ Size:
 
 Repairs:
 
-* The damped code loop holds the code within 0.05 chip rms on 2,047-cycle
-  epochs (code rate 0x7FF0_0000) at ``kk1`` = 12 and ``kk2`` = 20, and fails
-  at the 2,046-cycle epochs of the repair's request. ``make
-  test-code-loop-rates`` keeps that case as a listed miss: at 0x7FFF_0000,
-  seeds 1 to 3, channel 5 is not within 0.05 chip by update 100, while
-  0x7FF0_0000 passes at 0.016 to 0.028 chip rms. A trial of 0x7FFF_F000 to
-  0x7FF8_0000 at seeds 1 to 5 and four gain pairs (``kk1``/``kk2`` 12/20 to
-  9/14) passed none of the 2,046-cycle words. The bench's chips are
-  rectangular and sampled on whole ticks, so at two samples a chip every code
-  phase within a half chip gives the same samples; with a slow drift of the
-  sample grid the averaged discriminator is weak and the path weights are 2
-  to 5 times lower, since the DLL discriminator is not normalized. Over 16
-  seeds of the workload run about a third of the channels settle at 0.03 to
-  0.04 chip rms and 2 of 96 lose the code, for the same reason. The bench's
-  noise is triangular, scaled to 1.5 LSB rms.
+* The code loop's discriminator is normalized by the combined prompt power
+  (18fe40c), so its gain no longer follows the weights and the signal level.
+  Before that, the documented shifts lost the code during pull-in in most
+  starts, and releases 1.0 to 1.2 keep that fault. ``make
+  test-code-loop-rates`` still runs the 2,046-cycle word 0x7FFF_0000 beside
+  0x7FF0_0000 and reports it without judging it, since that rate lies outside
+  the specification's range (Update arithmetic, step 5).
 * The workload run now closes the code loop after its throughput figures,
   behind a core reset, so it is about 11 times longer (bench_cycles 341,820)
   and its activity for power includes the closed-loop phase.

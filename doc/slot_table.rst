@@ -3,8 +3,9 @@ Malvern-DVC loop processor slot table
 
 The loop processor ``dvc_loop`` works through a fixed 32-cycle slot per
 channel. Every use of a shared resource (dump bus, NCO bus, the two
-multipliers, the two dividers, the three context ports and the loop filter
-adder) sits at a fixed slot cycle *j*, whatever the channel and whatever the
+multipliers, the two weight dividers, the three context ports and the loop
+filter adder) and of the code error's normalizer (two prompt squarers and
+divider C) sits at a fixed slot cycle *j*, whatever the channel and whatever the
 data. The slot kinds, the observable cycles and the update arithmetic are those
 of the Malvern-DVC specification, section "Loop processor". This document gives
 the internal schedule and shows that it fits.
@@ -119,13 +120,13 @@ marked "next" fetch words of the channel of the following slot.
      -
    * - 7
      -
-     - signal B
+     - signal B, prompt squarers
      - *p*\ :sub:`A`
      - *e*\ :sub:`c` to error register
      -
      -
      - R *S*\ :sub:`B`
-     -
+     - C dividend
      -
    * - 8
      - record 0
@@ -135,7 +136,7 @@ marked "next" fetch words of the channel of the following slot.
      - R *φ*
      -
      -
-     - A dividend
+     - A dividend, C divisor
      -
    * - 9
      - record 1
@@ -145,7 +146,7 @@ marked "next" fetch words of the channel of the following slot.
      - R *f*\ :sub:`d`
      -
      - W *S*\ :sub:`A`'
-     - B dividend
+     - B dividend, C 3Y
      -
    * - 10
      - record 2
@@ -155,7 +156,7 @@ marked "next" fetch words of the channel of the following slot.
      - W *F*\ :sub:`c`'
      -
      - W *S*\ :sub:`B`'
-     -
+     - C step 1
      -
    * - 11
      - record 3
@@ -165,7 +166,7 @@ marked "next" fetch words of the channel of the following slot.
      - W *φ*'
      -
      -
-     -
+     - C step 2
      -
    * - 12
      - record 4
@@ -175,7 +176,7 @@ marked "next" fetch words of the channel of the following slot.
      - W *f*\ :sub:`d`'
      -
      -
-     -
+     - C step 3
      -
    * - 13
      - record 5
@@ -185,7 +186,7 @@ marked "next" fetch words of the channel of the following slot.
      - W {*rc*', *rs*'}
      -
      - R *N*\ :sub:`A`
-     -
+     - C step 4
      -
    * - 14
      - record 6
@@ -195,7 +196,7 @@ marked "next" fetch words of the channel of the following slot.
      -
      -
      - R *N*\ :sub:`B`
-     -
+     - C step 5
      -
    * - 15
      - record 7
@@ -205,7 +206,7 @@ marked "next" fetch words of the channel of the following slot.
      -
      -
      -
-     - A divisor
+     - A divisor, C step 6
      -
    * - 16
      - record 8
@@ -215,7 +216,7 @@ marked "next" fetch words of the channel of the following slot.
      -
      -
      - W *N*\ :sub:`A`'
-     - A 3Y, B divisor
+     - A 3Y, B divisor, C step 7
      -
    * - 17
      - record 9
@@ -225,7 +226,7 @@ marked "next" fetch words of the channel of the following slot.
      -
      -
      - W *N*\ :sub:`B`'
-     - B 3Y
+     - B 3Y, C step 8
      -
    * - 18
      - record 10
@@ -235,11 +236,11 @@ marked "next" fetch words of the channel of the following slot.
      -
      -
      -
-     - step 1
+     - step 1, C quotient *r*
      -
    * - 19
      - record 11
-     -
+     - P scale
      - Q\ :sub:`CL`, then (I\ :sub:`CE` - I\ :sub:`CL`) >>> 1
      - *F*\ :sub:`B`
      -
@@ -250,7 +251,7 @@ marked "next" fetch words of the channel of the following slot.
    * - 20
      - record 12
      -
-     -
+     - (scaled prompt from the product registers)
      - prompt out
      -
      -
@@ -270,7 +271,7 @@ marked "next" fetch words of the channel of the following slot.
    * - 22
      - record 14
      -
-     - *e*\ :sub:`k`
+     - *e*\ :sub:`k`, shifted by *L*
      - weights out
      -
      -
@@ -400,10 +401,23 @@ all values scaled to 18 bits):
      - d\ :sub:`I` · d\ :sub:`I`
      - d\ :sub:`Q` · d\ :sub:`Q`
      - (*p*\ :sub:`0` + *p*\ :sub:`1`) >> 16
+   * - P scale
+     - I\ :sub:`CP` · *r*
+     - Q\ :sub:`CP` · *r*
+     - none: I\ :sub:`CP`' = *p*\ :sub:`0` >>> 15 and Q\ :sub:`CP`' = *p*\ :sub:`1` >>> 15
    * - code error
-     - ((I\ :sub:`CE` - I\ :sub:`CL`) >>> 1) · I\ :sub:`CP`
-     - ((Q\ :sub:`CE` - Q\ :sub:`CL`) >>> 1) · Q\ :sub:`CP`
-     - *p*\ :sub:`0` + *p*\ :sub:`1`
+     - ((I\ :sub:`CE` - I\ :sub:`CL`) >>> 1) · I\ :sub:`CP`'
+     - ((Q\ :sub:`CE` - Q\ :sub:`CL`) >>> 1) · Q\ :sub:`CP`'
+     - ((*p*\ :sub:`0` + *p*\ :sub:`1`) · 2\ :sup:`15`) >>> *L*, limited to ±2\ :sup:`15`
+
+The normalizer has a pair of its own. The prompt squarers take
+I\ :sub:`CP` and Q\ :sub:`CP` from the product sum in cycles 5 and 6 and square
+them in cycle 7. In cycle 8 their sum *q* gives the exponent *L*, kept for
+cycle 22, and the mantissa *m*, which is divider C's divisor. Divider C is a
+third copy of the weight divider with 2\ :sup:`22` as its dividend, so its
+quotient after step 8 is *r* = floor(2\ :sup:`30` / *m*), ready in cycle 18 for
+the P scale pair. The squarers' operands are 0 outside the update slot's
+cycle 6.
 
 The loop filter adder computes *F*\ :sub:`c`', *F*\ :sub:`A`, *φ*',
 *f*\ :sub:`d`', *F*\ :sub:`B`, *G*\ :sub:`c`' and *G* in the cycles shown,
@@ -507,8 +521,9 @@ the specified stages: capture (1), rotation (2), weighting (2) and sum (1).
 The rest follows from a few rules.
 
 * The multipliers take one pair per cycle and the product adder sums one pair
-  per cycle, so neither is ever asked for twice. The 18 pairs of an update fill
-  cycles 2 to 18 and 21.
+  per cycle, so neither is ever asked for twice. The 19 pairs of an update fill
+  cycles 2 to 19 and 21. The P scale pair sums nothing useful in cycle 20,
+  where the product adder is otherwise idle.
 * The phasor is read in cycle 30 of the slot before and the weights in cycle 0,
   so both are in their second register before the first pair that needs them
   (cycles 1 and 3) and no SRAM output reaches a multiplier in the cycle it is

@@ -428,8 +428,32 @@ results wrap.
 
    * differential phase *e*\ :sub:`d` = I\ :sub:`AP` · Q\ :sub:`B'P` - Q\ :sub:`AP` · I\ :sub:`B'P`,
    * Costas *e*\ :sub:`c` = Q\ :sub:`CP` if I\ :sub:`CP` ≥ 0, else -Q\ :sub:`CP`,
-   * DLL *e*\ :sub:`k` = ((I\ :sub:`CE` - I\ :sub:`CL`) >>> 1) · I\ :sub:`CP` +
-     ((Q\ :sub:`CE` - Q\ :sub:`CL`) >>> 1) · Q\ :sub:`CP`.
+   * DLL *e*\ :sub:`k`, the early-minus-late dot product normalized by the
+     combined prompt power *q* = I\ :sub:`CP`\ :sup:`2` + Q\ :sub:`CP`\ :sup:`2`
+     (unsigned, at most 2\ :sup:`35`). With the exponent *L* = floor(log\ :sub:`2` *q*),
+     the mantissa *m* = floor(*q* · 2\ :sup:`15 - L`) (2\ :sup:`15` ≤ *m* < 2\ :sup:`16`;
+     *L* = *m* = 0 for *q* = 0) and the reciprocal *r* = min(65535,
+     floor(2\ :sup:`30` / max(*m*, 1))), the prompt is scaled to
+     I\ :sub:`CP`' = (I\ :sub:`CP` · *r*) >>> 15 and Q\ :sub:`CP`' alike, and
+
+     *e* = ((I\ :sub:`CE` - I\ :sub:`CL`) >>> 1) · I\ :sub:`CP`' + ((Q\ :sub:`CE` - Q\ :sub:`CL`) >>> 1) · Q\ :sub:`CP`',
+
+     *e*\ :sub:`k` = (*e* · 2\ :sup:`15`) >>> *L*, limited to -2\ :sup:`15` to 2\ :sup:`15`.
+
+   Apart from rounding, *e*\ :sub:`k` is 2\ :sup:`15` · (E - L) · P / (2 \|P\|\ :sup:`2`)
+   of the combined taps, whatever the weights and the signal level. With early
+   and late half a chip either side of prompt, a local code *τ* chips behind the
+   signal gives *e*\ :sub:`k` = 2\ :sup:`15` · *τ* / (1 - \|*τ*\|) for
+   \|*τ*\| ≤ 0.5, which is 2\ :sup:`15` · *τ* near lock and reaches the limit at
+   half a chip. The limit also bounds the output on noise alone, where the
+   prompt power can be near 0.
+
+   The Costas discriminator is not normalized: *e*\ :sub:`c` is the quadrature
+   component of the weighted prompt, so its gain per radian is the combined
+   prompt amplitude, *w*\ :sub:`A` · A\ :sub:`A` + *w*\ :sub:`B` · A\ :sub:`B` over
+   2\ :sup:`16` (A\ :sub:`X` the prompt amplitude of path X after ``DUMP_SHIFT``),
+   and it follows the weights and the signal level. *e*\ :sub:`d` uses the
+   unweighted prompts, so its gain is A\ :sub:`A` · A\ :sub:`B`.
 
 5. Loop filters, with term(*e*, *k*) = the low 32 bits of (*e* · 2\ :sup:`16`) >>> *k*
    computed at 56 bits, and the shifts of ``LOOP_GAIN``:
@@ -445,20 +469,25 @@ results wrap.
    A shift of 31 opens that path of the loop: its term is 0.
 
    The code NCO integrates *G* into the code phase, so an integral path alone
-   (``kk1`` = 31) gives an undamped loop that swings until the discriminator's
-   range limits it. The proportional term through ``kk1`` damps it, as ``kc1``
-   does in the carrier loop. With ``DUMP_SHIFT`` 2 and one dump per
-   2,047-cycle epoch, ``kk1`` = 12 and ``kk2`` = 20 pull a 0.2 chip error in
-   within about 80 updates on a clean two-path signal (amplitudes 2.5 and
-   2.0 LSB in 1.5 LSB of noise). The testbench's workload run then sees
-   0.007 to 0.012 chip rms at its own seed, and over 16 seeds about a third of
-   the channels settle at 0.03 to 0.04 chip rms and 2 of 96 lose the code.
-   *e*\ :sub:`k` is not normalized, so the loop gain grows with the square of
-   the weighted prompt amplitude, and a stronger or weaker signal needs other
-   shifts. At 2,046-cycle epochs (code rate 0x7FFF_0000, two samples a chip)
-   the same shifts do not hold 0.05 chip, because the samples of a
-   rectangular chip then tell nothing of the code phase within half a chip
-   and the drift of the sample grid is too slow to average it out.
+   (``kk1`` = 31) gives an undamped loop, and the proportional term through
+   ``kk1`` damps it, as ``kc1`` does in the carrier loop. Near lock, with *T*
+   samples a dump, the proportional term takes a fraction
+   2\ :sup:`31 - kk1` · *T* / 2\ :sup:`32` of the code error out in one update,
+   and the integral term raises the code rate by 2\ :sup:`31 - kk2` · *T* /
+   2\ :sup:`32` chip a dump for each chip of error, whatever the weights and the
+   level. At 2,047-cycle epochs (*T* = 2,047) ``kk1`` = 13 and ``kk2`` = 20
+   give 1/8 and 1/1024 (damping ratio about 2). With ``DUMP_SHIFT`` 2 and the
+   differential loop at ``kd1`` = 11 and ``kd2`` = 26, these shifts pull a
+   0.2 chip error in to 0.05 chip within 40 updates and then hold the code
+   within 0.03 chip rms (0.1 chip at most) on a clean two-path signal
+   (amplitudes 2.5 and 2.0 LSB in 1.5 LSB of noise, the carriers of the two
+   paths at any phase). On the same signal 12 dB weaker they pull it in
+   within 60 updates and hold it within 0.04 chip rms (0.12 chip at most).
+   At four times the dump length (8,184-cycle
+   epochs) the same fractions need shifts 2 higher. At a code rate that
+   keeps the sample grid still against the chips (0x7FFF_0000, two samples a
+   chip, 2,046-cycle epochs) rectangular chips carry no code phase within
+   half a chip, and no setting holds the code there.
 
    While either path is faded, the differential loop is held: *f*\ :sub:`d`' =
    *f*\ :sub:`d` and *φ*' = *φ*, whatever *e*\ :sub:`d`. Its discriminator

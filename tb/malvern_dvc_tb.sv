@@ -358,6 +358,7 @@ module malvern_dvc_tb;
     case (test_name)
       "workload":       bench_tests::test_workload();
       "code_loop":      bench_tests::test_code_loop();
+      "code_loop_levels": bench_tests::test_code_loop_levels();
       "deskew_ends":    bench_tests::test_deskew_ends();
       "deskew_step":    bench_tests::test_deskew_step();
       "channel_start":  bench_tests::test_channel_start();

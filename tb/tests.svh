@@ -9,6 +9,15 @@ localparam int PULL_IN_UPDATES = 100;
 localparam int TRACK_UPDATES = 150;
 localparam real TRACK_RMS_LIMIT = 0.03;
 localparam real TRACK_ERROR_LIMIT = 0.1;
+localparam int TRACK_SNAPSHOTS = 15;
+localparam int LEVELS_PULL_IN_UPDATES = 40;
+localparam int LEVELS_UPDATES = 300;
+localparam int LEVELS_SNAPSHOTS = 100;
+localparam real LEVELS_RMS_LIMIT = 0.03;
+localparam real LEVELS_ERROR_LIMIT = 0.1;
+localparam int WEAK_PULL_IN_UPDATES = 60;
+localparam real WEAK_RMS_LIMIT = 0.04;
+localparam real WEAK_ERROR_LIMIT = 0.12;
 
 int reset_errors = 0;
 int reset_served = 0;
@@ -393,7 +402,8 @@ class bench_tests;
 
     finish_test();
     print_figures();
-    code_loop_pull_in();
+    code_loop_pull_in("", 2.5, 2.0, 1'b0, PULL_IN_UPDATES, TRACK_UPDATES, TRACK_SNAPSHOTS, TRACK_RMS_LIMIT,
+                      TRACK_ERROR_LIMIT);
   endtask
 
   // Code loop alone, with its rate word and shifts from plusargs
@@ -401,19 +411,33 @@ class bench_tests;
   static task test_code_loop();
     watchdog_us = 5000.0;
     release_resets();
-    code_loop_pull_in();
+    code_loop_pull_in("", 2.5, 2.0, 1'b0, PULL_IN_UPDATES, TRACK_UPDATES, TRACK_SNAPSHOTS, TRACK_RMS_LIMIT,
+                      TRACK_ERROR_LIMIT);
   endtask
 
-  // Code loop closed on one clean satellite, with the carrier loop open on an exact seed. Every
-  // channel starts 0.2 chip early or late, must pull in and must then hold its code error well
-  // within 0.05 chip rms. The workload run takes the code rate 0x7FF0_0000 (2,047-cycle epochs),
-  // at which the samples slip through half a chip in every epoch.
-  // Rate words just below 2^31 (0x7FFF_F000 to 0x7FFC_0000, 2,046-cycle epochs) fail today. The
-  // samples then stay at one place in the chip, and some channel misses the pull-in or the
-  // tracking limits at every seed and gain pair tried (kk1/kk2 from 9/14 to 12/20). make
-  // test-code-loop-rates runs 0x7FFF_0000 as a listed miss beside 0x7FF0_0000 (+test=code_loop),
-  // outside the sign-off runs. The noise is triangular, and 3.7 LSB gives 1.5 LSB rms.
-  static task code_loop_pull_in();
+  // Code loop at the documented level and 12 dB below it, path B at its own carrier phase. At the
+  // longest strobe gap (4,300 cycles) LEVELS_UPDATES still leaves 114 snapshots after the weaker
+  // level's pull-in limit, more than the LEVELS_SNAPSHOTS that are required.
+
+  static task test_code_loop_levels();
+    watchdog_us = 15000.0;
+    release_resets();
+    code_loop_pull_in("documented level", 2.5, 2.0, 1'b1, LEVELS_PULL_IN_UPDATES, LEVELS_UPDATES,
+                      LEVELS_SNAPSHOTS, LEVELS_RMS_LIMIT, LEVELS_ERROR_LIMIT);
+    if (!failed)
+      code_loop_pull_in("12 dB weaker", 0.625, 0.5, 1'b1, WEAK_PULL_IN_UPDATES, LEVELS_UPDATES,
+                        LEVELS_SNAPSHOTS, WEAK_RMS_LIMIT, WEAK_ERROR_LIMIT);
+  endtask
+
+  // Code loop closed on one satellite, with the carrier loop open on an exact seed. Every channel
+  // starts 0.2 chip early or late, must come within 0.05 chip by update pull_in_updates and must
+  // then hold its code error within the limits given. Path B carries path A's signal 37 samples
+  // later, with path A's carrier phase unless own_phase_b draws one of its own. The workload run
+  // takes the code rate 0x7FF0_0000 (2,047-cycle epochs), at which the samples slip through half a
+  // chip in every epoch. The noise is triangular, and 3.7 LSB gives 1.5 LSB rms.
+  static task code_loop_pull_in(string level, real amplitude_a, real amplitude_b, bit own_phase_b,
+                                int pull_in_updates, int last_update, int snapshots, real rms_limit,
+                                real error_limit);
     longint s;
     longint rate;
     int     fewest;
@@ -424,9 +448,12 @@ class bench_tests;
     real    sum;
     real    rms;
     real    worst_rms;
+    real    worst_error;
     int     slowest;
     string  problem;
+    string  label;
     bit [31:0] phase;
+    bit [31:0] phase_b;
     int     kk1;
     int     kk2;
 
@@ -444,12 +471,18 @@ class bench_tests;
     void'($value$plusargs("kk2=%d", kk2));
     if (kk1 < 0 || kk1 > 31 || kk2 < 0 || kk2 > 31)
       bench_fail($sformatf("code loop shifts kk1 %0d kk2 %0d outside 0 to 31", kk1, kk2));
-    if (test_name == "code_loop")
-      $display("code loop rate word 0x%08h, kk1 %0d kk2 %0d", rate, kk1, kk2);
-    // path B is path A's signal 37 samples later, carrier included
+    label = level == "" ? "" : {", ", level};
+    if (test_name != "workload")
+      $display("code loop rate word 0x%08h, kk1 %0d kk2 %0d%s", rate, kk1, kk2, label);
+
+    // path B phase
     phase = random_word();
-    add_satellite(0, satellite_prn(0), 2.5, 2.0, -longint'(random_range(0, 200000)), longint'(random_word()), rate,
-                  1700.0, 0.0, phase, phase - 32'd37 * carrier_word(1700.0));
+    phase_b = own_phase_b ? random_word() : phase - 32'd37 * carrier_word(1700.0);
+    add_satellite(0, satellite_prn(0), amplitude_a, amplitude_b, -longint'(random_range(0, 200000)),
+                  longint'(random_word()), rate, 1700.0, 0.0, phase, phase_b);
+    if (own_phase_b)
+      $display("code loop%s: path B carrier %0.1f degrees off path A's", label,
+               real'(32'(phase_b - phase + 32'd37 * carrier_word(1700.0))) * 360.0 / 4294967296.0);
     common_setup(2, loop_gain(31, 31, 11, 26, kk2, kk1), 37, 0, 1'b1);
     lock_deskew_first = 37;
     track_channel.delete();
@@ -465,7 +498,7 @@ class bench_tests;
     track_check = 1'b1;
 
     fewest = 0;
-    while (!failed && fewest < TRACK_UPDATES) begin
+    while (!failed && fewest < last_update) begin
       s = s_now() + 100;
       if (s < last_strobe() + 3900)
         s = last_strobe() + longint'(random_range(3900, 4300));
@@ -480,6 +513,7 @@ class bench_tests;
     track_check = 1'b0;
 
     worst_rms = 0.0;
+    worst_error = 0.0;
     slowest = 0;
     problem = "";
     for (int c = 0; c < channels; c++) begin
@@ -491,7 +525,7 @@ class bench_tests;
       sum = 0.0;
       largest = 0.0;
       foreach (track_error[k])
-        if (track_channel[k] == c && track_updates[k] >= PULL_IN_UPDATES) begin
+        if (track_channel[k] == c && track_updates[k] >= pull_in_updates) begin
           error = track_error[k] < 0.0 ? -track_error[k] : track_error[k];
           sum = sum + error * error;
           largest = error > largest ? error : largest;
@@ -500,20 +534,21 @@ class bench_tests;
       rms = count > 0 ? $sqrt(sum / real'(count)) : 1.0;
       $display("channel %0d code loop: started 0.2 chip %s, within 0.05 chip at update %0d, then %0.4f chip rms and %0.4f at most over %0d snapshots",
                c, c % 2 == 0 ? "early" : "late", pulled_in, rms, largest, count);
-      if (pulled_in < 0 || pulled_in > PULL_IN_UPDATES)
-        problem = $sformatf("channel %0d code error not within 0.05 chip by update %0d", c, PULL_IN_UPDATES);
-      else if (count < 15)
+      if (pulled_in < 0 || pulled_in > pull_in_updates)
+        problem = $sformatf("channel %0d code error not within 0.05 chip by update %0d", c, pull_in_updates);
+      else if (count < snapshots)
         problem = $sformatf("only %0d snapshots of channel %0d after its pull-in", count, c);
-      else if (rms > TRACK_RMS_LIMIT || largest > TRACK_ERROR_LIMIT)
+      else if (rms > rms_limit || largest > error_limit)
         problem = $sformatf("channel %0d code error %0.4f chip rms, %0.4f at most, after update %0d", c, rms, largest,
-                            PULL_IN_UPDATES);
+                            pull_in_updates);
       worst_rms = rms > worst_rms ? rms : worst_rms;
+      worst_error = largest > worst_error ? largest : worst_error;
       slowest = pulled_in > slowest ? pulled_in : slowest;
     end
     if (problem != "")
-      bench_fail(problem);
-    $display("code loop kk1 %0d kk2 %0d: pulled in by update %0d, code error at most %0.4f chip rms", kk1, kk2,
-             slowest, worst_rms);
+      bench_fail(level == "" ? problem : {level, ": ", problem});
+    $display("code loop kk1 %0d kk2 %0d%s: pulled in by update %0d, code error at most %0.4f chip rms and %0.4f chip",
+             kk1, kk2, label, slowest, worst_rms, worst_error);
   endtask
 
   // Deskew at both ends of its range, on either path
