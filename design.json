@@ -72,8 +72,7 @@
       "+test=banks +seed=9",
       "+test=registers +seed=10",
       "+test=code_shift +seed=21",
-      "+test=fade +seed=12",
-      "+test=code_loop_levels +seed=13"
+      "+test=fade +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

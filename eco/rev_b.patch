@@ -118,7 +118,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
    if (sw_owned[0] && !bank_checked[0] && sw_owned[1] && !bank_checked[1]) begin
 --- a/tb/tests.svh
 +++ b/tb/tests.svh
-@@ -216,6 +216,7 @@
+@@ -217,6 +217,7 @@
        bank_checked[b] = 1'b0;
      end
      irq_enable_shadow = 1'b0;
@@ -126,7 +126,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
      irq_enable_changed = $realtime;
      apb_rst_n = 1'b0;
    endtask
-@@ -1526,11 +1527,73 @@
+@@ -1530,11 +1531,73 @@
  
    // Bank hand-over, drops, ignored strobes and strobe spacing
  
@@ -200,7 +200,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
  
      watchdog_us = 900.0;
      noise_amplitude = 1.5;
-@@ -1538,6 +1601,10 @@
+@@ -1542,6 +1605,10 @@
      path_delay[1] = 0;
      four_satellites(2.0, 1.8);
      release_resets();
@@ -211,7 +211,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
      common_setup(2, loop_gain(12, 16, 11, 23, 24, 31), 0, 5, 1'b0);
      for (int c = 0; c < 4; c++)
        start_channel(c, c, 0, 0, 0.0);
-@@ -1560,6 +1627,7 @@
+@@ -1564,6 +1631,7 @@
      if (irq !== 1'b1)
        bench_fail("irq low with both banks owned and IRQ_ENABLE set");
      reg_write(ADDR_IRQ_ENABLE, 32'h0);
@@ -219,7 +219,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
  
      // release bank 1 alone: the next epoch must go there
      release_banks(2'b10);
-@@ -1567,12 +1635,21 @@
+@@ -1571,12 +1639,21 @@
      read_gstatus(status);
      if (status[9:8] != 2'b01)
        bench_fail($sformatf("GSTATUS banks 0b%02b after releasing bank 1", status[9:8]));
@@ -241,7 +241,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
      reg_write(ADDR_IRQ_ENABLE, 32'h1);
      hold_banks = 1'b0;
      service_banks();
-@@ -1580,6 +1657,7 @@
+@@ -1584,6 +1661,7 @@
      read_gstatus(status);
      if (status[9:8] == 2'b00 && irq !== 1'b0)
        bench_fail("irq high after every bank was released");
@@ -249,7 +249,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
      reg_read_error(12'h800, 1'b1);
      reg_read(ADDR_BANK_RELEASE, data);
      if (data !== 32'h0)
-@@ -1597,6 +1675,69 @@
+@@ -1601,6 +1679,69 @@
      // three strobes in consecutive cycles
      plan_strobes(s_now() + 100, 3, 1, 1, strobes);
      finish_test();

@@ -422,6 +422,10 @@ class bench_tests;
   static task test_code_loop_levels();
     watchdog_us = 15000.0;
     release_resets();
+    code_loop_levels();
+  endtask
+
+  static task code_loop_levels();
     code_loop_pull_in("documented level", 2.5, 2.0, 1'b1, LEVELS_PULL_IN_UPDATES, LEVELS_UPDATES,
                       LEVELS_SNAPSHOTS, LEVELS_RMS_LIMIT, LEVELS_ERROR_LIMIT);
     if (!failed)
@@ -740,6 +744,11 @@ class bench_tests;
           bench_fail($sformatf("no record of channel %0d shows the dump of code shift %0d", c, e));
       end
     $display("code lock within %0.3f chips of path A over both shifts, during and after each", lock_error_max);
+
+    // The code loop at both levels rides on this run, since the design allows no more bench runs
+    lock_check = 1'b0;
+    watchdog_us = 17000.0;
+    code_loop_levels();
   endtask
 
   // One path fades to noise and returns, first path A, then path B
