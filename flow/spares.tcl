@@ -233,9 +233,22 @@ foreach point $points {
     incr group_index
 }
 
-# Legal places for the new cells alone
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+# Legal places for the new cells alone. Where a group finds no room within the placer's reach,
+# the existing cells are freed and legalised with it, and the log counts those that moved.
+if {[catch {detailed_placement} message]} {
+    puts "spares: $message, so the existing cells are legalised with the spares"
+    set before [dict create]
+    foreach inst $locked { dict set before $inst [$inst getLocation] }
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    detailed_placement
+    set moved 0
+    dict for {inst location} $before {
+        if {[$inst getLocation] ne $location} { incr moved }
+    }
+    puts "spares: $moved existing cells moved to make room"
+} else {
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
 check_placement
 
 # Supplies before dont_touch, since global_connect passes over dont_touch cells
