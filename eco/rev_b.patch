@@ -126,7 +126,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
      irq_enable_changed = $realtime;
      apb_rst_n = 1'b0;
    endtask
-@@ -1530,11 +1531,73 @@
+@@ -1531,11 +1532,73 @@
  
    // Bank hand-over, drops, ignored strobes and strobe spacing
  
@@ -200,7 +200,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
  
      watchdog_us = 900.0;
      noise_amplitude = 1.5;
-@@ -1542,6 +1605,10 @@
+@@ -1543,6 +1606,10 @@
      path_delay[1] = 0;
      four_satellites(2.0, 1.8);
      release_resets();
@@ -211,7 +211,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
      common_setup(2, loop_gain(12, 16, 11, 23, 24, 31), 0, 5, 1'b0);
      for (int c = 0; c < 4; c++)
        start_channel(c, c, 0, 0, 0.0);
-@@ -1564,6 +1631,7 @@
+@@ -1565,6 +1632,7 @@
      if (irq !== 1'b1)
        bench_fail("irq low with both banks owned and IRQ_ENABLE set");
      reg_write(ADDR_IRQ_ENABLE, 32'h0);
@@ -219,7 +219,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
  
      // release bank 1 alone: the next epoch must go there
      release_banks(2'b10);
-@@ -1571,12 +1639,21 @@
+@@ -1572,12 +1640,21 @@
      read_gstatus(status);
      if (status[9:8] != 2'b01)
        bench_fail($sformatf("GSTATUS banks 0b%02b after releasing bank 1", status[9:8]));
@@ -241,7 +241,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
      reg_write(ADDR_IRQ_ENABLE, 32'h1);
      hold_banks = 1'b0;
      service_banks();
-@@ -1584,6 +1661,7 @@
+@@ -1585,6 +1662,7 @@
      read_gstatus(status);
      if (status[9:8] == 2'b00 && irq !== 1'b0)
        bench_fail("irq high after every bank was released");
@@ -249,7 +249,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
      reg_read_error(12'h800, 1'b1);
      reg_read(ADDR_BANK_RELEASE, data);
      if (data !== 32'h0)
-@@ -1601,6 +1679,69 @@
+@@ -1602,6 +1680,69 @@
      // three strobes in consecutive cycles
      plan_strobes(s_now() + 100, 3, 1, 1, strobes);
      finish_test();
