@@ -703,10 +703,10 @@ Repairs:
   the model applies every status word in cycle 28. No run reaches that case.
 * The four-state simulation writes ``LOOP_GAIN`` with ``kk1`` = 0; it checks
   only for unknown outputs.
-* The six-channel placement from the repaired RTL misses ``channel_bands``
+* The six-channel placement of the RTL of 136fded missed ``channel_bands``
   (4 channels under 40% in some band, least 0%) where release 1.0's RTL passed
-  at 54%. Its cause has not been read. ``check-floorplan`` reports it as a
-  listed miss (``signoff/pending``).
+  at 54%, and the placement of the RTL with the code loop's normalizer passes
+  it again (least 71%, CI at 2e1ca0e). The cause of the miss was not read.
 
 C8 compact (release 1.3):
 

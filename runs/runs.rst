@@ -304,4 +304,6 @@ causes and the fixes. Runs r10 and r11 are timed on
 their own extraction rules: r11 on the kit update's.
 
 Bench trials that decided something have records of their own beside the
-runs: ``runs/code_loop_rates.rst`` (the code loop at 2,046-cycle epochs).
+runs: ``runs/code_loop_rates.rst`` (the code loop at 2,046-cycle epochs,
+before its discriminator was normalized) and ``runs/code_loop_levels.rst``
+(the normalized code loop at two signal levels).
