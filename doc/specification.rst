@@ -1664,13 +1664,15 @@ every east channel through buffer trees from the APB window on the south
 edge. In the compact strip the placer found it cheaper to lay ``g_ch[7]``
 along the south edge under ``g_ch[5]`` and ``g_ch[6]`` than in its own
 column, whatever its density or mode (run r19). After the placement,
-``g_ch[6]`` and ``g_ch[7]`` are therefore placed again from a start
-stretched over their own guides, east of ``g_ch[6]``'s column edge with a
-blockage west of it and every other cell fixed, and repaired and legalized
-again (``flow/place_columns.tcl``). This keeps ``g_ch[7]`` out of
-``g_ch[5]``'s column, but in run r20 the two channels still lay one above
-the other across both columns, so the column rule is met by their centres
-only. ``check_floorplan`` therefore also cuts each column into bands of
+``g_ch[5]``, ``g_ch[6]`` and ``g_ch[7]`` are therefore placed again from a
+start stretched over their own guides, east of ``g_ch[5]``'s column edge with
+a blockage west of it and every other cell fixed, and repaired and legalized
+again (``flow/place_columns.tcl``). ``g_ch[5]`` is among them because a fixed
+``g_ch[5]`` that reaches into the next column leaves the two others too little
+room: in run r24's first placement they packed the east 600 um at 0.80 of the
+row area. The re-placement keeps ``g_ch[7]`` out of the other columns, but in
+run r20 the channels still lay one above the other across two columns, so the
+column rule is met by their centres only. ``check_floorplan`` therefore also cuts each column into bands of
 100 um and asks that the channel hold at least 40% of the cell area in every
 band whose rows are at least 20% filled (``channel_bands``). C8's placement
 passes it (least share 52%) and release 1.0's too (54%); the compact

@@ -36,10 +36,12 @@ CORE_SIZE_UM := 4004.16 1001.70
 # room to spread the cells out of the columns under u_deskew_a (about 70% after the clock tree).
 PLACE_DENSITY := 0.70
 
-# The two outermost channels placed again east of u_ch_6's column edge after the placement
+# The three outermost channels placed again east of u_ch_5's column edge after the placement
 # (flow/place_columns.tcl): the placer laid u_ch_7 under u_ch_5 and u_ch_6 at every density and mode
-# tried. In run r20 they then lay one above the other across both columns (specification, C8 compact).
-PLACE_COLUMNS := u_ch_6 u_ch_7
+# tried. With u_ch_5 held fixed, run r24's placement left part of it in u_ch_6's column, and u_ch_6
+# and u_ch_7 then packed the east 600 um at 0.80 and the hold buffers of the clock tree stage moved
+# cells up to 289 um (setup -4.26 ns in g_ch[5] and g_ch[6]); see the specification, C8 compact.
+PLACE_COLUMNS := u_ch_5 u_ch_6 u_ch_7
 
 # IR feed points where the chip's straps cross the new outline
 IR_SOURCES_TOML := signoff/malvern_dvc_c8_compact.sources.toml
