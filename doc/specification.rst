@@ -1689,9 +1689,10 @@ The free gaps are about half of C8's, so one decap cell in every two places
 (C8's rule) would give only about 1 nF. A stage of the compact layout's own
 fills every gap with ``sg13g2_decap_8`` and ``sg13g2_decap_4`` (35.5 and
 17.9 fF at typical, ``scripts/decap_cap.sh``) before routing and then, every
-32 places, opens a hole of abutting places at least 6.24 um wide, so that the
+64 places, opens a hole of abutting places at least 6.24 um wide, so that the
 ECO rounds' ``sg13g2_buf_8`` (13 sites, against a decap place's 7) finds room
-everywhere. The stage stops if less than C8's 1.815 nF remains. The
+everywhere. The stage stops if less than C8's 1.815 nF remains, unless the
+shortfall is listed as open in ``signoff/pending``. The
 charge-sharing droop of a core cycle is estimated in the same way as for C8
 on the record run and must not exceed C8's 278 mV.
 

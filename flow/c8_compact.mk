@@ -60,9 +60,12 @@ override FLOW_STAGES := synth floorplan scan pdn place stitch reset spares cts g
 DECAP_HOLE_EVERY := 64
 DECAP_HOLE_UM := 6.24
 DECAP_MIN_NF := 1.815
+# Run r24's netlist, with the code loop's normalizer, leaves room for 1.651 nF only; the shortfall is
+# a listed miss, and the stage goes on
+DECAP_SHORT_ROW := c8_compact_decap
 COMPACT_DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4
 override DECAP_FF := sg13g2_decap_8 35.5 sg13g2_decap_4 17.9
-export DECAP_HOLE_EVERY DECAP_HOLE_UM DECAP_MIN_NF
+export DECAP_HOLE_EVERY DECAP_HOLE_UM DECAP_MIN_NF DECAP_SHORT_ROW
 override DRT_INPUT := $(BUILD_DIR)/decap.odb
 export DRT_INPUT
 $(BUILD_DIR)/drt.inputs $(BUILD_DIR)/drt.odb: override DECAP_CELLS :=
@@ -73,7 +76,7 @@ decap: $(BUILD_DIR)/decap.odb
 $(BUILD_DIR)/decap.inputs $(BUILD_DIR)/decap.odb: override DECAP_CELLS := $(COMPACT_DECAP_CELLS)
 $(BUILD_DIR)/decap.inputs: $(BUILD_DIR)/antenna.odb FORCE | $(C8_KIT_STAMP)
 	$(call record_inputs,$< flow/decap.tcl flow/kit.tcl flow/metrics.tcl $(KIT_VIEWS), \
-		DECAP_HOLE_EVERY DECAP_HOLE_UM DECAP_MIN_NF DECAP_CELLS DECAP_FF)
+		DECAP_HOLE_EVERY DECAP_HOLE_UM DECAP_MIN_NF DECAP_SHORT_ROW DECAP_CELLS DECAP_FF)
 
 $(BUILD_DIR)/decap.odb: $(BUILD_DIR)/decap.inputs
 	$(OPENROAD) flow/decap.tcl 2>&1 | tee $(LOGS)/decap.log

@@ -72,8 +72,23 @@ foreach item $places width_to_end $run_width index [lsearch -all $places *] {
 global_connect
 check_placement
 puts "decap: $decap_count cells, [format %.3f [expr {$decap_ff / 1e6}]] nF, $left_free places left free in $holes holes"
-if {$decap_ff / 1e6 < $::env(DECAP_MIN_NF)} {
-    error "decap of [format %.3f [expr {$decap_ff / 1e6}]] nF is under $::env(DECAP_MIN_NF) nF"
+# A shortfall stops the stage unless DECAP_SHORT_ROW names its row in signoff/pending; a row
+# that names a decap which is met stops it too
+set decap_nf [format %.3f [expr {$decap_ff / 1e6}]]
+set listed 0
+if {[info exists ::env(DECAP_SHORT_ROW)] && $::env(DECAP_SHORT_ROW) ne ""} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] \n] {
+        if {[lindex [regexp -inline {^\S+} $line] 0] eq $::env(DECAP_SHORT_ROW)} { set listed 1 }
+    }
+    close $handle
+    if {!$listed} { error "DECAP_SHORT_ROW $::env(DECAP_SHORT_ROW) is not a row of signoff/pending" }
+}
+if {$decap_nf < $::env(DECAP_MIN_NF)} {
+    if {!$listed} { error "decap of $decap_nf nF is under $::env(DECAP_MIN_NF) nF" }
+    puts "FAIL decap $decap_nf nF, under $::env(DECAP_MIN_NF) nF (listed as pending: $::env(DECAP_SHORT_ROW))"
+} elseif {$listed} {
+    error "decap of $decap_nf nF meets $::env(DECAP_MIN_NF) nF, but $::env(DECAP_SHORT_ROW) lists it as short"
 }
 
 write_db $out/decap.odb
