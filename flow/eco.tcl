@@ -216,7 +216,42 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
             lappend locked $inst
         }
     }
-    detailed_placement
+    # Where a touched cell finds no legal site among the locked cells, the decap beside every touched
+    # cell (its row and the rows either side, 10 um beyond each end) is taken out and the cells are
+    # placed again. Run r24's first round left six resized and new cells of the loop logic without a
+    # site (DPL-0036) in the decap that fills the compact layout's gaps.
+    set decap_removed 0
+    if {[catch {detailed_placement} message]} {
+        puts "eco: $message, so the decap beside the touched cells is taken out"
+        set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+        set margin [ord::microns_to_dbu 10.0]
+        set decap_rows [dict create]
+        foreach inst $locked {
+            if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+            set box [$inst getBBox]
+            dict lappend decap_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+        }
+        set doomed [dict create]
+        foreach inst $touched {
+            set box [$inst getBBox]
+            set row_y [expr {[$box yMin] - ([$box yMin] - [[$block getCoreArea] yMin]) % $row_height}]
+            foreach y [list [expr {$row_y - $row_height}] $row_y [expr {$row_y + $row_height}]] {
+                if {![dict exists $decap_rows $y]} continue
+                foreach entry [dict get $decap_rows $y] {
+                    lassign $entry x1 x2 decap
+                    if {$x2 > [$box xMin] - $margin && $x1 < [$box xMax] + $margin} { dict set doomed $decap 1 }
+                }
+            }
+        }
+        set locked [lmap inst $locked {expr {[dict exists $doomed $inst] ? [continue] : $inst}}]
+        foreach decap [dict keys $doomed] {
+            odb::dbInst_destroy $decap
+            incr decap_removed
+        }
+        puts "eco: $decap_removed decap cells taken out"
+        detailed_placement
+    }
+    dict set figures ${stage}_decap_removed $decap_removed
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement
     global_connect
