@@ -111,12 +111,14 @@ An own check has 4 GB. Revision B's ``rev-b-synth`` step makes the patched
 source copy with GNU ``patch`` (``make VARIANT=c8 rev-b-source``), which CI
 does not run.
 
-``make signoff VARIANT=c8_compact`` is C8 compact's graph of 43 steps, with
+``make signoff VARIANT=c8_compact`` is C8 compact's graph of 41 steps, with
 C8's budgets: its flow with the decap and clock trim stages, record and
-release runs, views and own checks (39 steps), the droop estimate and its
-test, and ``check-net-wires`` with its test, which stand in for sign-off's
-extraction of the nets that it cuts (``signoff/pending``). Its first stage
-copies revision B's netlist, which ``make VARIANT=c8 rev-b-synth`` writes.
+release runs, views and own checks (39 steps), and the droop estimate and its
+test. ``make VARIANT=c8_compact check-net-wires`` and its test stand in for
+sign-off's extraction where it cuts a net that the routed wire joins, on the
+nets that a record run names; they are out of the graph while no net is
+named. Its first stage copies revision B's netlist, which ``make VARIANT=c8
+rev-b-synth`` writes.
 
 Limits
 ------
