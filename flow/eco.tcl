@@ -216,41 +216,84 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
             lappend locked $inst
         }
     }
-    # Where a touched cell finds no legal site among the locked cells, the decap beside every touched
-    # cell (its row and the rows either side, 10 um beyond each end) is taken out and the cells are
-    # placed again. Run r24's first round left six resized and new cells of the loop logic without a
-    # site (DPL-0036) in the decap that fills the compact layout's gaps.
+    # Where a touched cell finds no legal site among the locked cells (DPL-0036), the logic cells and
+    # decap within 20 um of it, two rows either side, are freed: decap is taken out, and logic cells
+    # that are on no clock net may move and join the touched cells if they do. In run r24 six cells of
+    # the loop logic found no site in the decap-filled gaps, and taking out the decap beside every
+    # touched cell let the placer put one 113 um away, which cost 0.95 ns of setup.
     set decap_removed 0
-    if {[catch {detailed_placement} message]} {
-        puts "eco: $message, so the decap beside the touched cells is taken out"
+    set cells_freed 0
+    utl::redirectStringBegin
+    set failed [catch {detailed_placement} message]
+    set placement_log [utl::redirectStringEnd]
+    puts -nonewline $placement_log
+    if {$failed} {
+        puts "eco: $message, so the cells around the touched cells without a site are freed"
         set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-        set margin [ord::microns_to_dbu 10.0]
-        set decap_rows [dict create]
-        foreach inst $locked {
-            if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+        set core_y [[$block getCoreArea] yMin]
+        set by_row [dict create]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} continue
             set box [$inst getBBox]
-            dict lappend decap_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+            dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
         }
+        set is_locked [dict create]
+        foreach inst $locked { dict set is_locked $inst 1 }
+
+        # The placer names the cells that it found no site for
+        set stranded {}
+        foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $placement_log] {
+            set inst [$block findInst [string map {\\ {}} $name]]
+            if {$inst eq "NULL"} { error "the placer named $name, which is not in the block" }
+            lappend stranded $inst
+        }
+        if {![llength $stranded]} { error "the placer failed, but named no cell: $message" }
+        puts "eco: [llength $stranded] touched cells without a site: [lmap inst $stranded {$inst getName}]"
+
+        set window [ord::microns_to_dbu 20.0]
+        set freed [dict create]
         set doomed [dict create]
-        foreach inst $touched {
+        foreach inst $stranded {
             set box [$inst getBBox]
-            set row_y [expr {[$box yMin] - ([$box yMin] - [[$block getCoreArea] yMin]) % $row_height}]
-            foreach y [list [expr {$row_y - $row_height}] $row_y [expr {$row_y + $row_height}]] {
-                if {![dict exists $decap_rows $y]} continue
-                foreach entry [dict get $decap_rows $y] {
-                    lassign $entry x1 x2 decap
-                    if {$x2 > [$box xMin] - $margin && $x1 < [$box xMax] + $margin} { dict set doomed $decap 1 }
+            set y0 [expr {[$box yMin] - ([$box yMin] - $core_y) % $row_height}]
+            for {set row -2} {$row <= 2} {incr row} {
+                set y [expr {$y0 + $row * $row_height}]
+                if {![dict exists $by_row $y]} continue
+                foreach entry [dict get $by_row $y] {
+                    lassign $entry x1 x2 other
+                    if {$x2 <= [$box xMin] - $window || $x1 >= [$box xMax] + $window} continue
+                    if {![dict exists $is_locked $other]} continue
+                    if {[string match sg13g2_decap_* [[$other getMaster] getName]]} {
+                        dict set doomed $other 1
+                        continue
+                    }
+                    set on_clock 0
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set on_clock 1 }
+                    }
+                    if {!$on_clock && [$other getPlacementStatus] eq "LOCKED"} {
+                        dict set freed $other [$other getLocation]
+                        $other setPlacementStatus PLACED
+                    }
                 }
             }
         }
-        set locked [lmap inst $locked {expr {[dict exists $doomed $inst] ? [continue] : $inst}}]
+        set locked [lmap inst $locked {expr {[dict exists $doomed $inst] || [dict exists $freed $inst] ? [continue] : $inst}}]
         foreach decap [dict keys $doomed] {
             odb::dbInst_destroy $decap
             incr decap_removed
         }
-        puts "eco: $decap_removed decap cells taken out"
         detailed_placement
+        dict for {inst location} $freed {
+            if {[$inst getLocation] ne $location} {
+                lappend touched $inst
+                incr cells_freed
+            }
+        }
+        puts "eco: $decap_removed decap cells taken out, $cells_freed freed cells moved"
     }
+    dict set figures ${stage}_cells_moved $cells_freed
     dict set figures ${stage}_decap_removed $decap_removed
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement
