@@ -538,6 +538,12 @@ failed those two at the release bar. Release 1.3 is not named: size misses
 its bar at every level, so no record run can end SIGNOFF PASS, and the clock
 tree and the column rule miss, listed under What is open.
 
+Run r24 lays out the RTL with all four repairs (below) in the same core from
+a clean checkout. Its flow has not reached the GDS: the normalizer's logic
+fills the frozen core, and the spare stage, the placement of the east
+channels, the decap stage and the first ECO round each needed a change on
+the way (run record r24).
+
 Repairs after release 1.2
 -------------------------
 
@@ -552,8 +558,8 @@ combined prompt power, since its gain grew with the square of the weighted
 prompt and the documented shifts lost the code during pull-in. Its check in
 the bench closes the loop at two signal levels 12 dB apart. No named release
 carries the repairs: releases 1.0 to 1.2 and run r21's compact layout keep
-the faults. Runs r22 and r23 lay out C8 compact on the repaired
-RTL from clean checkouts, and r23 is the layout that release 1.3 is to be.
+the faults, and runs r22 and r23 keep the fourth. Run r24 lays out C8
+compact on all four, and is the layout that release 1.3 is to be.
 
 The two ECOs of the earlier releases read those releases' databases, so they
 cannot run on a rebuild from the repaired RTL. Their make fragments moved to
@@ -676,8 +682,9 @@ Revision B:
 Size:
 
 * Every level misses the size bar of 48,000 cells (1.5 times the planned
-  32,000): ``signoff run --only size`` on the repaired RTL gives 82,563 logic
-  cells at 6 channels, 104,054 for C8 and 104,063 for run r22's compact, and
+  32,000): ``signoff run --only size`` on the RTL with the code loop's
+  normalizer gives 89,362 logic cells at 6 channels, 111,157 for C8 and
+  111,147 for run r24's compact (82,563, 104,054 and 104,063 before it), and
   releases 1.0 and 1.2 had 82,412 and 103,127. A channel holds about 1,690
   flops and the kit has no enable flop or full adder cell, so every loaded
   register costs a multiplexer (specification, Size). No design change has
@@ -710,6 +717,15 @@ Repairs:
 
 C8 compact (release 1.3):
 
+* Run r24, the layout of all four repairs, has no GDS and no record run yet
+  (run record r24). Its first ECO round's placement put one cell of the loop
+  logic 113 um away, and the second round left -0.890 ns of setup; dd7f547
+  frees only the cells around the ones without a site, and the ECO rounds
+  run again.
+* The normalizer's logic fills the frozen core: r24's placement holds 72.5%
+  of the rows (r23 70.3%), and its decap stage keeps 1.651 nF, under C8's
+  1.815 nF, a shortfall listed as ``c8_compact_decap`` that the droop
+  estimate will weigh.
 * Run r23's record run ends SIGNOFF OPEN, 26 passed with ``size`` and
   ``parasitics`` open (run record r23), and its release run, where nothing
   may be open, failed both and was stopped after 704 s. Run r22's failed
@@ -717,10 +733,11 @@ C8 compact (release 1.3):
   keeps r21's core, and its die (4,050,927 um2) and grid pass.
 * Sign-off's extraction cuts one net that its routed wire joins, in r22
   ``u_loop/net31084`` and in r23 ``spare_g078_lo``, at a point where three or
-  four Metal2 path ends and a Via1 meet, so ``parasitics`` stays open on a
-  tool row. Routing the net again in the ECO round gave the same shape.
-  ``make check-net-wires`` stands in and finds every pin of the named nets
-  joined.
+  four Metal2 path ends and a Via1 meet, so ``parasitics`` stayed open on a
+  tool row; signoff 1.6d cuts r23's net the same way. ``make
+  check-net-wires`` stands in and finds every pin of the named nets joined.
+  r24's ECO rounds found no such net in ``drt.odb`` and ``eco.odb``, so the
+  row and the check are out of C8 compact's graph.
 * The routed clock tree of r23 misses two ``check-targets`` items, the branch
   spreads of ``g_ch[0]`` and ``g_ch[3]`` (0.262 and 0.359 ns against 0.25).
   r22 missed one (``g_ch[3]``, 0.259 ns) and r21 five on the same clock

@@ -1,0 +1,94 @@
+Run r24: C8 compact with the code loop's normalizer
+===================================================
+
+Run r24 lays out C8 compact (revision B at eight channels) on the RTL of
+18fe40c, which adds the code loop's normalizer to the three repairs of run
+r23, in run r21's frozen core, in a fresh clone with an empty HOME
+(``env -i``). The flow was started at 18fe40c and resumed after each fault
+below at the commit that mended it: the spare stage at cacea66 (and
+2e1ca0e, whose revision B patch applies again), the placement at 031a5fb,
+the decap stage at 0e157f2 and the ECO rounds at 9328678 and then dd7f547.
+A stage reruns only when its inputs' content changes, so each stage's
+figures are those of the commit at which it last ran.
+
+Netlist
+-------
+
+The normalizer adds two prompt squarers (``dvc_loop_multiplier``, 24,794 um2
+each), a third radix-4 divider (16,093 um2) and 14,808 um2 of shifters and
+limits to the loop logic. Revision B's synthesis grows from 104,157 to
+111,245 cells without buffers and from 1.637 to 1.711 mm2, and sign-off's
+size check counts 111,147 logic cells (r23: 104,063).
+
+Faults on the way
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seen
+     - Cause
+     - Mend
+   * - spares
+     - four spare flops of groups 117, 118, 123 and 124 without a site (DPL-0036)
+     - 72.46% of the rows after placement (r23: 70.34%), the existing cells locked
+     - cacea66: on that failure the existing cells are legalized with the spares (242 moved)
+   * - clock tree
+     - setup -2.045 ns before repair, -4.260 ns (TNS -132.9 ns) after the 3,844 hold buffers were legalized, cells moved up to 289 um
+     - ``g_ch[5]`` fixed in ``g_ch[6]``'s column while ``g_ch[6]`` and ``g_ch[7]`` were placed again, so the east 600 um held 0.80 of the row area (bins up to 1.00; r23 0.60 to 0.68)
+     - 031a5fb: ``g_ch[5]`` is placed again with them; the east 1,000 um then hold 0.59 to 0.68
+   * - decap
+     - 1.651 nF, under C8's 1.815 nF, and the stage stopped
+     - the normalizer's logic takes the gaps of the frozen core, even with a hole every 64 places
+     - 0e157f2: a shortfall listed in ``signoff/pending`` (``c8_compact_decap``) lets the stage go on
+   * - first ECO round
+     - six of its 714 touched cells (loop logic) without a site (DPL-0036)
+     - decap in every gap around the loop logic
+     - 9328678: the decap beside the touched cells is taken out (3,474 cells) and the cells placed again
+   * - second ECO round
+     - setup -0.950 ns at ``u_loop/_16337_/D`` on sign-off's extraction of the first round's database, -0.890 ns after the round
+     - 9328678's placement put ``u_loop/_16337_``, one of the six, 113 um away (the round's own figure read -0.039 ns)
+     - dd7f547: only the cells around the ones that the placer names are freed (20 um, two rows either side: 75 decap cells out, 34 logic cells moved, 10.1 um at most); the ECO rounds run again
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r23
+     - r24
+   * - placement: utilization, setup after the columns stage
+     - 70.34%, +0.245 ns
+     - 72.46%, -0.460 ns
+   * - clock tree: buffers, hold buffers, setup and hold after repair
+     - 4,746, 3,257 (1.36%), +0.245, +0.060 ns
+     - 4,590, 2,716 (1.09%), +0.176, -0.102 ns (hold repair stopped at its setup margin)
+   * - global route: overflow, setup and hold after repair
+     - 0, +0.150 ns
+     - 0, -0.004 and +0.064 ns (1,112 hold buffers)
+   * - decap: cells, capacitance
+     - 60,284, 1.822 nF (a hole every 32 places)
+     - 55,562, 1.651 nF (every 64 places, 897 holes)
+   * - detailed route: violations, antenna violations, diodes, time
+     - 0, 0, 32, 2,829 s
+     - 0, 0, 45, 2,930 s (1 antenna round)
+   * - first ECO round: setup and hold before and after
+     - -0.328 / -0.025 before, +0.209 / +0.050 ns after
+     - at 9328678: -0.990 / -0.192 before, -0.039 / +0.050 ns after; 321 buffers, 137 resized, 3,474 decap cells out, 2 antenna rounds, 0 violations
+   * - second ECO round
+     - +0.251 / +0.053 ns
+     - at 9328678: -0.950 / +0.050 before, -0.890 / +0.050 ns after; 27 buffers, 20 resized, 0 violations
+
+Each ECO round's check of its input with sign-off's extraction found no net
+with partial parasitics in ``drt.odb`` (r23: ``spare_g078_lo``).
+
+Not done
+--------
+
+At this record's commit the ECO rounds run again at dd7f547, and the clock
+trim, SRAM lead, finish and GDS stages, the record and release runs, the
+views and the own checks of r24 have not run. The stage tables and the
+picture follow with them.
