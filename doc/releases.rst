@@ -720,8 +720,9 @@ C8 compact (release 1.3):
 * Run r24, the layout of all four repairs, has no GDS and no record run yet
   (run record r24). Its first ECO round's placement put one cell of the loop
   logic 113 um away, and the second round left -0.890 ns of setup; dd7f547
-  frees only the cells around the ones without a site, and the ECO rounds
-  run again.
+  frees only the cells around the ones without a site, but sign-off's
+  extraction still reads -0.919 ns into the same cell after the first
+  round, against -0.039 ns on the round's own extraction.
 * The normalizer's logic fills the frozen core: r24's placement holds 72.5%
   of the rows (r23 70.3%), and its decap stage keeps 1.651 nF, under C8's
   1.815 nF, a shortfall listed as ``c8_compact_decap`` that the droop

@@ -50,6 +50,10 @@ Faults on the way
      - setup -0.950 ns at ``u_loop/_16337_/D`` on sign-off's extraction of the first round's database, -0.890 ns after the round
      - 9328678's placement put ``u_loop/_16337_``, one of the six, 113 um away (the round's own figure read -0.039 ns)
      - dd7f547: only the cells around the ones that the placer names are freed (20 um, two rows either side: 75 decap cells out, 34 logic cells moved, 10.1 um at most); the ECO rounds run again
+   * - second ECO round, again
+     - setup -0.919 ns at the same ``u_loop/_16337_/D`` on sign-off's extraction, while the first round's own extraction read -0.039 ns
+     - not read; on sign-off's slow SPEF the path runs through the loop logic with two weak cells on long wires (``u_loop/_10067_``, xnor2_1 into 0.113 pF, 1.149 ns; ``u_loop/_15743_``, nand3_1 into 0.073 pF, 0.838 ns)
+     - none yet
 
 Flow
 ----
@@ -78,9 +82,12 @@ Flow
    * - first ECO round: setup and hold before and after
      - -0.328 / -0.025 before, +0.209 / +0.050 ns after
      - at 9328678: -0.990 / -0.192 before, -0.039 / +0.050 ns after; 321 buffers, 137 resized, 3,474 decap cells out, 2 antenna rounds, 0 violations
+   * - first ECO round at dd7f547
+     - (as above)
+     - -0.990 / -0.192 before, -0.039 / +0.050 ns after on its own extraction; 321 buffers, 137 resized, 75 decap cells out, 34 cells moved, 2 antenna rounds, 0 violations
    * - second ECO round
      - +0.251 / +0.053 ns
-     - at 9328678: -0.950 / +0.050 before, -0.890 / +0.050 ns after; 27 buffers, 20 resized, 0 violations
+     - at 9328678: -0.950 / +0.050 before, -0.890 / +0.050 ns after; 27 buffers, 20 resized, 0 violations. At dd7f547: -0.919 ns before, running at this record's commit
 
 Each ECO round's check of its input with sign-off's extraction found no net
 with partial parasitics in ``drt.odb`` (r23: ``spare_g078_lo``).
@@ -88,7 +95,12 @@ with partial parasitics in ``drt.odb`` (r23: ``spare_g078_lo``).
 Not done
 --------
 
-At this record's commit the ECO rounds run again at dd7f547, and the clock
+At this record's commit the second ECO round runs at dd7f547, and the clock
 trim, SRAM lead, finish and GDS stages, the record and release runs, the
 views and the own checks of r24 have not run. The stage tables and the
-picture follow with them.
+picture follow with them. The gap of 0.88 ns between the first ECO round's
+own extraction and sign-off's on the path into ``u_loop/_16337_`` has not
+been read; in run r23 the two agreed within 0.05 ns. The flow's step table
+of the clone also holds a ``flow-grt`` row of an invocation at 2e1ca0e that
+was left running on the first clock tree database and was stopped at
+00:11 UTC; it wrote no database.

@@ -100,7 +100,7 @@ and run at commit 0e37678.
 
 Each miss of a level also stands in `signoff/pending` with its figure and cause.
 
-- C8 compact (release 1.3) is not signed off and not named. Run r24 lays it out on the four repairs from a clean clone; it has run through global routing (setup -0.004 ns, hold +0.064 ns, no overflow), detailed routing (0 violations) and a first ECO round whose placement left one cell 113 um away (setup -0.890 ns after the second round); dd7f547 frees only the cells around those the placer finds no site for, and the ECO rounds run again (run record r24). No record run of r24 has been made. Run r23's record run, on the first three repairs, ended SIGNOFF OPEN (`size`, `parasitics`) and its graph failed `check-targets`, `droop` and `test-sram-lead` (run record r23).
+- C8 compact (release 1.3) is not signed off and not named. Run r24 lays it out on the four repairs from a clean clone; it has run through global routing (setup -0.004 ns, hold +0.064 ns, no overflow), detailed routing (0 violations) and two attempts at the ECO rounds. The first attempt's placement left one cell 113 um away (setup -0.890 ns after the second round); dd7f547 frees only the cells around those the placer finds no site for, and its first round closed to -0.039 ns on its own extraction, but sign-off's extraction reads -0.919 ns into the same cell, through two weak cells on long wires; that gap is not read, and the second round was running at this commit (run record r24). No record run of r24 has been made. Run r23's record run, on the first three repairs, ended SIGNOFF OPEN (`size`, `parasitics`) and its graph failed `check-targets`, `droop` and `test-sram-lead` (run record r23).
 - The normalizer's logic (0.08 mm2) fills the frozen core: r24's placement holds 72.5% of the rows (r23 70.3%), its spare stage and first ECO round needed the existing cells freed to place new ones, and the decap stage keeps 1.651 nF against C8's 1.815 nF, a listed shortfall (`c8_compact_decap`) that the droop estimate will weigh.
 - Size misses its bar at every level by about twice: 89,362 logic cells at 6 channels, 111,157 for C8 and 111,147 for r24's netlist against 48,000 (r23: 104,063). A channel holds about 1,690 flops, and the kit has no enable flop or full adder cell (specification, Size).
 - Sign-off's extraction cuts one net of r23 that its routed wire joins (`spare_g078_lo`; tried again with signoff 1.6d, the same). r24's ECO rounds found no such net, so the tool row and `check-net-wires` are out of C8 compact's graph; `make check-net-wires` stays for a layout that has one.
