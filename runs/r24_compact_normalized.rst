@@ -9,7 +9,8 @@ below at the commit that mended it: the spare stage at cacea66 (and
 2e1ca0e, whose revision B patch applies again), the placement at 031a5fb,
 the decap stage at 0e157f2 and the ECO rounds at 9328678 and then dd7f547.
 A stage reruns only when its inputs' content changes, so each stage's
-figures are those of the commit at which it last ran.
+figures are those of the commit at which it last ran (``runs/r24_steps_flow.tsv``,
+the clone's step table, copied while the second ECO round ran).
 
 Netlist
 -------
