@@ -718,11 +718,10 @@ Repairs:
 C8 compact (release 1.3):
 
 * Run r24, the layout of all four repairs, has no GDS and no record run yet
-  (run record r24). Its first ECO round's placement put one cell of the loop
-  logic 113 um away, and the second round left -0.890 ns of setup; dd7f547
-  frees only the cells around the ones without a site, but sign-off's
-  extraction still reads -0.919 ns into the same cell after the first
-  round, against -0.039 ns on the round's own extraction.
+  (run record r24). After its first ECO round, sign-off's extraction reads
+  about -0.92 ns of setup into one cell of the loop logic, against
+  -0.039 ns on the round's own extraction, both with that cell placed 113 um
+  away (9328678) and within 10 um (dd7f547); the gap is not read.
 * The normalizer's logic fills the frozen core: r24's placement holds 72.5%
   of the rows (r23 70.3%), and its decap stage keeps 1.651 nF, under C8's
   1.815 nF, a shortfall listed as ``c8_compact_decap`` that the droop

@@ -220,7 +220,7 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
     # decap within 20 um of it, two rows either side, are freed: decap is taken out, and logic cells
     # that are on no clock net may move and join the touched cells if they do. In run r24 six cells of
     # the loop logic found no site in the decap-filled gaps, and taking out the decap beside every
-    # touched cell let the placer put one 113 um away, which cost 0.95 ns of setup.
+    # touched cell instead let the placer put one of them 113 um away.
     set decap_removed 0
     set cells_freed 0
     utl::redirectStringBegin

@@ -49,7 +49,7 @@ Faults on the way
      - 9328678: the decap beside the touched cells is taken out (3,474 cells) and the cells placed again
    * - second ECO round
      - setup -0.950 ns at ``u_loop/_16337_/D`` on sign-off's extraction of the first round's database, -0.890 ns after the round
-     - 9328678's placement put ``u_loop/_16337_``, one of the six, 113 um away (the round's own figure read -0.039 ns)
+     - taken at first to be 9328678's placement, which put ``u_loop/_16337_``, one of the six, 113 um away (the round's own figure read -0.039 ns); the attempt at dd7f547 (next row) shows it was not the cause
      - dd7f547: only the cells around the ones that the placer names are freed (20 um, two rows either side: 75 decap cells out, 34 logic cells moved, 10.1 um at most); the ECO rounds run again
    * - second ECO round, again
      - setup -0.919 ns at the same ``u_loop/_16337_/D`` on sign-off's extraction, while the first round's own extraction read -0.039 ns
@@ -98,8 +98,11 @@ Not done
 
 At this record's commit the second ECO round runs at dd7f547, and the clock
 trim, SRAM lead, finish and GDS stages, the record and release runs, the
-views and the own checks of r24 have not run. The stage tables and the
-picture follow with them. The gap of 0.88 ns between the first ECO round's
+views and the own checks of r24 have not run. ``runs/r24_c8_compact_eco.png``
+(``flow/picture.py`` on the first ECO round's database of dd7f547) shows
+the layout so far: ``g_ch[5]``, ``g_ch[6]`` and ``g_ch[7]`` lie in bands one
+above the other across the east columns, so ``channel_bands`` is likely to
+miss there; it has not been run. The gap of 0.88 ns between the first ECO round's
 own extraction and sign-off's on the path into ``u_loop/_16337_`` has not
 been read; in run r23 the two agreed within 0.05 ns. The flow's step table
 of the clone also holds a ``flow-grt`` row of an invocation at 2e1ca0e that

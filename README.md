@@ -91,7 +91,7 @@ and run at commit 0e37678.
 ## Closed
 
 - Releases 1.0, 1.1 and 1.2 were signed off: record and release runs SIGNOFF PASS (against the former size bars), own checks and views pass, each built by `make signoff` in a clean clone (r13, r17, r18); the releases document, section What is closed, lists every item.
-- The four RTL repairs, each with a check in the bench that fails on the RTL before it and passes now (`code_shift`, `channel_start` and `workload` for the first three, against 0e37678; the two-level code loop at the end of the `code_shift` run, against f9cb384), the reference model and the documents. The code loop's discriminator is normalized by the combined prompt power, and `kk1` 13 and `kk2` 20 pull the code in and hold it at the documented level and 12 dB below it (specification, Update arithmetic, steps 4 and 5; 32 seeds in `runs/code_loop_levels.rst`). Function sign-off (bench 16 of 16, coverage, mutants) passes at 6 and 8 channels in CI.
+- The four RTL repairs, each with a check in the bench that fails on the RTL before it and passes now (`code_shift`, `channel_start` and `workload` for the first three, against 0e37678; the two-level code loop at the end of the `code_shift` run, against f9cb384), the reference model and the documents. The code loop's discriminator is normalized by the combined prompt power, and `kk1` 13 and `kk2` 20 pull the code in and hold it at the documented level and 12 dB below it (specification, Update arithmetic, steps 4 and 5; 32 seeds at the tree of 7aef273 in `runs/code_loop_levels.rst`). Function sign-off (bench 16 of 16, coverage, mutants) passes at 6 and 8 channels in CI.
 - The documents' twelve corrections at the ports (specification and interface).
 - Run r23 laid out C8 compact on the first three repairs in run r21's core: its record run passes every check but `size` and `parasitics` (listed), with setup +0.251 ns and hold +0.027 ns (run record r23).
 - CI (`.ci/run` in a fresh clone, empty HOME): "5 passed, 0 failed" at 844928d, 0e157f2 and e5e1683; the commits after e5e1683 change run records and documents only.
@@ -100,12 +100,13 @@ and run at commit 0e37678.
 
 Each miss of a level also stands in `signoff/pending` with its figure and cause.
 
-- C8 compact (release 1.3) is not signed off and not named. Run r24 lays it out on the four repairs from a clean clone; it has run through global routing (setup -0.004 ns, hold +0.064 ns, no overflow), detailed routing (0 violations) and two attempts at the ECO rounds. The first attempt's placement left one cell 113 um away (setup -0.890 ns after the second round); dd7f547 frees only the cells around those the placer finds no site for, and its first round closed to -0.039 ns on its own extraction, but sign-off's extraction reads -0.919 ns into the same cell, through two weak cells on long wires; that gap is not read, and the second round was running at this commit (run record r24). No record run of r24 has been made. Run r23's record run, on the first three repairs, ended SIGNOFF OPEN (`size`, `parasitics`) and its graph failed `check-targets`, `droop` and `test-sram-lead` (run record r23).
-- The normalizer's logic (0.08 mm2) fills the frozen core: r24's placement holds 72.5% of the rows (r23 70.3%), its spare stage and first ECO round needed the existing cells freed to place new ones, and the decap stage keeps 1.651 nF against C8's 1.815 nF, a listed shortfall (`c8_compact_decap`) that the droop estimate will weigh.
-- Size misses its bar at every level by about twice: 89,362 logic cells at 6 channels, 111,157 for C8 and 111,147 for r24's netlist against 48,000 (r23: 104,063). A channel holds about 1,690 flops, and the kit has no enable flop or full adder cell (specification, Size).
+- C8 compact (release 1.3) is not signed off and not named. Run r24 lays it out on the four repairs from a clean clone; it has run through global routing at 031a5fb (setup -0.004 ns, hold +0.064 ns, no overflow), detailed routing at 0e157f2 (0 violations) and two attempts at the ECO rounds. The first attempt (9328678) left -0.890 ns after its second round, with one cell of the loop logic placed 113 um away; dd7f547 places that cell within 10.1 um, and its first round closed to -0.039 ns on its own extraction, but sign-off's extraction still reads -0.919 ns into the same cell, through two weak cells on long wires, so the distant cell was not the cause and the gap between the two extractions is not read, and the second round was running at this commit (run record r24; picture after the first ECO round at dd7f547: `runs/r24_c8_compact_eco.png`). No record run of r24 has been made. Run r23's record run, on the first three repairs, ended SIGNOFF OPEN (`size`, `parasitics`) and its graph failed `check-targets`, `droop` and `test-sram-lead` (run record r23).
+- The normalizer's logic (0.08 mm2) fills the frozen core: r24's placement at 031a5fb holds 72.5% of the rows (r23 70.3%), its spare stage and first ECO round needed the existing cells freed to place new ones, and the decap stage at 0e157f2 keeps 1.651 nF against C8's 1.815 nF, a listed shortfall (`c8_compact_decap`) that the droop estimate will weigh.
+- The pending rows of C8 compact's own checks (`c8_compact_clock_tree`, `c8_compact_droop`, `c8_compact_sram_lead_test`, its `channel_bands` row and `c8_compact_release_graph`) give r23's figures; r24's checks have not run, so they stand until those checks replace them.
+- Size misses its bar at every level by about twice: `signoff run --only size` on the synthesis of 18fe40c gives 89,362 logic cells at 6 channels, 111,157 for C8 and 111,147 for r24's netlist against 48,000 (r23's record run: 104,063). A channel holds about 1,690 flops, and the kit has no enable flop or full adder cell (specification, Size).
 - Sign-off's extraction cuts one net of r23 that its routed wire joins (`spare_g078_lo`; tried again with signoff 1.6d, the same). r24's ECO rounds found no such net, so the tool row and `check-net-wires` are out of C8 compact's graph; `make check-net-wires` stays for a layout that has one.
 - C8 compact's clock tree misses two `check-targets` items in r23 (`g_ch[0]` and `g_ch[3]` branch spreads 0.262 and 0.359 ns against 0.25); the clock trim stage kept 4 edits and did not mend them. r22 missed one item and r21 five on the same settings (run record r23).
-- C8 compact's channels miss their columns (`channel_bands`: 4 channels short in r23, 2 in r22, 5 in r21); r24 places `g_ch[5]` again with `g_ch[6]` and `g_ch[7]`, and its figure is not read yet. The six-channel placement of the RTL with the normalizer passes `channel_bands` (least 71%), where that of 136fded missed it.
+- C8 compact's channels miss their columns (`channel_bands`: 4 channels short in r23, 2 in r22, 5 in r21); r24 places `g_ch[5]` again with `g_ch[6]` and `g_ch[7]`, and its picture shows the three in bands one above the other; its figure is not read yet. The six-channel placement of the RTL with the normalizer passes `channel_bands` (least 71%, CI at 2e1ca0e), where that of 136fded missed it.
 - The workload's sample latency is measured with the code loop open; the closed loop runs after a core reset in the same run, which is about 11 times longer (bench_cycles 342,570 in run r23's record run), and its power activity includes that phase.
 - Revision B's mask flops are unscanned; their untested faults are listed by reasoning (specification, Revision B of C8).
 - C8 leaves control mutant `g_ch[6].reset_clocking` uncaught, 19 of 20, and three mutants survive that no port sees at zero delay (releases, What is open).
