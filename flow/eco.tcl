@@ -30,6 +30,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # Parasitics by corner: sign-off's SPEF of the routed database when given (its extraction, with the
 # capacitance scaled by corner), else the flow's own one for every corner
+# The placement estimate comes first and the SPEF files replace it on every net: a net that the
+# repair changes is estimated again from its placement, where without an estimate the resizer falls
+# back to wire load models (EST-0027) and counts no wire on it.
+estimate_parasitics -placement
 set corner_spef_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 foreach corner $corners {
     if {$::env(ECO_SPEF_DIR) ne ""} {
@@ -216,19 +220,34 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
             lappend locked $inst
         }
     }
+    # Each touched cell stays within ECO_MAX_DISPLACEMENT (um, across and up) of where the repair put
+    # it. In run r24 the placer's default search (500 sites, 100 rows) put 137 resized cells more than
+    # 20 um away among the decap, up to 603 um, and a path that the repair had left at +0.063 ns read
+    # -0.919 ns on sign-off's extraction of the result.
     # Where a touched cell finds no legal site among the locked cells (DPL-0036), the logic cells and
-    # decap within 20 um of it, two rows either side, are freed: decap is taken out, and logic cells
-    # that are on no clock net may move and join the touched cells if they do. In run r24 six cells of
-    # the loop logic found no site in the decap-filled gaps, and taking out the decap beside every
-    # touched cell instead let the placer put one of them 113 um away.
+    # decap within a window of it (ECO_FREE_WINDOWS, um, one per try), two rows either side, are
+    # freed: decap is taken out, and logic cells that are on no clock net may move and join the
+    # touched cells if they do.
+    proc legalize_touched {} {
+        utl::redirectStringBegin
+        set failed [catch {detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)} message]
+        set placement_log [utl::redirectStringEnd]
+        puts -nonewline $placement_log
+        return [list $failed $message $placement_log]
+    }
     set decap_removed 0
     set cells_freed 0
-    utl::redirectStringBegin
-    set failed [catch {detailed_placement} message]
-    set placement_log [utl::redirectStringEnd]
-    puts -nonewline $placement_log
-    if {$failed} {
-        puts "eco: $message, so the cells around the touched cells without a site are freed"
+    set freed [dict create]
+    set windows $::env(ECO_FREE_WINDOWS)
+    set tries 0
+    lassign [legalize_touched] failed message placement_log
+    while {$failed} {
+        if {$tries >= [llength $windows]} {
+            error "the placer found no site for touched cells after [llength $windows] tries: $message"
+        }
+        set window_um [lindex $windows $tries]
+        incr tries
+        puts "eco: $message, so the cells within $window_um um of the touched cells without a site are freed"
         set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
         set core_y [[$block getCoreArea] yMin]
         set by_row [dict create]
@@ -237,8 +256,6 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
             set box [$inst getBBox]
             dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
         }
-        set is_locked [dict create]
-        foreach inst $locked { dict set is_locked $inst 1 }
 
         # The placer names the cells that it found no site for
         set stranded {}
@@ -250,8 +267,7 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
         if {![llength $stranded]} { error "the placer failed, but named no cell: $message" }
         puts "eco: [llength $stranded] touched cells without a site: [lmap inst $stranded {$inst getName}]"
 
-        set window [ord::microns_to_dbu 20.0]
-        set freed [dict create]
+        set window [ord::microns_to_dbu $window_um]
         set doomed [dict create]
         foreach inst $stranded {
             set box [$inst getBBox]
@@ -262,7 +278,7 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
                 foreach entry [dict get $by_row $y] {
                     lassign $entry x1 x2 other
                     if {$x2 <= [$box xMin] - $window || $x1 >= [$box xMax] + $window} continue
-                    if {![dict exists $is_locked $other]} continue
+                    if {[$other getPlacementStatus] ne "LOCKED"} continue
                     if {[string match sg13g2_decap_* [[$other getMaster] getName]]} {
                         dict set doomed $other 1
                         continue
@@ -272,7 +288,7 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
                         set net [$iterm getNet]
                         if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set on_clock 1 }
                     }
-                    if {!$on_clock && [$other getPlacementStatus] eq "LOCKED"} {
+                    if {!$on_clock} {
                         dict set freed $other [$other getLocation]
                         $other setPlacementStatus PLACED
                     }
@@ -284,15 +300,16 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
             odb::dbInst_destroy $decap
             incr decap_removed
         }
-        detailed_placement
-        dict for {inst location} $freed {
-            if {[$inst getLocation] ne $location} {
-                lappend touched $inst
-                incr cells_freed
-            }
-        }
-        puts "eco: $decap_removed decap cells taken out, $cells_freed freed cells moved"
+        lassign [legalize_touched] failed message placement_log
     }
+    dict for {inst location} $freed {
+        if {[$inst getLocation] ne $location} {
+            lappend touched $inst
+            incr cells_freed
+        }
+    }
+    puts "eco: $tries freeing tries, $decap_removed decap cells taken out, $cells_freed freed cells moved"
+    dict set figures ${stage}_freeing_tries $tries
     dict set figures ${stage}_cells_moved $cells_freed
     dict set figures ${stage}_decap_removed $decap_removed
     foreach inst $locked { $inst setPlacementStatus PLACED }
@@ -330,7 +347,12 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
     write_db $output_db
 
     # Timing on the new wires, after the database is written, since extraction drops the router's patches
+    # The extraction goes through a SPEF file, as in the other stages: read straight into the timer in
+    # run r24, it left u_loop/_02969_ (300 um of wire, 0.10 pF in sign-off's SPEF) with no wire
+    # capacitance, and the round's own figure read -0.039 ns where sign-off's read -0.919 ns.
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    write_spef $out/${stage}_after.spef
+    foreach corner $corners { read_spef -corner $corner $out/${stage}_after.spef }
     dict set figures ${stage}_setup_after_ns [worst_slack_of slow max]
     dict set figures ${stage}_hold_after_ns [worst_of_corners min]
 } else {

@@ -20,6 +20,10 @@ DECAP_KEEP_EVERY := 2
 ECO_SETUP_MARGIN := 0.15
 ECO_HOLD_MARGIN := 0.05
 ECO_MAX_BUFFER_PERCENT := 2
+# Legalization of the ECO's cells: the largest move from the repair's place (um, across and up), and
+# the window freed around a cell without a site, one per try (um)
+ECO_MAX_DISPLACEMENT := 10 4
+ECO_FREE_WINDOWS := 20 40
 ECO_ANTENNA_ROUNDS := 3
 # Electrical repair on sign-off's SPEF: a buffer beside the driver of every net whose capacitance or
 # slew comes within the margin (percent of the pin's limit) at any corner, among the pins that
@@ -47,6 +51,7 @@ FILL_LAYERS_LEFT := TopMetal2
 export ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN DRT_END_ITER DRT_ANTENNA_ROUNDS DECAP_CELLS DECAP_FF DECAP_KEEP_EVERY
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MAX_BUFFER_PERCENT ECO_ANTENNA_ROUNDS ECO_SPEF_DIR FILL_CELLS METAL_FILL_RULES
 export ECO_ELECTRICAL_MARGIN ECO_DRIVER_MARGIN ECO_ELECTRICAL_PINS ECO_ELECTRICAL_BUFFER ECO_LAST
+export ECO_MAX_DISPLACEMENT ECO_FREE_WINDOWS
 
 # Detailed routing's result depends on its thread count, so the stages that route run on a fixed one
 ROUTE_THREADS := 12
@@ -105,7 +110,7 @@ $(BUILD_DIR)/$(1).inputs: $(BUILD_DIR)/$(2).odb $$(if $$(ECO_SPEF_DIR),$$($(1)_S
 	$$(call record_inputs,$$< flow/eco.tcl flow/eco_repair.tcl flow/kit.tcl flow/rc.tcl flow/metrics.tcl $$(SDC_FILE) /opt/signoff/sdc.tcl \
 		$$(KIT_VIEWS) $$(TYP_VIEWS) $(BUILD_DIR)/drt.spef $$(if $$(ECO_SPEF_DIR),$$($(1)_SPEF_FILES)), \
 		ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MAX_BUFFER_PERCENT ECO_ANTENNA_ROUNDS ECO_SPEF_DIR ECO_CORNERS DRT_END_ITER \
-		ECO_ELECTRICAL_MARGIN ECO_DRIVER_MARGIN ECO_ELECTRICAL_PINS ECO_ELECTRICAL_BUFFER \
+		ECO_ELECTRICAL_MARGIN ECO_DRIVER_MARGIN ECO_ELECTRICAL_PINS ECO_ELECTRICAL_BUFFER ECO_MAX_DISPLACEMENT ECO_FREE_WINDOWS \
 		ANTENNA_DIODE ANTENNA_MARGIN BANNED_CELLS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER THREADS $(1)_ROUND)
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).inputs
