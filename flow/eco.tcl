@@ -30,10 +30,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # Parasitics by corner: sign-off's SPEF of the routed database when given (its extraction, with the
 # capacitance scaled by corner), else the flow's own one for every corner
-# The placement estimate comes first and the SPEF files replace it on every net: a net that the
-# repair changes is estimated again from its placement, where without an estimate the resizer falls
-# back to wire load models (EST-0027) and counts no wire on it.
-estimate_parasitics -placement
 set corner_spef_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 foreach corner $corners {
     if {$::env(ECO_SPEF_DIR) ne ""} {
