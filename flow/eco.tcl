@@ -256,7 +256,9 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
         # The placer names the cells that it found no site for
         set stranded {}
         foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $placement_log] {
-            set inst [$block findInst [string map {\\ {}} $name]]
+            # The block keeps the escapes of hierarchical names (g_ch\[4\].u_ch/...); others are tried without
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
             if {$inst eq "NULL"} { error "the placer named $name, which is not in the block" }
             lappend stranded $inst
         }
