@@ -216,39 +216,41 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
             lappend locked $inst
         }
     }
-    # Each touched cell stays within ECO_MAX_DISPLACEMENT (um, across and up) of where the repair put
-    # it. In run r24 the placer's default search (500 sites, 100 rows) put 137 resized cells more than
-    # 20 um away among the decap, up to 603 um, and a path that the repair had left at +0.063 ns read
-    # -0.919 ns on sign-off's extraction of the result.
-    # Where a touched cell finds no legal site among the locked cells (DPL-0036), the logic cells and
-    # decap within a window of it (ECO_FREE_WINDOWS, um, one per try), two rows either side, are
-    # freed: decap is taken out, and logic cells that are on no clock net may move and join the
-    # touched cells if they do.
-    proc legalize_touched {} {
+    # Each touched cell stays near where the repair put it. In run r24 the placer's default search
+    # (500 sites, 100 rows) put 137 resized cells more than 20 um away among the decap, up to 603 um,
+    # and a path that the repair had left at +0.063 ns read -0.919 ns on sign-off's extraction of the
+    # result. The first try allows ECO_MAX_DISPLACEMENT (um, across and up). Where touched cells find
+    # no site (DPL-0036), the decap within a window of each (ECO_FREE_WINDOWS, um, one per try), 1 to
+    # 3 rows either side, is taken out, and the next try allows a move of the window across and a
+    # quarter of it up. Logic cells stay locked: freeing those within 20 um as well, in the third
+    # restart of r24's first round, put 12,354 cells in play and left 175 of them without a site
+    # within 10 um.
+    proc legalize_touched {displacement} {
         utl::redirectStringBegin
-        set failed [catch {detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)} message]
+        set failed [catch {detailed_placement -max_displacement $displacement} message]
         set placement_log [utl::redirectStringEnd]
         puts -nonewline $placement_log
         return [list $failed $message $placement_log]
     }
     set decap_removed 0
     set cells_freed 0
-    set freed [dict create]
     set windows $::env(ECO_FREE_WINDOWS)
     set tries 0
-    lassign [legalize_touched] failed message placement_log
+    lassign [legalize_touched $::env(ECO_MAX_DISPLACEMENT)] failed message placement_log
     while {$failed} {
         if {$tries >= [llength $windows]} {
             error "the placer found no site for touched cells after [llength $windows] tries: $message"
         }
         set window_um [lindex $windows $tries]
         incr tries
-        puts "eco: $message, so the cells within $window_um um of the touched cells without a site are freed"
+        set rows $tries
+        if {$rows > 3} { set rows 3 }
+        puts "eco: $message, so the decap within $window_um um and $rows rows of the touched cells without a site is taken out"
         set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
         set core_y [[$block getCoreArea] yMin]
         set by_row [dict create]
         foreach inst [$block getInsts] {
-            if {[[$inst getMaster] isBlock]} continue
+            if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
             set box [$inst getBBox]
             dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
         }
@@ -263,50 +265,33 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
             lappend stranded $inst
         }
         if {![llength $stranded]} { error "the placer failed, but named no cell: $message" }
-        puts "eco: [llength $stranded] touched cells without a site: [lmap inst $stranded {$inst getName}]"
+        puts "eco: [llength $stranded] touched cells without a site"
 
         set window [ord::microns_to_dbu $window_um]
         set doomed [dict create]
         foreach inst $stranded {
             set box [$inst getBBox]
             set y0 [expr {[$box yMin] - ([$box yMin] - $core_y) % $row_height}]
-            for {set row -2} {$row <= 2} {incr row} {
+            for {set row -$rows} {$row <= $rows} {incr row} {
                 set y [expr {$y0 + $row * $row_height}]
                 if {![dict exists $by_row $y]} continue
                 foreach entry [dict get $by_row $y] {
                     lassign $entry x1 x2 other
                     if {$x2 <= [$box xMin] - $window || $x1 >= [$box xMax] + $window} continue
                     if {[$other getPlacementStatus] ne "LOCKED"} continue
-                    if {[string match sg13g2_decap_* [[$other getMaster] getName]]} {
-                        dict set doomed $other 1
-                        continue
-                    }
-                    set on_clock 0
-                    foreach iterm [$other getITerms] {
-                        set net [$iterm getNet]
-                        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set on_clock 1 }
-                    }
-                    if {!$on_clock} {
-                        dict set freed $other [$other getLocation]
-                        $other setPlacementStatus PLACED
-                    }
+                    dict set doomed $other 1
                 }
             }
         }
-        set locked [lmap inst $locked {expr {[dict exists $doomed $inst] || [dict exists $freed $inst] ? [continue] : $inst}}]
+        set locked [lmap inst $locked {expr {[dict exists $doomed $inst] ? [continue] : $inst}}]
         foreach decap [dict keys $doomed] {
             odb::dbInst_destroy $decap
             incr decap_removed
         }
-        lassign [legalize_touched] failed message placement_log
+        puts "eco: $decap_removed decap cells taken out so far"
+        lassign [legalize_touched [list $window_um [expr {$window_um / 4.0}]]] failed message placement_log
     }
-    dict for {inst location} $freed {
-        if {[$inst getLocation] ne $location} {
-            lappend touched $inst
-            incr cells_freed
-        }
-    }
-    puts "eco: $tries freeing tries, $decap_removed decap cells taken out, $cells_freed freed cells moved"
+    puts "eco: $tries freeing tries, $decap_removed decap cells taken out"
     dict set figures ${stage}_freeing_tries $tries
     dict set figures ${stage}_cells_moved $cells_freed
     dict set figures ${stage}_decap_removed $decap_removed

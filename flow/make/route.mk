@@ -20,10 +20,11 @@ DECAP_KEEP_EVERY := 2
 ECO_SETUP_MARGIN := 0.15
 ECO_HOLD_MARGIN := 0.05
 ECO_MAX_BUFFER_PERCENT := 2
-# Legalization of the ECO's cells: the largest move from the repair's place (um, across and up), and
-# the window freed around a cell without a site, one per try (um)
+# Legalization of the ECO's cells: the largest move from the repair's place in the first try (um,
+# across and up), and the windows of decap taken out around a cell without a site, one per further
+# try (um), each try allowing a move of its window across and a quarter of it up
 ECO_MAX_DISPLACEMENT := 10 4
-ECO_FREE_WINDOWS := 20 40
+ECO_FREE_WINDOWS := 20 40 80
 ECO_ANTENNA_ROUNDS := 3
 # Electrical repair on sign-off's SPEF: a buffer beside the driver of every net whose capacitance or
 # slew comes within the margin (percent of the pin's limit) at any corner, among the pins that
