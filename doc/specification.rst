@@ -475,19 +475,26 @@ results wrap.
    2\ :sup:`31 - kk1` · *T* / 2\ :sup:`32` of the code error out in one update,
    and the integral term raises the code rate by 2\ :sup:`31 - kk2` · *T* /
    2\ :sup:`32` chip a dump for each chip of error, whatever the weights and the
-   level. At 2,047-cycle epochs (*T* = 2,047) ``kk1`` = 13 and ``kk2`` = 20
-   give 1/8 and 1/1024 (damping ratio about 2). With ``DUMP_SHIFT`` 2 and the
-   differential loop at ``kd1`` = 11 and ``kd2`` = 26, these shifts pull a
-   0.2 chip error in to 0.05 chip within 40 updates and then hold the code
-   within 0.03 chip rms (0.1 chip at most) on a clean two-path signal
-   (amplitudes 2.5 and 2.0 LSB in 1.5 LSB of noise, the carriers of the two
-   paths at any phase). On the same signal 12 dB weaker they pull it in
-   within 60 updates and hold it within 0.04 chip rms (0.12 chip at most).
-   At four times the dump length (8,184-cycle
-   epochs) the same fractions need shifts 2 higher. At a code rate that
-   keeps the sample grid still against the chips (0x7FFF_0000, two samples a
-   chip, 2,046-cycle epochs) rectangular chips carry no code phase within
-   half a chip, and no setting holds the code there.
+   level, as long as the dumps lie in the usable range of ``DUMP_SHIFT``
+   (below). At 2,047-cycle epochs (*T* = 2,047) ``kk1`` = 13 and ``kk2`` = 20
+   give 1/8 and 1/1024 (damping ratio about 2). At four times the dump length
+   (8,184-cycle epochs) the same fractions need shifts 2 higher, ``kk1`` = 15
+   and ``kk2`` = 22. With those at the code rate 0x1FFF_0000 (8,185-cycle
+   epochs, the samples slipping through an eighth of a chip in each),
+   ``DUMP_SHIFT`` 0 and 1.8 LSB rms of noise on each path (a noise-only prompt
+   dump of about 257 rms), the carrier loop open on an exact seed and the
+   differential loop at ``kd1`` = 14 with its integral path open (``kd2`` =
+   31), the code loop pulls a 0.2 chip error in to 0.05 chip within 25 updates
+   and then holds the code within 0.02 chip rms (0.05 chip at most) on a
+   two-path signal of amplitudes 1.28 and 1.04 LSB, the carriers of the two
+   paths at any phase, where both weights stand at their ceiling of 65,535. On
+   the same signal 12 dB weaker (0.32 and 0.26 LSB), where the weights read
+   about 10,000 to 36,000 (*ρ* about 20 to 70, below), it pulls the code in
+   within 25 updates and holds it within 0.04 chip rms (0.15 chip at most). At
+   a code rate that keeps the sample grid still against the chips
+   (0x7FFF_0000, two samples a chip, 2,046-cycle epochs) rectangular chips
+   carry no code phase within half a chip, and no setting holds the code
+   there.
 
    While either path is faded, the differential loop is held: *f*\ :sub:`d`' =
    *f*\ :sub:`d` and *φ*' = *φ*, whatever *e*\ :sub:`d`. Its discriminator
@@ -506,9 +513,11 @@ results wrap.
    loop is held below *ρ* = 1 (about 30 dB-Hz at 1 ms dumps) and released
    above *ρ* = 2. This needs a noise-only prompt dump of at least about 250 rms
    after ``DUMP_SHIFT`` (at 1 ms dumps with 2 LSB of noise, ``DUMP_SHIFT`` 0 to
-   2). Below that the powers truncate to 0, and a faded path is not held. After
-   an init slot both weights are 256, so the differential loop starts once both
-   paths have shown signal. *h*' is the record's hold bit.
+   2). Below that the powers truncate to 0: the weights no longer follow the
+   SNR, a faded path is not held, and after an init slot the combined taps can
+   be 0 and -1, from which *e*\ :sub:`k` reaches its limit, so the code can be
+   lost. After an init slot both weights are 256, so the differential loop
+   starts once both paths have shown signal. *h*' is the record's hold bit.
 
 6. Next phasor: *rc*' = round(32767 · cos(2π(*i* + 0.5)/256)) and
    *rs*' = round(32767 · sin(2π(*i* + 0.5)/256)) with *i* = *φ*'[31:24]. No entry

@@ -10,14 +10,27 @@ localparam int TRACK_UPDATES = 150;
 localparam real TRACK_RMS_LIMIT = 0.03;
 localparam real TRACK_ERROR_LIMIT = 0.1;
 localparam int TRACK_SNAPSHOTS = 15;
-localparam int LEVELS_PULL_IN_UPDATES = 40;
-localparam int LEVELS_UPDATES = 300;
+// The two-level code loop test runs where the weights follow the signal (specification, Update
+// arithmetic, step 5): code rate 0x1FFF_0000 (8,185-cycle epochs, the samples slipping through an
+// eighth of a chip in every epoch), DUMP_SHIFT 0 and 1.8 LSB rms of noise (triangular, 4.4 LSB), which
+// gives a noise-only prompt dump of about 257 rms
+localparam longint LEVELS_RATE = 64'h1FFF_0000;
+localparam int LEVELS_DUMP_SHIFT = 0;
+localparam real LEVELS_NOISE = 4.4;
+localparam int LEVELS_KK1 = 15;
+localparam int LEVELS_KK2 = 22;
+localparam int LEVELS_KD1 = 14;
+localparam int LEVELS_KD2 = 31;
+localparam real STRONG_AMPLITUDE_A = 1.28;
+localparam real STRONG_AMPLITUDE_B = 1.04;
+localparam int LEVELS_PULL_IN_UPDATES = 25;
+localparam int LEVELS_UPDATES = 90;
 localparam int LEVELS_SNAPSHOTS = 100;
-localparam real LEVELS_RMS_LIMIT = 0.03;
-localparam real LEVELS_ERROR_LIMIT = 0.1;
-localparam int WEAK_PULL_IN_UPDATES = 60;
+localparam real LEVELS_RMS_LIMIT = 0.02;
+localparam real LEVELS_ERROR_LIMIT = 0.05;
+localparam int WEAK_PULL_IN_UPDATES = 25;
 localparam real WEAK_RMS_LIMIT = 0.04;
-localparam real WEAK_ERROR_LIMIT = 0.12;
+localparam real WEAK_ERROR_LIMIT = 0.15;
 
 int reset_errors = 0;
 int reset_served = 0;
@@ -402,8 +415,8 @@ class bench_tests;
 
     finish_test();
     print_figures();
-    code_loop_pull_in("", 2.5, 2.0, 1'b0, PULL_IN_UPDATES, TRACK_UPDATES, TRACK_SNAPSHOTS, TRACK_RMS_LIMIT,
-                      TRACK_ERROR_LIMIT);
+    code_loop_pull_in("", 2.5, 2.0, 1'b0, 3.7, 2, 64'h7FF0_0000, CODE_KK1, CODE_KK2, 11, 26, PULL_IN_UPDATES,
+                      TRACK_UPDATES, TRACK_SNAPSHOTS, TRACK_RMS_LIMIT, TRACK_ERROR_LIMIT);
   endtask
 
   // Code loop alone, with its rate word and shifts from plusargs
@@ -411,26 +424,28 @@ class bench_tests;
   static task test_code_loop();
     watchdog_us = 5000.0;
     release_resets();
-    code_loop_pull_in("", 2.5, 2.0, 1'b0, PULL_IN_UPDATES, TRACK_UPDATES, TRACK_SNAPSHOTS, TRACK_RMS_LIMIT,
-                      TRACK_ERROR_LIMIT);
+    code_loop_pull_in("", 2.5, 2.0, 1'b0, 3.7, 2, 64'h7FF0_0000, CODE_KK1, CODE_KK2, 11, 26, PULL_IN_UPDATES,
+                      TRACK_UPDATES, TRACK_SNAPSHOTS, TRACK_RMS_LIMIT, TRACK_ERROR_LIMIT);
   endtask
 
-  // Code loop at the documented level and 12 dB below it, path B at its own carrier phase. At the
-  // longest strobe gap (4,300 cycles) LEVELS_UPDATES still leaves 114 snapshots after the weaker
-  // level's pull-in limit, more than the LEVELS_SNAPSHOTS that are required.
+  // Code loop at two levels 12 dB apart, path B at its own carrier phase. At the longest strobe gap
+  // (4,300 cycles) LEVELS_UPDATES still leaves 123 snapshots after the pull-in limit, more than the
+  // LEVELS_SNAPSHOTS that are required.
 
   static task test_code_loop_levels();
-    watchdog_us = 15000.0;
+    watchdog_us = 20000.0;
     release_resets();
     code_loop_levels();
   endtask
 
   static task code_loop_levels();
-    code_loop_pull_in("documented level", 2.5, 2.0, 1'b1, LEVELS_PULL_IN_UPDATES, LEVELS_UPDATES,
-                      LEVELS_SNAPSHOTS, LEVELS_RMS_LIMIT, LEVELS_ERROR_LIMIT);
+    code_loop_pull_in("stronger level", STRONG_AMPLITUDE_A, STRONG_AMPLITUDE_B, 1'b1, LEVELS_NOISE,
+                      LEVELS_DUMP_SHIFT, LEVELS_RATE, LEVELS_KK1, LEVELS_KK2, LEVELS_KD1, LEVELS_KD2,
+                      LEVELS_PULL_IN_UPDATES, LEVELS_UPDATES, LEVELS_SNAPSHOTS, LEVELS_RMS_LIMIT, LEVELS_ERROR_LIMIT);
     if (!failed)
-      code_loop_pull_in("12 dB weaker", 0.625, 0.5, 1'b1, WEAK_PULL_IN_UPDATES, LEVELS_UPDATES,
-                        LEVELS_SNAPSHOTS, WEAK_RMS_LIMIT, WEAK_ERROR_LIMIT);
+      code_loop_pull_in("12 dB weaker", STRONG_AMPLITUDE_A / 4.0, STRONG_AMPLITUDE_B / 4.0, 1'b1, LEVELS_NOISE,
+                        LEVELS_DUMP_SHIFT, LEVELS_RATE, LEVELS_KK1, LEVELS_KK2, LEVELS_KD1, LEVELS_KD2,
+                        WEAK_PULL_IN_UPDATES, LEVELS_UPDATES, LEVELS_SNAPSHOTS, WEAK_RMS_LIMIT, WEAK_ERROR_LIMIT);
   endtask
 
   // Code loop closed on one satellite, with the carrier loop open on an exact seed. Every channel
@@ -438,9 +453,12 @@ class bench_tests;
   // then hold its code error within the limits given. Path B carries path A's signal 37 samples
   // later, with path A's carrier phase unless own_phase_b draws one of its own. The workload run
   // takes the code rate 0x7FF0_0000 (2,047-cycle epochs), at which the samples slip through half a
-  // chip in every epoch. The noise is triangular, and 3.7 LSB gives 1.5 LSB rms.
-  static task code_loop_pull_in(string level, real amplitude_a, real amplitude_b, bit own_phase_b,
-                                int pull_in_updates, int last_update, int snapshots, real rms_limit,
+  // chip in every epoch. The noise is triangular: 3.7 LSB gives 1.5 LSB rms, 4.4 LSB 1.8 LSB rms.
+  // The rate word and the code loop's shifts can be set by plusargs, and so can the differential
+  // loop's shifts kd1 and kd2.
+  static task code_loop_pull_in(string level, real amplitude_a, real amplitude_b, bit own_phase_b, real noise,
+                                int dump_shift, longint default_rate, int default_kk1, int default_kk2, int kd1,
+                                int kd2, int pull_in_updates, int last_update, int snapshots, real rms_limit,
                                 real error_limit);
     longint s;
     longint rate;
@@ -460,21 +478,26 @@ class bench_tests;
     bit [31:0] phase_b;
     int     kk1;
     int     kk2;
+    int     late_samples;
 
     pulse_core_reset(40.0);
     wait (s_valid);
     clear_satellites();
-    noise_amplitude = 3.7;
+    noise_amplitude = noise;
     path_delay[0] = 0;
     path_delay[1] = 37;
-    rate = 64'h7FF0_0000;
-    kk1 = CODE_KK1;
-    kk2 = CODE_KK2;
+    rate = default_rate;
+    kk1 = default_kk1;
+    kk2 = default_kk2;
     void'($value$plusargs("code_rate=%h", rate));
     void'($value$plusargs("kk1=%d", kk1));
     void'($value$plusargs("kk2=%d", kk2));
-    if (kk1 < 0 || kk1 > 31 || kk2 < 0 || kk2 > 31)
-      bench_fail($sformatf("code loop shifts kk1 %0d kk2 %0d outside 0 to 31", kk1, kk2));
+    void'($value$plusargs("kd1=%d", kd1));
+    void'($value$plusargs("kd2=%d", kd2));
+    if (kk1 < 0 || kk1 > 31 || kk2 < 0 || kk2 > 31 || kd1 < 0 || kd1 > 31 || kd2 < 0 || kd2 > 31)
+      bench_fail($sformatf("loop shifts kk1 %0d kk2 %0d kd1 %0d kd2 %0d outside 0 to 31", kk1, kk2, kd1, kd2));
+    // a late start begins whole samples later, so that its phase seed stays positive
+    late_samples = int'((64'd858993459 + rate - 1) / rate);
     label = level == "" ? "" : {", ", level};
     if (test_name != "workload")
       $display("code loop rate word 0x%08h, kk1 %0d kk2 %0d%s", rate, kk1, kk2, label);
@@ -487,17 +510,16 @@ class bench_tests;
     if (own_phase_b)
       $display("code loop%s: path B carrier %0.1f degrees off path A's", label,
                real'(32'(phase_b - phase + 32'd37 * carrier_word(1700.0))) * 360.0 / 4294967296.0);
-    common_setup(2, loop_gain(31, 31, 11, 26, kk2, kk1), 37, 0, 1'b1);
+    common_setup(dump_shift, loop_gain(31, 31, kd1, kd2, kk2, kk1), 37, 0, 1'b1);
     lock_deskew_first = 37;
     track_channel.delete();
     track_updates.delete();
     track_error.delete();
     for (int c = 0; c < channels; c++) begin
-      // a late start needs one sample more, so that its phase seed stays positive
       if (c % 2 == 0)
         start_channel(c, 0, 64'sd858993459, 0, 0.0);
       else
-        start_channel(c, 0, rate - 64'sd858993459, 1, 0.0);
+        start_channel(c, 0, longint'(late_samples) * rate - 64'sd858993459, late_samples, 0.0);
     end
     track_check = 1'b1;
 
@@ -516,6 +538,9 @@ class bench_tests;
     finish_test();
     track_check = 1'b0;
 
+    if (level != "")
+      $display("code loop%s: weights {wA, wB} %0d, %0d in channel 0's last record, DUMP_SHIFT %0d, kd1 %0d kd2 %0d",
+               label, record_word[0][11][31:16], record_word[0][11][15:0], dump_shift, kd1, kd2);
     worst_rms = 0.0;
     worst_error = 0.0;
     slowest = 0;
@@ -747,7 +772,7 @@ class bench_tests;
 
     // The code loop at both levels rides on this run, since the design allows no more bench runs
     lock_check = 1'b0;
-    watchdog_us = 17000.0;
+    watchdog_us = 25000.0;
     code_loop_levels();
   endtask
 
