@@ -241,6 +241,7 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
         if {$tries >= [llength $windows]} {
             error "the placer found no site for touched cells after [llength $windows] tries: $message"
         }
+        if {![string match *DPL-0036* $message]} { error "the placer stopped: $message" }
         set window_um [lindex $windows $tries]
         incr tries
         set rows $tries
@@ -289,7 +290,9 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
             incr decap_removed
         }
         puts "eco: $decap_removed decap cells taken out so far"
-        lassign [legalize_touched [list $window_um [expr {$window_um / 4.0}]]] failed message placement_log
+        # The placer takes whole microns
+        lassign [legalize_touched [list [expr {int(ceil($window_um))}] [expr {int(ceil($window_um / 4.0))}]]] \
+            failed message placement_log
     }
     puts "eco: $tries freeing tries, $decap_removed decap cells taken out"
     dict set figures ${stage}_freeing_tries $tries
