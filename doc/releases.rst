@@ -556,7 +556,8 @@ started with, and the code loop has a proportional path (``LOOP_GAIN``
 A fourth repair (18fe40c) normalizes the code loop's discriminator by the
 combined prompt power, since its gain grew with the square of the weighted
 prompt and the documented shifts lost the code during pull-in. Its check in
-the bench closes the loop at two signal levels 12 dB apart. No named release
+the bench closes the loop at two signal levels 12 dB apart, inside the usable
+range of ``DUMP_SHIFT`` (specification, Update arithmetic, step 5). No named release
 carries the repairs: releases 1.0 to 1.2 and run r21's compact layout keep
 the faults, and runs r22 and r23 keep the fourth. Run r24 lays out C8
 compact on all four, and is the layout that release 1.3 is to be.
@@ -693,7 +694,13 @@ Size:
 Repairs:
 
 * The code loop's discriminator is normalized by the combined prompt power
-  (18fe40c), so its gain no longer follows the weights and the signal level.
+  (18fe40c), so inside the usable range of ``DUMP_SHIFT`` its gain no longer
+  follows the weights and the signal level. The specification gives its
+  figures there (8,185-cycle epochs, ``DUMP_SHIFT`` 0, 1.8 LSB of noise,
+  ``kk1`` 15 and ``kk2`` 22, two levels 12 dB apart). Below that range the
+  powers truncate, the weights no longer follow the signal, and after an init
+  slot the combined taps can drive the discriminator to its limit, so the
+  code can be lost.
   Before that, the documented shifts lost the code during pull-in in most
   starts, and releases 1.0 to 1.2 keep that fault. ``make
   test-code-loop-rates`` still runs the 2,046-cycle word 0x7FFF_0000 beside

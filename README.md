@@ -91,7 +91,7 @@ and run at commit 0e37678.
 ## Closed
 
 - Releases 1.0, 1.1 and 1.2 were signed off: record and release runs SIGNOFF PASS (against the former size bars), own checks and views pass, each built by `make signoff` in a clean clone (r13, r17, r18); the releases document, section What is closed, lists every item.
-- The four RTL repairs, each with a check in the bench that fails on the RTL before it and passes now (`code_shift`, `channel_start` and `workload` for the first three, against 0e37678; the two-level code loop at the end of the `code_shift` run, against f9cb384), the reference model and the documents. The code loop's discriminator is normalized by the combined prompt power, and `kk1` 13 and `kk2` 20 pull the code in and hold it at the documented level and 12 dB below it (specification, Update arithmetic, steps 4 and 5; 32 seeds at the tree of 7aef273 in `runs/code_loop_levels.rst`). Function sign-off (bench 16 of 16, coverage, mutants) passes at 6 and 8 channels in CI.
+- The four RTL repairs, each with a check in the bench that fails on the RTL before it and passes now (`code_shift`, `channel_start` and `workload` for the first three, against 0e37678; the two-level code loop at the end of the `code_shift` run, against f9cb384), the reference model and the documents. The code loop's discriminator is normalized by the combined prompt power. Inside the usable range of `DUMP_SHIFT` (8,185-cycle epochs, `DUMP_SHIFT` 0, 1.8 LSB of noise), `kk1` 15 and `kk2` 22 pull the code in and hold it at two levels 12 dB apart; below that range the weights truncate, and after an init slot the code can be lost (specification, Update arithmetic, steps 4 and 5; 32 seeds with the bench of 13b082e in `runs/code_loop_levels.rst`). Function sign-off (bench 16 of 16, coverage, mutants) passes at 6 and 8 channels in CI.
 - The documents' twelve corrections at the ports (specification and interface).
 - Run r23 laid out C8 compact on the first three repairs in run r21's core: its record run passes every check but `size` and `parasitics` (listed), with setup +0.251 ns and hold +0.027 ns (run record r23).
 - CI (`.ci/run` in a fresh clone, empty HOME): "5 passed, 0 failed" at 844928d, 0e157f2, e5e1683 and 023ce84.
