@@ -118,7 +118,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
    if (sw_owned[0] && !bank_checked[0] && sw_owned[1] && !bank_checked[1]) begin
 --- a/tb/tests.svh
 +++ b/tb/tests.svh
-@@ -217,6 +217,7 @@
+@@ -230,6 +230,7 @@
        bank_checked[b] = 1'b0;
      end
      irq_enable_shadow = 1'b0;
@@ -126,7 +126,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
      irq_enable_changed = $realtime;
      apb_rst_n = 1'b0;
    endtask
-@@ -1531,11 +1532,73 @@
+@@ -1556,11 +1557,73 @@
  
    // Bank hand-over, drops, ignored strobes and strobe spacing
  
@@ -200,7 +200,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
  
      watchdog_us = 900.0;
      noise_amplitude = 1.5;
-@@ -1543,6 +1606,10 @@
+@@ -1568,6 +1631,10 @@
      path_delay[1] = 0;
      four_satellites(2.0, 1.8);
      release_resets();
@@ -211,7 +211,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
      common_setup(2, loop_gain(12, 16, 11, 23, 24, 31), 0, 5, 1'b0);
      for (int c = 0; c < 4; c++)
        start_channel(c, c, 0, 0, 0.0);
-@@ -1565,6 +1632,7 @@
+@@ -1590,6 +1657,7 @@
      if (irq !== 1'b1)
        bench_fail("irq low with both banks owned and IRQ_ENABLE set");
      reg_write(ADDR_IRQ_ENABLE, 32'h0);
@@ -219,7 +219,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
  
      // release bank 1 alone: the next epoch must go there
      release_banks(2'b10);
-@@ -1572,12 +1640,21 @@
+@@ -1597,12 +1665,21 @@
      read_gstatus(status);
      if (status[9:8] != 2'b01)
        bench_fail($sformatf("GSTATUS banks 0b%02b after releasing bank 1", status[9:8]));
@@ -241,7 +241,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
      reg_write(ADDR_IRQ_ENABLE, 32'h1);
      hold_banks = 1'b0;
      service_banks();
-@@ -1585,6 +1662,7 @@
+@@ -1610,6 +1687,7 @@
      read_gstatus(status);
      if (status[9:8] == 2'b00 && irq !== 1'b0)
        bench_fail("irq high after every bank was released");
@@ -249,7 +249,7 @@ Revision B of Malvern-DVC C8 (release 1.2): ID 0x4456_4302, the bank masks IRQ_E
      reg_read_error(12'h800, 1'b1);
      reg_read(ADDR_BANK_RELEASE, data);
      if (data !== 32'h0)
-@@ -1602,6 +1680,69 @@
+@@ -1627,6 +1705,69 @@
      // three strobes in consecutive cycles
      plan_strobes(s_now() + 100, 3, 1, 1, strobes);
      finish_test();
