@@ -224,24 +224,39 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
     # 3 rows either side, is taken out, and the next try allows a move of the window across and a
     # quarter of it up. Logic cells stay locked: freeing those within 20 um as well, in the third
     # restart of r24's first round, put 12,354 cells in play and left 175 of them without a site
-    # within 10 um.
+    # within 10 um. Decap alone does not always make room: the gaps it leaves among locked logic can
+    # all be narrower than a resized flop (u_loop/_16337_ as sg13g2_sdfrbpq_2 found no site within
+    # 80 um after the decap there was taken out). A resized cell still without a site then gets its
+    # former size back, which fits where it stood, and a new cell still without a site is placed by
+    # the placer's default search, its move reported.
     proc legalize_touched {displacement} {
         utl::redirectStringBegin
-        set failed [catch {detailed_placement -max_displacement $displacement} message]
+        set failed [catch {detailed_placement {*}$displacement} message]
         set placement_log [utl::redirectStringEnd]
         puts -nonewline $placement_log
+        if {$failed && ![string match *DPL-0036* $message]} { error "the placer stopped: $message" }
         return [list $failed $message $placement_log]
+    }
+    # The cells that the placer names as without a site
+    proc stranded_cells {placement_log message} {
+        set stranded {}
+        foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $placement_log] {
+            # The block keeps the escapes of hierarchical names (g_ch\[4\].u_ch/...); others are tried without
+            set inst [$::block findInst $name]
+            if {$inst eq "NULL"} { set inst [$::block findInst [string map {\\ {}} $name]] }
+            if {$inst eq "NULL"} { error "the placer named $name, which is not in the block" }
+            lappend stranded $inst
+        }
+        if {![llength $stranded]} { error "the placer failed, but named no cell: $message" }
+        return $stranded
     }
     set decap_removed 0
     set cells_freed 0
     set windows $::env(ECO_FREE_WINDOWS)
     set tries 0
-    lassign [legalize_touched $::env(ECO_MAX_DISPLACEMENT)] failed message placement_log
-    while {$failed} {
-        if {$tries >= [llength $windows]} {
-            error "the placer found no site for touched cells after [llength $windows] tries: $message"
-        }
-        if {![string match *DPL-0036* $message]} { error "the placer stopped: $message" }
+    set last_displacement $::env(ECO_MAX_DISPLACEMENT)
+    lassign [legalize_touched [list -max_displacement $::env(ECO_MAX_DISPLACEMENT)]] failed message placement_log
+    while {$failed && $tries < [llength $windows]} {
         set window_um [lindex $windows $tries]
         incr tries
         set rows $tries
@@ -255,17 +270,7 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
             set box [$inst getBBox]
             dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
         }
-
-        # The placer names the cells that it found no site for
-        set stranded {}
-        foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $placement_log] {
-            # The block keeps the escapes of hierarchical names (g_ch\[4\].u_ch/...); others are tried without
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-            if {$inst eq "NULL"} { error "the placer named $name, which is not in the block" }
-            lappend stranded $inst
-        }
-        if {![llength $stranded]} { error "the placer failed, but named no cell: $message" }
+        set stranded [stranded_cells $placement_log $message]
         puts "eco: [llength $stranded] touched cells without a site"
 
         set window [ord::microns_to_dbu $window_um]
@@ -291,10 +296,50 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
         }
         puts "eco: $decap_removed decap cells taken out so far"
         # The placer takes whole microns
-        lassign [legalize_touched [list [expr {int(ceil($window_um))}] [expr {int(ceil($window_um / 4.0))}]]] \
-            failed message placement_log
+        set last_displacement [list [expr {int(ceil($window_um))}] [expr {int(ceil($window_um / 4.0))}]]
+        lassign [legalize_touched [list -max_displacement $last_displacement]] failed message placement_log
     }
-    puts "eco: $tries freeing tries, $decap_removed decap cells taken out"
+    set sizes_restored {}
+    set far_moves {}
+    if {$failed} {
+        set stranded [stranded_cells $placement_log $message]
+        set new_cells {}
+        foreach inst $stranded {
+            set name [$inst getName]
+            if {[dict exists $masters $name]} {
+                set former [dict get $masters $name]
+                puts "eco: $name finds no site as [[$inst getMaster] getName], so it goes back to $former"
+                $inst swapMaster [[ord::get_db] findMaster $former]
+                lappend sizes_restored $name
+            } else {
+                lappend new_cells $inst
+            }
+        }
+        lassign [legalize_touched [list -max_displacement $last_displacement]] failed message placement_log
+        if {$failed} {
+            set stranded [stranded_cells $placement_log $message]
+            set before [dict create]
+            foreach inst $stranded {
+                if {[dict exists $masters [$inst getName]]} {
+                    error "[$inst getName] finds no site even at its former size"
+                }
+                dict set before $inst [$inst getLocation]
+            }
+            lassign [legalize_touched {}] failed message placement_log
+            if {$failed} { error "the placer found no site for new cells even in its default search: $message" }
+            dict for {inst location} $before {
+                lassign $location x0 y0
+                lassign [$inst getLocation] x1 y1
+                set move [expr {([ord::dbu_to_microns [expr {abs($x1 - $x0)}]] + [ord::dbu_to_microns [expr {abs($y1 - $y0)}]])}]
+                puts [format "eco: new cell %s placed %.1f um from where the repair put it" [$inst getName] $move]
+                lappend far_moves [format %.1f $move]
+            }
+        }
+    }
+    puts "eco: $tries freeing tries, $decap_removed decap cells taken out, [llength $sizes_restored] resized cells back at their former size, [llength $far_moves] new cells placed by the default search"
+    dict set figures ${stage}_sizes_restored [llength $sizes_restored]
+    dict set figures ${stage}_far_new_cells [llength $far_moves]
+    dict set figures ${stage}_far_move_um [expr {[llength $far_moves] ? [tcl::mathfunc::max {*}$far_moves] : 0}]
     dict set figures ${stage}_freeing_tries $tries
     dict set figures ${stage}_cells_moved $cells_freed
     dict set figures ${stage}_decap_removed $decap_removed
