@@ -7,7 +7,7 @@ r23, in run r21's frozen core, in a fresh clone with an empty HOME
 (``env -i``). The flow was started at 18fe40c and resumed after each fault
 below at the commit that mended it: the spare stage at cacea66 (and
 2e1ca0e, whose revision B patch applies again), the placement at 031a5fb,
-the decap stage at 0e157f2 and the ECO rounds at 9328678 and then dd7f547.
+the decap stage at 0e157f2 and the ECO rounds at 9328678, dd7f547 and da24ea4 (six attempts at the first round failed between 907e210 and da24ea4, below).
 A stage reruns only when its inputs' content changes, so each stage's
 figures are those of the commit at which it last ran (``runs/r24_steps_flow.tsv``,
 the clone's step table, copied while the second ECO round ran).
@@ -53,8 +53,12 @@ Faults on the way
      - dd7f547: only the cells around the ones that the placer names are freed (20 um, two rows either side: 75 decap cells out, 34 logic cells moved, 10.1 um at most); the ECO rounds run again
    * - second ECO round, again
      - setup -0.919 ns at the same ``u_loop/_16337_/D`` on sign-off's extraction, while the first round's own extraction read -0.039 ns
-     - not read; on sign-off's slow SPEF the path runs through the loop logic with two weak cells on long wires (``u_loop/_10067_``, xnor2_1 into 0.113 pF, 1.149 ns; ``u_loop/_15743_``, nand3_1 into 0.073 pF, 0.838 ns)
-     - none yet
+     - the first round's legalization used the placer's default search (500 sites, 100 rows): 137 of its resized cells moved more than 20 um, up to 603 um. ``u_loop/_16053_`` moved 171 um and its net grew from 0.004 to 0.047 pF, and the path into ``u_loop/_16337_/D``, at +0.063 ns on sign-off's extraction of ``drt.odb``, read -0.919 ns. The round's own -0.039 ns came from extraction read straight into the timer, which left ``u_loop/_02969_`` (0.10 pF in sign-off's SPEF) with no wire capacitance
+     - 907e210: the touched cells move at most 10 um and one row, and the round's own timing reads its extraction through a SPEF file
+   * - first ECO round, restarts
+     - at 907e210, EST-0104 at the repair's first endpoint; at 8a2619b, an escaped name (``g_ch\[4\].u_ch/...``) not found; at 1a5521a, 617 of 714 cells without a site within 10 um, then 175 and 146 with the logic cells within 20 and 40 um freed; at e785df7, the placer refused a move of 5.0 um (STA-0574); at ceed227, revision B's patch no longer applied exactly after the bench change of 13b082e; at 105f80a, 18 cells without a site after the decap within 20, 40 and 80 um was taken out
+     - a placement estimate made before the SPEF files; the block's escapes; freed logic cells competing for the same gaps; a move in whole microns only; the patch's hunk offsets; gaps among locked logic narrower than a resized flop
+     - 8a2619b: no placement estimate; 1a5521a: escaped names first; e785df7: decap only, in windows of 20, 40 and 80 um; ceed227: whole microns; 105f80a: the patch rebuilt; da24ea4: a resized cell still without a site goes back to its former size, and a new one is placed by the default search with its move reported
 
 Flow
 ----
@@ -86,9 +90,21 @@ Flow
    * - first ECO round at dd7f547
      - (as above)
      - -0.990 / -0.192 before, -0.039 / +0.050 ns after on its own extraction; 321 buffers, 137 resized, 75 decap cells out, 34 cells moved, 2 antenna rounds, 0 violations
+   * - first ECO round at da24ea4
+     - (as above)
+     - -0.990 / -0.192 before; 321 buffers, 137 resized, 617 of 714 touched cells without a site within 10 um, then 189, 75 and 18 after the decap within 20, 40 and 80 um was taken out (5,130 cells); 4 resized cells back at their former size and 14 new cells placed by the default search, 32.5 to 162.1 um from the repair's place; 2 antenna rounds, 0 violations; +0.501 / +0.029 ns after on the flow's own extraction (unscaled)
    * - second ECO round
      - +0.251 / +0.053 ns
-     - at 9328678: -0.950 / +0.050 before, -0.890 / +0.050 ns after; 27 buffers, 20 resized, 0 violations. At dd7f547: -0.919 ns before, running at this record's commit
+     - at 9328678: -0.950 / +0.050 before, -0.890 / +0.050 ns after; 27 buffers, 20 resized, 0 violations. At dd7f547: -0.919 ns before. At da24ea4: +0.064 / +0.047 ns before on sign-off's extraction of the first round's database; 9 buffers, 14 resized, 163 decap cells out, 1 resized cell back at its former size, 1 antenna round, 0 violations; +0.514 / +0.036 ns after on the flow's own extraction
+   * - clock trim
+     - (r23's figures in its record)
+     - at da24ea4: shortfall 0.149 ns before, 0.077 ns after (0.085 predicted); 4 edits of 15 trials, largest move of a placed cell 77.6 um; setup +0.504, hold +0.034 ns after; 2 antenna rounds, 0 violations; 2,394 s
+   * - SRAM lead
+     - 1.021 to 1.282 ns
+     - at da24ea4: 1.158 to 1.289 ns, 1 stage (``u_deskew_a``); setup +0.504, hold +0.035 ns after; 0 violations; 945 s
+   * - decap after the ECO rounds
+     - (no ECO decap removal)
+     - 50,269 cells, 1.495 nF (33,798 sg13g2_decap_8 at 35.5 fF, 16,471 sg13g2_decap_4 at 17.9 fF, from ``final.def``)
 
 Each ECO round's check of its input with sign-off's extraction found no net
 with partial parasitics in ``drt.odb`` (r23: ``spare_g078_lo``).
