@@ -539,10 +539,11 @@ its bar at every level, so no record run can end SIGNOFF PASS, and the clock
 tree and the column rule miss, listed under What is open.
 
 Run r24 lays out the RTL with all four repairs (below) in the same core from
-a clean checkout. Its flow has not reached the GDS: the normalizer's logic
-fills the frozen core, and the spare stage, the placement of the east
-channels, the decap stage and the first ECO round each needed a change on
-the way (run record r24).
+a clean checkout, to its GDS at da24ea4. The normalizer's logic fills the
+frozen core, and the spare stage, the placement of the east channels, the
+decap stage and the ECO rounds' legalization each needed a change on the way.
+Its record run at da24ea4 ends SIGNOFF OPEN, with 27 checks passed and
+``size`` open and listed (run record r24).
 
 Repairs after release 1.2
 -------------------------
@@ -724,15 +725,33 @@ Repairs:
 
 C8 compact (release 1.3):
 
-* Run r24, the layout of all four repairs, has no GDS and no record run yet
-  (run record r24). After its first ECO round, sign-off's extraction reads
-  about -0.92 ns of setup into one cell of the loop logic, against
-  -0.039 ns on the round's own extraction, both with that cell placed 113 um
-  away (9328678) and within 10 um (dd7f547); the gap is not read.
+* Run r24, the layout of all four repairs, reached its GDS at da24ea4, and
+  its record run there ends SIGNOFF OPEN, 27 passed with ``size`` open and
+  listed (setup +0.094 ns, hold +0.050 ns; run record r24). Its own checks
+  fail ``check-targets`` (``g_ch[4]``'s branch spread 0.307 ns against 0.25,
+  and the starting utilization), ``check-floorplan`` (``channel_columns`` and
+  the starting utilization; ``channel_bands`` is listed) and
+  ``test-sram-lead`` (below), and ``droop`` (299 mV against 278 mV).
+* The ECO rounds had placed their resized cells with the placer's default
+  search, up to 603 um from where the repair put them, and extraction read
+  straight into the timer had left nets without wire capacitance, so a round
+  could report -0.039 ns where sign-off read -0.919 ns. From da24ea4 a round
+  keeps its cells within 10 um, then within windows of 20, 40 and 80 um with
+  the decap there taken out; a resized cell still without a site goes back
+  to its former size, and a new one is placed by the default search (14 in
+  r24's first round, up to 162.1 um away), its move reported. Sign-off's
+  extraction of the first round's database then reads +0.064 ns.
 * The normalizer's logic fills the frozen core: r24's placement holds 72.5%
-  of the rows (r23 70.3%), and its decap stage keeps 1.651 nF, under C8's
-  1.815 nF, a shortfall listed as ``c8_compact_decap`` that the droop
-  estimate will weigh.
+  of the rows (r23 70.3%), its starting utilization is 63.51% against
+  61.5%, and its decap stage keeps 1.651 nF, under C8's 1.815 nF, a
+  shortfall listed as ``c8_compact_decap``. The ECO rounds take out 5,293
+  more decap cells to place theirs, so 1.495 nF is left.
+* ``test-sram-lead``'s below case (window 1.10 to 1.30 ns) is not a bad
+  input on r24's layout: no macro leads below 1.10 ns there (1.172 to
+  1.329 ns), so the stage inserts its stage for ``u_deskew_a`` and routes;
+  the run was stopped by hand at that point to free memory for the record
+  run, and its no_stage case did not run. The test's bad input depends on the
+  layout, as on r23's.
 * Run r23's record run ends SIGNOFF OPEN, 26 passed with ``size`` and
   ``parasitics`` open (run record r23), and its release run, where nothing
   may be open, failed both and was stopped after 704 s. Run r22's failed
@@ -748,14 +767,19 @@ C8 compact (release 1.3):
 * The routed clock tree of r23 misses two ``check-targets`` items, the branch
   spreads of ``g_ch[0]`` and ``g_ch[3]`` (0.262 and 0.359 ns against 0.25).
   r22 missed one (``g_ch[3]``, 0.259 ns) and r21 five on the same clock
-  settings, so the placement decides them. The clock trim stage, the first
+  settings, so the placement decides them. r24 misses one, ``g_ch[4]``
+  (0.307 ns), after its trim stage lowered the summed shortfall from 0.149
+  to 0.077 ns. The clock trim stage, the first
   attempt, kept four edits in r23 and mended neither, since it keeps only an
   edit that lowers the summed shortfall and its two ``g_ch[3]`` trials did
   not.
 * The channels do not keep their columns: ``check_floorplan``'s
-  ``channel_bands`` finds four channels under 40% of the cell area in some
-  100 um band of their own column in r23 (least 0%), two in r22, five in
-  r21. Three attempts missed (runs r19 and r20); the cause is the register
+  ``channel_bands`` finds eight channels under 40% of the cell area in some
+  100 um band of their own column in r24, four in r23 (least 0% in both),
+  two in r22, five in r21. In r24 ``channel_columns`` fails too: placing
+  ``g_ch[5]`` again with ``g_ch[6]`` and ``g_ch[7]`` (031a5fb) stacks the three
+  in bands across the east columns, ``u_ch_7``'s centre lies west of
+  ``u_ch_6``'s, and ``u_ch_0``'s lies outside its column. Three attempts missed (runs r19 and r20); the cause is the register
   bus and ``scan_en`` trees from the APB window and the loop logic beside the
   measurement buffer (run record r21).
 * The hub, its west edge and the measurement buffer's north-west corner are

@@ -10,7 +10,9 @@ below at the commit that mended it: the spare stage at cacea66 (and
 the decap stage at 0e157f2 and the ECO rounds at 9328678, dd7f547 and da24ea4 (six attempts at the first round failed between 907e210 and da24ea4, below).
 A stage reruns only when its inputs' content changes, so each stage's
 figures are those of the commit at which it last ran (``runs/r24_steps_flow.tsv``,
-the clone's step table, copied while the second ECO round ran).
+the clone's step table, copied after the flow reached its picture; the
+final database is drawn in ``runs/r24_c8_compact_final.png``, and
+``runs/r24_c8_compact_eco.png`` shows dd7f547's first ECO round).
 
 Netlist
 -------
@@ -109,18 +111,87 @@ Flow
 Each ECO round's check of its input with sign-off's extraction found no net
 with partial parasitics in ``drt.odb`` (r23: ``spare_g078_lo``).
 
+Record run
+----------
+
+The record run (step ``signoff-compact-record`` at da24ea4, in the own
+checks' step table ``build/c8_compact/steps_own``, 3,992 s, peak 36,070 MiB
+of its 38 GB budget) ended SIGNOFF OPEN: 27 passed, open ``size``, listed.
+It waited 1,722 s for ``test-sram-lead``'s memory budget (below). No release
+run was made: nothing may be open at a release, and size stays open.
+
+.. code-block:: text
+
+   OPEN  size        111,147 cells, buffers and ties aside (at most 48000)
+   PASS  parasitics  0 of 135,304 loaded nets have no or partial parasitics (3 corners)
+   PASS  slack 39 of 39: setup +0.094 ns (u_loop/_17277_ to u_loop/_17047_/D), hold +0.050 ns at fast
+   PASS  ir  VDD 0.262%, VSS 0.222% (at most 3)
+   PASS  goals 6 of 6: die 4,050,927 um2; update interval 32, sample latency 20, combining 6 cycles
+   PASS  drc 862 rules, routing 0 opens and 0 shorts, lvs 12 of 12, antenna, electrical 19 of 19
+   PASS  bench 16 of 16 (bench_cycles 342,570), gatesim 24 of 24, coverage 98.75% and 97.52%,
+         mutants 27 of 30 and 19 of 20, equiv, rtl, crossings, power 143.3 mW
+
+Own checks
+----------
+
+The own checks ran at da24ea4 in a step table of their own
+(``runs/r24_steps_own.tsv``), before the pending rows were brought to r24's
+figures (8ca3821), so their rows then still gave r23's text; only
+``check-floorplan`` reads its rows, by name.
+
+.. code-block:: text
+
+   check-targets FAIL, 2 items: starting_utilization 63.51% (61.5% +-0.5),
+         clock_skew g_ch[4] 0.307 ns (2.035 to 2.342; at most 0.250)
+   core_clk 2.496 ns latest, 0.371 ns spread; branches against the free mean 0.003 to 0.120 ns
+   launch to capture 0.264 to 0.413 ns; SRAM leads 1.158 to 1.289 ns; apb_clk 0.960, 0.022 ns
+   outline 3.997:1, hold buffers 1.60%, banned cells 0, pins 10 N and 103 S
+   check-spares pass: 131 groups, 0.952%, farthest register 194.7 um; test-check-spares pass
+   check-floorplan FAIL: starting_utilization 63.51%; channel_columns (order changed, 1 astray:
+         u_ch_7's centre west of u_ch_6's, u_ch_0's outside its column); channel_bands open
+         (8 short, least 0%)
+   scan-sim-routed pass: 8 chains of 2,213 to 2,214, apb_clk 0, 6 and 15 ns after core_clk
+   views-c8-compact pass; check-views-c8-compact pass: every Liberty figure within 1.3 ps of flat
+         timing at slow, typical and fast (limit 10 ps), the LEF's 115 pins equal to the database's
+   test-sram-lead FAIL (stopped by hand): its below case was inserting and routing a stage
+   droop FAIL: 299 mV with the decap (1.4947 nF) and the quiet nets, over 278 mV; test-droop pass
+   test-check-targets, test-reset-tree, test-check-floorplan, test-check-place-density,
+   check-sdc, scan-sim, sim4, test-sim4, test-strobe-pairs pass
+
+``test-sram-lead``'s below case asks for a window of 1.10 to 1.30 ns and must
+stop with "below the window: it needs an earlier tap". On the second ECO
+round's database no macro leads below 1.10 ns (1.172 to 1.329 ns), so the
+stage found only ``u_deskew_a`` above the window, kept one stage for it and
+went on to route, as the real stage does. The run was stopped by hand after
+1,722 s, in that routing, since its 12 GB budget held the record run back;
+its no_stage case did not run. The test's bad input depends on the layout,
+and on this one it is not bad.
+
+The starting utilization follows the netlist in the frozen core: 63.51%
+against r23's 61.66%, with the normalizer's 0.08 mm2 of logic. Placing
+``g_ch[5]`` again with ``g_ch[6]`` and ``g_ch[7]`` (031a5fb) mended the clock
+tree stage's setup (-4.260 ns) but changed the column order.
+
 Not done
 --------
 
-At this record's commit the second ECO round runs at dd7f547, and the clock
-trim, SRAM lead, finish and GDS stages, the record and release runs, the
-views and the own checks of r24 have not run. ``runs/r24_c8_compact_eco.png``
-(``flow/picture.py`` on the first ECO round's database of dd7f547) shows
-the layout so far: ``g_ch[5]``, ``g_ch[6]`` and ``g_ch[7]`` lie in bands one
-above the other across the east columns, so ``channel_bands`` is likely to
-miss there; it has not been run. The gap of 0.88 ns between the first ECO round's
-own extraction and sign-off's on the path into ``u_loop/_16337_`` has not
-been read; in run r23 the two agreed within 0.05 ns. The flow's step table
-of the clone also holds a ``flow-grt`` row of an invocation at 2e1ca0e that
-was left running on the first clock tree database and was stopped at
-00:11 UTC; it wrote no database.
+* Release 1.3 is not named: the record run is OPEN on size, which keeps
+  every record run of this design OPEN at best, and no release run was made.
+* The clock tree (``g_ch[4]``), the droop estimate (299 mV, with 1.495 nF of
+  decap left after the ECO rounds), the starting utilization (63.51% in the
+  frozen core) and the channel columns miss and are listed. Each needs the
+  flow again from an earlier stage: a larger core or less logic for the
+  utilization and the decap, a new placement for the columns.
+* ``test-sram-lead``'s below case is not bad on this layout, and its
+  no_stage case did not run.
+* The integration notes' pin table and clock arrivals were not rebuilt on
+  r24's record run; they still give r23's.
+* 14 new cells of the first ECO round were placed by the placer's default
+  search, 32.5 to 162.1 um from the repair's place; their paths pass sign-off
+  but the moves are not judged by a check.
+* The flow's step table of the clone also holds a ``flow-grt`` row of an
+  invocation at 2e1ca0e that was left running on the first clock tree
+  database and was stopped at 00:11 UTC; it wrote no database. The flow's
+  own extraction (unscaled) reads +0.5 ns after each ECO round where
+  sign-off's reads +0.064 ns on the first round's database; the gap is not
+  read.

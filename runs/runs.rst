@@ -297,17 +297,17 @@ Malvern-DVC runs
      - 0
      - 1.59%
    * - r24
-     - RTL of 18fe40c; placement at 031a5fb, decap at 0e157f2, ECO rounds at 9328678 and again at dd7f547 (C8 compact with the code loop's normalizer, a clean checkout)
-     - second ECO round of the first attempt; the rounds run again
-     - -0.890 (flow, slow)
-     - not read
-     - +0.050 (flow)
-     - 0 (global route)
-     - 0 (ECO route)
-     - 2.262 (global route)
-     - 135,890 after the clock tree
+     - RTL of 18fe40c; placement at 031a5fb, decap at 0e157f2, ECO rounds to the GDS at da24ea4 (C8 compact with the code loop's normalizer, a clean checkout)
+     - GDS; record run SIGNOFF OPEN (27 passed; ``size`` listed); ``check-targets`` fails 1 clock item and the starting utilization, ``droop`` 299 mV
+     - +0.094 (sign-off, slow)
      - 0
-     - 1.09% after the clock tree
+     - +0.050 (sign-off)
+     - 0 (global route)
+     - 0 (sign-off ``drc``, main deck and extra rule sets)
+     - 2.283 (sign-off)
+     - 137,584 (check-spares)
+     - 0
+     - 1.60%
 
 Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
 hold at the fast corner; from r05 on the figures are the sign-off command's,
