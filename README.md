@@ -96,7 +96,7 @@ and run at commit 0e37678.
 - Run r23 laid out C8 compact on the first three repairs in run r21's core: its record run passes every check but `size` and `parasitics` (listed), with setup +0.251 ns and hold +0.027 ns (run record r23).
 - Run r24 laid out C8 compact on all four repairs in run r21's core, from a clean clone, to its GDS at da24ea4: its record run there passes every check but `size` (listed), with setup +0.094 ns, hold +0.050 ns, no net with partial parasitics, DRC and LVS clean, and the views within 1.3 ps of flat timing (run record r24).
 - The ECO rounds keep the cells they place near the repair's place (from da24ea4): in r24's first attempts the placer's default search had moved 137 resized cells more than 20 um (up to 603 um), which sign-off read as -0.919 ns while the round's own extraction, read straight into the timer, read -0.039 ns (run record r24).
-- CI (`.ci/run` in a fresh clone, empty HOME): "5 passed, 0 failed" at 844928d, 0e157f2, e5e1683, 023ce84, 105f80a and 8ca3821.
+- CI (`.ci/run` in a fresh clone, empty HOME): "5 passed, 0 failed" at 844928d, 0e157f2, e5e1683, 023ce84, 105f80a, 8ca3821 and d537bfd.
 
 ## Open
 
