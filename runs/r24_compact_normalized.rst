@@ -158,6 +158,12 @@ figures (8ca3821), so their rows then still gave r23's text; only
    test-check-targets, test-reset-tree, test-check-floorplan, test-check-place-density,
    check-sdc, scan-sim, sim4, test-sim4, test-strobe-pairs pass
 
+With the rows of 8ca3821 in place, ``make VARIANT=c8_compact
+check-floorplan`` on the same database (run by hand in the clone at
+da24ea4, with that commit's ``signoff/pending`` copied in) reports 0 failed
+and 3 open: ``starting_utilization``, ``channel_columns`` and
+``channel_bands``.
+
 ``test-sram-lead``'s below case asks for a window of 1.10 to 1.30 ns and must
 stop with "below the window: it needs an earlier tap". On the second ECO
 round's database no macro leads below 1.10 ns (1.172 to 1.329 ns), so the
