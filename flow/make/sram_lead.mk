@@ -27,24 +27,28 @@ $(BUILD_DIR)/lead.odb: $(BUILD_DIR)/lead.inputs
 		$(OPENROAD) flow/sram_lead.tcl 2>&1 | tee $(LOGS)/lead.log
 
 # The stage must stop on a macro that leads by less than the window, and on a macro that no stage
-# count brings nearer the window's centre. Each case runs in a folder of its own on the last ECO
-# round's database, with the routed wires extracted once for both, and must stop with its reason
-# before the stage routes anything.
+# count brings nearer the window's centre. Each case runs in a folder of its own on the stage's own
+# input database, with the routed wires extracted once for both, and must stop with its reason
+# before the stage routes anything; a case's settings are split at ';'. The windows make both cases bad on any layout: no macro can
+# lead its registers by more than their latest clock arrival, whose target is 2.6 ns (C8's
+# TARGET_CORE_INSERTION_NS), so every macro lies below 4.00 ns; and every macro lies above a window
+# of 0.00 to 0.10 ns, which with no stage allowed has no count that brings a lead nearer.
 SRAM_LEAD_TEST_DIR := $(BUILD_DIR)/lead_test
 SRAM_LEAD_TEST_CASES := \
-	"below|below the window: it needs an earlier tap|TARGET_SRAM_LEAD_NS=1.10 1.30" \
-	"no_stage|no stage count brings its lead nearer|SRAM_LEAD_MAX_STAGES=0"
+	"below|below the window: it needs an earlier tap|TARGET_SRAM_LEAD_NS=4.00 4.20" \
+	"no_stage|no stage count brings its lead nearer|SRAM_LEAD_MAX_STAGES=0;TARGET_SRAM_LEAD_NS=0.00 0.10"
 
 .PHONY: test-sram-lead
-test-sram-lead: $(BUILD_DIR)/eco2.odb
+test-sram-lead: $(BUILD_DIR)/$(LEAD_INPUT).odb
 	@mkdir -p $(LOGS) $(SRAM_LEAD_TEST_DIR)
-	ln -sf $(CURDIR)/$< $(SRAM_LEAD_TEST_DIR)/eco2.odb
-	LEAD_PHASE=extract LEAD_INPUT=eco2 KIT_CORNERS=slow BUILD_DIR=$(SRAM_LEAD_TEST_DIR) \
+	ln -sf $(CURDIR)/$< $(SRAM_LEAD_TEST_DIR)/$(LEAD_INPUT).odb
+	LEAD_PHASE=extract LEAD_INPUT=$(LEAD_INPUT) KIT_CORNERS=slow BUILD_DIR=$(SRAM_LEAD_TEST_DIR) \
 		$(OPENROAD) flow/sram_lead.tcl > $(LOGS)/lead_test_extract.log 2>&1
 	@for case in $(SRAM_LEAD_TEST_CASES); do \
 		IFS='|' read -r name reason settings <<< "$$case"; \
+		IFS=';' read -r -a assignments <<< "$$settings"; \
 		log=$(LOGS)/lead_test_$$name.log; \
-		if env TARGET_SRAM_LEAD_NS='$(TARGET_SRAM_LEAD_NS)' "$$settings" LEAD_PHASE=eco LEAD_INPUT=eco2 \
+		if env TARGET_SRAM_LEAD_NS='$(TARGET_SRAM_LEAD_NS)' "$${assignments[@]}" LEAD_PHASE=eco LEAD_INPUT=$(LEAD_INPUT) \
 			ECO_REROUTE_TRUNKS=1 KIT_CORNERS="$(ECO_CORNERS)" BUILD_DIR=$(SRAM_LEAD_TEST_DIR) \
 			$(OPENROAD) flow/sram_lead.tcl > $$log 2>&1; then \
 			echo "the SRAM clock lead stage passed the $$name case ($$settings)"; exit 1; \
