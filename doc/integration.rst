@@ -792,16 +792,18 @@ section C8 compact), by ``make VARIANT=c8_compact`` into
 ports, pin edges and order, clocks, modes, port budgets, resets, scan
 interface, SRAM tie-offs and registers are revision B's, so the sections
 above hold for it except where this section gives its own figures. Unless a
-figure names another source, it comes from run r21
-(``runs/r21_compact_clean.rst``), its build by ``make signoff
-VARIANT=c8_compact`` from a clean checkout, and that run's record run, on
-the RTL before the three repairs. Run r23 lays out the repaired RTL in the
-same core, so its die and pins are r21's (the pin table below is r23's);
-the clock loads and arrivals below are r23's, made by ``make
-VARIANT=c8_compact integration-clocks`` on its record run's extraction, and
-its supply, power and droop figures are in its run record. The one tie net
-whose parasitics sign-off's extraction leaves partial (``signoff/pending``)
-is let through by the clock script, since it carries a constant.
+figure names another source, it comes from run r24 (run record r24): the
+flow of da24ea4 on the RTL of 18fe40c, which holds the repaired epoch
+strobe, ``PRN`` write and code loop with its normalizer, and that run's
+record run, which ends SIGNOFF OPEN with every check passed but ``size``
+(listed in ``signoff/pending``). Runs r21 and r23 laid out the earlier RTL
+in the same core, so the die and pins are r21's. The pin table, clock loads
+and arrivals below were made on run r24's routed database by ``make
+VARIANT=c8_compact integration-pins INTEGRATION_RUN=r24`` and ``make
+VARIANT=c8_compact integration-clocks``, the second on the record run's
+extraction. The one tie net whose parasitics sign-off's extraction leaves
+partial (``signoff/pending``) is let through by the clock script, since it
+carries a constant.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -813,15 +815,14 @@ and shape, and lies 176.64 um west of its place in C8: the 10 north pins
 between x = 1998.72 and 2035.20 um in the gap between the ``u_ctx_carrier``
 and ``u_ctx_power`` macros (now on the edge at y = 1009.26 um), and the 103
 south pins between x = 2350.08 and 2545.92 um. The tables are generated
-from run r23's routed database by ``make VARIANT=c8_compact
-integration-pins INTEGRATION_RUN=r23``; against r21's, only the counts of
-routing shapes on Metal2 to Metal5 differ.
+from run r24's routed database; against run r23's, only the counts of fill
+shapes on Metal2 to Metal5 differ.
 
 .. include:: integration_pins_c8_compact.rst
 
 Routing over the block is as for release 1.0: signals on Metal1 to Metal5,
 supply straps and fill on TopMetal1, nothing on TopMetal2. The sign-off
-routing check of run r21's record run passes (6 of 6 items: 0 of 126,619
+routing check of run r24's record run passes (6 of 6 items: 0 of 135,307
 signal nets open, no short, no rule marker).
 
 Supply
@@ -832,10 +833,10 @@ from x = 24.8 um, each with a short piece in the north pin gap (x = 2010.14
 and 2003.30 um) that is a pin too. With the chip's TopMetal2 straps assumed
 as before (one a rail every 100 um), the block is fed at 401 ``VDD`` and 402
 ``VSS`` crossings (``signoff/malvern_dvc_c8_compact.sources.toml``).
-The sign-off ``power`` check of the record run gives 136.8 mW at the typical
-corner for the functional workload, and its ``ir`` check passes:
+The sign-off ``power`` check of run r24's record run gives 143.3 mW at the
+typical corner for the functional workload, and its ``ir`` check passes:
 
-.. list-table:: Static IR drop, run r21 record run
+.. list-table:: Static IR drop, run r24 record run
    :header-rows: 1
 
    * - Rail
@@ -843,34 +844,38 @@ corner for the functional workload, and its ``ir`` check passes:
      - Worst drop (% of 1.2 V)
      - Limit
    * - ``VDD``
-     - 2.44
-     - 0.20
+     - 3.15
+     - 0.26
      - 3%
    * - ``VSS``
-     - 2.32
-     - 0.19
+     - 2.67
+     - 0.22
      - 3%
 
-The routed database holds 43,977 ``sg13g2_decap_8`` and 16,627
-``sg13g2_decap_4``, 1.859 nF at the typical corner (35.5 and 17.9 fF each),
-about C8's 1.815 nF in 85% of its area. At 136.8 mW the block takes
-1.114 nC from the supply in a core cycle. Drawn from the block's own decap
-and quiet nets alone, that charge would drop the rails by about 269 mV
-(C8 278 mV), by the same charge-sharing estimate on run r21's record run
-(the ``droop`` step), so the chip's grid, decap and package must supply most
-of it within the cycle. Only static drop was analysed.
+The routed database holds 33,798 ``sg13g2_decap_8`` and 16,471
+``sg13g2_decap_4``, 1.495 nF at the typical corner (35.5 and 17.9 fF each),
+under C8's 1.815 nF: the code loop's normalizer takes gaps that the decap
+stage would fill (it places 1.651 nF), and the ECO rounds take out more
+around the cells that they place (run record r24). At 143.3 mW the block
+takes 1.167 nC from the supply in a core cycle. Drawn from the block's own
+decap and quiet nets alone, that charge would drop the rails by about
+299 mV (C8 278 mV), by the same charge-sharing estimate on run r24's record
+run (the ``droop`` step, a listed miss in ``signoff/pending``), so the chip's
+grid, decap and package must supply most of it within the cycle. Only
+static drop was analysed.
 
 Clocks
 ~~~~~~
 
 The clock pins keep their periods, modes and uncertainties, and each drives
 the inputs of two ``sg13g2_buf_8`` and nothing else. The loads and arrivals
-below were measured by ``make VARIANT=c8_compact integration-clocks`` on run
-r23's routed database with the record run's extraction of each corner, one
-corner a session, nominal (OCV derates off). The ``apb_clk`` pin load is
-86.2 fF at slow against C8's 72.4 fF (run r21's longer wire gave 254.1 fF).
+below were measured on run r24's routed database with the record run's
+extraction of each corner, one corner a session, nominal (OCV derates off).
+The ``apb_clk`` pin load is 252.0 fF at slow against C8's 72.4 fF, most of
+it the wire from the pin to the two buffers (run r23: 86.2 fF; run r21:
+254.1 fF).
 
-.. list-table:: Load on the clock pins, run r23 (fF)
+.. list-table:: Load on the clock pins, run r24 (fF)
    :header-rows: 1
 
    * - Pin
@@ -878,15 +883,15 @@ corner a session, nominal (OCV derates off). The ``apb_clk`` pin load is
      - Typical
      - Fast
    * - ``core_clk``
-     - 119.0 (wire 102.6)
-     - 109.0 (wire 91.6)
-     - 99.4 (wire 80.6)
+     - 88.2 (wire 71.8)
+     - 81.5 (wire 64.1)
+     - 75.2 (wire 56.4)
    * - ``apb_clk``
-     - 86.2 (wire 69.8)
-     - 79.7 (wire 62.3)
-     - 73.6 (wire 54.8)
+     - 252.0 (wire 235.6)
+     - 227.7 (wire 210.3)
+     - 203.9 (wire 185.1)
 
-.. list-table:: Clock arrival at the block's registers, run r23 (ns)
+.. list-table:: Clock arrival at the block's registers, run r24 (ns)
    :header-rows: 1
 
    * - Clock, corner
@@ -895,46 +900,47 @@ corner a session, nominal (OCV derates off). The ``apb_clk`` pin load is
      - Mean
      - Latest
    * - ``core_clk``, slow
-     - 16,847
-     - 2.027
-     - 2.308
-     - 2.511
+     - 17,089
+     - 2.111
+     - 2.426
+     - 2.620
    * - ``core_clk``, typical
-     - 16,847
-     - 1.254
-     - 1.430
-     - 1.565
+     - 17,089
+     - 1.301
+     - 1.506
+     - 1.624
    * - ``core_clk``, fast
-     - 16,847
-     - 0.807
-     - 0.928
-     - 1.032
+     - 17,089
+     - 0.844
+     - 0.979
+     - 1.054
    * - ``apb_clk``, slow
      - 110
-     - 0.747
-     - 0.763
-     - 0.777
+     - 0.981
+     - 0.993
+     - 1.005
    * - ``apb_clk``, typical
      - 110
-     - 0.461
-     - 0.471
-     - 0.480
+     - 0.586
+     - 0.595
+     - 0.602
    * - ``apb_clk``, fast
      - 110
-     - 0.296
-     - 0.303
-     - 0.309
+     - 0.367
+     - 0.373
+     - 0.378
 
-The ``core_clk`` mean lies 0.046 ns earlier than C8's at slow (r21: 0.143 ns
-later), and its registers spread over 0.484 ns against C8's 0.480 ns; by
-``check-targets``' own extraction two channel branches miss the
-specification's clock tree targets (run record r23). The port budgets count
-from the mean arrivals above, as for release 1.0. The falling-edge retiming
-flop of chain 4 sees the falling edge of ``core_clk`` 2.366, 1.470 and
-0.966 ns late at slow, typical and fast. ``apb_clk`` now reaches 110
-registers, the two mask flops of revision B included.
+The ``core_clk`` mean lies 0.072 ns later than C8's at slow (run r23:
+0.046 ns earlier), and its registers spread over 0.509 ns against C8's
+0.480 ns; by ``check-targets``' own extraction the branch of ``g_ch[4]``
+spreads over 0.307 ns against the specification's 0.25 ns (run record r24,
+a listed miss). The port budgets count from the mean arrivals above, as for
+release 1.0. The falling-edge retiming flop of chain 4 sees the falling
+edge of ``core_clk`` 2.527, 1.559 and 1.012 ns late at slow, typical and
+fast. ``apb_clk`` reaches 110 registers, the two mask flops of revision B
+included; ``core_clk`` reaches 242 more than in run r23, whose RTL had no normalizer.
 
-.. list-table:: Clock arrival at the SRAM clock pins, run r23 (ns)
+.. list-table:: Clock arrival at the SRAM clock pins, run r24 (ns)
    :header-rows: 1
 
    * - Macro, pins
@@ -944,48 +950,48 @@ registers, the two mask flops of revision B included.
      - Fast
    * - ``u_deskew_a``, A_CLK and B_CLK
      - ``core_clk`` rising
-     - 0.925 to 0.926
-     - 0.594 to 0.596
-     - 0.407 to 0.409
+     - 1.227
+     - 0.765
+     - 0.497
    * - ``u_deskew_b``, A_CLK and B_CLK
      - ``core_clk`` rising
-     - 1.085 to 1.086
-     - 0.676
-     - 0.442
+     - 1.250
+     - 0.756
+     - 0.481
    * - ``u_loop/u_ctx_carrier``, A_CLK
      - ``core_clk`` rising
-     - 1.243
-     - 0.767
-     - 0.497
+     - 1.188
+     - 0.707
+     - 0.446
    * - ``u_loop/u_ctx_code``, A_CLK
      - ``core_clk`` rising
-     - 1.155
-     - 0.714
-     - 0.463
+     - 1.183
+     - 0.731
+     - 0.470
    * - ``u_loop/u_ctx_power``, A_CLK
      - ``core_clk`` rising
-     - 1.026
-     - 0.634
-     - 0.410
+     - 1.231
+     - 0.742
+     - 0.464
    * - ``u_measure``, A_CLK
      - ``core_clk`` rising
-     - 1.111
-     - 0.680
-     - 0.436
+     - 1.256
+     - 0.763
+     - 0.481
    * - ``u_measure``, B_CLK
      - ``apb_clk`` falling
-     - 0.732
-     - 0.456
-     - 0.301
+     - 0.716
+     - 0.443
+     - 0.297
 
 Spare cells
 ~~~~~~~~~~~
 
-C8 compact carries 125 groups of ten spare cells of C8's kinds and names
-(1,250 cells, 0.970% of the 128,844 cells of the finished database), at
-least 12 groups in every channel column, 20 in the hub and 4 under each
-deskew macro; no register lies more than 200.5 um from a group (``make
-VARIANT=c8_compact check-spares`` on run r21's database).
+C8 compact carries 131 groups of ten spare cells of C8's kinds and names
+(1,310 cells, 0.952% of the 137,584 cells of the finished database), at
+least 12 groups in every channel column, 26 in the hub and 4 under each
+deskew macro; no register lies more than 194.7 um from a group (``make
+VARIANT=c8_compact check-spares`` on run r24's database).
 
 Views
 ~~~~~
@@ -993,11 +999,11 @@ Views
 ``make signoff VARIANT=c8_compact`` builds the same views as for C8 into
 ``build/views/c8_compact`` (step ``views-c8-compact``), from the routed
 ``final.odb`` and ``final.gds`` with sign-off's extraction on the updated
-rules, and checks them (step ``check-views-c8-compact``). For run r23 every
-Liberty figure lies within 0.9 ps of flat timing at slow, typical and fast
-(limit 10 ps), as it did for r21, and the LEF's 115 pins equal the
-database's. The comparison with revision B's views below was made for
-run r21.
+rules, one corner a session, and checks them (step
+``check-views-c8-compact``). For run r24 every Liberty figure lies within
+1.3 ps of flat timing at slow, typical and fast (limit 10 ps), and the LEF's
+115 pins equal the database's. The comparison with revision B's views below
+was made for run r21.
 
 Against revision B's views (release 1.2, step ``views-c8b`` of run r18), the
 LEF keeps its pins and names with the new outline. In the Liberty tables,
