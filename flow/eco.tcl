@@ -25,6 +25,26 @@ if {$sdc_warnings} {
 }
 source $::env(FLOW_DIR)/rc.tcl
 read_corner_rc
+
+# A copy of a SPEF file whose capacitance unit is scaled; the extraction writes *C_UNIT 1 PF
+proc scale_spef {source scale target} {
+    set in [open $source]
+    set out [open $target w]
+    set found 0
+    for {set line_number 0} {$line_number < 40 && [gets $in line] >= 0} {incr line_number} {
+        if {[string match {\*C_UNIT *} $line]} {
+            if {$line ne "*C_UNIT 1 PF"} { error "$source: capacitance unit '$line', not *C_UNIT 1 PF" }
+            set line "*C_UNIT $scale PF"
+            set found 1
+        }
+        puts $out $line
+        if {$found} break
+    }
+    if {!$found} { error "$source has no *C_UNIT line in its header" }
+    fcopy $in $out
+    close $in
+    close $out
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -251,7 +271,6 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
         return $stranded
     }
     set decap_removed 0
-    set cells_freed 0
     set windows $::env(ECO_FREE_WINDOWS)
     set tries 0
     set last_displacement $::env(ECO_MAX_DISPLACEMENT)
@@ -341,7 +360,6 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
     dict set figures ${stage}_far_new_cells [llength $far_moves]
     dict set figures ${stage}_far_move_um [expr {[llength $far_moves] ? [tcl::mathfunc::max {*}$far_moves] : 0}]
     dict set figures ${stage}_freeing_tries $tries
-    dict set figures ${stage}_cells_moved $cells_freed
     dict set figures ${stage}_decap_removed $decap_removed
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement
@@ -381,9 +399,18 @@ if {$needs_setup || $needs_hold || $needs_electrical || [dict size $partial_nets
     # The extraction goes through a SPEF file, as in the other stages: read straight into the timer in
     # run r24, it left u_loop/_02969_ (300 um of wire, 0.10 pF in sign-off's SPEF) with no wire
     # capacitance, and the round's own figure read -0.039 ns where sign-off's read -0.919 ns.
+    # Each corner reads it with the capacitance scaled as sign-off scales its own extraction (C_UNIT of
+    # flow/rc.tcl's rc_scale: 1.12 at slow, 1.00 at typical, 0.88 at fast). Read unscaled at every
+    # corner, run r24's first round gave +0.501 ns where sign-off's extraction of its database gave
+    # +0.064 ns; the same SPEF scaled gives +0.064 ns.
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
     write_spef $out/${stage}_after.spef
-    foreach corner $corners { read_spef -corner $corner $out/${stage}_after.spef }
+    foreach corner $corners {
+        set scaled $out/${stage}_after_$corner.spef
+        scale_spef $out/${stage}_after.spef [dict get $rc_scale $corner] $scaled
+        read_spef -corner $corner $scaled
+        file delete $scaled
+    }
     dict set figures ${stage}_setup_after_ns [worst_slack_of slow max]
     dict set figures ${stage}_hold_after_ns [worst_of_corners min]
 } else {
