@@ -500,9 +500,11 @@ proc split_net {net loads point} {
 }
 
 # A delay stage between a tree buffer and the net that feeds it
-proc delay_before {inst} {
+proc delay_before {inst} { return [delay_at [$inst findITerm A]] }
+
+# A delay stage between a clock pin (a tree buffer's input or a register's clock) and its net
+proc delay_at {input} {
     global block delay_master trim_index
-    set input [$inst findITerm A]
     set parent [$input getNet]
     set name clock_trim_[incr trim_index]
     set buffer [odb::dbInst_create $block $delay_master $name]
@@ -675,12 +677,29 @@ proc outliers {arrivals} {
 # Candidate edits, most promising first: splits and larger sizes for the stages above late
 # registers, by how many late registers they carry and how slow the stage is for its level; smaller
 # sizes and delay stages at the roots of early subtrees, by their size. A stage above early registers
-# too is sped up only where most of its registers are late.
+# too is sped up only where most of its registers are late. An early register that hangs on a tree
+# net beside later loads is the root of no early subtree, so it gets a delay stage of its own in
+# front of its clock pin: in run r24, g_ch[4]'s five earliest registers (2.035 to 2.118 ns, against
+# 2.149 to 2.342 ns for the rest) each sat alone on a net one level above the leaves, and with no
+# candidate for them the stage stopped 0.057 ns over that branch's spread target. The lone early
+# registers of one item make one candidate.
 proc candidates {tree late early} {
     global excess split_master
     set speed {}
     set slow {}
+    set lone {}
     dict for {net facts} $tree {
+        set driver [driver_inst $net]
+        if {$driver ne "NULL" && ![string match sram_* [$driver getName]]} {
+            set below [dict get $facts below]
+            set all_early [expr {[llength $below] > 0}]
+            foreach id $below { if {![dict exists $early $id]} { set all_early 0; break } }
+            if {!$all_early} {
+                foreach id [dict get $facts registers] {
+                    if {[dict exists $early $id]} { dict lappend lone [dict get $early $id] $id }
+                }
+            }
+        }
         set below [dict get $facts below]
         if {![llength $below]} continue
         set inst [driver_inst $net]
@@ -714,7 +733,12 @@ proc candidates {tree late early} {
             if {$root} { lappend slow [list [llength $below] slow $net [dict get $early [lindex $below 0]]] }
         }
     }
-    return [list [lsort -real -decreasing -index 0 $speed] [lsort -integer -decreasing -index 0 $slow]]
+    # One candidate an item: every lone early register that the item asks for gets its stage at once,
+    # since one of two registers at the same arrival, delayed alone, leaves the item where it was
+    set registers {}
+    dict for {cause ids} $lone { lappend registers [list [llength $ids] registers [lsort -integer $ids] $cause] }
+    return [list [lsort -real -decreasing -index 0 $speed] [lsort -integer -decreasing -index 0 $slow] \
+        [lsort -integer -decreasing -index 0 $registers]]
 }
 
 # The candidates taken in turn from each item that asks for them, the best of each item first
@@ -735,7 +759,11 @@ proc interleave {lists} {
 
 # Applies a candidate and returns its edits, empty when it does not apply
 proc apply_candidate {kind net variant} {
-    global split_master
+    global split_master register_pin
+    # For a registers candidate the second word is the list of the registers' ids
+    if {$kind eq "registers"} {
+        return [lmap id $net { delay_at [sta::sta_to_db_pin [dict get $register_pin $id]] }]
+    }
     set inst [driver_inst $net]
     switch $kind {
         split {
@@ -798,12 +826,15 @@ set rejected {}
 for {set round 1} {$round <= $max_edits && $current_shortfall > 0 && $tried < $max_trials} {incr round} {
     set tree [clock_tree]
     lassign [outliers $current] late early
-    lassign [candidates $tree $late $early] speed slow
-    puts [format "trim round %d: shortfall %.3f ns, %d late and %d early registers, %d and %d candidates" \
-        $round $current_shortfall [dict size $late] [dict size $early] [llength $speed] [llength $slow]]
+    lassign [candidates $tree $late $early] speed slow registers
+    puts [format "trim round %d: shortfall %.3f ns, %d late and %d early registers, %d, %d and %d candidates" \
+        $round $current_shortfall [dict size $late] [dict size $early] [llength $speed] [llength $slow] [llength $registers]]
     set speed [lmap candidate $speed { if {[dict exists $rejected [lrange $candidate 1 2]]} continue; set candidate }]
     set slow [lmap candidate $slow { if {[dict exists $rejected [lrange $candidate 1 2]]} continue; set candidate }]
-    set trials [lmap candidate [interleave [list $speed $slow]] { lrange $candidate 1 2 }]
+    set registers [lmap candidate $registers { if {[dict exists $rejected [lrange $candidate 1 2]]} continue; set candidate }]
+    # Lone early registers come first in their item's turn: their stages move those registers alone,
+    # where a split or a slower root moves a whole subtree, and behind 80 splits they were never tried
+    set trials [lmap candidate [interleave [list $registers $speed $slow]] { lrange $candidate 1 2 }]
     set found 0
     foreach trial [lrange $trials 0 [expr {$trials_per_round - 1}]] {
         lassign $trial kind net
