@@ -201,3 +201,13 @@ Not done
   own extraction (unscaled) reads +0.5 ns after each ECO round where
   sign-off's reads +0.064 ns on the first round's database; the gap is not
   read.
+
+Later
+-----
+
+Run r25 (run record r25) continues from this run's second ECO round: it
+shows the cause of the +0.5 ns gap above (the SPEF read unscaled; scaled,
+the round's figure equals sign-off's), reruns the clock trim with delay
+stages for lone early registers, which meets every clock item, runs
+``test-sram-lead`` with windows that are bad on any layout, and rebuilds the
+integration notes' pins and clocks.

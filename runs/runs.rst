@@ -308,6 +308,18 @@ Malvern-DVC runs
      - 137,584 (check-spares)
      - 0
      - 1.60%
+   * - r25
+     - r24's databases through the second ECO round (rebuilt byte-identical at cd0a534), clock trim with register stages, lead, finish and GDS at 36951a0
+     - GDS; record run SIGNOFF OPEN (27 passed; ``size`` listed); ``check-targets`` fails the starting utilization only, ``droop`` 299 mV
+     - +0.105 (sign-off, slow)
+     - 0
+     - +0.065 (sign-off)
+     - 0 (global route)
+     - 0 (sign-off ``drc``, main deck and extra rule sets)
+     - 2.283 (sign-off)
+     - 137,590 (check-spares)
+     - 0
+     - 1.60%
 
 Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
 hold at the fast corner; from r05 on the figures are the sign-off command's,

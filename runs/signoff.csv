@@ -37,19 +37,19 @@ malvern_dvc_c8_compact,bench_combine_latency_cycles,6
 malvern_dvc_c8_compact,bench_cycles,342570
 malvern_dvc_c8_compact,bench_sample_latency_cycles,20
 malvern_dvc_c8_compact,bench_update_interval_cycles,32
-malvern_dvc_c8_compact,cell_area_um2,2.28321e+06
+malvern_dvc_c8_compact,cell_area_um2,2.28325e+06
 malvern_dvc_c8_compact,core_area_um2,4.01097e+06
 malvern_dvc_c8_compact,die_area_um2,4.05093e+06
 malvern_dvc_c8_compact,excepted_endpoints,34480
 malvern_dvc_c8_compact,exceptions,13
-malvern_dvc_c8_compact,hold_slack_ns,0.050304
+malvern_dvc_c8_compact,hold_slack_ns,0.06523
 malvern_dvc_c8_compact,max_delays_ns,49.775
 malvern_dvc_c8_compact,period_ns,9.775
-malvern_dvc_c8_compact,power_mw,143.309
-malvern_dvc_c8_compact,setup_slack_ns,0.093755
+malvern_dvc_c8_compact,power_mw,143.314
+malvern_dvc_c8_compact,setup_slack_ns,0.105047
 malvern_dvc_c8_compact,synth_cells,120977
 malvern_dvc_c8_compact,timed_endpoints,103708
-malvern_dvc_c8_compact,wire_length_um,8.25525e+06
+malvern_dvc_c8_compact,wire_length_um,8.25533e+06
 malvern_dvc_c8b,bench_combine_latency_cycles,6
 malvern_dvc_c8b,bench_cycles,30549
 malvern_dvc_c8b,bench_sample_latency_cycles,20
