@@ -792,14 +792,15 @@ section C8 compact), by ``make VARIANT=c8_compact`` into
 ports, pin edges and order, clocks, modes, port budgets, resets, scan
 interface, SRAM tie-offs and registers are revision B's, so the sections
 above hold for it except where this section gives its own figures. Unless a
-figure names another source, it comes from run r24 (run record r24): the
-flow of da24ea4 on the RTL of 18fe40c, which holds the repaired epoch
-strobe, ``PRN`` write and code loop with its normalizer, and that run's
-record run, which ends SIGNOFF OPEN with every check passed but ``size``
-(listed in ``signoff/pending``). Runs r21 and r23 laid out the earlier RTL
-in the same core, so the die and pins are r21's. The pin table, clock loads
-and arrivals below were made on run r24's routed database by ``make
-VARIANT=c8_compact integration-pins INTEGRATION_RUN=r24`` and ``make
+figure names another source, it comes from run r25 (run record r25): run
+r24's layout of the RTL of 18fe40c, which holds the repaired epoch strobe,
+``PRN`` write and code loop with its normalizer, through its second ECO
+round, then the clock trim stage of 36951a0 and the stages after it, and that
+run's record run, which ends SIGNOFF OPEN with every check passed but
+``size`` (listed in ``signoff/pending``). Runs r21 and r23 laid out the
+earlier RTL in the same core, so the die and pins are r21's. The pin table,
+clock loads and arrivals below were made on run r25's routed database by
+``make VARIANT=c8_compact integration-pins INTEGRATION_RUN=r25`` and ``make
 VARIANT=c8_compact integration-clocks``, the second on the record run's
 extraction. The one tie net whose parasitics sign-off's extraction leaves
 partial (``signoff/pending``) is let through by the clock script, since it
@@ -815,14 +816,14 @@ and shape, and lies 176.64 um west of its place in C8: the 10 north pins
 between x = 1998.72 and 2035.20 um in the gap between the ``u_ctx_carrier``
 and ``u_ctx_power`` macros (now on the edge at y = 1009.26 um), and the 103
 south pins between x = 2350.08 and 2545.92 um. The tables are generated
-from run r24's routed database; against run r23's, only the counts of fill
-shapes on Metal2 to Metal5 differ.
+from run r25's routed database; against runs r23 and r24, only the counts
+of fill shapes on Metal2 to Metal5 differ.
 
 .. include:: integration_pins_c8_compact.rst
 
 Routing over the block is as for release 1.0: signals on Metal1 to Metal5,
 supply straps and fill on TopMetal1, nothing on TopMetal2. The sign-off
-routing check of run r24's record run passes (6 of 6 items: 0 of 135,307
+routing check of run r25's record run passes (6 of 6 items: 0 of 135,313
 signal nets open, no short, no rule marker).
 
 Supply
@@ -833,10 +834,10 @@ from x = 24.8 um, each with a short piece in the north pin gap (x = 2010.14
 and 2003.30 um) that is a pin too. With the chip's TopMetal2 straps assumed
 as before (one a rail every 100 um), the block is fed at 401 ``VDD`` and 402
 ``VSS`` crossings (``signoff/malvern_dvc_c8_compact.sources.toml``).
-The sign-off ``power`` check of run r24's record run gives 143.3 mW at the
+The sign-off ``power`` check of run r25's record run gives 143.3 mW at the
 typical corner for the functional workload, and its ``ir`` check passes:
 
-.. list-table:: Static IR drop, run r24 record run
+.. list-table:: Static IR drop, run r25 record run
    :header-rows: 1
 
    * - Rail
@@ -844,11 +845,11 @@ typical corner for the functional workload, and its ``ir`` check passes:
      - Worst drop (% of 1.2 V)
      - Limit
    * - ``VDD``
-     - 3.15
+     - 3.14
      - 0.26
      - 3%
    * - ``VSS``
-     - 2.67
+     - 2.69
      - 0.22
      - 3%
 
@@ -856,10 +857,10 @@ The routed database holds 33,798 ``sg13g2_decap_8`` and 16,471
 ``sg13g2_decap_4``, 1.495 nF at the typical corner (35.5 and 17.9 fF each),
 under C8's 1.815 nF: the code loop's normalizer takes gaps that the decap
 stage would fill (it places 1.651 nF), and the ECO rounds take out more
-around the cells that they place (run record r24). At 143.3 mW the block
+around the cells that they place (run records r24 and r25). At 143.3 mW the block
 takes 1.167 nC from the supply in a core cycle. Drawn from the block's own
 decap and quiet nets alone, that charge would drop the rails by about
-299 mV (C8 278 mV), by the same charge-sharing estimate on run r24's record
+299 mV (C8 278 mV), by the same charge-sharing estimate on run r25's record
 run (the ``droop`` step, a listed miss in ``signoff/pending``), so the chip's
 grid, decap and package must supply most of it within the cycle. Only
 static drop was analysed.
@@ -869,13 +870,13 @@ Clocks
 
 The clock pins keep their periods, modes and uncertainties, and each drives
 the inputs of two ``sg13g2_buf_8`` and nothing else. The loads and arrivals
-below were measured on run r24's routed database with the record run's
+below were measured on run r25's routed database with the record run's
 extraction of each corner, one corner a session, nominal (OCV derates off).
 The ``apb_clk`` pin load is 252.0 fF at slow against C8's 72.4 fF, most of
 it the wire from the pin to the two buffers (run r23: 86.2 fF; run r21:
 254.1 fF).
 
-.. list-table:: Load on the clock pins, run r24 (fF)
+.. list-table:: Load on the clock pins, run r25 (fF)
    :header-rows: 1
 
    * - Pin
@@ -891,7 +892,7 @@ it the wire from the pin to the two buffers (run r23: 86.2 fF; run r21:
      - 227.7 (wire 210.3)
      - 203.9 (wire 185.1)
 
-.. list-table:: Clock arrival at the block's registers, run r24 (ns)
+.. list-table:: Clock arrival at the block's registers, run r25 (ns)
    :header-rows: 1
 
    * - Clock, corner
@@ -901,18 +902,18 @@ it the wire from the pin to the two buffers (run r23: 86.2 fF; run r21:
      - Latest
    * - ``core_clk``, slow
      - 17,089
-     - 2.111
-     - 2.426
-     - 2.620
+     - 2.225
+     - 2.445
+     - 2.619
    * - ``core_clk``, typical
      - 17,089
-     - 1.301
-     - 1.506
-     - 1.624
+     - 1.371
+     - 1.520
+     - 1.623
    * - ``core_clk``, fast
      - 17,089
-     - 0.844
-     - 0.979
+     - 0.880
+     - 0.991
      - 1.054
    * - ``apb_clk``, slow
      - 110
@@ -930,17 +931,16 @@ it the wire from the pin to the two buffers (run r23: 86.2 fF; run r21:
      - 0.373
      - 0.378
 
-The ``core_clk`` mean lies 0.072 ns later than C8's at slow (run r23:
-0.046 ns earlier), and its registers spread over 0.509 ns against C8's
-0.480 ns; by ``check-targets``' own extraction the branch of ``g_ch[4]``
-spreads over 0.307 ns against the specification's 0.25 ns (run record r24,
-a listed miss). The port budgets count from the mean arrivals above, as for
+The ``core_clk`` mean lies 0.091 ns later than C8's at slow (run r23:
+0.046 ns earlier), and its registers spread over 0.393 ns against C8's
+0.480 ns (run r24: 0.509 ns); by ``check-targets``' own extraction every
+clock tree target of the specification is met (run record r25). The port budgets count from the mean arrivals above, as for
 release 1.0. The falling-edge retiming flop of chain 4 sees the falling
 edge of ``core_clk`` 2.527, 1.559 and 1.012 ns late at slow, typical and
 fast. ``apb_clk`` reaches 110 registers, the two mask flops of revision B
 included; ``core_clk`` reaches 242 more than in run r23, whose RTL had no normalizer.
 
-.. list-table:: Clock arrival at the SRAM clock pins, run r24 (ns)
+.. list-table:: Clock arrival at the SRAM clock pins, run r25 (ns)
    :header-rows: 1
 
    * - Macro, pins
@@ -955,14 +955,14 @@ included; ``core_clk`` reaches 242 more than in run r23, whose RTL had no normal
      - 0.497
    * - ``u_deskew_b``, A_CLK and B_CLK
      - ``core_clk`` rising
-     - 1.250
-     - 0.756
-     - 0.481
+     - 1.265
+     - 0.768 to 0.769
+     - 0.495
    * - ``u_loop/u_ctx_carrier``, A_CLK
      - ``core_clk`` rising
-     - 1.188
-     - 0.707
-     - 0.446
+     - 1.314
+     - 0.784
+     - 0.496
    * - ``u_loop/u_ctx_code``, A_CLK
      - ``core_clk`` rising
      - 1.183
@@ -971,8 +971,8 @@ included; ``core_clk`` reaches 242 more than in run r23, whose RTL had no normal
    * - ``u_loop/u_ctx_power``, A_CLK
      - ``core_clk`` rising
      - 1.231
-     - 0.742
-     - 0.464
+     - 0.737
+     - 0.460
    * - ``u_measure``, A_CLK
      - ``core_clk`` rising
      - 1.256
@@ -988,10 +988,10 @@ Spare cells
 ~~~~~~~~~~~
 
 C8 compact carries 131 groups of ten spare cells of C8's kinds and names
-(1,310 cells, 0.952% of the 137,584 cells of the finished database), at
+(1,310 cells, 0.952% of the 137,590 cells of the finished database), at
 least 12 groups in every channel column, 26 in the hub and 4 under each
 deskew macro; no register lies more than 194.7 um from a group (``make
-VARIANT=c8_compact check-spares`` on run r24's database).
+VARIANT=c8_compact check-spares`` on run r25's database).
 
 Views
 ~~~~~
@@ -1000,7 +1000,7 @@ Views
 ``build/views/c8_compact`` (step ``views-c8-compact``), from the routed
 ``final.odb`` and ``final.gds`` with sign-off's extraction on the updated
 rules, one corner a session, and checks them (step
-``check-views-c8-compact``). For run r24 every Liberty figure lies within
+``check-views-c8-compact``). For run r25 every Liberty figure lies within
 1.3 ps of flat timing at slow, typical and fast (limit 10 ps), and the LEF's
 115 pins equal the database's. The comparison with revision B's views below
 was made for run r21.

@@ -543,7 +543,12 @@ a clean checkout, to its GDS at da24ea4. The normalizer's logic fills the
 frozen core, and the spare stage, the placement of the east channels, the
 decap stage and the ECO rounds' legalization each needed a change on the way.
 Its record run at da24ea4 ends SIGNOFF OPEN, with 27 checks passed and
-``size`` open and listed (run record r24).
+``size`` open and listed (run record r24). Run r25 takes r24's databases
+through the second ECO round and runs the clock trim stage of 36951a0, which
+gives lone early registers a delay stage each, and the stages after it:
+every clock tree target is then met, and its record run at 36951a0 ends
+SIGNOFF OPEN with 27 checks passed and ``size`` listed (setup +0.105 ns,
+hold +0.065 ns; run record r25).
 
 Repairs after release 1.2
 -------------------------
@@ -560,8 +565,8 @@ prompt and the documented shifts lost the code during pull-in. Its check in
 the bench closes the loop at two signal levels 12 dB apart, inside the usable
 range of ``DUMP_SHIFT`` (specification, Update arithmetic, step 5). No named release
 carries the repairs: releases 1.0 to 1.2 and run r21's compact layout keep
-the faults, and runs r22 and r23 keep the fourth. Run r24 lays out C8
-compact on all four, and is the layout that release 1.3 is to be.
+the faults, and runs r22 and r23 keep the fourth. Runs r24 and r25 lay out
+C8 compact on all four, and r25 is the layout that release 1.3 is to be.
 
 The two ECOs of the earlier releases read those releases' databases, so they
 cannot run on a rebuild from the repaired RTL. Their make fragments moved to
@@ -725,13 +730,15 @@ Repairs:
 
 C8 compact (release 1.3):
 
-* Run r24, the layout of all four repairs, reached its GDS at da24ea4, and
-  its record run there ends SIGNOFF OPEN, 27 passed with ``size`` open and
-  listed (setup +0.094 ns, hold +0.050 ns; run record r24). Its own checks
-  fail ``check-targets`` (``g_ch[4]``'s branch spread 0.307 ns against 0.25,
-  and the starting utilization), ``check-floorplan`` (``channel_columns`` and
-  the starting utilization; ``channel_bands`` is listed) and
-  ``test-sram-lead`` (below), and ``droop`` (299 mV against 278 mV).
+* Run r25, the layout of all four repairs (r24's through its second ECO
+  round, then the clock trim of 36951a0), has its record run at 36951a0 end
+  SIGNOFF OPEN, 27 passed with ``size`` open and listed (setup +0.105 ns,
+  hold +0.065 ns; run record r25). Its own checks fail ``check-targets`` on
+  the starting utilization alone and ``droop`` (299 mV against 278 mV);
+  ``check-floorplan`` passes with the starting utilization,
+  ``channel_columns`` and ``channel_bands`` open. Run r24's record run at
+  da24ea4 was OPEN on size too (setup +0.094 ns, hold +0.050 ns), with
+  ``g_ch[4]``'s branch spread at 0.307 ns against 0.25.
 * The ECO rounds had placed their resized cells with the placer's default
   search, up to 603 um from where the repair put them, and extraction read
   straight into the timer had left nets without wire capacitance, so a round
@@ -746,12 +753,12 @@ C8 compact (release 1.3):
   61.5%, and its decap stage keeps 1.651 nF, under C8's 1.815 nF, a
   shortfall listed as ``c8_compact_decap``. The ECO rounds take out 5,293
   more decap cells to place theirs, so 1.495 nF is left.
-* ``test-sram-lead``'s below case (window 1.10 to 1.30 ns) is not a bad
-  input on r24's layout: no macro leads below 1.10 ns there (1.172 to
-  1.329 ns), so the stage inserts its stage for ``u_deskew_a`` and routes;
-  the run was stopped by hand at that point to free memory for the record
-  run, and its no_stage case did not run. The test's bad input depends on the
-  layout, as on r23's.
+* The clock trim and SRAM lead stages read their extraction unscaled at
+  every corner, for their clock items (as ``check-targets`` does) and for
+  their slack guard, which reads about 0.45 ns optimistic for setup at slow
+  on r25. r25's trim edits were judged by their registers' slacks on
+  sign-off's extraction, read by hand; the ECO rounds' own after-figure is
+  scaled since cd0a534.
 * Run r23's record run ends SIGNOFF OPEN, 26 passed with ``size`` and
   ``parasitics`` open (run record r23), and its release run, where nothing
   may be open, failed both and was stopped after 704 s. Run r22's failed
@@ -772,7 +779,9 @@ C8 compact (release 1.3):
   to 0.077 ns. The clock trim stage, the first
   attempt, kept four edits in r23 and mended neither, since it keeps only an
   edit that lowers the summed shortfall and its two ``g_ch[3]`` trials did
-  not.
+  not. r25 meets every clock item: ``g_ch[4]``'s five earliest registers
+  each hung alone on a tree net, which the stage had no candidate for, and
+  from 36951a0 such registers get a delay stage each (0.195 ns).
 * The channels do not keep their columns: ``check_floorplan``'s
   ``channel_bands`` finds eight channels under 40% of the cell area in some
   100 um band of their own column in r24, four in r23 (least 0% in both),

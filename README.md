@@ -17,34 +17,36 @@ afresh in 85% of C8's die area. The RTL carries four repairs (a deskew
 switch moved or doubled by a later strobe, a PRN write that changed a running
 channel's code, an undamped code loop, and a code loop whose gain followed
 the path weights and the signal level). No named release has them. Run r23
-laid out C8 compact on the first three; run r24 lays it out on all four, to its
-GDS at da24ea4, with its record run SIGNOFF OPEN on `size` alone (run record r24). The documents (specification, interface,
+laid out C8 compact on the first three, and run r24 on all four. Run r25 is
+r24's layout with a clock trim stage that mends its clock tree (36951a0), and
+its record run there is SIGNOFF OPEN on `size` alone (run record r25). The documents (specification, interface,
 integration notes, design review, releases, make signoff) are in `doc/`, and
 every run has its record in `runs/`.
 
-![C8 compact on the four repairs, run r24](runs/r24_c8_compact_final.png)
+![C8 compact on the four repairs, run r25](runs/r25_c8_compact_final.png)
 
-*Run r24, C8 compact on the four repairs: channels in blue shades, loop
+*Run r25, C8 compact on the four repairs: channels in blue shades, loop
 processor red, hub orange, measurement violet, APB black, macros grey.*
 
 ## Targets
 
 A figure comes from its column's run: r10 ab9faa2 (RTL of 8046650), r15
-4a2eeaa, r18 467d75f (in r17's rebuild of d9121ea), and r24, on the RTL of
+4a2eeaa, r18 467d75f (in r17's rebuild of d9121ea), and r25, on the RTL of
 18fe40c, whose flow ran at 031a5fb through global routing, at 0e157f2 through
-detailed routing and at da24ea4 from the ECO rounds on, with its own checks,
-views and record run at da24ea4 (run record r24). Column 1.2 is an ECO on release 1.1's database, so what it
+detailed routing, at da24ea4 and cd0a534 through the ECO rounds (the same
+databases) and at 36951a0 from the clock trim on, with its own checks, views
+and record run at 36951a0 (run records r24 and r25). Column 1.2 is an ECO on release 1.1's database, so what it
 does not change is kept. Release 1.0's kit update ECO (run r11), C8 compact's
 runs r21 to r23 and every figure behind a column are in the releases document
 and the run records. The size bar became the planned 32,000 cells (ceiling
 48,000) after releases 1.0 to 1.2, whose SIGNOFF PASS verdicts were recorded
 against 64,000 (1.0) and 206,000 (C8) cells.
 
-| Target | Specification | 1.0 (r10) | 1.1 C8 (r15) | 1.2 revision B (r18) | C8 compact, four repairs (r24) | Checked by |
+| Target | Specification | 1.0 (r10) | 1.1 C8 (r15) | 1.2 revision B (r18) | C8 compact, four repairs (r25) | Checked by |
 | --- | --- | --- | --- | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS, record and release | release 30 passed | record 29, release 30 passed | record 30, release 31 passed | record **OPEN** (27 passed; `size` listed); no release run | `signoff run` |
-| Setup, worst | 9.775 ns at slow, 5% OCV; 39 items, two modes, three corners | +0.643 ns | +0.859 ns | +0.493 ns | +0.094 ns | sign-off `slack` |
-| Hold, slow, typ, fast (ns) | met at every corner; C8 without delay cells | +0.129, +0.086, +0.052 | +0.246, +0.135, +0.065 | as r15 | +0.119, +0.074, +0.050 | sign-off `slack` |
+| Setup, worst | 9.775 ns at slow, 5% OCV; 39 items, two modes, three corners | +0.643 ns | +0.859 ns | +0.493 ns | +0.105 ns | sign-off `slack` |
+| Hold, slow, typ, fast (ns) | met at every corner; C8 without delay cells | +0.129, +0.086, +0.052 | +0.246, +0.135, +0.065 | as r15 | +0.133, +0.085, +0.065 | sign-off `slack` |
 | Update interval, sample latency beyond D, combining latency | at most 32, 24, 7 cycles | 32, 20, 6 | 32, 20, 6 | 32, 20, 6 | 32, 20, 6 | sign-off `goals` |
 | Size, buffers and ties aside | about 32,000 cells (ceiling 48,000) | **miss**: 82,412 | **miss**: 103,150 | kept | **miss**: 111,147 | sign-off `size` |
 | Die area (um2) | 1.0 4,124,000 to 4,125,500; C8 4,786,400 to 4,787,900; compact at most 4,069,000 | 4,124,710 | 4,787,149 | kept | 4,050,927 | sign-off `goals`, `frozen` |
@@ -53,15 +55,15 @@ against 64,000 (1.0) and 206,000 (C8) cells.
 | Pin edges | north: clock, samples, strobe; south: the rest | 10 north, 103 south | 10 north, 103 south | kept | 10 north, 103 south | `check-targets` |
 | Banned cells | 0 (C8 and the ECO: the update's list) | 0 | 0 | 0 | 0 | `check-targets`, `check-kit-eco` |
 | Hold buffers | under 8% of cell area | 0.60% | 1.17% | 1.17% | 1.60% | `check-targets` |
-| `core_clk` insertion, spread, spread in a channel | 1.0 2.3, 0.40, 0.25 ns; C8 2.6, 0.48, 0.25 ns | 2.246, 0.381, 0.166 to 0.215 ns | 2.425, 0.440, 0.177 to 0.247 ns | within 1 ps of r15 | 2.496, 0.371, 0.165 to **0.307** ns (`g_ch[4]`) | `check-targets` |
+| `core_clk` insertion, spread, spread in a channel | 1.0 2.3, 0.40, 0.25 ns; C8 2.6, 0.48, 0.25 ns | 2.246, 0.381, 0.166 to 0.215 ns | 2.425, 0.440, 0.177 to 0.247 ns | within 1 ps of r15 | 2.495, 0.370, 0.156 to 0.222 ns | `check-targets` |
 | `apb_clk` insertion, spread | 2.0, 0.20 ns | 0.691, 0.012 ns | 0.744, 0.029 ns | as above | 0.960, 0.022 ns | as above |
-| Branch against free mean; launch to capture | C8: 0.15 ns; 0.48 ns | not a target | 0.020 to 0.113; 0.255 to 0.375 ns | as above | 0.003 to 0.120; 0.264 to 0.413 ns | as above |
-| SRAM clock lead | 1.00 to 1.30 ns at slow | 1.078 to 1.191 ns | 1.046 to 1.150 ns | as above | 1.158 to 1.289 ns | as above |
+| Branch against free mean; launch to capture | C8: 0.15 ns; 0.48 ns | not a target | 0.020 to 0.113; 0.255 to 0.375 ns | as above | 0.002 to 0.104; 0.214 to 0.323 ns | as above |
+| SRAM clock lead | 1.00 to 1.30 ns at slow | 1.078 to 1.191 ns | 1.046 to 1.150 ns | as above | 1.159 to 1.282 ns | as above |
 | Spare cells | C8: about 1%, every column and the hub, at most 250 um away | not a target | 1,340 (1.055%), 201.9 um | 21 taken, 1,319 left | 1,310 (0.952%), 194.7 um | `check-spares` |
 | Cells changed by an ECO | kit update at most 5%; revision B none | not applicable | not applicable | 0 added, removed, moved or resized | not applicable | `check-kit-eco`; sign-off `frozen` |
 | Layers changed | revision B: metal only | not applicable | not applicable | Metal1 to Metal5, Via1 to Via4 | not applicable | `check-rev-b-layers` |
 | Electrical limits | Liberty's slew, capacitance and fanout | pass | 19 of 19 | 19 of 19 | 19 of 19 | sign-off `electrical` |
-| Static IR drop, VDD and VSS | at most 3%, at the assumed TopMetal2 crossings | 0.173%, 0.227% | 0.335%, 0.190% | as r15 | 0.262%, 0.222% | sign-off `ir` |
+| Static IR drop, VDD and VSS | at most 3%, at the assumed TopMetal2 crossings | 0.173%, 0.227% | 0.335%, 0.190% | as r15 | 0.261%, 0.224% | sign-off `ir` |
 | Decap; charge-sharing droop | compact: at least 1.815 nF; at most 278 mV | 265 mV | 1.815 nF; 278 mV | kept | **miss**: 1.495 nF; **miss**: 299 mV | decap stage; `droop` |
 | Power | workload at typical | 106.4 mW | 133.9 mW | 133.9 mW | 143.3 mW | sign-off `power` |
 | Routing, LVS | no open, short or marker; layout equals netlist | 0 opens | 0 opens | 0 opens | 0 opens, 0 shorts; 12 of 12; no net with partial parasitics | sign-off `routing`, `lvs` |
@@ -94,22 +96,24 @@ and run at commit 0e37678.
 - The four RTL repairs, each with a check in the bench that fails on the RTL before it and passes now (`code_shift`, `channel_start` and `workload` for the first three, against 0e37678; the two-level code loop at the end of the `code_shift` run, against f9cb384), the reference model and the documents. The code loop's discriminator is normalized by the combined prompt power. Inside the usable range of `DUMP_SHIFT` (8,185-cycle epochs, `DUMP_SHIFT` 0, 1.8 LSB of noise), `kk1` 15 and `kk2` 22 pull the code in and hold it at two levels 12 dB apart; below that range the weights truncate, and after an init slot the code can be lost (specification, Update arithmetic, steps 4 and 5; 32 seeds with the bench of 13b082e in `runs/code_loop_levels.rst`). Function sign-off (bench 16 of 16, coverage, mutants) passes at 6 and 8 channels in CI.
 - The documents' twelve corrections at the ports (specification and interface).
 - Run r23 laid out C8 compact on the first three repairs in run r21's core: its record run passes every check but `size` and `parasitics` (listed), with setup +0.251 ns and hold +0.027 ns (run record r23).
-- Run r24 laid out C8 compact on all four repairs in run r21's core, from a clean clone, to its GDS at da24ea4: its record run there passes every check but `size` (listed), with setup +0.094 ns, hold +0.050 ns, no net with partial parasitics, DRC and LVS clean, and the views within 1.3 ps of flat timing (run record r24).
+- Run r24 laid out C8 compact on all four repairs in run r21's core, from a clean clone, to its GDS at da24ea4 (record run SIGNOFF OPEN, `size` listed; run record r24). Run r25 takes r24's databases through the second ECO round (rebuilt byte-identical at cd0a534) and runs the clock trim stage of 36951a0 and the stages after it: its record run at 36951a0 passes every check but `size` (listed), with setup +0.105 ns, hold +0.065 ns, no net with partial parasitics, DRC and LVS clean, and the views within 1.3 ps of flat timing (run record r25).
 - The ECO rounds keep the cells they place near the repair's place (from da24ea4): in r24's first attempts the placer's default search had moved 137 resized cells more than 20 um (up to 603 um), which sign-off read as -0.919 ns while the round's own extraction, read straight into the timer, read -0.039 ns (run record r24).
+- C8 compact's clock tree meets every `check-targets` clock item in r25: the clock trim stage gives each early register that hangs alone on a tree net beside later loads a delay stage (36951a0), which took `g_ch[4]`'s branch spread from 0.307 to 0.195 ns; r21 to r24 each missed one to five clock items (run record r25).
+- The ECO rounds' own after-figure reads its SPEF scaled by corner as sign-off does (cd0a534): it equals sign-off's +0.064 / +0.047 ns on r24's first round, where the unscaled read gave +0.501 ns; the rounds' databases are unchanged (run record r25).
+- `test-sram-lead` runs on the lead stage's own input with windows that are bad on any layout (7a7ebdf); both cases stop before routing on r25's `trim.odb`. The integration notes' pin table, clock loads and arrivals are r25's.
 - CI (`.ci/run` in a fresh clone, empty HOME): "5 passed, 0 failed" at 844928d, 0e157f2, e5e1683, 023ce84, 105f80a, 8ca3821 and d537bfd.
 
 ## Open
 
 Each miss of a level also stands in `signoff/pending` with its figure and cause.
 
-- C8 compact (release 1.3) is not signed off and not named. Run r24's record run at da24ea4 ends SIGNOFF OPEN (27 passed, `size` listed), so no release run was made. Its own checks at da24ea4 fail `check-targets` (`g_ch[4]`'s branch spread 0.307 ns against 0.25; starting utilization 63.51% against 61.5%), `check-floorplan` (`channel_columns` and the starting utilization; `channel_bands` listed), `droop` (299 mV against 278 mV) and `test-sram-lead` (below); each is listed in `signoff/pending` (run record r24).
-- The normalizer's logic (0.08 mm2) fills the frozen core: r24's placement holds 72.5% of the rows, its starting utilization is 63.51%, and its decap stage keeps 1.651 nF; the ECO rounds take out 5,293 more decap cells to place theirs, leaving 1.495 nF against C8's 1.815 nF (`c8_compact_decap`), and the droop estimate rises to 299 mV. More decap or a larger core needs the flow again from the decap or floorplan stage.
-- `test-sram-lead`'s below case is not a bad input on r24's layout (no macro leads below 1.10 ns there), and the run was stopped by hand in that case, so its no_stage case did not run on r24 (`c8_compact_sram_lead_test`).
-- The ECO rounds give a resized cell that finds no site within 80 um its former size, and place a new one by the placer's default search: 14 new cells of r24's first round moved 32.5 to 162.1 um, reported in its log but not judged.
-- Size misses its bar at every level by about twice: `signoff run --only size` on the synthesis of 18fe40c gives 89,362 logic cells at 6 channels and 111,157 for C8, and r24's record run counts 111,147, against 48,000. A channel holds about 1,690 flops, and the kit has no enable flop or full adder cell (specification, Size).
+- C8 compact (release 1.3) is not signed off and not named. Run r25's record run at 36951a0 ends SIGNOFF OPEN (27 passed, `size` listed), so no release run was made. Its own checks at 36951a0 fail `check-targets` (the starting utilization 63.51% against 61.5%; every clock item passes) and `droop` (299 mV against 278 mV); `check-floorplan` passes with `starting_utilization`, `channel_columns` and `channel_bands` open; each is listed in `signoff/pending` (run record r25).
+- The normalizer's logic (0.08 mm2) fills the frozen core: r24's placement (r25's too) holds 72.5% of the rows, its starting utilization is 63.51%, and its decap stage keeps 1.651 nF; the ECO rounds take out 5,293 more decap cells to place theirs, leaving 1.495 nF against C8's 1.815 nF (`c8_compact_decap`), and the droop estimate rises to 299 mV. More decap or a larger core needs the flow again from the decap or floorplan stage.
+- The ECO rounds give a resized cell that finds no site within 80 um its former size, and place a new one by the placer's default search: 14 new cells of r24's first round (r25 has the same) moved 32.5 to 162.1 um, reported in its log but not judged.
+- Size misses its bar at every level by about twice: `signoff run --only size` on the synthesis of 18fe40c gives 89,362 logic cells at 6 channels and 111,157 for C8, and the record runs of r24 and r25 count 111,147, against 48,000. A channel holds about 1,690 flops, and the kit has no enable flop or full adder cell (specification, Size).
 - Sign-off's extraction cuts one net of r23 that its routed wire joins (`spare_g078_lo`; tried again with signoff 1.6d, the same). r24's ECO rounds found no such net, so the tool row and `check-net-wires` are out of C8 compact's graph; `make check-net-wires` stays for a layout that has one.
-- C8 compact's clock tree misses one `check-targets` item in r24 (`g_ch[4]`'s branch spread 0.307 ns against 0.25) after its clock trim stage kept 4 edits; r23 missed two, r22 one and r21 five on the same settings (run records r23 and r24).
-- C8 compact's channels miss their columns (`channel_bands`: 8 channels short in r24, 4 in r23, 2 in r22, 5 in r21), and in r24 `channel_columns` fails too: placing `g_ch[5]` again with `g_ch[6]` and `g_ch[7]` stacks the three in bands across the east columns, `u_ch_7`'s centre lies west of `u_ch_6`'s and `u_ch_0`'s outside its column. The six-channel placement of the RTL with the normalizer passes `channel_bands` (least 71%, CI at 2e1ca0e), where that of 136fded missed it.
+- The clock trim and SRAM lead stages read their extraction unscaled at every corner, for their clock items (as `check-targets` does) and for their slack guard, which reads about 0.45 ns optimistic for setup at slow on r25 (+0.514 ns against sign-off's +0.105 ns). r25's trim edits were judged by their registers' slacks on sign-off's extraction, read by hand, and the record run judges the result.
+- C8 compact's channels miss their columns (`channel_bands`: 8 channels short in r24 and r25, 4 in r23, 2 in r22, 5 in r21), and in r24 `channel_columns` fails too: placing `g_ch[5]` again with `g_ch[6]` and `g_ch[7]` stacks the three in bands across the east columns, `u_ch_7`'s centre lies west of `u_ch_6`'s and `u_ch_0`'s outside its column. The six-channel placement of the RTL with the normalizer passes `channel_bands` (least 71%, CI at 2e1ca0e), where that of 136fded missed it.
 - The workload's sample latency is measured with the code loop open; the closed loop runs after a core reset in the same run, which is about 11 times longer (bench_cycles 342,570 in run r23's record run), and its power activity includes that phase.
 - Revision B's mask flops are unscanned; their untested faults are listed by reasoning (specification, Revision B of C8).
 - C8 leaves control mutant `g_ch[6].reset_clocking` uncaught, 19 of 20, and three mutants survive that no port sees at zero delay (releases, What is open).
