@@ -101,7 +101,7 @@ and run at commit 0e37678.
 - C8 compact's clock tree meets every `check-targets` clock item in r25: the clock trim stage gives each early register that hangs alone on a tree net beside later loads a delay stage (36951a0), which took `g_ch[4]`'s branch spread from 0.307 to 0.195 ns; r21 to r24 each missed one to five clock items (run record r25).
 - The ECO rounds' own after-figure reads its SPEF scaled by corner as sign-off does (cd0a534): it equals sign-off's +0.064 / +0.047 ns on r24's first round, where the unscaled read gave +0.501 ns; the rounds' databases are unchanged (run record r25).
 - `test-sram-lead` runs on the lead stage's own input with windows that are bad on any layout (7a7ebdf); both cases stop before routing on r25's `trim.odb`. The integration notes' pin table, clock loads and arrivals are r25's.
-- CI (`.ci/run` in a fresh clone, empty HOME): "5 passed, 0 failed" at 844928d, 0e157f2, e5e1683, 023ce84, 105f80a, 8ca3821 and d537bfd.
+- CI (`.ci/run` in a fresh clone, empty HOME): "5 passed, 0 failed" at 844928d, 0e157f2, e5e1683, 023ce84, 105f80a, 8ca3821, d537bfd, cd0a534 and 07e645d (the figures of run r25 come from 36951a0, and 07e645d changes only documents and run records after it).
 
 ## Open
 
