@@ -17,7 +17,11 @@ prints the step table and fails when a step failed, ended open or never ran.
 ``make test-signoff-steps`` (in CI) shows the graph failing on a sign-off run
 whose database is missing, on a PARTIAL verdict that exits 0, on a killed
 step, on a step that never runs after a failure, and on an OPEN verdict,
-after which the next step runs.
+after which the next step runs. Its body is ``scripts/test_signoff_steps.sh``,
+whose sub-makes run the test's steps under ``strace``. A traced process cannot
+start ``strace``, so in release 1.0's graph this step alone is not traced: it
+runs in every invocation and counts as run when it writes into
+``build/steps_test``.
 
 Steps and budgets
 -----------------

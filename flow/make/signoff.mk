@@ -42,13 +42,13 @@ CHECK_GB := 4
 SMALL_GB := 2
 
 FLOW_STAGES := synth floorplan scan pdn place stitch cts grt antenna drt eco eco2 finish gds
-RTL_CHECKS := sim4 test-sim4 test-kit-update test-signoff-steps
+RTL_CHECKS := sim4 test-sim4 test-kit-update
 FROZEN_CHECKS := check-targets test-check-targets scan-sim scan-sim-routed check-floorplan test-check-floorplan check-sdc
 VIEWS_STEPS := views-frozen check-views-frozen test-check-views
 
 # The long steps first, so that make starts them ahead of the short checks
 SIGNOFF_STEPS ?= $(addprefix flow-,$(FLOW_STAGES)) flow-picture signoff-frozen-record signoff-frozen-release \
-	$(VIEWS_STEPS) $(FROZEN_CHECKS) $(RTL_CHECKS) test-strobe-pairs
+	$(VIEWS_STEPS) $(FROZEN_CHECKS) $(RTL_CHECKS) test-signoff-steps test-strobe-pairs
 
 .PHONY: signoff signoff-steps stage-times test-signoff-steps
 
@@ -121,6 +121,12 @@ endef
 $(foreach name,$(FROZEN_CHECKS),$(eval $(call check_step,$(name),$(FLOW_DONE),$(CHECK_GB))))
 $(foreach name,$(RTL_CHECKS),$(eval $(call check_step,$(name),,$(SMALL_GB))))
 
+# The graph's own test runs steps under strace, which a traced process cannot start, so this step is
+# not traced: it runs in every invocation and counts as run when it writes into its test folder
+$(call step_ok,test-signoff-steps):
+	$(call step,test-signoff-steps,$(SMALL_GB),,$(STEPS_TEST_DIR)) $(MAKE) -j1 test-signoff-steps
+	@touch $@
+
 # make signoff must fail on a failed step: here a sign-off run whose database is missing, a run whose
 # verdict is PARTIAL though it exits 0, a killed step, a step that never runs after a failure, and a
 # verdict of OPEN, after which the next step runs
@@ -179,48 +185,9 @@ $(call step_ok,step-test-stage):
 		sh -c 'if [ -f $(STEPS_TEST_DIR)/stale ]; then rm $(STEPS_TEST_DIR)/stale; date > $(STEPS_TEST_DIR)/stage/product; fi'
 	@touch $@
 
+# The test's body is a script: make would execute its sub-makes in the step's dry run
 test-signoff-steps:
-	@rm -rf $(STEPS_TEST_DIR) && mkdir -p $(STEPS_TEST_DIR)
-	sed -e 's|^odb = .*|odb = "$(STEPS_TEST_DIR)/missing.odb"|' -e 's|^gds = .*|gds = "$(STEPS_TEST_DIR)/missing.gds"|' \
-		$(SIGNOFF_CONFIG) > $(STEPS_TEST_DIR)/no_database.toml
-	test $$(grep -c '^\(odb\|gds\) = "$(STEPS_TEST_DIR)/missing\.' $(STEPS_TEST_DIR)/no_database.toml) = 2
-	@if $(MAKE) signoff STEPS_DIR=$(STEPS_TEST_DIR)/steps SIGNOFF_STEPS="$(STEPS_TEST)" > $(STEPS_TEST_DIR)/signoff.log 2>&1; then \
-		cat $(STEPS_TEST_DIR)/signoff.log; echo "make signoff passed with failed steps"; exit 1; \
-	fi
-	@cat $(STEPS_TEST_DIR)/signoff.log
-	@for expected in 'step-test-pass .* pass .* ran$$' "step-test-partial.*FAIL (verdict 'SIGNOFF PARTIAL')" \
-		'step-test-killed.*FAIL (killed by signal 9)' "step-test-no-database.*FAIL (exit 1, verdict 'SIGNOFF FAIL')" \
-		"step-test-open.*open (verdict 'SIGNOFF OPEN', failures listed in signoff/pending)" 'step-test-after-open .* pass .* ran$$' \
-		'^make signoff: 6 of 7 steps done or tried, 6 ran in this session and 0 were up to date, 3 failed, 1 open$$'; do \
-		grep -q -- "$$expected" $(STEPS_TEST_DIR)/signoff.log || { echo "make signoff did not report: $$expected"; exit 1; }; \
-	done
-	@echo "make signoff failed on every failed step, as expected"
-	@mkdir -p $(STEPS_TEST_DIR)/stage && echo first > $(STEPS_TEST_DIR)/input.txt && touch $(STEPS_TEST_DIR)/stale
-	@printf 'mine,1\nother,1\n' > $(STEPS_TEST_DIR)/shared.csv
-	@$(MAKE) signoff STEPS_DIR=$(STEPS_TEST_DIR)/resume SIGNOFF_STEPS="$(STEPS_RESUME)" STEP_SESSION=first \
-		> $(STEPS_TEST_DIR)/resume_first.log 2>&1 && { echo "the flaky step passed"; exit 1; } || true
-	@touch $(STEPS_TEST_DIR)/allowed
-	@$(MAKE) signoff STEPS_DIR=$(STEPS_TEST_DIR)/resume SIGNOFF_STEPS="$(STEPS_RESUME)" STEP_SESSION=second \
-		> $(STEPS_TEST_DIR)/resume_second.log 2>&1 || { cat $(STEPS_TEST_DIR)/resume_second.log; exit 1; }
-	@echo second > $(STEPS_TEST_DIR)/input.txt && touch $(STEPS_TEST_DIR)/stale && printf 'mine,1\nother,2\n' > $(STEPS_TEST_DIR)/shared.csv
-	@$(MAKE) signoff STEPS_DIR=$(STEPS_TEST_DIR)/resume SIGNOFF_STEPS="$(STEPS_RESUME)" STEP_SESSION=third \
-		> $(STEPS_TEST_DIR)/resume_third.log 2>&1 || { cat $(STEPS_TEST_DIR)/resume_third.log; exit 1; }
-	@printf 'mine,2\nother,2\n' > $(STEPS_TEST_DIR)/shared.csv
-	@$(MAKE) signoff STEPS_DIR=$(STEPS_TEST_DIR)/resume SIGNOFF_STEPS="$(STEPS_RESUME)" STEP_SESSION=fourth \
-		> $(STEPS_TEST_DIR)/resume_fourth.log 2>&1 || { cat $(STEPS_TEST_DIR)/resume_fourth.log; exit 1; }
-	@cat $(STEPS_TEST_DIR)/resume_*.log
-	@for expected in 'first:^step-test-flaky .*FAIL (exit 1) first .* ran$$' 'first:^step-test-stage .* first .* ran$$' \
-		'second:^step-test-pass .* first .* up to date$$' 'second:^step-test-input .* first .* up to date$$' \
-		'second:^step-test-flaky .* pass .* second .* ran$$' 'second:^step-test-stage .* first .* up to date$$' \
-		'third:^step-test-input .* pass .* third .* ran$$' 'third:^step-test-flaky .* second .* up to date$$' 'third:^step-test-stage .* third .* ran$$' \
-		'third:^step-test-rows .* first .* up to date$$' \
-		'third:^make signoff: 5 of 5 steps done or tried, 2 ran in this session and 3 were up to date, 0 failed, 0 open$$' \
-		'fourth:^step-test-rows .* fourth .* ran$$' \
-		'fourth:^make signoff: 5 of 5 steps done or tried, 1 ran in this session and 4 were up to date, 0 failed, 0 open$$'; do \
-		grep -q -- "$${expected#*:}" $(STEPS_TEST_DIR)/resume_$${expected%%:*}.log || \
-			{ echo "make signoff did not report in its $${expected%%:*} session: $${expected#*:}"; exit 1; }; \
-	done
-	@echo "make signoff reran exactly the failed and the changed steps, as expected"
+	scripts/test_signoff_steps.sh $(STEPS_TEST_DIR) $(SIGNOFF_CONFIG) "$(STEPS_TEST)" "$(STEPS_RESUME)"
 
 # Wall time of every flow stage from the metrics files
 stage-times:
