@@ -1,8 +1,22 @@
 Malvern-DVC make signoff
 ========================
 
-``make signoff`` runs every step of a release as one make graph at ``-j 4``.
-Each step goes through ``scripts/run_step.sh``, which starts it only when its
+``make signoff`` rebuilds the levels from a clean checkout, one make graph a
+level and one graph after another: release 1.0's six channels
+(``malvern_dvc``), C8 (``malvern_dvc_c8``) and C8 compact
+(``malvern_dvc_c8_compact``). C8 runs before C8 compact, whose first stage
+copies revision B's netlist from C8's graph, and a level that fails does not
+stop the next. ``make signoff VARIANT=c8`` or ``VARIANT=c8_compact`` runs that
+level's graph alone, and ``make signoff-graph`` release 1.0's.
+
+The two ECO levels, release 1.0's kit update ECO (``malvern_dvc_eco``) and
+revision B (``malvern_dvc_c8b``), start from release 1.0's and release 1.1's
+databases. The repaired RTL no longer builds those, so no graph rebuilds the
+two levels. Their make fragments in ``eco/make/`` run at commit 0e37678. The
+two levels stand in ``signoff/pending``, and ``make signoff`` fails while they
+do.
+
+A graph runs its steps at ``-j 4``. Each step goes through ``scripts/run_step.sh``, which starts it only when its
 memory budget fits, together with the budgets of the steps already running,
 within 40 GB of the machine's 47 GiB. The script samples the step's resident
 size and writes its wall time, peak, exit status and verdict to
@@ -14,14 +28,16 @@ read its files (the release run, ``droop``) still run. Size misses its bar at
 every level, so today every record run ends OPEN at best. ``make signoff``
 prints the step table and fails when a step failed, ended open or never ran.
 
-``make test-signoff-steps`` (in CI) shows the graph failing on a sign-off run
+``make test-signoff-steps`` (in CI) shows a graph failing on a sign-off run
 whose database is missing, on a PARTIAL verdict that exits 0, on a killed
 step, on a step that never runs after a failure, and on an OPEN verdict,
 after which the next step runs. Its body is ``scripts/test_signoff_steps.sh``,
 whose sub-makes run the test's steps under ``strace``. A traced process cannot
 start ``strace``, so in release 1.0's graph this step alone is not traced: it
 runs in every invocation and counts as run when it writes into
-``build/steps_test``.
+``build/steps_test``. The test also runs two levels with a failing graph
+first, and shows the second level running after it and ``make signoff``
+failing, as it does with a level left unbuilt.
 
 Steps and budgets
 -----------------

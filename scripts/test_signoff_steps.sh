@@ -1,5 +1,5 @@
 #!/bin/bash
-# The test of make signoff's step graph: test_signoff_steps.sh STEPS_TEST_DIR SIGNOFF_CONFIG "STEPS_TEST" "STEPS_RESUME"
+# The test of make signoff's step graphs and levels: test_signoff_steps.sh STEPS_TEST_DIR SIGNOFF_CONFIG "STEPS_TEST" "STEPS_RESUME"
 # A script, not a recipe, because make executes every recipe line that names $(MAKE) even in a dry
 # run, and test-signoff-steps is itself a step of make signoff, whose key holds its dry run.
 set -u
@@ -15,7 +15,7 @@ sed -e "s|^odb = .*|odb = \"$dir/missing.odb\"|" -e "s|^gds = .*|gds = \"$dir/mi
     "$config" > "$dir/no_database.toml"
 count=$(grep -c "^\(odb\|gds\) = \"$dir/missing\." "$dir/no_database.toml" || true)
 [ "$count" = 2 ] || { echo "$config: no odb and gds lines to point at missing files ($count found)"; exit 1; }
-if make signoff STEPS_DIR="$dir/steps" SIGNOFF_STEPS="$steps_test" > "$dir/signoff.log" 2>&1; then
+if make signoff-graph STEPS_DIR="$dir/steps" SIGNOFF_STEPS="$steps_test" > "$dir/signoff.log" 2>&1; then
     cat "$dir/signoff.log"; echo "make signoff passed with failed steps"; exit 1
 fi
 cat "$dir/signoff.log"
@@ -32,7 +32,7 @@ echo "make signoff failed on every failed step, as expected"
 mkdir -p "$dir/stage" && echo first > "$dir/input.txt" && touch "$dir/stale"
 printf 'mine,1\nother,1\n' > "$dir/shared.csv"
 resume() {
-    make signoff STEPS_DIR="$dir/resume" SIGNOFF_STEPS="$steps_resume" STEP_SESSION=$1 > "$dir/resume_$1.log" 2>&1
+    make signoff-graph STEPS_DIR="$dir/resume" SIGNOFF_STEPS="$steps_resume" STEP_SESSION=$1 > "$dir/resume_$1.log" 2>&1
 }
 if resume first; then echo "the flaky step passed"; exit 1; fi
 touch "$dir/allowed"
@@ -54,3 +54,26 @@ for expected in 'first:^step-test-flaky .*FAIL (exit 1) first .* ran$' 'first:^s
         { echo "make signoff did not report in its ${expected%%:*} session: ${expected#*:}"; exit 1; }
 done
 echo "make signoff reran exactly the failed and the changed steps, as expected"
+
+# Levels: one graph after another, a failed level does not stop the next, and make signoff fails while
+# a level fails or is not rebuilt. step-test-variant passes only in release 1.0's graph.
+levels() {
+    make signoff LEVEL_STEPS_ROOT="$dir/levels" SIGNOFF_STEPS=step-test-variant "$@"
+}
+if levels SIGNOFF_LEVELS="malvern_dvc_c8 malvern_dvc" LEVELS_NOT_REBUILT= > "$dir/levels_failed.log" 2>&1; then
+    cat "$dir/levels_failed.log"; echo "make signoff passed with a failed level"; exit 1
+fi
+if levels SIGNOFF_LEVELS=malvern_dvc > "$dir/levels_not_rebuilt.log" 2>&1; then
+    cat "$dir/levels_not_rebuilt.log"; echo "make signoff passed with levels not rebuilt"; exit 1
+fi
+levels SIGNOFF_LEVELS=malvern_dvc LEVELS_NOT_REBUILT= > "$dir/levels_passed.log" 2>&1 || { cat "$dir/levels_passed.log"; exit 1; }
+cat "$dir"/levels_*.log
+for expected in 'failed:^step-test-variant .*FAIL (exit 1) ' \
+    'failed:^make signoff: 1 of 2 levels passed (malvern_dvc), failed or open: malvern_dvc_c8$' \
+    'not_rebuilt:^make signoff: not rebuilt, listed in signoff/pending: malvern_dvc_eco malvern_dvc_c8b$' \
+    'passed:^make signoff: 1 of 1 levels passed (malvern_dvc)$'; do
+    grep -q -- "${expected#*:}" "$dir/levels_${expected%%:*}.log" || \
+        { echo "make signoff did not report in its ${expected%%:*} levels run: ${expected#*:}"; exit 1; }
+done
+test "$(grep -c '^make signoff: level ' "$dir/levels_failed.log")" = 2 || { echo "make signoff stopped after a failed level"; exit 1; }
+echo "make signoff ran every level and failed on a failed or missing one, as expected"

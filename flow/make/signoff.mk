@@ -50,12 +50,46 @@ VIEWS_STEPS := views-frozen check-views-frozen test-check-views
 SIGNOFF_STEPS ?= $(addprefix flow-,$(FLOW_STAGES)) flow-picture signoff-frozen-record signoff-frozen-release \
 	$(VIEWS_STEPS) $(FROZEN_CHECKS) $(RTL_CHECKS) test-signoff-steps test-strobe-pairs
 
-.PHONY: signoff signoff-steps stage-times test-signoff-steps
+.PHONY: signoff signoff-levels signoff-graph signoff-steps stage-times test-signoff-steps
 
-# The table lists every step that ran. A step that failed, or that never ran because an earlier one
-# failed, fails make signoff, and so does a sign-off run that ended SIGNOFF OPEN, though the steps
-# after it run.
-signoff:
+# Every level that make rebuilds, one graph after another, so that no two graphs' steps compete for
+# memory or build one file at once. C8 goes before C8 compact, whose first stage copies revision B's
+# netlist from C8's graph. A level that fails does not stop the next one.
+SIGNOFF_LEVELS ?= malvern_dvc malvern_dvc_c8 malvern_dvc_c8_compact
+LEVEL_VARIANT_malvern_dvc :=
+LEVEL_VARIANT_malvern_dvc_c8 := c8
+LEVEL_VARIANT_malvern_dvc_c8_compact := c8_compact
+# The ECO levels start from release 1.0's and release 1.1's databases, which the repaired RTL no
+# longer builds (signoff/pending)
+LEVELS_NOT_REBUILT := malvern_dvc_eco malvern_dvc_c8b
+
+ifeq ($(VARIANT),)
+signoff: signoff-levels
+else
+signoff: signoff-graph
+endif
+
+signoff-levels:
+	@echo "make signoff: levels $(SIGNOFF_LEVELS), session $(STEP_SESSION) at $(STEP_COMMIT)"
+	@passed=; failed=; \
+	for pair in $(foreach level,$(SIGNOFF_LEVELS),$(level):$(LEVEL_VARIANT_$(level))); do \
+		level=$${pair%%:*} variant=$${pair#*:}; \
+		echo "make signoff: level $$level$${variant:+ (VARIANT=$$variant)}"; \
+		if $(MAKE) --no-print-directory signoff-graph $${variant:+VARIANT=$$variant} \
+				$(if $(LEVEL_STEPS_ROOT),STEPS_DIR=$(LEVEL_STEPS_ROOT)/$$level); then \
+			passed="$$passed $$level"; \
+		else \
+			failed="$$failed $$level"; \
+		fi; \
+	done; \
+	echo "make signoff: $$(echo $$passed | wc -w) of $(words $(SIGNOFF_LEVELS)) levels passed$${passed:+ ($${passed# })}$${failed:+, failed or open:$$failed}"; \
+	$(if $(LEVELS_NOT_REBUILT),echo "make signoff: not rebuilt$(comma) listed in signoff/pending: $(LEVELS_NOT_REBUILT)";) \
+	test -z "$$failed" $(if $(LEVELS_NOT_REBUILT),&& false)
+
+# One level's graph. The table lists every step that ran. A step that failed, or that never ran
+# because an earlier one failed, fails the graph, and so does a sign-off run that ended SIGNOFF OPEN,
+# though the steps after it run.
+signoff-graph:
 	@mkdir -p $(STEPS_DIR) && rm -rf $(STEPS_DIR)/running $(STEPS_DIR)/*.ok
 	@printf 'step\tbudget_gb\tpeak_mib\twall_s\twaited_s\texit\tverdict\tresult\tsession\tcommit\tthis_run\n' > $(STEP_TABLE)
 	@echo "make signoff: session $(STEP_SESSION) at $(STEP_COMMIT)"
@@ -167,6 +201,11 @@ $(call step_ok,step-test-after-open): $(call step_ok,step-test-open)
 # Resuming: a step that passed is not run again until a file it read changes, a failed one always
 # is, and a flow stage counts as run only when it writes into its build folder
 STEPS_RESUME := step-test-pass step-test-input step-test-flaky step-test-stage step-test-rows
+
+# A step that passes in release 1.0's graph alone, for the levels
+$(call step_ok,step-test-variant):
+	$(call step,step-test-variant,$(SMALL_GB)) test -z '$(VARIANT)'
+	@touch $@
 
 $(call step_ok,step-test-rows):
 	$(call step,step-test-rows,$(SMALL_GB),,,,$(STEPS_TEST_DIR)/shared.csv=mine$(comma)) grep '^mine,' $(STEPS_TEST_DIR)/shared.csv

@@ -133,7 +133,7 @@ Debian packages and checks for the rest.
 |---|---|
 | CI | `bash .ci/run`: packages, then `make ci` (function sign-off of 1.0 and C8, flow through placement with its checks, early sign-off, scan, simulations, bad inputs) |
 | Flow | `make place`, `make stitch cts grt`, `make gds` into `build/flow/`; `make picture` |
-| Release graph | `make signoff [VARIANT=c8 or c8_compact]`: a release's flow, sign-off runs, views and own checks in one make graph; a run that ends SIGNOFF OPEN lets its dependents run but fails the graph (make signoff document) |
+| Release graph | `make signoff`: the graphs of release 1.0, C8 and C8 compact one after another, each a level's flow, sign-off runs, views and own checks; `make signoff VARIANT=c8` (or `c8_compact`) one level's graph. A run that ends SIGNOFF OPEN lets its dependents run but fails the graph, and the two ECO levels, which no graph rebuilds, fail `make signoff` (make signoff document) |
 | Kit update | `make kit-update`, `test-kit-update` (the kit update ECO's `make kit-eco` and its checks run at 0e37678) |
 | Own checks | `make check-targets`, `check-floorplan`, `check-spares`, `check-sdc`, `sim4`, `scan-sim`, `scan-sim-routed`, `test-strobe-pairs`, `strip-report`; `test-` targets give them bad inputs |
 | Bench | `make test-code-loop-rates`: the code loop at 2,047-cycle epochs, and at 2,046-cycle epochs reported but not judged (outside the specification's range); `+test=code_loop_levels` runs the two-level code loop alone |
