@@ -14,6 +14,10 @@ override PLATFORM_DIR := $(CURDIR)/build/kit_update/platform
 override KIT_VIEWS := $(filter-out $(KIT_DIR)/setRC.tcl,$(KIT_VIEWS)) $(PLATFORM_DIR)/setRC.tcl \
 	$(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
+# The core of C8's outline, frozen at its first full pass (die 4367.04 x 1096.20 um): at 52% the
+# repaired RTL's netlist grew the die to 4432.32 x 1115.10 um
+CORE_SIZE_UM := 4357.44 1088.64
+
 # Reset tree and spare cells between scan stitching and the clock tree
 override CTS_INPUT = $(BUILD_DIR)/spared.odb
 override FLOW_STAGES := synth floorplan scan pdn place stitch reset spares cts grt antenna drt eco eco2 lead finish gds

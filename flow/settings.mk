@@ -40,6 +40,10 @@ SYNTH_GENERIC_ABC := 0
 # Floorplan
 CORE_UTILIZATION := 0.52
 CORE_ASPECT := 4
+# The core of the outline frozen at RTL freeze (die 4056.48 x 1016.82 um), whatever the netlist's area.
+# At 52% the repaired RTL's netlist grew the die to 4125.60 x 1035.72 um, over the outline that the
+# limits hold, so the starting utilization follows the netlist instead.
+CORE_SIZE_UM := 4046.88 1009.26
 MACRO_HALO := 20
 MACRO_SPACING := 20
 NORTH_PIN_GAP := 60
