@@ -7,7 +7,10 @@ ANTENNA_MARGIN := 10
 
 # Detailed route
 DRT_END_ITER := 64
-DRT_ANTENNA_ROUNDS := 2
+# Antenna repair rounds after the route, each run only while violations are left. On the repaired
+# RTL two were not enough: the six-channel rebuild at 13cb537 routed with 0 violations and 18 antenna
+# violations, and its first round left 3.
+DRT_ANTENNA_ROUNDS := 4
 
 # Decap before detailed routing: the kit's largest decap cell with its capacitance at typical in fF
 # (scripts/decap_cap.sh), and one of every two placed kept
