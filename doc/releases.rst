@@ -669,6 +669,14 @@ C8:
 What is open
 ------------
 
+``make signoff`` rebuilds three levels, release 1.0's six channels, C8 and
+C8 compact, each on the RTL with the four repairs. The kit update ECO and
+revision B start from release 1.0's and release 1.1's databases, which that
+RTL no longer builds, so no graph rebuilds them and ``make signoff`` fails
+while they stand in ``signoff/pending``. Their last record and release runs
+are run r13's and run r18's. Run r26 ran release 1.0's graph from a clean
+checkout, and what it left open is in its run record.
+
 The two limits of ``make signoff`` itself are in the make signoff document,
 section Limits. The TopMetal2 straps and dynamic supply drop are also in the
 integration notes' open items and the specification's section Power grid and

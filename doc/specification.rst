@@ -797,7 +797,9 @@ utilization, and the floorplan script computes every position below from the
 outline and the macros' sizes, finding the macros and units by query. The
 outline is frozen since RTL freeze: die 4056.48 x 1016.82 um, core 4046.88 x
 1009.26 um from (4.80, 3.78) um. The figures are those of the floorplan of runs
-r06 and r07, which share it.
+r06 and r07, which share it. The floorplan script holds this core
+(``CORE_SIZE_UM``) whatever the netlist's area, so the RTL with the four
+repairs starts at 53.88% (run r26).
 
 .. list-table::
    :header-rows: 1
@@ -1116,7 +1118,10 @@ to about 2.17 mm from the hub's middle, so the strip grows by only 0.1 to
 0.15 mm a side. What grows more is the load on the broadcasts from the hub:
 every bit of ``bus_word``, ``bus_sel`` and ``bc_time`` drives 8 channels in
 place of 6, and every ``bus_data`` bit is an OR of 8. The outline is fixed at
-the first full pass and held as a goal on ``die_area_um2``.
+the first full pass and held as a goal on ``die_area_um2``: die 4367.04 x
+1096.20 um, core 4357.44 x 1088.64 um, which the floorplan script holds
+(``CORE_SIZE_UM``). The RTL with the four repairs starts there at 53.70%
+(run r26).
 
 Clock tree
 ~~~~~~~~~~

@@ -320,6 +320,18 @@ Malvern-DVC runs
      - 137,590 (check-spares)
      - 0
      - 1.60%
+   * - r26
+     - 13cb537, then 4331334 through antenna protection and b7b3e03 from detailed routing (release 1.0's graph, six channels on the repaired RTL, clean checkouts)
+     - at 13cb537 detailed routing failed (1 antenna violation after two rounds); at b7b3e03 GDS, record run stopped by hand; ``slack`` subset PASS; ``check-targets`` fails 3 items
+     - +0.779 (sign-off ``slack`` subset, slow)
+     - 0
+     - +0.051 (sign-off ``slack`` subset)
+     - 0 (global route)
+     - 0 (detailed route and both ECO rounds)
+     - not read
+     - 89,362 logic cells (sign-off ``size``)
+     - 0
+     - 0.61%
 
 Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
 hold at the fast corner; from r05 on the figures are the sign-off command's,

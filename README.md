@@ -19,7 +19,11 @@ channel's code, an undamped code loop, and a code loop whose gain followed
 the path weights and the signal level). No named release has them. Run r23
 laid out C8 compact on the first three, and run r24 on all four. Run r25 is
 r24's layout with a clock trim stage that mends its clock tree (36951a0), and
-its record run there is SIGNOFF OPEN on `size` alone (run record r25). The documents (specification, interface,
+its record run there is SIGNOFF OPEN on `size` alone (run record r25).
+`make signoff` rebuilds release 1.0's six channels, C8 and C8 compact on the
+repaired RTL, one graph after another, and run r26 took release 1.0's graph
+from a clean checkout past the two faults that stopped it at 13cb537 (run
+record r26). The documents (specification, interface,
 integration notes, design review, releases, make signoff) are in `doc/`, and
 every run has its record in `runs/`.
 
@@ -101,11 +105,15 @@ and run at commit 0e37678.
 - C8 compact's clock tree meets every `check-targets` clock item in r25: the clock trim stage gives each early register that hangs alone on a tree net beside later loads a delay stage (36951a0), which took `g_ch[4]`'s branch spread from 0.307 to 0.195 ns; r21 to r24 each missed one to five clock items (run record r25).
 - The ECO rounds' own after-figure reads its SPEF scaled by corner as sign-off does (cd0a534): it equals sign-off's +0.064 / +0.047 ns on r24's first round, where the unscaled read gave +0.501 ns; the rounds' databases are unchanged (run record r25).
 - `test-sram-lead` runs on the lead stage's own input with windows that are bad on any layout (7a7ebdf); both cases stop before routing on r25's `trim.odb`. The integration notes' pin table, clock loads and arrivals are r25's.
-- CI (`.ci/run` in a fresh clone, empty HOME): "5 passed, 0 failed" at 844928d, 0e157f2, e5e1683, 023ce84, 105f80a, 8ca3821, d537bfd, cd0a534 and 07e645d (the figures of run r25 come from 36951a0, and 07e645d changes only documents and run records after it).
+- `make signoff` from a clean checkout no longer stops at `test-signoff-steps`, whose dry run executed its sub-makes (fea82a0), or at detailed routing, whose two antenna rounds left one violation on the six channels (b7b3e03: up to four rounds; run r26's rebuild at b7b3e03 routed with 0 violations and 0 antenna violations after three). Release 1.0 and C8 keep their frozen outlines (4331334), which the repaired netlist had grown past the die area goals (run record r26).
+- CI (`.ci/run` in a fresh clone, empty HOME): "5 passed, 0 failed" at b7b3e03, and before at 844928d, 0e157f2, e5e1683, 023ce84, 105f80a, 8ca3821, d537bfd, cd0a534 and 07e645d (the figures of run r25 come from 36951a0, and 07e645d changes only documents and run records after it).
 
 ## Open
 
 Each miss of a level also stands in `signoff/pending` with its figure and cause.
+
+- No level is signed off by `make signoff`. The kit update ECO and revision B start from release 1.0's and release 1.1's databases, which the repaired RTL no longer builds, so no graph rebuilds them (`malvern_dvc_eco_rebuild`, `malvern_dvc_c8b_rebuild`), and `make signoff` fails while they are listed. Run r26 took release 1.0's graph at b7b3e03 to its GDS, and its record run was stopped by hand before the session's end, so that level has no sign-off run at b7b3e03. On that database `signoff run --only slack` passes (setup +0.779 ns, hold +0.051 ns), `size` is open (89,362 cells), `ir` passes (0.250%), `goals` was not judged (the subset lacked the figures it reads; the floorplan's die is 4,124,710 um2, inside its window), and `check-targets` fails the starting utilization, `g_ch[2]`'s branch spread (0.331 ns against 0.25) and `u_deskew_b`'s SRAM clock lead (1.302 ns against 1.30), listed as `release_check_targets`. C8's flow was stopped in detailed routing, and C8 compact's graph did not run (run record r26).
+- Release 1.0 and C8 on the repaired RTL in their frozen outlines start at 53.88% and 53.70% utilization against 52% (listed for `check-floorplan` and `check-targets`).
 
 - C8 compact (release 1.3) is not signed off and not named. Run r25's record run at 36951a0 ends SIGNOFF OPEN (27 passed, `size` listed), so no release run was made. Its own checks at 36951a0 fail `check-targets` (the starting utilization 63.51% against 61.5%; every clock item passes) and `droop` (299 mV against 278 mV); `check-floorplan` passes with `starting_utilization`, `channel_columns` and `channel_bands` open; each is listed in `signoff/pending` (run record r25).
 - The normalizer's logic (0.08 mm2) fills the frozen core: r24's placement (r25's too) holds 72.5% of the rows, its starting utilization is 63.51%, and its decap stage keeps 1.651 nF; the ECO rounds take out 5,293 more decap cells to place theirs, leaving 1.495 nF against C8's 1.815 nF (`c8_compact_decap`), and the droop estimate rises to 299 mV. More decap or a larger core needs the flow again from the decap or floorplan stage.
