@@ -8,8 +8,8 @@ ANTENNA_MARGIN := 10
 # Detailed route
 DRT_END_ITER := 64
 # Antenna repair rounds after the route, each run only while violations are left. On the repaired
-# RTL two were not enough: the six-channel rebuild at 13cb537 routed with 0 violations and 18 antenna
-# violations, and its first round left 3.
+# RTL two were not enough: the six-channel rebuild at 13cb537 went from 18 antenna violations to 3
+# and then 1, and stopped; at b7b3e03 the third round cleared the last one (20, 3, 1, 0).
 DRT_ANTENNA_ROUNDS := 4
 
 # Decap before detailed routing: the kit's largest decap cell with its capacitance at typical in fF
