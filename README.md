@@ -106,7 +106,7 @@ and run at commit 0e37678.
 - The ECO rounds' own after-figure reads its SPEF scaled by corner as sign-off does (cd0a534): it equals sign-off's +0.064 / +0.047 ns on r24's first round, where the unscaled read gave +0.501 ns; the rounds' databases are unchanged (run record r25).
 - `test-sram-lead` runs on the lead stage's own input with windows that are bad on any layout (7a7ebdf); both cases stop before routing on r25's `trim.odb`. The integration notes' pin table, clock loads and arrivals are r25's.
 - `make signoff` from a clean checkout no longer stops at `test-signoff-steps`, whose dry run executed its sub-makes (fea82a0), or at detailed routing, whose two antenna rounds left one violation on the six channels (b7b3e03: up to four rounds; run r26's rebuild at b7b3e03 routed with 0 violations and 0 antenna violations after three). Release 1.0 and C8 keep their frozen outlines (4331334), which the repaired netlist had grown past the die area goals (run record r26).
-- CI (`.ci/run` in a fresh clone, empty HOME): "5 passed, 0 failed" at b7b3e03 and 2991460 (the head after it changes only this line), and before at 844928d, 0e157f2, e5e1683, 023ce84, 105f80a, 8ca3821, d537bfd, cd0a534 and 07e645d (the figures of run r25 come from 36951a0, and 07e645d changes only documents and run records after it).
+- CI (`.ci/run` in a fresh clone, empty HOME): "5 passed, 0 failed" at b7b3e03 and 2991460 (the commits after it change only this line, project rows of `signoff/pending` and a comment in `flow/make/route.mk`, and CI did not run again), and before at 844928d, 0e157f2, e5e1683, 023ce84, 105f80a, 8ca3821, d537bfd, cd0a534 and 07e645d (the figures of run r25 come from 36951a0, and 07e645d changes only documents and run records after it).
 
 ## Open
 
