@@ -486,11 +486,16 @@ results wrap.
    differential loop at ``kd1`` = 14 with its integral path open (``kd2`` =
    31), the code loop pulls a 0.2 chip error in to 0.05 chip within 25 updates
    and then holds the code within 0.02 chip rms (0.05 chip at most) on a
-   two-path signal of amplitudes 1.28 and 1.04 LSB, the carriers of the two
-   paths at any phase, where both weights stand at their ceiling of 65,535. On
-   the same signal 12 dB weaker (0.32 and 0.26 LSB), where the weights read
-   about 10,000 to 36,000 (*ρ* about 20 to 70, below), it pulls the code in
-   within 25 updates and holds it within 0.04 chip rms (0.15 chip at most). At
+   two-path signal of amplitudes 1.28 and 1.04 LSB, path B's carrier more
+   than 30 degrees from opposite phase to path A's, where both weights stand
+   at their ceiling of 65,535. On the same signal 12 dB weaker (0.32 and 0.26
+   LSB), where the weights read about 10,000 to 36,000 (*ρ* about 20 to 70,
+   below), it pulls the code in within 25 updates and holds it within 0.04
+   chip rms (0.15 chip at most). Nearer opposite phase the differential loop,
+   which starts at *φ* = 0, turns path B round slowly, and until it has, the
+   combined prompt is nearly the difference of the two paths, so the code
+   error can exceed these figures and, on the weaker signal, the code can be
+   lost. At
    a code rate that keeps the sample grid still against the chips
    (0x7FFF_0000, two samples a chip, 2,046-cycle epochs) rectangular chips
    carry no code phase within half a chip, and no setting holds the code
