@@ -63,14 +63,14 @@ levels() {
 if levels SIGNOFF_LEVELS="malvern_dvc_c8 malvern_dvc" LEVELS_NOT_REBUILT= > "$dir/levels_failed.log" 2>&1; then
     cat "$dir/levels_failed.log"; echo "make signoff passed with a failed level"; exit 1
 fi
-if levels SIGNOFF_LEVELS=malvern_dvc > "$dir/levels_not_rebuilt.log" 2>&1; then
+if levels SIGNOFF_LEVELS=malvern_dvc LEVELS_NOT_REBUILT=malvern_dvc_c8b > "$dir/levels_not_rebuilt.log" 2>&1; then
     cat "$dir/levels_not_rebuilt.log"; echo "make signoff passed with levels not rebuilt"; exit 1
 fi
 levels SIGNOFF_LEVELS=malvern_dvc LEVELS_NOT_REBUILT= > "$dir/levels_passed.log" 2>&1 || { cat "$dir/levels_passed.log"; exit 1; }
 cat "$dir"/levels_*.log
 for expected in 'failed:^step-test-variant .*FAIL (exit 1) ' \
     'failed:^make signoff: 1 of 2 levels passed (malvern_dvc), failed or open: malvern_dvc_c8$' \
-    'not_rebuilt:^make signoff: not rebuilt, listed in signoff/pending: malvern_dvc_eco malvern_dvc_c8b$' \
+    'not_rebuilt:^make signoff: not rebuilt, listed in signoff/pending: malvern_dvc_c8b$' \
     'passed:^make signoff: 1 of 1 levels passed (malvern_dvc)$'; do
     grep -q -- "${expected#*:}" "$dir/levels_${expected%%:*}.log" || \
         { echo "make signoff did not report in its ${expected%%:*} levels run: ${expected#*:}"; exit 1; }

@@ -1,7 +1,7 @@
-# Sign-off from a clean checkout: the frozen flow to GDS, its record and release runs, the hand-off
-# views and the own checks, in one make graph. Every step runs through scripts/run_step.sh, which
-# starts it only when its memory budget fits beside the running steps and writes its wall time, peak
-# resident size, exit status and verdict to the step table.
+# Sign-off from a clean checkout: the frozen flow to GDS, the kit update ECO on its database, both
+# databases' record and release runs, the hand-off views and the own checks, in one make graph. Every
+# step runs through scripts/run_step.sh, which starts it only when its memory budget fits beside the
+# running steps and writes its wall time, peak resident size, exit status and verdict to the step table.
 
 SIGNOFF_THREADS ?= 6
 SIGNOFF_JOBS ?= 4
@@ -9,6 +9,8 @@ STEP_MEMORY_GB ?= 40
 STEPS_DIR ?= build/steps
 STEP_TABLE = $(STEPS_DIR)/steps.tsv
 SIGNOFF_FULL := build/signoff/full
+SIGNOFF_ECO_CONFIG := signoff/malvern_dvc_eco.toml
+SIGNOFF_ECO := build/signoff/eco
 export STEP_MEMORY_GB
 
 # Each invocation of make signoff is a session of its own in the step table. A step that passed in an
@@ -37,6 +39,7 @@ make_step = $(call step,$(1),$(2),,,$(3)) $(MAKE) $(3)
 SIGNOFF_RUN_GB := 32
 SIGNOFF_RELEASE_GB := 32
 FLOW_STAGE_GB := 12
+KIT_ECO_GB := 14
 VIEWS_GB := 8
 CHECK_GB := 4
 SMALL_GB := 2
@@ -44,24 +47,28 @@ SMALL_GB := 2
 FLOW_STAGES := synth floorplan scan pdn place stitch cts grt antenna drt eco eco2 finish gds
 RTL_CHECKS := sim4 test-sim4 test-kit-update
 FROZEN_CHECKS := check-targets test-check-targets scan-sim scan-sim-routed check-floorplan test-check-floorplan check-sdc
-VIEWS_STEPS := views-frozen check-views-frozen test-check-views
+ECO_CHECKS := check-kit-eco test-check-kit-eco scan-sim-eco
+VIEWS_STEPS := views-frozen check-views-frozen test-check-views views-eco check-views-eco
 
 # The long steps first, so that make starts them ahead of the short checks
-SIGNOFF_STEPS ?= $(addprefix flow-,$(FLOW_STAGES)) flow-picture signoff-frozen-record signoff-frozen-release \
-	$(VIEWS_STEPS) $(FROZEN_CHECKS) $(RTL_CHECKS) test-signoff-steps test-strobe-pairs
+SIGNOFF_STEPS ?= $(addprefix flow-,$(FLOW_STAGES)) flow-picture kit-eco signoff-frozen-record signoff-eco-record \
+	signoff-frozen-release signoff-eco-release $(VIEWS_STEPS) $(FROZEN_CHECKS) $(ECO_CHECKS) $(RTL_CHECKS) \
+	test-signoff-steps test-strobe-pairs
 
 .PHONY: signoff signoff-levels signoff-graph signoff-steps stage-times test-signoff-steps
 
 # Every level that make rebuilds, one graph after another, so that no two graphs' steps compete for
-# memory or build one file at once. C8 goes before C8 compact, whose first stage copies revision B's
-# netlist from C8's graph. A level that fails does not stop the next one.
+# memory or build one file at once. Release 1.0's graph also signs off its kit update ECO
+# (malvern_dvc_eco). C8 goes before C8 compact, whose first stage copies revision B's netlist from
+# C8's graph. A level that fails does not stop the next one.
 SIGNOFF_LEVELS ?= malvern_dvc malvern_dvc_c8 malvern_dvc_c8_compact
 LEVEL_VARIANT_malvern_dvc :=
 LEVEL_VARIANT_malvern_dvc_c8 := c8
 LEVEL_VARIANT_malvern_dvc_c8_compact := c8_compact
-# The ECO levels start from release 1.0's and release 1.1's databases, which the repaired RTL no
-# longer builds (signoff/pending)
-LEVELS_NOT_REBUILT := malvern_dvc_eco malvern_dvc_c8b
+# Levels that no graph rebuilds, each listed in signoff/pending; make signoff fails while any stands.
+# Revision B's metal-only ECO rewires nets of release 1.1's synthesized netlist by name
+# (flow/rev_b_eco.tcl), and the repaired RTL's netlist no longer has them in those roles.
+LEVELS_NOT_REBUILT := malvern_dvc_c8b
 
 ifeq ($(VARIANT),)
 signoff: signoff-levels
@@ -120,8 +127,10 @@ $(call step_ok,flow-picture): $(call step_ok,flow-gds)
 	$(call step,flow-picture,$(SMALL_GB),,$(BUILD_DIR)) $(MAKE) -j1 $(BUILD_DIR)/final.png
 	@touch $@
 
-# After the flow: the record run, then the release run, which compares its figures with the record
-$(call step_ok,signoff-frozen-record): $(FLOW_DONE)
+# After the flow: the kit update ECO, then the frozen database's record and release runs and the
+# ECO's, in whichever order the budget admits them. A release compares its figures with the record,
+# so it follows it. The kit update ECO goes first because it does not fit beside a sign-off run.
+$(call step_ok,signoff-frozen-record): $(FLOW_DONE) | $(call step_ok,kit-eco)
 	$(call step,signoff-frozen-record,$(SIGNOFF_RUN_GB),verdict,,,$(call record_rows,malvern_dvc)) \
 		signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_FULL) -j $(SIGNOFF_THREADS)
 	@touch $@
@@ -131,7 +140,21 @@ $(call step_ok,signoff-frozen-release): $(call step_ok,signoff-frozen-record)
 		signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_FULL)_release -j $(SIGNOFF_THREADS)
 	@touch $@
 
-# Views of the database, then their checks on them
+$(call step_ok,kit-eco): $(FLOW_DONE)
+	$(call step,kit-eco,$(KIT_ECO_GB),,$(KIT_ECO_DIR)) $(MAKE) -j1 kit-eco $(KIT_ECO_DIR)/final.png
+	@touch $@
+
+$(call step_ok,signoff-eco-record): $(call step_ok,kit-eco)
+	$(call step,signoff-eco-record,$(SIGNOFF_RUN_GB),verdict,,,$(call record_rows,malvern_dvc_eco)) \
+		signoff run $(SIGNOFF_ECO_CONFIG) --record --out $(SIGNOFF_ECO) -j $(SIGNOFF_THREADS)
+	@touch $@
+
+$(call step_ok,signoff-eco-release): $(call step_ok,signoff-eco-record)
+	$(call step,signoff-eco-release,$(SIGNOFF_RELEASE_GB),verdict,,,$(call record_rows,malvern_dvc_eco)) \
+		signoff run $(SIGNOFF_ECO_CONFIG) --release --out $(SIGNOFF_ECO)_release -j $(SIGNOFF_THREADS)
+	@touch $@
+
+# Views of each database, then their checks on them
 views_vars = VIEWS_RUN=$(VIEWS_RUN_$(1)) VIEWS_CONFIG=$(VIEWS_CONFIG_$(1)) VIEWS_DIR=build/views/$(1) THREADS=4
 
 $(call step_ok,views-frozen): $(FLOW_DONE)
@@ -146,13 +169,23 @@ $(call step_ok,test-check-views): $(call step_ok,views-frozen)
 	$(call make_step,test-check-views,$(CHECK_GB),-j1 test-check-views $(call views_vars,frozen))
 	@touch $@
 
-# Own checks: on the frozen database after the flow, and on the RTL and scripts beside the flow
+$(call step_ok,views-eco): $(call step_ok,kit-eco)
+	$(call make_step,views-eco,$(VIEWS_GB),-j1 views-set $(call views_vars,eco))
+	@touch $@
+
+$(call step_ok,check-views-eco): $(call step_ok,views-eco)
+	$(call make_step,check-views-eco,$(CHECK_GB),-j1 -k check-views-liberty check-views-lef $(call views_vars,eco))
+	@touch $@
+
+# Own checks: on the frozen database after the flow, on the ECO's after the ECO, and on the RTL and
+# scripts beside the flow
 define check_step
 $(call step_ok,$(1)): $(2)
 	$$(call make_step,$(1),$(3),-j1 $(1) THREADS=2)
 	@touch $$@
 endef
 $(foreach name,$(FROZEN_CHECKS),$(eval $(call check_step,$(name),$(FLOW_DONE),$(CHECK_GB))))
+$(foreach name,$(ECO_CHECKS),$(eval $(call check_step,$(name),$(call step_ok,kit-eco),$(CHECK_GB))))
 $(foreach name,$(RTL_CHECKS),$(eval $(call check_step,$(name),,$(SMALL_GB))))
 
 # The graph's own test runs steps under strace, which a traced process cannot start, so this step is

@@ -1,10 +1,12 @@
 # Hand-off views of a routed run, and their own checks
 
 # Each set of views comes from a run folder holding final.odb and final.gds, and its SPEF from its own
-# sign-off configuration
-VIEWS_SETS := frozen
+# sign-off configuration: the kit update ECO's names the updated rules
+VIEWS_SETS := frozen eco
 VIEWS_RUN_frozen := build/flow
 VIEWS_CONFIG_frozen := $(SIGNOFF_CONFIG)
+VIEWS_RUN_eco := build/eco
+VIEWS_CONFIG_eco := signoff/malvern_dvc_eco.toml
 
 # The set that views-set and the checks work on
 VIEWS_RUN ?= $(VIEWS_RUN_frozen)

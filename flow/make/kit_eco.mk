@@ -1,7 +1,5 @@
-# Not part of the build: runs at commit 0e37678 with its original commands, kept as release 1.0's record
-# There this file is flow/make/kit_eco.mk, and scan.mk, views.mk and signoff.mk hold the parts at its end.
-
-# Kit update ECO on the frozen routed database, in its own build folder
+# Kit update ECO on release 1.0's routed database (the graph's build/flow/final.odb), in its own
+# build folder
 
 KIT_ECO_DIR := build/eco
 KIT_ECO_CONFIG := signoff/malvern_dvc_eco.toml
@@ -104,7 +102,7 @@ test-check-kit-eco: $(KIT_ECO_DIR)/final.odb
 	$(call kit_eco_rejects,divisor,share_divisor,$(KIT_ECO_TESTS)/divisor.toml)
 	@echo "check_eco rejected every bad copy, as expected"
 
-# Shift on the ECO's routed netlist
+# Shift on the ECO's routed netlist, at the same three clock offsets as the frozen database's
 $(SCAN_SIM_DIR)/eco.v: $(KIT_ECO_DIR)/final.odb scripts/scan_sim/netlist.tcl
 	@mkdir -p $(@D) $(LOGS)
 	SCAN_SIM_DB=$< SCAN_SIM_NETLIST=$@ $(OPENROAD) scripts/scan_sim/netlist.tcl > $(LOGS)/scan_netlist_eco.log 2>&1
@@ -112,44 +110,3 @@ $(SCAN_SIM_DIR)/eco.v: $(KIT_ECO_DIR)/final.odb scripts/scan_sim/netlist.tcl
 .PHONY: scan-sim-eco
 scan-sim-eco: $(SCAN_SIM_DIR)/eco.v
 	scripts/scan_sim/simulate.sh $< $(SCAN_CHAINS) $(SCAN_SIM_DIR)/eco 0 6 15
-
-# The ECO's views, whose SPEF comes from its own configuration with the updated rules
-VIEWS_SETS := frozen eco
-VIEWS_RUN_eco := build/eco
-VIEWS_CONFIG_eco := signoff/malvern_dvc_eco.toml
-
-# Steps of release 1.0's make signoff. The frozen record run waits for the kit update ECO only to fix
-# the order, because the two do not fit in memory together.
-SIGNOFF_ECO_CONFIG := signoff/malvern_dvc_eco.toml
-SIGNOFF_ECO := build/signoff/eco
-KIT_ECO_GB := 14
-ECO_CHECKS := check-kit-eco test-check-kit-eco scan-sim-eco
-VIEWS_STEPS := views-frozen check-views-frozen test-check-views views-eco check-views-eco
-SIGNOFF_STEPS ?= $(addprefix flow-,$(FLOW_STAGES)) flow-picture kit-eco signoff-frozen-record signoff-eco-record \
-	signoff-frozen-release signoff-eco-release $(VIEWS_STEPS) $(FROZEN_CHECKS) $(ECO_CHECKS) $(RTL_CHECKS) test-strobe-pairs
-
-$(call step_ok,signoff-frozen-record): | $(call step_ok,kit-eco)
-
-$(call step_ok,kit-eco): $(FLOW_DONE)
-	$(call step,kit-eco,$(KIT_ECO_GB),,$(KIT_ECO_DIR)) $(MAKE) -j1 kit-eco $(KIT_ECO_DIR)/final.png
-	@touch $@
-
-$(call step_ok,signoff-eco-record): $(call step_ok,kit-eco)
-	$(call step,signoff-eco-record,$(SIGNOFF_RUN_GB),verdict,,,$(call record_rows,malvern_dvc_eco)) \
-		signoff run $(SIGNOFF_ECO_CONFIG) --record --out $(SIGNOFF_ECO) -j $(SIGNOFF_THREADS)
-	@touch $@
-
-$(call step_ok,signoff-eco-release): $(call step_ok,signoff-eco-record)
-	$(call step,signoff-eco-release,$(SIGNOFF_RELEASE_GB),verdict,,,$(call record_rows,malvern_dvc_eco)) \
-		signoff run $(SIGNOFF_ECO_CONFIG) --release --out $(SIGNOFF_ECO)_release -j $(SIGNOFF_THREADS)
-	@touch $@
-
-$(call step_ok,views-eco): $(call step_ok,kit-eco)
-	$(call make_step,views-eco,$(VIEWS_GB),-j1 views-set $(call views_vars,eco))
-	@touch $@
-
-$(call step_ok,check-views-eco): $(call step_ok,views-eco)
-	$(call make_step,check-views-eco,$(CHECK_GB),-j1 -k check-views-liberty check-views-lef $(call views_vars,eco))
-	@touch $@
-
-$(foreach name,$(ECO_CHECKS),$(eval $(call check_step,$(name),$(call step_ok,kit-eco),$(CHECK_GB))))
