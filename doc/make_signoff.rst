@@ -3,18 +3,20 @@ Malvern-DVC make signoff
 
 ``make signoff`` rebuilds the levels from a clean checkout, one make graph a
 level and one graph after another: release 1.0's six channels
-(``malvern_dvc``), C8 (``malvern_dvc_c8``) and C8 compact
-(``malvern_dvc_c8_compact``). C8 runs before C8 compact, whose first stage
-copies revision B's netlist from C8's graph, and a level that fails does not
-stop the next. ``make signoff VARIANT=c8`` or ``VARIANT=c8_compact`` runs that
-level's graph alone, and ``make signoff-graph`` release 1.0's.
+(``malvern_dvc``) with its kit update ECO (``malvern_dvc_eco``), C8
+(``malvern_dvc_c8``) and C8 compact (``malvern_dvc_c8_compact``). C8 runs
+before C8 compact, whose first stage copies revision B's netlist from C8's
+graph, and a level that fails does not stop the next. ``make signoff
+VARIANT=c8`` or ``VARIANT=c8_compact`` runs that level's graph alone, and
+``make signoff-graph`` release 1.0's.
 
-The two ECO levels, release 1.0's kit update ECO (``malvern_dvc_eco``) and
-revision B (``malvern_dvc_c8b``), start from release 1.0's and release 1.1's
-databases. The repaired RTL no longer builds those, so no graph rebuilds the
-two levels. Their make fragments in ``eco/make/`` run at commit 0e37678. The
-two levels stand in ``signoff/pending``, and ``make signoff`` fails while they
-do.
+The kit update ECO starts from the database that release 1.0's graph builds,
+which is release 1.0's frozen outline with the repaired RTL. Revision B
+(``malvern_dvc_c8b``) is rebuilt by no graph: its metal-only ECO
+(``flow/rev_b_eco.tcl``) rewires nets of release 1.1's synthesized netlist by
+name, and the repaired RTL's netlist no longer has them in those roles. Its
+make fragment in ``eco/make/`` runs at commit 0e37678. The level stands in
+``signoff/pending``, and ``make signoff`` fails while it does.
 
 A graph runs its steps at ``-j 4``. Each step goes through ``scripts/run_step.sh``, which starts it only when its
 memory budget fits, together with the budgets of the steps already running,
@@ -42,11 +44,12 @@ failing, as it does with a level left unbuilt.
 Steps and budgets
 -----------------
 
-Release 1.0's graph of 32 steps holds the frozen flow stage by stage, its
-record and release runs, its views and the own checks. Its budgets were set
-after run r12, which the OOM killer stopped, and the peaks below are run
-r13's. Release 1.0's kit update ECO and revision B's metal-only ECO are steps
-of no graph, and their makefiles in ``eco/make/`` are not part of the build.
+Release 1.0's graph of 40 steps holds the frozen flow stage by stage, the
+kit update ECO on its database, both databases' record and release runs, their
+views and the own checks. Its budgets were set after run r12, which the OOM
+killer stopped, and the peaks below are run r13's. Revision B's metal-only ECO
+is a step of no graph, and its makefile in ``eco/make/`` is not part of the
+build.
 
 .. list-table::
    :header-rows: 1
@@ -63,18 +66,22 @@ of no graph, and their makefiles in ``eco/make/`` are not part of the build.
      - 2
      - 33
      - nothing, beside the flow
-   * - record and release runs (``-j 6``)
+   * - kit update ECO (8 threads)
+     - 14
+     - 11,431
+     - the flow
+   * - record and release runs of both databases (``-j 6``)
      - 32
      - 29,427
-     - the flow; the release after the record
-   * - views, their sign-off extraction included
+     - the kit update ECO; a release after its record
+   * - views of each database, their sign-off extraction included
      - 8
-     - 7,746
-     - the flow
+     - 7,766
+     - the flow or the ECO
    * - own checks and view checks
      - 4
-     - 2,521
-     - the flow
+     - 2,557
+     - the flow or the ECO
 
 The sign-off runs therefore run one at a time, each with the smaller steps
 that fit beside it, and each step's make runs ``-j1``. Two makes must never

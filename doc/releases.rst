@@ -568,13 +568,13 @@ carries the repairs: releases 1.0 to 1.2 and run r21's compact layout keep
 the faults, and runs r22 and r23 keep the fourth. Runs r24 and r25 lay out
 C8 compact on all four, and r25 is the layout that release 1.3 is to be.
 
-The two ECOs of the earlier releases read those releases' databases, so they
-cannot run on a rebuild from the repaired RTL. Their make fragments moved to
-``eco/make/`` (release 1.0's kit update ECO, revision B's metal-only ECO and
-the GDS layer comparison of release 1.1's rebuild), outside the build and CI,
-and they run at commit 0e37678. ``make signoff`` now has 32 steps for the six
-channels and 38 for C8, and C8 compact's graph has 43 with its clock trim
-stage and the wire check of partial nets.
+Revision B's metal-only ECO reads release 1.1's netlist by net name, so it
+cannot run on a rebuild from the repaired RTL. Its make fragment and the GDS
+layer comparison of release 1.1's rebuild are in ``eco/make/``, outside the
+build and CI, and run at commit 0e37678. Release 1.0's kit update ECO runs on
+the database that release 1.0's graph rebuilds (9f77b5a). ``make signoff`` has
+40 steps for the six channels with the kit update ECO and 38 for C8, and C8
+compact's graph has 41.
 
 The size bar of every limits file became the planned 32,000 cells (ceiling
 48,000) after release 1.2. The releases' SIGNOFF PASS verdicts were recorded

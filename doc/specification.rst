@@ -1061,9 +1061,9 @@ Kit update ECO
 
 The kit's late update is taken by a scripted ECO on the frozen routed
 database, in a build folder of its own, so that the frozen RTL and flow still
-rebuild that database. That database is release 1.0's, so the ECO's make
-fragment (``eco/make/kit_eco.mk``) is outside the build and runs at commit
-0e37678. The ECO times the block on sign-off's extraction with
+rebuild that database. The database is the one that release 1.0's graph of
+``make signoff`` builds: release 1.0's frozen outline with the repaired RTL
+(``flow/make/kit_eco.mk``). The ECO times the block on sign-off's extraction with
 the updated rules at the slow, typical and fast corners and repairs setup,
 hold, slew and capacitance with new buffers and larger sizes only. It never
 uses a banned cell, so hold is mended with buffers. Only new and resized cells
