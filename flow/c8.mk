@@ -25,6 +25,7 @@ override FLOW_STAGES := synth floorplan scan pdn place stitch reset spares cts g
 # SRAM clock lead ECO after the last ECO round (flow/make/sram_lead.mk): in run r14 the routed wires
 # moved u_deskew_a's lead from the clock tree's 1.160 ns estimate to 1.336 ns
 override ECO_LAST := lead
+LEAD_INPUT := eco2
 
 # IR feed points of its own outline
 IR_SOURCES_TOML := signoff/malvern_dvc_c8.sources.toml

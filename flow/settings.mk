@@ -108,5 +108,15 @@ HOLD_BUFFER_PERCENT := 10
 SLEW_MARGIN := 15
 CAP_MARGIN := 15
 
+# Stages, and the ones after the ECO rounds (flow/make/route.mk): the clock sink slew ECO, since the
+# tree hung two g_ch[0] registers 700 um from their driver in run r27 (flow/clock_sinks.tcl), then the
+# SRAM clock lead ECO (flow/sram_lead.tcl), since u_deskew_b's lead read 1.302 ns there against at
+# most 1.30. The derivatives set their own.
+FLOW_STAGES := synth floorplan scan pdn place stitch cts grt antenna drt eco eco2 sinks lead finish gds
+LEAD_INPUT := sinks
+ECO_LAST := lead
+# Memory of the lead stage's and the sink stage's tests, each with an extraction of the routed design
+LEAD_TEST_GB := 12
+
 # Global routing
 GRT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

@@ -93,7 +93,7 @@ $(BUILD_DIR)/drt.odb: $(BUILD_DIR)/drt.inputs
 # it. The second catches the nets that the first round's route pushed near a limit. Both route the
 # clock trunk again: left alone in run r08, the second round's route opened a trunk net.
 ECO_ROUNDS := eco:drt:1 eco2:eco:1
-ECO_LAST := eco2
+ECO_LAST ?= eco2
 ECO_SPEF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # Arguments: stage, input stage, whether the trunk is routed again

@@ -44,15 +44,16 @@ VIEWS_GB := 8
 CHECK_GB := 4
 SMALL_GB := 2
 
-FLOW_STAGES := synth floorplan scan pdn place stitch cts grt antenna drt eco eco2 finish gds
 RTL_CHECKS := sim4 test-sim4 test-kit-update
 FROZEN_CHECKS := check-targets test-check-targets scan-sim scan-sim-routed check-floorplan test-check-floorplan check-sdc
+# The tests of the stages after the ECO rounds, each on the stage's own input
+STAGE_TESTS := test-clock-sinks test-sram-lead
 ECO_CHECKS := check-kit-eco test-check-kit-eco scan-sim-eco
 VIEWS_STEPS := views-frozen check-views-frozen test-check-views views-eco check-views-eco
 
 # The long steps first, so that make starts them ahead of the short checks
-SIGNOFF_STEPS ?= $(addprefix flow-,$(FLOW_STAGES)) flow-picture kit-eco signoff-frozen-record signoff-eco-record \
-	signoff-frozen-release signoff-eco-release $(VIEWS_STEPS) $(FROZEN_CHECKS) $(ECO_CHECKS) $(RTL_CHECKS) \
+SIGNOFF_STEPS ?= $(addprefix flow-,$(FLOW_STAGES)) flow-picture signoff-frozen-record kit-eco signoff-eco-record \
+	signoff-frozen-release signoff-eco-release $(VIEWS_STEPS) $(FROZEN_CHECKS) $(STAGE_TESTS) $(ECO_CHECKS) $(RTL_CHECKS) \
 	test-signoff-steps test-strobe-pairs
 
 .PHONY: signoff signoff-levels signoff-graph signoff-steps stage-times test-signoff-steps
@@ -127,10 +128,12 @@ $(call step_ok,flow-picture): $(call step_ok,flow-gds)
 	$(call step,flow-picture,$(SMALL_GB),,$(BUILD_DIR)) $(MAKE) -j1 $(BUILD_DIR)/final.png
 	@touch $@
 
-# After the flow: the kit update ECO, then the frozen database's record and release runs and the
-# ECO's, in whichever order the budget admits them. A release compares its figures with the record,
-# so it follows it. The kit update ECO goes first because it does not fit beside a sign-off run.
-$(call step_ok,signoff-frozen-record): $(FLOW_DONE) | $(call step_ok,kit-eco)
+# After the flow: the frozen database's record run and the kit update ECO, which do not fit beside each
+# other, so the budget admits them one at a time (make starts the record first, as SIGNOFF_STEPS lists
+# it first); then the release runs and the ECO's record run in whichever order the budget admits them.
+# A release compares its figures with the record, so it follows it. Neither of the first two waits for
+# the other in the graph, so that one failing does not hold the other back.
+$(call step_ok,signoff-frozen-record): $(FLOW_DONE)
 	$(call step,signoff-frozen-record,$(SIGNOFF_RUN_GB),verdict,,,$(call record_rows,malvern_dvc)) \
 		signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_FULL) -j $(SIGNOFF_THREADS)
 	@touch $@
@@ -186,6 +189,8 @@ $(call step_ok,$(1)): $(2)
 endef
 $(foreach name,$(FROZEN_CHECKS),$(eval $(call check_step,$(name),$(FLOW_DONE),$(CHECK_GB))))
 $(foreach name,$(ECO_CHECKS),$(eval $(call check_step,$(name),$(call step_ok,kit-eco),$(CHECK_GB))))
+# The SRAM lead test's step is defined with C8's steps (signoff_c8.mk)
+$(eval $(call check_step,test-clock-sinks,$(FLOW_DONE),$(LEAD_TEST_GB)))
 $(foreach name,$(RTL_CHECKS),$(eval $(call check_step,$(name),,$(SMALL_GB))))
 
 # The graph's own test runs steps under strace, which a traced process cannot start, so this step is
@@ -264,5 +269,5 @@ test-signoff-steps:
 # Wall time of every flow stage from the metrics files
 stage-times:
 	@for file in $(BUILD_DIR)/metrics/*.json; do \
-		grep -E '"(synth|floorplan|scan|pdn|place|stitch|reset|spares|cts|grt|antenna|drt|eco|eco2|lead|final)_s"' $$file; \
+		grep -E '"(synth|floorplan|scan|pdn|place|stitch|reset|spares|cts|grt|antenna|drt|eco|eco2|sinks|lead|final)_s"' $$file; \
 	done | tr -d ' ",' | sed 's/:/ /'
