@@ -793,6 +793,18 @@ Sign-off's slow corner adds 12% of capacitance, on which the latest
 ``core_clk`` register of run r09 sees the clock at 2.371 ns; the integration
 notes give those arrivals at every corner for the chip's tree.
 
+Two stages after the ECO rounds mend the routed tree. The clock sink stage
+moves every register or macro clock pin whose slew at the typical corner lies
+over 0.135 ns on the flow's extraction (sign-off's limit is 0.15 ns) to the
+nearest leaf of the same clock root and polarity with room under the fanout
+limit of 8, within 150 um, and routes the touched nets and the trunks again.
+The tree builder can hang a register on an upper tree net: on the repaired
+RTL (run r27) two ``g_ch[0]`` registers sat 700 um from their driver and read
+0.202 ns. The SRAM clock lead stage, C8's, then puts buffer stages between a
+macro's clock buffer and its pins when the macro's lead on the routed wires
+lies above the window, as ``u_deskew_b``'s did there (1.303 ns). Each stage
+stops rather than hand on a pin or a macro outside its limit.
+
 Floorplan
 ---------
 
