@@ -28,10 +28,10 @@ rcx = "build/kit_update/IHP_rcx_patterns.rules"
 start = "build/flow/final.odb"
 keep = ["logic", "placement", "pins", "pin_order", "outline"]
 
-# At most 5% of the 109969 instances of the start (fillers and decap aside) added, removed, resized or
-# moved. The start is release 1.0's database as the graph rebuilds it (run r27 at 7450ba1 counted them);
+# At most 5% of the 109970 instances of the start (fillers and decap aside) added, removed, resized or
+# moved. The start is release 1.0's database as the graph rebuilds it (run r27 at eb03235 counted them);
 # make check-kit-eco fails when the divisor is not the start's count.
 [[goal]]
 figure = "changed_instance_share"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) / 109969.0"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / 109970.0"
 max = 0.05
