@@ -101,12 +101,3 @@ test-check-kit-eco: $(KIT_ECO_DIR)/final.odb
 	ln -sf $(CURDIR)/$< $(KIT_ECO_TESTS)/divisor.odb
 	$(call kit_eco_rejects,divisor,share_divisor,$(KIT_ECO_TESTS)/divisor.toml)
 	@echo "check_eco rejected every bad copy, as expected"
-
-# Shift on the ECO's routed netlist, at the same three clock offsets as the frozen database's
-$(SCAN_SIM_DIR)/eco.v: $(KIT_ECO_DIR)/final.odb scripts/scan_sim/netlist.tcl
-	@mkdir -p $(@D) $(LOGS)
-	SCAN_SIM_DB=$< SCAN_SIM_NETLIST=$@ $(OPENROAD) scripts/scan_sim/netlist.tcl > $(LOGS)/scan_netlist_eco.log 2>&1
-
-.PHONY: scan-sim-eco
-scan-sim-eco: $(SCAN_SIM_DIR)/eco.v
-	scripts/scan_sim/simulate.sh $< $(SCAN_CHAINS) $(SCAN_SIM_DIR)/eco 0 6 15

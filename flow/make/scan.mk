@@ -50,6 +50,16 @@ $(SCAN_SIM_DIR)/routed.v: $(BUILD_DIR)/final.odb scripts/scan_sim/netlist.tcl
 	@mkdir -p $(@D) $(LOGS)
 	SCAN_SIM_DB=$< SCAN_SIM_NETLIST=$@ $(OPENROAD) scripts/scan_sim/netlist.tcl > $(LOGS)/scan_netlist_routed.log 2>&1
 
+# The kit update ECO's routed netlist, at the same three clock offsets (SCAN_SIM_DIR is set above, so
+# the rule stays here rather than in kit_eco.mk, which make reads first)
+$(SCAN_SIM_DIR)/eco.v: $(KIT_ECO_DIR)/final.odb scripts/scan_sim/netlist.tcl
+	@mkdir -p $(@D) $(LOGS)
+	SCAN_SIM_DB=$< SCAN_SIM_NETLIST=$@ $(OPENROAD) scripts/scan_sim/netlist.tcl > $(LOGS)/scan_netlist_eco.log 2>&1
+
 .PHONY: scan-sim-routed
 scan-sim-routed: $(SCAN_SIM_DIR)/routed.v
 	scripts/scan_sim/simulate.sh $< $(SCAN_CHAINS) $(SCAN_SIM_DIR)/routed 0 6 15
+
+.PHONY: scan-sim-eco
+scan-sim-eco: $(SCAN_SIM_DIR)/eco.v
+	scripts/scan_sim/simulate.sh $< $(SCAN_CHAINS) $(SCAN_SIM_DIR)/eco 0 6 15
