@@ -44,8 +44,9 @@ failing, as it does with a level left unbuilt.
 Steps and budgets
 -----------------
 
-Release 1.0's graph of 40 steps holds the frozen flow stage by stage, the
-kit update ECO on its database, both databases' record and release runs, their
+Release 1.0's graph of 44 steps holds the frozen flow stage by stage (with
+the clock sink and SRAM clock lead stages after the ECO rounds), the kit
+update ECO on its database, both databases' record and release runs, their
 views and the own checks. Its budgets were set after run r12, which the OOM
 killer stopped, and the peaks below are run r13's. Revision B's metal-only ECO
 is a step of no graph, and its makefile in ``eco/make/`` is not part of the
@@ -73,7 +74,7 @@ build.
    * - record and release runs of both databases (``-j 6``)
      - 32
      - 29,427
-     - the kit update ECO; a release after its record
+     - the flow (the ECO's, the kit update ECO); a release after its record
    * - views of each database, their sign-off extraction included
      - 8
      - 7,766
@@ -82,6 +83,10 @@ build.
      - 4
      - 2,557
      - the flow or the ECO
+   * - tests of the clock sink and SRAM clock lead stages, each with an extraction
+     - 12
+     - 2,146 (``test-clock-sinks`` in run r27)
+     - the flow
 
 The sign-off runs therefore run one at a time, each with the smaller steps
 that fit beside it, and each step's make runs ``-j1``. Two makes must never

@@ -573,8 +573,8 @@ cannot run on a rebuild from the repaired RTL. Its make fragment and the GDS
 layer comparison of release 1.1's rebuild are in ``eco/make/``, outside the
 build and CI, and run at commit 0e37678. Release 1.0's kit update ECO runs on
 the database that release 1.0's graph rebuilds (9f77b5a). ``make signoff`` has
-40 steps for the six channels with the kit update ECO and 38 for C8, and C8
-compact's graph has 41.
+44 steps for the six channels with the kit update ECO and the two clock stages
+after the ECO rounds (bd7ae21), 38 for C8, and 41 for C8 compact.
 
 The size bar of every limits file became the planned 32,000 cells (ceiling
 48,000) after release 1.2. The releases' SIGNOFF PASS verdicts were recorded

@@ -332,6 +332,18 @@ Malvern-DVC runs
      - 89,362 logic cells (sign-off ``size``)
      - 0
      - 0.61%
+   * - r27
+     - 9f77b5a (kit update ECO in the graph), then bd7ae21 to dc415be (clock sink and SRAM lead stages), release 1.0's graph in run r26's clone
+     - GDS and kit update ECO; record run SIGNOFF OPEN (27 passed, ``size`` open, ``clocks`` 16 of 16, ``drc`` clean); ``check-targets`` fails 2 items
+     - +0.779 (sign-off record run, slow)
+     - 0
+     - +0.050 (sign-off record run, fast)
+     - 0 (global route)
+     - 0 (detailed route, ECO rounds, sink and lead stages, kit update ECO)
+     - not read
+     - 89,362 logic cells (sign-off ``size``)
+     - 0
+     - 0.61%
 
 Timing is at the slow corner with 5% OCV, with ideal clocks up to placement,
 hold at the fast corner; from r05 on the figures are the sign-off command's,

@@ -20,10 +20,11 @@ the path weights and the signal level). No named release has them. Run r23
 laid out C8 compact on the first three, and run r24 on all four. Run r25 is
 r24's layout with a clock trim stage that mends its clock tree (36951a0), and
 its record run there is SIGNOFF OPEN on `size` alone (run record r25).
-`make signoff` rebuilds release 1.0's six channels, C8 and C8 compact on the
-repaired RTL, one graph after another, and run r26 took release 1.0's graph
-from a clean checkout past the two faults that stopped it at 13cb537 (run
-record r26). The documents (specification, interface,
+`make signoff` rebuilds release 1.0's six channels with their kit update ECO,
+C8 and C8 compact on the repaired RTL, one graph after another. Run r26 took
+release 1.0's graph from a clean checkout past the two faults that stopped it
+at 13cb537, and run r27 ran its record run, with two clock stages added after
+the ECO rounds (run records r26 and r27). The documents (specification, interface,
 integration notes, design review, releases, make signoff) are in `doc/`, and
 every run has its record in `runs/`.
 
@@ -89,10 +90,11 @@ The repository carries no tags, so a release is named by its commit.
 - C8 compact (release 1.3) is not named.
 
 Releases 1.0 to 1.2 keep the four faults that the repaired RTL mends, and run
-r23's layout keeps the fourth. Release
-1.0's kit update ECO and revision B's metal-only ECO read their releases'
-databases, so their make fragments (`eco/make/`) are outside the build and CI
-and run at commit 0e37678.
+r23's layout keeps the fourth. Release 1.0's kit update ECO runs in release
+1.0's graph on the database that the graph rebuilds (9f77b5a). Revision B's
+metal-only ECO rewires nets of release 1.1's netlist by name, so its make
+fragment (`eco/make/rev_b.mk`) is outside the build and CI and runs at commit
+0e37678.
 
 ## Closed
 
@@ -106,13 +108,16 @@ and run at commit 0e37678.
 - The ECO rounds' own after-figure reads its SPEF scaled by corner as sign-off does (cd0a534): it equals sign-off's +0.064 / +0.047 ns on r24's first round, where the unscaled read gave +0.501 ns; the rounds' databases are unchanged (run record r25).
 - `test-sram-lead` runs on the lead stage's own input with windows that are bad on any layout (7a7ebdf); both cases stop before routing on r25's `trim.odb`. The integration notes' pin table, clock loads and arrivals are r25's.
 - `make signoff` from a clean checkout no longer stops at `test-signoff-steps`, whose dry run executed its sub-makes (fea82a0), or at detailed routing, whose two antenna rounds left one violation on the six channels (b7b3e03: up to four rounds; run r26's rebuild at b7b3e03 routed with 0 violations and 0 antenna violations after three). Release 1.0 and C8 keep their frozen outlines (4331334), which the repaired netlist had grown past the die area goals (run record r26).
-- CI (`.ci/run` in a fresh clone, empty HOME): "5 passed, 0 failed" at b7b3e03 and 2991460 (the commits after it change only this line, project rows of `signoff/pending` and a comment in `flow/make/route.mk`, and CI did not run again), and before at 844928d, 0e157f2, e5e1683, 023ce84, 105f80a, 8ca3821, d537bfd, cd0a534 and 07e645d (the figures of run r25 come from 36951a0, and 07e645d changes only documents and run records after it).
+- The kit update ECO is rebuilt in release 1.0's graph on the database that the graph builds (9f77b5a). In run r27 at eb03235 it added five `sg13g2_buf_8` and routed with 0 violations; `check-kit-eco` (5 of 109,970 instances changed, divisor equal to the start's count, grid unchanged), `test-check-kit-eco`, `scan-sim-eco` (8 chains at three offsets), the ECO's views and their checks pass (run record r27).
+- Release 1.0's routed tree passes sign-off's `clocks` check: the clock sink stage (bd7ae21) moved the two `g_ch[0]` register clock pins that read 201.78 ps against 150 at typical to a nearby leaf (worst 0.093 ns after), and the SRAM clock lead stage took `u_deskew_b` from 1.303 to 1.176 ns; `test-clock-sinks` and `test-sram-lead` fail their planted cases (run record r27).
+- CI (`.ci/run` in a fresh clone, empty HOME): "5 passed, 0 failed" at eb03235; the commits after it change the kit update ECO's divisor, move the `scan-sim-eco` rule between makefiles, and change documents, run records and `signoff/pending`, and CI did not run on them. Before: at b7b3e03 and 2991460 (the commits after it change only this line, project rows of `signoff/pending` and a comment in `flow/make/route.mk`, and CI did not run again), and before at 844928d, 0e157f2, e5e1683, 023ce84, 105f80a, 8ca3821, d537bfd, cd0a534 and 07e645d (the figures of run r25 come from 36951a0, and 07e645d changes only documents and run records after it).
 
 ## Open
 
 Each miss of a level also stands in `signoff/pending` with its figure and cause.
 
-- No level is signed off by `make signoff`. The kit update ECO and revision B start from release 1.0's and release 1.1's databases, which the repaired RTL no longer builds, so no graph rebuilds them (`malvern_dvc_eco_rebuild`, `malvern_dvc_c8b_rebuild`), and `make signoff` fails while they are listed. Run r26 took release 1.0's graph at b7b3e03 to its GDS, and its record run was stopped by hand before the session's end, so that level has no sign-off run at b7b3e03. On that database `signoff run --only slack` passes (setup +0.779 ns, hold +0.051 ns), `size` is open (89,362 cells), `ir` passes (0.250%), `goals` was not judged (the subset lacked the figures it reads; the floorplan's die is 4,124,710 um2, inside its window), and `check-targets` fails the starting utilization, `g_ch[2]`'s branch spread (0.331 ns against 0.25) and `u_deskew_b`'s SRAM clock lead (1.302 ns against 1.30), listed as `release_check_targets`. C8's flow was stopped in detailed routing, and C8 compact's graph did not run (run record r26).
+- No level is signed off by `make signoff`. Revision B's ECO rewires nets of release 1.1's netlist by name, so no graph rebuilds it (`malvern_dvc_c8b_rebuild`), and `make signoff` fails while it is listed. Run r27's record run of release 1.0 at eb03235 ended SIGNOFF OPEN: 27 checks passed, `clocks`, `slack` (+0.779 / +0.050 ns), `drc` and `goals` among them, with `size` open (89,362 cells); its release run was stopped at its start for the landing. Release 1.0's `check-targets` fails the starting utilization and `g_ch[2]`'s branch spread (0.331 ns against 0.25; `release_check_targets`); release 1.0 has no clock trim stage. The kit update ECO's record and release runs did not run in r27. C8's flow reached the end of detailed routing at b7b3e03 (0 violations, 0 antenna violations after three rounds) and was stopped by hand at its first ECO round; C8 compact's graph did not run (run record r27).
+- The clock gates of `g_ch[1]` and `g_ch[2]` hang on the trunk net `clknet_1_0_1_core_clk` with six antenna diodes, and read 0.31 and 0.33 ns of slew at typical on sign-off's SPEF of run r27's first database. Sign-off's clock-pin item does not count clock gates, and the clock sink stage does not move them; `g_ch[2]`'s branch spread may come from it, which was not tried.
 - Release 1.0 and C8 on the repaired RTL in their frozen outlines start at 53.88% and 53.70% utilization against 52% (listed for `check-floorplan` and `check-targets`).
 
 - C8 compact (release 1.3) is not signed off and not named. Run r25's record run at 36951a0 ends SIGNOFF OPEN (27 passed, `size` listed), so no release run was made. Its own checks at 36951a0 fail `check-targets` (the starting utilization 63.51% against 61.5%; every clock item passes) and `droop` (299 mV against 278 mV); `check-floorplan` passes with `starting_utilization`, `channel_columns` and `channel_bands` open; each is listed in `signoff/pending` (run record r25).
@@ -140,13 +145,13 @@ Debian packages and checks for the rest.
 | Group | Commands |
 |---|---|
 | CI | `bash .ci/run`: packages, then `make ci` (function sign-off of 1.0 and C8, flow through placement with its checks, early sign-off, scan, simulations, bad inputs) |
-| Flow | `make place`, `make stitch cts grt`, `make gds` into `build/flow/`; `make picture` |
-| Release graph | `make signoff`: the graphs of release 1.0, C8 and C8 compact one after another, each a level's flow, sign-off runs, views and own checks; `make signoff VARIANT=c8` (or `c8_compact`) one level's graph. A run that ends SIGNOFF OPEN lets its dependents run but fails the graph, and the two ECO levels, which no graph rebuilds, fail `make signoff` (make signoff document) |
-| Kit update | `make kit-update`, `test-kit-update` (the kit update ECO's `make kit-eco` and its checks run at 0e37678) |
+| Flow | `make place`, `make stitch cts grt`, `make gds` into `build/flow/` (after the ECO rounds the `sinks` and `lead` stages; `test-clock-sinks`, `test-sram-lead`); `make picture` |
+| Release graph | `make signoff`: the graphs of release 1.0 (with its kit update ECO), C8 and C8 compact one after another, each a level's flow, sign-off runs, views and own checks; `make signoff VARIANT=c8` (or `c8_compact`) one level's graph. A run that ends SIGNOFF OPEN lets its dependents run but fails the graph, and revision B, which no graph rebuilds, fails `make signoff` (make signoff document) |
+| Kit update | `make kit-update`, `test-kit-update`; `make kit-eco` into `build/eco/` on `build/flow/final.odb`, `check-kit-eco`, `test-check-kit-eco`, `scan-sim-eco` |
 | Own checks | `make check-targets`, `check-floorplan`, `check-spares`, `check-sdc`, `sim4`, `scan-sim`, `scan-sim-routed`, `test-strobe-pairs`, `strip-report`; `test-` targets give them bad inputs |
 | Bench | `make test-code-loop-rates`: the code loop at 2,047-cycle epochs, and at 2,046-cycle epochs reported but not judged (outside the specification's range); `+test=code_loop_levels` runs the two-level code loop alone |
 | Views, integration | `make views`, `check-views`, `test-check-views`; `make integration-pins`, `integration-clocks`, `ir-sources` |
-| C8, C8 compact | `make VARIANT=c8 TARGET` into `build/c8/` (adds the `reset`, `spares` and `lead` stages, `test-reset-tree`, `test-sram-lead`); `make VARIANT=c8_compact TARGET` into `build/c8_compact/` (adds the `decap` and `trim` stages and the columns placement, `test-check-place-density`, `droop`, `test-droop`, `check-net-wires`, `test-check-net-wires`, `congestion-map`) |
+| C8, C8 compact | `make VARIANT=c8 TARGET` into `build/c8/` (adds the `reset` and `spares` stages and `test-reset-tree`; no `sinks` stage); `make VARIANT=c8_compact TARGET` into `build/c8_compact/` (adds the `decap` and `trim` stages and the columns placement, `test-check-place-density`, `droop`, `test-droop`, `check-net-wires`, `test-check-net-wires`, `congestion-map`) |
 | Revision B | `make VARIANT=c8 rev-b-source`, `rev-b-synth`, `test-rev-b-bench` (the metal-only ECO's `rev-b` and its checks run at 0e37678) |
 
 A stage reruns when its inputs' content changes; `build/` may be a link.
